@@ -1,0 +1,311 @@
+Alderney-VLS plan
+=================
+
+Alderney-VLS is the sequencer and register file of a four-lane RISC-V vector unit. It takes decoded vector
+instructions from its core, expands each into micro-ops for four identical lanes and moves vector data to and from the
+load-store unit. Each lane holds a quarter of every vector register and executes on its own, so a lane can run ahead
+of the others until a cross-lane instruction needs them together. The block is closed on ASAP7 at 850 MHz (1176 ps) at
+the SS corner, with the register slices and the permute buffer built from ``fakeram7_256x32``.
+
+The ports, packets, micro-ops and configuration registers are in ``doc/interface.rst``. This plan fixes the cycle
+rules behind them, which the reference model in ``model/`` follows exactly, and then the memories, clocking,
+floorplan, power grid and budgets.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - top
+     - ``vls_top``
+     - 1
+   * - lane
+     - ``vls_lane``
+     - 4 (``u_lane0`` to ``u_lane3``), hardened once, same outline and pins
+
+The clocks are ``clk`` and ``scan_clk``, and the modes ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(both 1). The sizing parameter is ``LANE_QUEUE_DEPTH``. The sustained workload prints ``FIGURE sustained_pct N``,
+retired micro-ops over four times the cycles of its measured window, in percent, and must reach 90.
+
+Data layout
+-----------
+
+Element *i* of a register group lives in lane *i* mod 4 at lane element *i* div 4, packed from bit 0 of the lane's
+share. A lane holds 1024 bits of each of the 32 registers, 32 words of 32 bits, so its slice is 32 Kbit. Mask
+registers use their own layout: the bit of element *i* sits in lane *i* mod 4 at lane bit *i* div 4. Memory holds a
+mask with the bit of element *i* at bit *i*.
+
+The slice has two logical banks of 256 x 64 bits. Word pair *p* (words 2p and 2p+1) of register *r* lies in bank
+(p + r) mod 2 at address 8r + p div 2. So a row, the four words 4j to 4j+3 of a register, is one address in both banks
+and is read or written in one cycle. Consecutive words of a register alternate banks and the starting bank alternates
+with the register number, which spreads single-bank accesses. Every lane access described below is a whole row.
+
+For every EEW, word *k* (64 bits) of the four lanes together holds memory bytes 32k to 32k+31 of a register. A load
+or store beat therefore maps onto one 64-bit word in every lane, and a change of layout between EEWs (a reshuffle)
+only mixes the four lanes' words of the same index.
+
+Widening and narrowing keep an element in its lane. A register written at one EEW and read at another holds its bytes
+in the wrong lanes, so the dispatcher keeps the layout of each register (unknown, 8, 16, 32 or mask) and reshuffles a
+register through the permute path before such a read.
+
+Top
+---
+
+Instruction queue and decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The instruction queue holds 8 packets. ``instr_ready`` is high in a cycle when the queue holds fewer than 8 packets at
+its start and the unit is out of reset. A packet taken at the end of cycle *e* can be decoded in cycle e+1.
+
+Decode looks at the head of the queue once per cycle. Conditions are taken at the start of the cycle and actions take
+effect at its end.
+
+- Configuration write: applied and popped.
+- Configuration read: waits until the unit is idle (every lane instruction FIFO and sequencer empty, no micro-op
+  outstanding, no load beat expected, store buffers and the store pin register empty) and the result queue has room,
+  then pushes the value and pops.
+- Kind 3, a failed or unsupported instruction: popped, with ``STATUS.ILLEGAL`` set. ``vmv.x.s``, ``vcpop.m`` and
+  ``vfirst.m`` that fail push an error result instead and wait for room in the result queue to do so.
+- vl = 0: popped with no micro-ops, except ``vmv.x.s``, which runs.
+- A lane-local instruction (arithmetic, compares, mask logic, loads, stores, ``vmv.s.x``) whose registers all hold the
+  layout it reads: pushed into all four lane instruction FIFOs when each has fewer than two entries, and popped. A load
+  also needs room in the load information FIFO (4 entries) and adds its beats to the expected beats; a store needs room
+  in the store information FIFO (4 entries). The destination registers take the new layout.
+- A register in the wrong layout: the first such register (vs2 group, vs1 group, v0 when masked, vd group, each in
+  ascending order) is reshuffled as a cross-lane operation. The instruction stays at the head.
+- A cross-lane instruction (reductions, ``vmv.x.s``, ``vcpop.m``, ``vfirst.m``, slides, gathers) and a reshuffle run
+  the sequence below. Decode does nothing else meanwhile.
+
+Every vector register that an instruction writes is also checked as a source, because undisturbed elements keep the
+old value. The layout read for each operand is: SEW for vs1 and vs2, 2 SEW for the vs2 of narrowing shifts, the vd
+of widening instructions and the vs1 and vd of widening reductions, EEW for loads and stores, and mask for v0 when vm
+is 0, for compare destinations, for mask logic, ``vcpop.m``, ``vfirst.m``, ``vlm.v`` and ``vsm.v``. An unknown
+layout matches everything.
+
+Lane sequencers and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has an instruction FIFO of two entries and a sequencer. At the end of every cycle in which the sequencer is
+empty, or issues the last micro-op of its current instruction, it takes the FIFO's head as its current instruction. An
+instruction with no micro-op for the lane occupies the sequencer for one cycle. In each cycle the sequencer issues the
+next micro-op of its current instruction into the dispatch register when
+
+- the lane's outstanding count is below its credit limit,
+- for ``STORE`` and ``STORE_MASK``, the lane has a store credit (8 after reset, one taken at dispatch, one returned
+  when the lane's entry leaves the top's store buffer), and
+- for ``PERM_OUT`` in the first phase of a permute, the top's phase bit equals lane div 2 (the bit toggles every cycle
+  from reset), so that lanes 0 and 1 deliver in one cycle and lanes 2 and 3 in the next.
+
+The outstanding count rises at the end of the dispatch cycle and falls at the end of each cycle in which the lane's
+``credit_return`` or ``credit_barrier`` is high. The uop port carries the micro-op in the cycle after dispatch.
+
+The credit loop is 10 cycles: dispatch register (cycle t), lane input register (t+1), queue (t+2), issue (t+3), read
+(t+4), execute (t+5), execute 2 (t+6), write-back (t+7), credit register (t+8), dispatcher counter (t+9); the credit
+can be used by a dispatch in t+10. A lane therefore sustains at most depth / 10 micro-ops a cycle, and
+``LANE_QUEUE_DEPTH`` must be 12 or more to leave room for stalls.
+
+Micro-op generation
+~~~~~~~~~~~~~~~~~~~
+
+For lane *l*, the number of body elements is n = max(0, (vl - l + 3) div 4). With source element bytes *s* and
+destination element bytes *d*, and ``ceil`` rounding up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Instruction
+     - Micro-ops in the lane
+     - Micro-op *j*
+   * - single width
+     - ceil(n s / 4)
+     - words j of vd, vs2, vs1; elem = j (4 / s)
+   * - compare
+     - ceil(n s / 4)
+     - source word j; mask bits elem = j (4 / s) onwards, in vd word elem div 32; body = min(4 / s, n - elem)
+   * - widening
+     - ceil(n d / 4)
+     - vd word j; source word j div 2, half j mod 2; elem = j (4 / d)
+   * - narrowing
+     - ceil(n s / 4)
+     - vd and vs1 word j; vs2 words 2j and 2j+1; elem = j (4 / s)
+   * - mask logic
+     - ceil(n / 32)
+     - words j; elem = 32 j; body = min(32, n - 32 j)
+   * - ``vcpop.m``, ``vfirst.m``
+     - max(1, ceil(n / 32))
+     - vs2 word j; body = max(0, min(32, n - 32 j))
+   * - reduction
+     - max(1, ceil(n s / 4)), plus one ``READ_ELEM`` of vs1 first in lane 0
+     - vs2 word j; body from n
+   * - ``vmv.x.s``
+     - lane 0 only: one ``READ_ELEM``
+     - vs2 word 0
+   * - ``vmv.s.x``, reduction result
+     - lane 0 only, vl > 0: one ``WRITE_ELEM``
+     - vd word 0, body the bytes of element 0
+   * - load, store
+     - B = ceil(vl e / 32) for EEW bytes e
+     - 64-bit word 2j of vd (or vs3); elem = j (8 / e)
+   * - ``vlm.v``, ``vsm.v``
+     - B = ceil(ceil(vl / 8) / 32)
+     - 64-bit word 2j; elem = 64 j; body = min(64, n - 64 j) bits
+   * - permute, first phase
+     - 16 per source register
+     - 64-bit word 2j of the source group
+   * - permute, second phase
+     - ceil(n e / 8) (16 per register for a reshuffle)
+     - 64-bit word 2j of vd; for ``vrgather.vv`` each ``PERM_WRITE`` follows a ``PERM_OUT`` of vs1 word 2j
+
+Body bytes are those whose lane element is below n; for ``vslideup`` also those whose element index is below the
+offset are left out, and for ``vslide1up`` element 0 is written from the scalar. A reshuffle writes every byte.
+
+The row flags follow from these addresses. ``rd_vs2`` and ``rd_vs1`` are set on the first micro-op of the instruction
+and on each micro-op whose source row differs from that of the micro-op before it. ``rd_mask`` is set likewise for the
+row of v0 that holds bits elem onwards, when the instruction is masked or is a merge. ``rd_vd`` is set on the first
+micro-op of each destination row when the instruction reads vd as an operand (multiply-add, widening multiply-add),
+when it is masked, when its destination is a mask, or when its micro-ops do not write every byte of that row.
+``wr_last`` is set on the last micro-op that writes each destination row, and ``last`` on the last micro-op of the
+instruction in the lane.
+
+Cross-lane sequence
+~~~~~~~~~~~~~~~~~~~
+
+1. Decode waits until all four lane FIFOs and sequencers are empty, then pushes a ``BARRIER`` into each FIFO.
+2. It waits for all four ``credit_barrier`` acknowledgements. The barrier timer starts at 0 with the push and counts
+   every cycle of the wait, except cycles in which load beats are still expected or store beats wait in the top's
+   store path. In the cycle in which the timer equals ``BARRIER_TIMEOUT`` (when that is not 0) the time-out is
+   recorded, once per barrier. In the first cycle with all four acknowledgements held, decode counts the barrier and
+   pushes the first phase into the FIFOs.
+3. The operation runs:
+
+   - ``vmv.x.s``, ``vcpop.m``, ``vfirst.m`` and reductions send their values on the lanes' ``red_`` ports. The top
+     holds each value in a register per lane (and the vs1 element from lane 0's first transfer). Let *y* be the first
+     cycle at whose start all are held. The tree registers its first level at the end of *y*, its second at the end
+     of y+1 and the combination with the vs1 element at the end of y+2. At the end of y+3 the result enters the result
+     queue, or, for a reduction with vl > 0, a ``WRITE_ELEM`` enters lane 0's FIFO, and the instruction is popped.
+   - Slides, gathers and reshuffles go through the permute buffer in two phases. The first phase pushes into each
+     lane ``PERM_OUT`` of the source group, and the second phase is pushed in the next cycle. Each word that arrives
+     on ``perm_out_`` in cycle *y* is written into the buffer in cycle y+1, word *k* of lane *l* at bank (k + l) mod 2,
+     address 64 l + k div 2. The second phase starts in cycle *z*, the first at whose start every word of the first
+     phase is written, and produces destination words in the order lane 0 to 3 for word 0, then for word 1 and so on:
+
+     - a reshuffle reads word *k* of lanes 0 and 1 in cycle z + 2k and of lanes 2 and 3 in z + 2k + 1, and sends word
+       *k* to all four lanes in cycle z + 2k + 3;
+     - a slide or a gather by scalar reads the two buffer words that hold a destination word in one cycle and sends it
+       two cycles later, one destination word per cycle;
+     - ``vrgather.vv`` waits until the lane's index word is held, then reads one source element per cycle (8 / e
+       cycles) and sends the word in the cycle after the last read. The next destination word starts in the cycle
+       after that last read.
+
+     The instruction is popped in the cycle in which the last ``perm_in`` word is sent.
+
+Load and store paths
+~~~~~~~~~~~~~~~~~~~~
+
+``load_ready`` is high when load beats are expected and every lane's load count is below 8. A lane's load count rises
+when a beat is taken and falls when that lane retires a ``LOAD`` or ``LOAD_MASK`` micro-op; the dispatcher keeps a
+one-bit record per outstanding micro-op to tell those apart. A beat taken at the end of cycle *x* is shuffled by the
+load information FIFO's head (EEW or mask bit transpose) into a register per lane at the end of x+1 and is on the
+lanes' ``load_`` ports in cycle x+2.
+
+Store shares that arrive on a lane's ``store_`` port in cycle *y* enter that lane's store buffer (8 entries) at the
+end of *y*. In a cycle in which every store buffer holds an entry and the store pin register is empty or being
+emptied, the four heads are unshuffled by the store information FIFO's head into the pin register at the end of the
+cycle, and ``store_valid`` rises in the next.
+
+Result queue
+~~~~~~~~~~~~
+
+The result queue holds 4 results. ``result_valid`` is high when it holds a result at the start of the cycle.
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+``rst_n`` passes three registers to every destination: two at the top and one in each lane for the lanes, three at
+the top for the top's own logic. A stretcher between the first and second register holds the internal reset for at
+least four cycles: a counter loads 3 while the first register is low and counts down to 0, and the second register
+takes the first register's value only when the counter is 0. The outputs ``instr_ready``, ``load_ready``,
+``result_valid`` and ``store_valid`` are also held low while the first register is low.
+
+Lane
+----
+
+Each lane holds the micro-op queue (``LANE_QUEUE_DEPTH`` entries), the chaining scoreboard, the register slice, the
+operand collector with its row buffers, the ALU, the two-stage multiply-accumulate, the mask logic and the load, store,
+permute and reduction port buffers. Conditions are taken at the start of a cycle and actions take effect at its end.
+
+- A micro-op on ``uop_`` in cycle *t* is registered at the end of *t* and written into the queue at the end of t+1.
+  An entry leaves the queue at the end of its write-back.
+- The slice serves one row access per cycle. A write-back of a micro-op with ``wr_last`` writes its row and takes
+  the slice in that cycle.
+- The collector serves, in each cycle in which the slice is free, one row read for the oldest entry that still has a
+  read to do, in the order vs2, vs1, vd, mask. The read waits while the row buffer for that operand already holds a row
+  not yet taken by an issue, and while any older entry still in the queue writes that row (the chaining scoreboard).
+  A row read in cycle *c* is on the macro outputs in c+1.
+- Each operand has a current row and a next row. A read fills the next row. An entry that issues with the read flag
+  of an operand moves that operand's next row to its current row; other entries use the current row.
+- Issue takes one entry a cycle in queue order. An entry issues in cycle *s* when all its reads have been made in *s*
+  or earlier, a ``LOAD`` or ``LOAD_MASK`` has a share in the load buffer, a ``PERM_WRITE`` has a word in the permute
+  input buffer, and a ``BARRIER`` has no older entry in the queue. A load or permute share on the port in cycle *x* is
+  in its buffer from the start of x+2.
+- After issue in cycle *s*: read (s+1), execute (s+2), execute 2 (s+3), write-back (s+4). Nothing stalls after issue.
+- Write-back merges the results of the row's micro-ops with the old row in the bytes (or mask bits) that are not body
+  or not active. A store, permute output or reduction value is registered at the end of write-back and is on the port
+  in s+5. The credit register is set one cycle later, so ``credit_return`` or ``credit_barrier`` is high in s+6.
+
+With one row access per cycle, a multiply-add of three vector operands uses three reads and one write for every four
+micro-ops, which the collector can keep up with at one micro-op a cycle as long as it runs a row ahead. Loads and
+stores use one access for every two micro-ops and vector-scalar arithmetic three for four.
+
+Memories
+--------
+
+The architecture assumed ``fakeram_256x64`` (256 words of 64 bits), two per lane and two for the permute buffer. The
+new memory release withdraws it, and we rebank on ``fakeram7_256x32``, split by width. Each old macro becomes a pair
+side by side in function, with one address, one chip enable and one write enable, holding the low and high 32 bits of
+the 64-bit word. A pair behaves exactly as the old macro did in every cycle, so bank conflicts and every cycle count
+of the reference model stay as they were, and no bank mux enters the read cycle. ``fakeram7_128x64`` was rejected
+because a depth split puts a bank mux after the macro's 218 ps access in the read cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Logical banks
+     - Macros
+     - Capacity
+   * - each lane
+     - 2 x 256 x 64
+     - 4 x ``fakeram7_256x32``
+     - 32 Kbit
+   * - top permute buffer
+     - 2 x 256 x 64
+     - 4 x ``fakeram7_256x32``
+     - 32 Kbit
+   * - block
+     -
+     - 20
+     - 160 Kbit
+
+Each pair sits behind ``vls_sram_256x64``, the only module that names the macro. The kit's Verilog model of this
+macro ORs each write into the old word and drives X while idle, so ``sim/fakeram7_256x32.sv`` is the project's own
+behavioural model (plain overwrite, output held while idle, old data on a write cycle), named as the macro's model in
+both sign-off configurations. The macro's Liberty is typical-only, so timing through it takes a 10% derate and the
+figures that rest on it are estimates.
+
+Clocks, reset and scan
+----------------------
+
+``clk`` feeds every register through ``vls_clock_mux`` at the top, an AO22 cell with ``scan_mode`` and its
+complement as selects and ``scan_clk`` as the other input. The selected clock drives the top's tree and each lane's
+``clk`` port. Clock gates are the kit's ICG cells behind ``vls_clock_gate``, with the test enable tied to
+``scan_en``. Queue entries, operand rows, the multiply-accumulate pipeline, the permute buffer control and the
+counters are gated. All registers use synchronous reset, because ASAP7's scan flops have no asynchronous reset.
+
+Every flop becomes a scan flop. Each lane has four chains and the top four, 20 at the top's ports, each within 10% of
+the mean length, and every chain starts and ends at a top register beside the east-edge scan pins.

@@ -1,0 +1,57 @@
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x32 = 1.2
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name = ["instr_*", "result_*"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["load_*", "store_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[goal]]
+figure = "bench_sustained_pct"
+min = 90
