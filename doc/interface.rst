@@ -475,9 +475,9 @@ a register. All pins sit on the lane's south edge.
      - 1, 32
      - a lane partial or a scalar element for the reduction tree
 
-There is no ready signal on any lane port. The dispatcher never sends more micro-ops than the credit limit, more load
-shares than the lane's load buffer holds (8) or more store micro-ops than the top's store buffer for that lane holds
-(8), and the lane accepts everything it is sent.
+There is no ready signal on any lane port. The top never sends more micro-ops than the credit limit, more load shares
+than the lane's load buffer holds (8), more permute words than its permute input buffer holds (8) or more store
+micro-ops than the top's store buffer for that lane holds (8), and the lane accepts everything it is sent.
 
 Micro-op format
 ---------------
@@ -615,8 +615,8 @@ when ``scalar_op`` is set, and op2 the vs2 element:
 - ``MERGE`` writes op1 where the v0 bit is set and op2 elsewhere, for every body element. ``MOVE`` writes op1.
 - Compares test op2 against op1 (``MSLT`` is op2 < op1). Masked compares leave inactive bits undisturbed.
 - ``MACC`` and ``NMSAC`` are vd + op1 x op2 and vd - op1 x op2, ``MADD`` and ``NMSUB`` op1 x vd + op2 and
-  -(op1 x vd) + op2. ``MULHSU`` takes op2 signed and op1 unsigned, as do ``WMULSU`` and ``WMACCSU`` (op1 signed, op2
-  unsigned for ``WMACCSU``; op1 unsigned, op2 signed for ``WMACCUS``).
+  -(op1 x vd) + op2. ``MULHSU`` and ``WMULSU`` take op2 signed and op1 unsigned. ``WMACCSU`` takes op1 signed and op2
+  unsigned, and ``WMACCUS`` op1 unsigned and op2 signed.
 - Mask logic works on 32 bits at a time: ``MANDN`` is vs2 and not vs1, ``MORN`` vs2 or not vs1.
 - Reduction partials are returned sign-extended for signed kinds and zero-extended otherwise. A lane with no active
   element returns the kind's neutral value (0 for sum, or, xor and maxu, all ones for and and minu, the largest

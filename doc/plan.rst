@@ -75,10 +75,13 @@ effect at its end.
   layout it reads: pushed into all four lane instruction FIFOs when each has fewer than two entries, and popped. A load
   also needs room in the load information FIFO (4 entries) and adds its beats to the expected beats; a store needs room
   in the store information FIFO (4 entries). The destination registers take the new layout.
-- A register in the wrong layout: the first such register (vs2 group, vs1 group, v0 when masked, vd group, each in
-  ascending order) is reshuffled as a cross-lane operation. The instruction stays at the head.
+- A register in the wrong layout: the first such register (vs2 group, vs1 group, v0 when masked, vd or vs3 group,
+  each in ascending order) is reshuffled as a cross-lane operation. The instruction stays at the head. A register
+  named in two operand positions at different layouts is checked only in the first, so that no instruction
+  reshuffles the same register back and forth.
 - A cross-lane instruction (reductions, ``vmv.x.s``, ``vcpop.m``, ``vfirst.m``, slides, gathers) and a reshuffle run
-  the sequence below. Decode does nothing else meanwhile.
+  the sequence below. Decode does nothing else meanwhile. One that returns a result starts only when the result queue
+  has room, so the result can always enter it at the end of the sequence.
 
 Every vector register that an instruction writes is also checked as a source, because undisturbed elements keep the
 old value. The layout read for each operand is: SEW for vs1 and vs2, 2 SEW for the vs2 of narrowing shifts, the vd
@@ -100,8 +103,11 @@ next micro-op of its current instruction into the dispatch register when
 - for ``PERM_OUT`` in the first phase of a permute, the top's phase bit equals lane div 2 (the bit toggles every cycle
   from reset), so that lanes 0 and 1 deliver in one cycle and lanes 2 and 3 in the next.
 
-The outstanding count rises at the end of the dispatch cycle and falls at the end of each cycle in which the lane's
-``credit_return`` or ``credit_barrier`` is high. The uop port carries the micro-op in the cycle after dispatch.
+The outstanding count rises at the end of the dispatch cycle and falls by one at the end of each cycle for each of
+the lane's ``credit_return`` and ``credit_barrier`` that is high. ``STALLS`` counts cycles in which some lane has a
+micro-op to dispatch and lacks a lane credit or a store credit (a wait for the phase bit is not a stall). A write to
+a counter takes effect over the increments of the same cycle. A credit limit is clamped from the whole 64-bit write
+data, and the other registers take bits 31:0. The uop port carries the micro-op in the cycle after dispatch.
 
 The credit loop is 10 cycles: dispatch register (cycle t), lane input register (t+1), queue (t+2), issue (t+3), read
 (t+4), execute (t+5), execute 2 (t+6), write-back (t+7), credit register (t+8), dispatcher counter (t+9); the credit
@@ -165,7 +171,8 @@ Body bytes are those whose lane element is below n; for ``vslideup`` also those 
 offset are left out, and for ``vslide1up`` element 0 is written from the scalar. A reshuffle writes every byte.
 
 The row flags follow from these addresses. ``rd_vs2`` and ``rd_vs1`` are set on the first micro-op of the instruction
-and on each micro-op whose source row differs from that of the micro-op before it. ``rd_mask`` is set likewise for the
+that reads the operand and on each later one whose source row differs from the row that the last reading micro-op of
+the instruction used. ``rd_mask`` is set likewise for the
 row of v0 that holds bits elem onwards, when the instruction is masked or is a merge. ``rd_vd`` is set on the first
 micro-op of each destination row when the instruction reads vd as an operand (multiply-add, widening multiply-add),
 when it is masked, when its destination is a mask, or when its micro-ops do not write every byte of that row.
@@ -178,8 +185,9 @@ Cross-lane sequence
 1. Decode waits until all four lane FIFOs and sequencers are empty, then pushes a ``BARRIER`` into each FIFO.
 2. It waits for all four ``credit_barrier`` acknowledgements. The barrier timer starts at 0 with the push and counts
    every cycle of the wait, except cycles in which load beats are still expected or store beats wait in the top's
-   store path. In the cycle in which the timer equals ``BARRIER_TIMEOUT`` (when that is not 0) the time-out is
-   recorded, once per barrier. In the first cycle with all four acknowledgements held, decode counts the barrier and
+   store path, so it reads 0 in the first cycle after the push. In a cycle in which the timer equals
+   ``BARRIER_TIMEOUT`` (when that is not 0) and not all four acknowledgements are held, the time-out is recorded,
+   once per barrier. In the first cycle with all four acknowledgements held, decode counts the barrier and
    pushes the first phase into the FIFOs.
 3. The operation runs:
 
@@ -202,7 +210,10 @@ Cross-lane sequence
        cycles) and sends the word in the cycle after the last read. The next destination word starts in the cycle
        after that last read.
 
-     The instruction is popped in the cycle in which the last ``perm_in`` word is sent.
+     A lane's permute input buffer holds 8 words. The dispatcher's record per outstanding micro-op also tells a
+     retiring ``PERM_WRITE``, and the permute unit counts for each lane the words it has sent whose ``PERM_WRITE`` has
+     not yet retired. A step whose lane (every lane, for a reshuffle) already has 8 such words waits, and later steps
+     wait behind it. The instruction is popped in the cycle in which the last ``perm_in`` word is sent.
 
 Load and store paths
 ~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +241,8 @@ Reset pipeline
 the top for the top's own logic. A stretcher between the first and second register holds the internal reset for at
 least four cycles: a counter loads 3 while the first register is low and counts down to 0, and the second register
 takes the first register's value only when the counter is 0. The outputs ``instr_ready``, ``load_ready``,
-``result_valid`` and ``store_valid`` are also held low while the first register is low.
+``result_valid`` and ``store_valid`` are also held low while the first or the second register is low, which with the
+internal reset covers cycles k+1 to m+5 of the timeline in ``doc/interface.rst``.
 
 Lane
 ----

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
+and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
+in the plan and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every signal pin of ``fakeram7_256x32`` is on M4 at its west edge. The west column at R0 put 150 pins on the
+       lane's west boundary and a mirrored east column 150 more on the east boundary.
+     - serious
+     - West column MY, east column R0, each logical bank a stacked pair (84 um). The permute buffer follows the same
+       rule.
+     - floorplan check (macro orientation and pin side, found by query); lane placement picture
+   * - R2
+     - Only M6 crosses the permute macros if they stand in the strip: about 656 tracks against about 1,030
+       west-east nets.
+     - serious
+     - The permute macros stand in two columns east of lane 3, with the crossbar between them. The strip holds no
+       macro.
+     - floorplan check (no macro in the strip); global-route overflow and congestion map of the placed top
+   * - R3
+     - The credit loop is 10 cycles, so a lane sustains at most depth / 10. A synthesis 4% over the estimate drove
+       the sizing rule to depth 8, a ceiling of 80%.
+     - serious
+     - The plan states the 10-cycle loop. The depth is chosen nearest the size target among depths 12 to 24 at which
+       the model's workload holds 90%.
+     - bench run ``workload`` (``FIGURE sustained_pct``) at the chosen depth; the model's figure at depth 12
+   * - R4
+     - Timeout 256, a ``vle32.v`` meeting a 300-cycle gap in load data, then ``vredsum.vs`` and ``vmv.x.s``: the error
+       result arrived first and every later result was matched to the wrong instruction.
+     - serious
+     - A time-out sets sticky status with the missing lanes and counts, and never enters the result stream. The timer
+       stops while load beats are expected or store beats wait in the top.
+     - bench runs with long load gaps and ``store_ready`` low (no time-out, correct ``vmv.x.s``) and with a forced
+       time-out read back through ``STATUS`` and ``TIMEOUTS``
+   * - R5
+     - e8, vl 32, ``vlm.v v0`` with memory byte 0 = 0x03: the byte shuffle put both bits in lane 0, so a masked
+       ``vadd`` updated elements 0 and 4 instead of 0 and 1.
+     - serious
+     - A fourth shuffle mode transposes beat bit *b* to lane *b* mod 4 at lane bit *b* div 4. The permute path has
+       the same mode for reshuffles between the mask layout and EEW 8.
+     - bench kernels: ``vlm.v`` then a masked ``vadd``; ``vsm.v`` of a compare result; ``vmv.v.v`` from a mask
+       register
+   * - R6
+     - The top reset from its first register and the lanes from their third. A one-cycle pulse left lane 2 with two
+       stale credits, 18 for a 16-entry queue.
+     - serious
+     - Three reset registers to every destination and a stretcher that holds the internal reset for at least four
+       cycles.
+     - bench run ``reset``: one- and two-cycle pulses and a long one in mid-traffic, each followed by a full-queue
+       stall and a credit read-back, and an instruction and a load beat offered in the first cycle after reset
+   * - R7
+     - ``vle32`` at vl 128 retired 32 micro-ops in 16 write cycles against one credit a cycle, so 16 credits were
+       lost.
+     - minor
+     - A load or store micro-op moves one beat's share (64 bits a lane), with one queue entry and one credit.
+     - bench kernel of back-to-back long loads and stores followed by a read of ``CREDITS``
+   * - R8
+     - The kit's macro model ORs each write into the old word: 0xFFFF0000 overwritten with 0x0000FFFF read back
+       0xFFFFFFFF.
+     - minor
+     - The project's own behavioural model of the macro, named as its model in both sign-off configurations.
+     - bench kernel that overwrites a register word with fewer ones and reads it back
+   * - R9
+     - A credit limit of 0 stalled the dispatcher with the restoring write queued behind it; 24 on a depth-16 build
+       overflowed the queue.
+     - minor
+     - Written limits are clamped to 1 to ``LANE_QUEUE_DEPTH``, and the dispatcher counts outstanding micro-ops per
+       lane.
+     - bench writes of 0, 24, and 16 to 8 with micro-ops in flight, each followed by traffic and a read-back
+   * - R10
+     - M5 is vertical, so a pin on the vertical east edge cannot use it.
+     - minor
+     - East-edge pins on M4, south-edge pins on M5.
+     - floorplan check of pin sides and layers
+   * - R11
+     - Lane 0's chains end about 300 um from the east-edge scan pins, which leaves ``scan_out`` short of its 590 ps
+       budget in functional mode.
+     - minor
+     - Every chain starts and ends at a top register beside the scan pins.
+     - functional-mode timing of ``scan_in`` and ``scan_out`` at the placed top
+   * - R12
+     - With banks assigned by register, a ``vmacc`` whose three operands sat in one bank ran at half rate.
+     - minor
+     - Consecutive words of a register alternate banks and the starting bank alternates with the register number.
+       Every lane access is a whole row of both banks.
+     - bench kernel of back-to-back ``vmacc.vv``; the workload's sustained figure
+   * - R13
+     - Sign-off allows 1.5 times ``cells``, so a lane could synthesize to 78,000 cells against an estimate of 26,000.
+     - none (no change)
+     - ``cells`` is a ceiling against a runaway synthesis. The planned size is held by the project's own placed-cell
+       count and the sizing parameter, and neither padding nor cutting function is allowed.
+     - the project's cell count at every synthesis, reported against 121,000
