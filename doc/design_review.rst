@@ -78,7 +78,7 @@ in the plan and the test or run that covers it.
      - minor
      - Written limits are clamped to 1 to ``LANE_QUEUE_DEPTH``, and the dispatcher counts outstanding micro-ops per
        lane.
-     - bench writes of 0, 24, and 16 to 8 with micro-ops in flight, each followed by traffic and a read-back
+     - bench writes of 0, 40 (above the depth) and 16 to 8 with micro-ops in flight, each followed by traffic and a read-back
    * - R10
      - M5 is vertical, so a pin on the vertical east edge cannot use it.
      - minor

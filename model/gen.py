@@ -14,6 +14,16 @@ from vls_model import Model, required_layouts  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
+PACKAGE = os.path.join(ROOT, 'rtl', 'vls_pkg.sv')
+
+
+def rtl_depth():
+    with open(PACKAGE) as package:
+        for line in package:
+            words = line.replace(';', ' ').split()
+            if 'LANE_QUEUE_DEPTH' in words and '=' in words:
+                return int(words[words.index('=') + 1])
+    raise SystemExit(f'no LANE_QUEUE_DEPTH in {PACKAGE}')
 LMUL_CODES = {'m1': 0, 'm2': 1, 'm4': 2, 'm8': 3, 'mf8': 5, 'mf4': 6, 'mf2': 7}
 SEW_CODES = {'e8': 0, 'e16': 1, 'e32': 2, 'e64': 3}
 
@@ -400,8 +410,8 @@ def safe_job(arguments):
 def main():
     parser = argparse.ArgumentParser(description='Build the test cases from tests/cases/*.vk.')
     parser.add_argument('sources', nargs='*', help='source names without .vk (default: all)')
-    parser.add_argument('--depth', type=int, default=16,
-                        help='LANE_QUEUE_DEPTH; files are only written at 16, the RTL default')
+    parser.add_argument('--depth', type=int, default=rtl_depth(),
+                        help='LANE_QUEUE_DEPTH; files are only written at the RTL value')
     parser.add_argument('--check', action='store_true', help='check only, write no files')
     parser.add_argument('--trace', metavar='DIR', help='write dispatch and issue traces to DIR')
     parser.add_argument('--jobs', type=int, default=8)
@@ -411,7 +421,7 @@ def main():
     unknown = set(options.sources) - set(names)
     if unknown:
         parser.error(f'no source for {", ".join(sorted(unknown))}')
-    write = not options.check and options.depth == 16
+    write = not options.check and options.depth == rtl_depth()
     jobs = [(os.path.join(CASES, name + '.vk'), options.depth, write, options.trace)
             for name in names if not options.sources or name in options.sources]
     failed = False

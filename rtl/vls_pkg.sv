@@ -3,11 +3,12 @@ package vls_pkg;
 
   // SIZES
   localparam int LANES = 4;
-  localparam int LANE_QUEUE_DEPTH = 16;
+  localparam int LANE_QUEUE_DEPTH = 24;
   localparam int UOP_WIDTH = 96;
   localparam int WORD_ADDR_WIDTH = 10;
   localparam int LOAD_BUFFER_DEPTH = 8;
   localparam int STORE_BUFFER_DEPTH = 8;
+  localparam int PERM_IN_BUFFER_DEPTH = 8;
 
   // MICRO-OP
   typedef struct packed {
@@ -136,5 +137,17 @@ package vls_pkg;
   localparam logic [7:0] CFG_TIMEOUTS = 8'h0B;
   localparam logic [7:0] CFG_BARRIERS = 8'h0C;
   localparam logic [7:0] CFG_STALLS = 8'h0D;
+
+  // CROSS-LANE KINDS
+  localparam logic [3:0] RED_ELEMENT = 4'hC;  // vmv.x.s, lane 0 only
+  localparam logic [3:0] RED_CPOP = 4'hD;
+  localparam logic [3:0] RED_FIRST = 4'hE;
+  localparam logic [2:0] PERM_RESHUFFLE = 3'd0;
+  localparam logic [2:0] PERM_SLIDEUP = 3'd1;
+  localparam logic [2:0] PERM_SLIDEDOWN = 3'd2;
+  localparam logic [2:0] PERM_SLIDE1UP = 3'd3;
+  localparam logic [2:0] PERM_SLIDE1DOWN = 3'd4;
+  localparam logic [2:0] PERM_GATHER_SCALAR = 3'd5;
+  localparam logic [2:0] PERM_GATHER = 3'd6;
 
 endpackage
