@@ -1,0 +1,17 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# $(call run_synth,TOP,FILES,SDC,OUT_DIR,BLACKBOXES,BLOCK_LIBS)
+run_synth = mkdir -p $(4) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_FILES="$(2)" \
+	SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN) \
+	$(GATESYN) --run-record $(4)/synth.record.json tools/synth.tcl > $(4)/synth.log 2>&1 \
+	|| { tail -20 $(4)/synth.log; exit 1; }
+
+# $(call run_layout,SCRIPT,DESIGN,FLOW_DIR,LOG,BLOCK_VIEWS[,CORNER])
+run_layout = env DESIGN=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(3) BLOCK_VIEWS="$(5)" \
+	$(if $(6),CORNER=$(6)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(4) 2>&1 \
+	|| { tail -20 $(4); exit 1; }
