@@ -1,0 +1,24 @@
+# CLOCKS
+# The top's clock mux hands the scan clock to the lane's clock port.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# TEST CONTROL
+# Scan shift mode holds the enable high on every flop and clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/derates.sdc
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# TOP BOUNDARY
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

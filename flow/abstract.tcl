@@ -1,0 +1,18 @@
+source flow/load.tcl
+set out $flow_dir/abstract
+file mkdir $out
+
+# One corner in this session, so that each view keeps its own clock-to-output
+read_libraries
+read_db $flow_dir/7_place.odb
+
+# The enable stays free so that the scan ports keep their arcs for the top's shift mode
+set ::flow_scan_free 1
+read_sdc $flow_dir/abstract.sdc
+source $rc_script
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

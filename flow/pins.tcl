@@ -1,0 +1,94 @@
+source flow/load.tcl
+load_stage 3_macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]]
+
+# ORDER
+# The south edge follows the load-store unit west to east: for each byte its load data and strobe, then
+# its store data and strobe; then the handshakes, and the instruction and result ports at the east end.
+# Clock, reset and test pins go to the east edge.
+proc bus_bits {pattern} {
+    lsort -dictionary [lsearch -all -inline -glob $::ports $pattern]
+}
+
+# Pin centres sit on the 48 nm tracks of M4 and M5, 12 nm from the die's origin
+proc on_track {value} {
+    expr {[snap [expr {$value - 0.012}] 0.048] + 0.012}
+}
+
+proc write_order {file edges} {
+    set out [open $file w]
+    dict for {edge names} $edges {
+        foreach name $names { puts $out "$edge $name" }
+    }
+    close $out
+}
+
+if {$design eq "vls_lane"} {
+    set_io_pin_constraint -pin_names $ports -region $pin_side:*
+    place_pins -hor_layers M4 -ver_layers $pin_layers
+    write_order $flow_dir/pin_order.txt [dict create $pin_side $ports]
+} else {
+    set south {}
+    set bytes [expr {[llength [bus_bits {load_data\[*}]] / 8}]
+    for {set byte 0} {$byte < $bytes} {incr byte} {
+        for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+            lappend south "load_data\[$bit\]"
+        }
+        lappend south "load_strb\[$byte\]"
+        for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+            lappend south "store_data\[$bit\]"
+        }
+        lappend south "store_strb\[$byte\]"
+    }
+    set lsu_pins [llength $south]
+    lappend south load_valid load_ready store_valid store_ready
+    lappend south {*}[bus_bits instr_*] {*}[bus_bits result_*]
+    set east {}
+    foreach name $ports {
+        if {$name ni $south} { lappend east $name }
+    }
+    set unknown [lsearch -all -inline -not -regexp $east {^(clk|scan_clk|rst_n|scan_mode|scan_en|scan_in\[.*|scan_out\[.*)$}]
+    if {[llength $unknown]} {
+        error "ports without a place in the pin order: $unknown"
+    }
+    write_order $flow_dir/pin_order.txt [dict create south $south east $east]
+
+    # PLACES
+    # Byte lanes spread under the hardened lanes, the rest between lane 3 and the east edge
+    set lanes [lsort [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_master} continue
+        expr {[[$inst getBBox] xMax] / double($dbu)}
+    }]]
+    set lanes_right [lindex $lanes end]
+    set left [expr {[$die xMin] / double($dbu) + 1.0}]
+    set right [expr {[$die xMax] / double($dbu) - 2.0}]
+    set pitch [expr {($lanes_right - $left) / $lsu_pins}]
+    set index 0
+    foreach name $south {
+        if {$index < $lsu_pins} {
+            set x [expr {$left + ($index + 0.5) * $pitch}]
+        } else {
+            set rest [expr {[llength $south] - $lsu_pins}]
+            set x [expr {$lanes_right + 1.0 + ($index - $lsu_pins + 0.5) * ($right - $lanes_right - 1.0) / $rest}]
+        }
+        place_pin -pin_name $name -layer $pin_layer_south -location [list [on_track $x] 0] -force_to_die_boundary
+        incr index
+    }
+    set bottom [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+    set top [expr {$strip_height - 2.0}]
+    set east_x [expr {[$die xMax] / double($dbu)}]
+    set index 0
+    foreach name $east {
+        set y [expr {$bottom + ($index + 0.5) * ($top - $bottom) / [llength $east]}]
+        place_pin -pin_name $name -layer $pin_layer_east -location [list $east_x [on_track $y]] -force_to_die_boundary
+        incr index
+    }
+}
+save_stage 4_pins

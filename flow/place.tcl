@@ -1,0 +1,39 @@
+source flow/load.tcl
+load_stage 6_scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUFFERS
+# buffer_ports leaves out the inputs that case analysis holds, such as the scan enable, though they
+# switch between modes: those get a buffer of their own.
+buffer_ports
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    if {[llength $loads] == 1} {
+        set cell [get_cells [[[lindex $loads 0] getInst] getName]]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+    }
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer \
+        -buffer_name input_$name -net_name ${name}_buffered
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# LEGALIZATION
+# A legal placement lets the taps, halos and the next stages be judged on real sites
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay max -group_path_count 10 -format summary > $flow_dir/7_place.paths.rpt
+save_stage 7_place
+write_def $flow_dir/7_place.def
+write_verilog $flow_dir/7_place.v

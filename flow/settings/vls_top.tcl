@@ -1,0 +1,40 @@
+# TIMING
+set sdc_file constraints/vls_top.func.sdc
+set ::flow_scan_free 0
+
+# FLOORPLAN
+# The lanes stand along the north edge above a strip that holds the pin registers and the
+# dispatcher; the die height is the lanes' height plus that strip.
+set die_width 300.0
+set strip_height 34.56
+set lane_master vls_lane
+set lane_channel 10.0
+set core_margin {1.08 0.54 0.216 1.08} ;# bottom top left right: pins south and east, no rail on the die edge
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# MACROS
+# The permute buffer's two stacked pairs east of lane 3, pins facing the crossbar between them
+set macro_halo {2.0 2.0}
+set macro_columns {west MY east R0}
+set permute_channel 10.0
+set row_min_width 10.0
+
+# PINS
+set pin_layer_south M5
+set pin_layer_east M4
+
+# POWER
+set pdn_pin_layer M9
+set rail_pitch 0.54
+set straps {
+    M5 0.12 0.072 2.16 1.5
+    M6 0.288 0.096 4.32 1.504
+    M7 0.544 0.096 10.8 2.0
+    M8 1.6 1.0 21.6 4.0
+    M9 1.6 1.0 21.6 4.0
+}
+set cut_pitch {M6-M7 0.078 M8-M9 0.114}
+
+# PLACEMENT
+set place_density 0.55

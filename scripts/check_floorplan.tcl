@@ -1,0 +1,296 @@
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+source flow/settings/asap7.tcl
+source flow/settings/$design.tcl
+
+set failures 0
+proc verdict {ok name detail} {
+    puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr ::failures }
+}
+
+proc near {value target tolerance} {
+    expr {abs($value - $target) <= $tolerance}
+}
+
+# TARGETS
+set targets {
+    vls_lane {width 56 height 154 utilization 0.54 top_layer M6 supply_layers {M1 M2 M5 M6} supply_pins M6}
+    vls_top {width 300 height 188 strip 34 channel 10 max_channel 12 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} supply_pins M9}
+}
+set target [dict get $targets $design]
+
+# DESIGN
+read_lef $tech_lef
+foreach lef [concat $cell_lefs [list $sram_lef]] {
+    read_lef $lef
+}
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach folder $::env(BLOCK_VIEWS) {
+        foreach lef [glob $folder/*.lef] { read_lef $lef }
+    }
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc um {value} { expr {$value / $::dbu} }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+set srams [lmap inst $macros { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
+set lanes [lmap inst $macros { expr {[[$inst getMaster] getName] eq "vls_lane" ? $inst : [continue]} }]
+
+# OUTLINE
+verdict [near $die_width [dict get $target width] [expr {0.03 * [dict get $target width]}]] outline_width \
+    [format "%.2f um against about %s" $die_width [dict get $target width]]
+verdict [near $die_height [dict get $target height] [expr {0.03 * [dict get $target height]}]] outline_height \
+    [format "%.2f um against about %s" $die_height [dict get $target height]]
+
+# UTILIZATION
+# The outline rests on the synthesized cells and the taps, without fill and decap, over the core less
+# the macros and their halos. Placement then adds the scan flops' extra area and repair buffers.
+lassign $macro_halo halo_x halo_y
+set placed_area 0.0
+set tap_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    }
+}
+set blocked 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {max([um [$box xMin]] - $halo_x, [um [$core xMin]])}]
+    set x1 [expr {min([um [$box xMax]] + $halo_x, [um [$core xMax]])}]
+    set y0 [expr {max([um [$box yMin]] - $halo_y, [um [$core yMin]])}]
+    set y1 [expr {min([um [$box yMax]] + $halo_y, [um [$core yMax]])}]
+    if {$x1 > $x0 && $y1 > $y0} {
+        set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+}
+set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
+set record [open $flow_dir/2_floorplan.area]
+regexp {cell_area ([0-9.]+)} [read $record] -> synthesized_area
+close $record
+set basis [expr {($synthesized_area + $tap_area) / $free}]
+set placed [expr {$placed_area / $free}]
+if {[dict exists $target utilization]} {
+    set aim [dict get $target utilization]
+    verdict [near $basis $aim 0.02] utilization \
+        [format "%.1f%% at synthesis (aim %.0f%%), %.1f%% placed, of %.0f um2" [expr {100 * $basis}] [expr {100 * $aim}] [expr {100 * $placed}] $free]
+}
+verdict [expr {$placed > 0 && $placed < 0.75}] placed_density [format "%.1f%% placed, under 75%%" [expr {100 * $placed}]]
+
+# HALOS
+# No row and no standard cell within a macro's halo
+set intruders {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo_x * $dbu + 1}]
+    set x1 [expr {[$box xMax] + $halo_x * $dbu - 1}]
+    set y0 [expr {[$box yMin] - $halo_y * $dbu + 1}]
+    set y1 [expr {[$box yMax] + $halo_y * $dbu - 1}]
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMax] > $x0 && [$r xMin] < $x1 && [$r yMax] > $y0 && [$r yMin] < $y1} {
+            lappend intruders "row [$row getName] near [$inst getName]"
+        }
+    }
+    foreach cell $cells {
+        set c [$cell getBBox]
+        if {[$c xMax] > $x0 && [$c xMin] < $x1 && [$c yMax] > $y0 && [$c yMin] < $y1} {
+            lappend intruders "[$cell getName] near [$inst getName]"
+        }
+    }
+}
+verdict [expr {[llength $intruders] == 0}] halos \
+    "[llength $intruders] rows or cells within $halo_x x $halo_y um of a macro [lrange $intruders 0 3]"
+
+# MEMORIES
+# Stacked pairs in two columns; each column's pin edge faces the logic between them
+set master [[ord::get_db] findMaster $sram_master]
+verdict [expr {[llength $srams] == 4}] memory_count "[llength $srams] instances of $sram_master"
+set centres [lsort -real -unique [lmap sram $srams { expr {round(([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2)} }]]
+set middle [expr {([lindex $centres 0] + [lindex $centres end]) / 2.0}]
+foreach sram $srams {
+    set box [$sram getBBox]
+    set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $middle}]
+    set expected [expr {$west ? "MY" : "R0"}]
+    set pin_x {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        lappend pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    }
+    set pin_x [lsort -real $pin_x]
+    set pins_at [expr {[lindex $pin_x end] - [$box xMin] < [$box xMax] - [lindex $pin_x 0] ? "west" : "east"}]
+    set facing [expr {$west ? "east" : "west"}]
+    set spread [expr {[lindex $pin_x end] - [lindex $pin_x 0]}]
+    verdict [expr {[$sram getOrient] eq $expected && $pins_at eq $facing && $spread < 0.1 * $dbu}] \
+        "orientation [$sram getName]" \
+        "[$sram getOrient] (want $expected), pins on its $pins_at edge (want $facing)"
+}
+set sram_heights {}
+foreach x $centres {
+    set column [lmap sram $srams { expr {abs(([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2 - $x) < 2 ? $sram : [continue]} }]
+    set boxes [lsort -integer -index 0 [lmap sram $column { list [[$sram getBBox] yMin] [[$sram getBBox] yMax] }]]
+    set stacked [expr {[llength $boxes] == 2 && [lindex $boxes 0 1] == [lindex $boxes 1 0] && [lindex $boxes 1 1] == [$die yMax]}]
+    verdict $stacked "stack at x [format %.1f [um $x]]" "[llength $boxes] memories, abutting and flush with the north edge"
+}
+if {$design eq "vls_lane"} {
+    set left [lindex [lsort -integer [lmap sram $srams { [$sram getBBox] xMin }]] 0]
+    set right [lindex [lsort -integer [lmap sram $srams { [$sram getBBox] xMax }]] end]
+    verdict [expr {$left == [$die xMin] && $right == [$die xMax]}] columns_flush \
+        "memory columns at [um $left] and [um $right] um, die edges at [um [$die xMin]] and [um [$die xMax]] um"
+}
+
+# LANES AND STRIP
+if {$design eq "vls_top"} {
+    set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
+    verdict [expr {[llength $lanes] == 4}] lane_count "[llength $lanes] lanes"
+    set row_ok 1
+    set gaps {}
+    foreach lane $lanes next [lrange $lanes 1 end] {
+        set box [$lane getBBox]
+        if {[$lane getOrient] ne "R0" || [$box yMax] != [$die yMax]} { set row_ok 0 }
+        if {$next ne ""} {
+            lappend gaps [format %.2f [um [expr {[[$next getBBox] xMin] - [$box xMax]}]]]
+        }
+    }
+    verdict $row_ok lanes_north "R0, flush with the north edge"
+    set channel [dict get $target channel]
+    set gaps_ok [expr {[llength $gaps] == 3}]
+    foreach gap $gaps {
+        if {!([near $gap $channel 0.5] && $gap <= [dict get $target max_channel])} { set gaps_ok 0 }
+    }
+    verdict $gaps_ok lane_channels "channels $gaps um (about $channel, at most [dict get $target max_channel])"
+    set strip [um [expr {[lindex [lsort -integer [lmap lane $lanes { [$lane getBBox] yMin }]] 0] - [$die yMin]}]]
+    verdict [near $strip [dict get $target strip] 1.5] strip_height [format "%.2f um below the lanes" $strip]
+    set in_strip [lmap inst $macros { expr {[um [[$inst getBBox] yMin]] < $strip - 0.001 ? [$inst getName] : [continue]} }]
+    verdict [expr {[llength $in_strip] == 0}] strip_free "macros in the strip: $in_strip"
+    set lanes_right [[lindex $lanes end] getBBox]
+    set east_of [expr {[llength [lmap sram $srams { expr {[[$sram getBBox] xMin] >= [$lanes_right xMax] ? 1 : [continue]} }]] == 4}]
+    verdict $east_of permute_east "memories east of lane 3"
+    verdict [near [expr {$die_width / $die_height}] 1.6 0.1] aspect [format "%.2f:1" [expr {$die_width / $die_height}]]
+}
+
+# PINS
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        verdict 0 "pin [$bterm getName]" "[llength $pins] pins"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set side ""
+    if {[$box yMin] == [$die yMin]} { set side south }
+    if {[$box yMax] == [$die yMax]} { set side north }
+    if {[$box xMin] == [$die xMin]} { set side west }
+    if {[$box xMax] == [$die xMax]} { set side east }
+    dict set ports [$bterm getName] [list $side $layer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set misplaced {}
+dict for {name place} $ports {
+    lassign $place side layer x y
+    if {$design eq "vls_lane"} {
+        set ok [expr {$side eq "south" && $layer in {M5 M3}}]
+    } elseif {[regexp {^(clk|scan_clk|rst_n|scan_mode|scan_en|scan_in\[.*|scan_out\[.*)$} $name]} {
+        set ok [expr {$side eq "east" && $layer eq "M4"}]
+    } else {
+        set ok [expr {$side eq "south" && $layer eq "M5"}]
+    }
+    if {!$ok} { lappend misplaced "$name ($side $layer)" }
+}
+verdict [expr {[llength $misplaced] == 0 && [dict size $ports] > 0}] pin_sides \
+    "[dict size $ports] pins, [llength $misplaced] on a wrong side or layer [lrange $misplaced 0 5]"
+
+# PIN ORDER
+# West to east: for each byte its load data and strobe, then its store data and strobe; the handshakes;
+# then the instruction and result ports
+if {$design eq "vls_top"} {
+    set expected {}
+    for {set byte 0} {$byte < 32} {incr byte} {
+        foreach bus {load store} {
+            for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+                lappend expected "${bus}_data\[$bit\]"
+            }
+            lappend expected "${bus}_strb\[$byte\]"
+        }
+    }
+    lappend expected load_valid load_ready store_valid store_ready
+    set south [lmap {name place} $ports { expr {[lindex $place 0] eq "south" ? [list $name [lindex $place 2]] : [continue]} }]
+    set order [lmap entry [lsort -integer -index 1 $south] { lindex $entry 0 }]
+    set head [lrange $order 0 [expr {[llength $expected] - 1}]]
+    set tail [lrange $order [llength $expected] end]
+    set tail_ok [expr {[llength $tail] > 0}]
+    foreach name $tail {
+        if {![regexp {^(instr|result)_} $name]} { set tail_ok 0 }
+    }
+    set mismatch ""
+    foreach want $expected have $head {
+        if {$want ne $have} { set mismatch "$have where $want belongs"; break }
+    }
+    verdict [expr {$mismatch eq "" && $tail_ok}] pin_order \
+        "[llength $head] load-store pins in order, [llength $tail] instruction and result pins at the east end $mismatch"
+}
+
+# LAYERS
+set signal_top [lindex [split $signal_layers -] end]
+verdict [expr {$signal_top eq [dict get $target top_layer]}] routing_layers "signals on $signal_layers"
+# Rails and straps, leaving out the landing pads of via stacks
+set supply_layers {}
+set supply_pin_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || max([$wire getDX], [$wire getDY]) < $dbu} continue
+            dict set supply_layers [[$wire getTechLayer] getName] 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { dict set supply_pin_layers [[$box getTechLayer] getName] 1 }
+        }
+    }
+}
+set supply_layers [lsort [dict keys $supply_layers]]
+set allowed [dict get $target supply_layers]
+verdict [expr {[llength $supply_layers] > 0 && [llength [lmap l $supply_layers { expr {$l in $allowed ? [continue] : $l} }]] == 0}] \
+    supply_layers "grid on $supply_layers (allowed $allowed)"
+verdict [expr {[dict keys $supply_pin_layers] eq [list [dict get $target supply_pins]]}] supply_pins \
+    "supply pins on [dict keys $supply_pin_layers] (want [dict get $target supply_pins])"
+
+# SCAN
+set plain {}
+set scan 0
+foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $name]} { lappend plain "[$inst getName] ($name)" }
+    if {[string match SDF* $name]} { incr scan }
+}
+verdict [expr {[llength $plain] == 0 && $scan > 0}] scan_flops "$scan scan flops, [llength $plain] plain [lrange $plain 0 3]"
+
+puts [expr {$failures ? "CHECK FLOORPLAN FAIL: $failures failed" : "CHECK FLOORPLAN PASS"}]
+exit [expr {$failures ? 1 : 0}]

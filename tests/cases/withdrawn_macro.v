@@ -1,0 +1,18 @@
+// Netlist that names the withdrawn 256 x 64 memory, for the link test of the platform copy.
+module withdrawn_macro (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [7:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+  fakeram_256x64 u_ram (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+endmodule
