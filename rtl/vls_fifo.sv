@@ -1,0 +1,61 @@
+// Small first-in first-out queue whose head is held in its own register.
+module vls_fifo #(
+  parameter int WIDTH = 8,
+  parameter int POINTER_WIDTH = 2  // depth is a power of two
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             full
+);
+
+  localparam int DEPTH = 1 << POINTER_WIDTH;
+
+  logic [WIDTH-1:0] entries [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] next_read;
+  logic [POINTER_WIDTH:0] count;
+
+  // POINTERS
+  assign next_read = pop ? read_pointer + 1'b1 : read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      read_pointer <= next_read;
+      count <= count + {{POINTER_WIDTH{1'b0}}, push} - {{POINTER_WIDTH{1'b0}}, pop};
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  // HEAD REGISTER
+  // The head is copied out ahead of time, so that the wide multiplexers it steers start from a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+    end else if (push && (write_pointer == next_read)) begin
+      head <= push_data;
+    end else begin
+      head <= entries[next_read];
+    end
+  end
+
+  assign full = (count == DEPTH[POINTER_WIDTH:0]);
+
+endmodule
