@@ -1,0 +1,212 @@
+Alderney-VLS verification
+=========================
+
+We verify ``vls_top`` with one self-checking testbench, ``vls_tb`` in ``tb/vls_tb.sv``. The bench knows nothing of
+the instruction set. It plays the packets and load beats of a run into the ports, with the ready and valid patterns
+that the run asks for, and compares every result and store beat with what the reference model in ``model/`` expects.
+The model also gives the expected cycle count of every kernel, so the bench checks timing as exactly as data. Each
+run is one folder of hex files in ``tests/cases/``, written by the model, and the bench reads nothing else.
+
+The bench instantiates the design once as ``dut``, with its default parameters, and never looks inside it. It runs in
+Verilator (``--binary --timing``), which the sign-off uses, and in the four-state simulator of ``tools/``, which adds
+the checks for unknown values. The commands are in ``tools/README.rst`` and the Makefile.
+
+Running the bench
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the run, read from ``tests/cases/NAME``; required
+   * - ``+seed=N``
+     - selects ``tests/cases/NAME_sN`` instead
+   * - ``+period_ns=P``
+     - clock period of ``clk`` in ns (default 1.176)
+   * - ``+cases=DIR``
+     - another root for the case folders, for trying the bench on hand-written cases
+
+``scan_clk`` toggles with a 10 ns period, and ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0 in every run.
+
+Runs
+----
+
+We keep eleven runs, one per kernel source in ``tests/cases/`` (``random.vk`` gives two seeds). The instructions
+that each one covers are listed in ``tests/cases/README.rst``. Seen from the ports, they differ as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Plusargs
+     - Port patterns
+     - Mainly checks
+   * - ``+test=workload``
+     - none
+     - sustained throughput, ``FIGURE sustained_pct`` and its kernel cycles
+   * - ``+test=arith``, ``mask``, ``reduce``, ``permute``, ``memory``, ``config``
+     - none
+     - results, store beats and kernel cycles of each instruction class with the ports never holding back
+   * - ``+test=backpressure``
+     - result 9/6, store 11/7, load 13/9
+     - held results and beats, full queues and barriers that wait on held-back beats
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - result 7/2, store 5/1, load 6/2
+     - random mixes under moderate back-pressure
+   * - ``+test=reset``
+     - result 5/2, store 6/3, load 4/1
+     - three reset pulses (1, 2 and 25 cycles) in mid-traffic and the reset timeline
+
+A pattern *p*/*l* holds the input low in the first *l* cycles of every *p*.
+
+A run prints one line per kernel, the figure where the run has one, and ends with ``BENCH PASS`` or
+``BENCH FAIL`` and a reason. The reason of a mismatch gives the time *t*, the port, the expected and the received
+value, for example::
+
+   KERNEL 0 cycles 20 expected 20
+   FIGURE sustained_pct 90.0
+   BENCH FAIL result 1 at t=11: expected data 00000000deadbeef error 0, got data 00000000deadbeff error 0
+
+Time base
+---------
+
+Cycle *n* ends at rising edge *n*, counted from 1 at time zero. The bench holds ``rst_n`` low in cycles 1 to 8, so the
+first edge that samples it high is *m* = 9. Time *t* = 0 is cycle m+6 = 15, the first cycle in which ``instr_ready``
+may rise. Every pattern, reset event, kernel count and report in a run counts cycles in *t*, which rises by one every
+clock and is negative before cycle 15.
+
+The bench changes its inputs at the falling edge and samples the outputs at the rising edge, so a transfer in cycle
+*t* is one at whose closing edge both valid and ready were high.
+
+Case files
+----------
+
+Each run folder holds five files, read with ``$readmemh``. Every line holds one item in hex, with no comments or
+blank lines. The bench reads a file only when its count in ``meta.hex`` is not zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - File
+     - Digits
+     - Line
+   * - ``instr.hex``
+     - 32
+     - one 128-bit instruction packet, in program order
+   * - ``load.hex``
+     - 72
+     - one load beat ``{strb[31:0], data[255:0]}``, in the order the LSU offers them
+   * - ``result.hex``
+     - 17
+     - one expected result ``{3'b000, error, data[63:0]}``, in order
+   * - ``store.hex``
+     - 72
+     - one expected store beat ``{strb[31:0], data[255:0]}``, in order
+   * - ``meta.hex``
+     - 8
+     - one 32-bit word, as listed below
+
+.. list-table:: ``meta.hex``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Word
+     - Meaning
+   * - 0 to 3
+     - ``n_instr``, ``n_load``, ``n_result``, ``n_store``: lines in the four other files
+   * - 4
+     - ``n_kernel``
+   * - 5, 6
+     - ``result_ready_period``, ``result_ready_low``
+   * - 7, 8
+     - ``store_ready_period``, ``store_ready_low``
+   * - 9, 10
+     - ``load_period``, ``load_low``
+   * - 11
+     - ``n_reset``
+   * - 12
+     - figure kind: 0 none, 1 sustained workload
+   * - 13 to 16
+     - for the workload, the result indices of ``UOPS`` at the window start, ``CYCLES`` at the start, ``UOPS`` at the
+       end and ``CYCLES`` at the end; otherwise 0
+   * - 17
+     - ``timeout_cycles``, the watchdog of the run
+   * - 18 onwards
+     - ``n_reset`` pairs (``t_assert``, ``length``), then ``n_kernel`` triples (``first_instr_index``,
+       ``last_result_index``, ``expected_cycles``)
+
+The bench holds up to 8192 packets, 16384 load beats, 8192 results, 16384 store beats, 64 reset events and 256
+kernels, and refuses a larger case.
+
+Port models
+-----------
+
+The model and the bench both drive the ports exactly as follows.
+
+- ``instr_valid`` is high in every cycle from *m* onwards in which a packet is left to send, and ``instr_data`` holds
+  that packet until it is transferred. The bench goes on offering during later resets.
+- ``result_ready`` is high in cycle *t* when ``result_ready_period`` is 0 or (*t* mod ``result_ready_period``) >=
+  ``result_ready_low``. ``store_ready`` follows the same rule with its own pair.
+- ``load_valid`` is high in cycle *t* when a beat is left and ``load_period`` is 0 or (*t* mod ``load_period``) >=
+  ``load_low``. ``load_data`` and ``load_strb`` hold the next beat whether or not ``load_valid`` is high.
+- ``rst_n`` is low in cycles ``t_assert`` to ``t_assert + length - 1`` of each reset event. After a reset the bench
+  continues with the first packet and beat not yet transferred. A packet or beat that the design took and then
+  dropped in the reset is not offered again.
+
+Before cycle *m* the ready and valid inputs are low, and for negative *t* the patterns use the non-negative
+remainder. Neither can change a transfer, because the design refuses every transfer until *t* = 0.
+
+Kernels and the figure
+----------------------
+
+The cycles of a kernel are the cycle of the transfer of result ``last_result_index`` less the cycle of the transfer
+of packet ``first_instr_index``, plus one. They must equal ``expected_cycles`` exactly. The bench prints
+``KERNEL k cycles M expected E`` for every kernel, numbered from 0, once the run is complete.
+
+The workload run also prints ``FIGURE sustained_pct X``, with X = 100 (``UOPS_end`` - ``UOPS_start``) /
+(4 (``CYCLES_end`` - ``CYCLES_start``)) to one decimal, from the results at the four indices of words 13 to 16. The
+differences are taken modulo 2^32, as the counters wrap. The sign-off requires at least 90.
+
+What the bench checks
+---------------------
+
+A run is complete when every packet has been sent and every expected result and store beat has been received. The
+bench then watches the ports for a further 32 cycles plus the longer ready period, to catch late extra output, before
+it prints its verdict. It fails at the first of these:
+
+- a result whose data or error flag differs from the next expected one;
+- a store beat whose strobes differ, or whose data differ in a byte with its strobe high (bytes with strobe low are
+  don't-care);
+- a result or store beat beyond the expected count;
+- ``result_valid`` or ``store_valid`` falling, or the result or beat changing, while it waits for ready, unless
+  ``rst_n`` was low at the edge;
+- ``instr_ready``, ``load_ready``, ``result_valid`` or ``store_valid`` not low from cycle k+1 to cycle m+5 of any reset
+  (k the first edge sampling ``rst_n`` low, m the first edge after it sampling high), or ``instr_ready`` not high in
+  cycle m+6;
+- an unknown or floating bit, from cycle m+1 of the first reset onwards, on ``instr_ready``, ``load_ready``,
+  ``result_valid``, ``store_valid`` or ``scan_out``, on ``result_data`` or ``result_error`` while ``result_valid`` is
+  high, or on ``store_strb``, or on a byte of ``store_data`` whose strobe is high, while ``store_valid`` is high, in
+  the four-state simulator;
+- a kernel cycle count other than the expected one;
+- no verdict by ``timeout_cycles``, or by one million cycles, whichever is less;
+- a missing or short case file, or counts beyond the sizes above.
+
+What the bench does not check
+-----------------------------
+
+- Load beats left over at the end of a run are not an error, since a reset can drop a load after some of its beats.
+- Data outputs while not valid are not checked. They may hold unknown values while idle, because the macro model
+  reads a never-written word as unknown. The same holds for bytes of ``store_data`` whose strobe is low.
+- Unknown values are invisible in Verilator, which has two states, so only the four-state simulator checks them.
+  Verilator with random start values (``--x-initial unique`` and ``+verilator+rand+reset+2``) shows instead whether
+  a result depends on state that no reset or write has defined.
+- Outputs in cycle 1, before the first reset has been sampled, are not judged.
+- Scan shift (``scan_mode`` and ``scan_en`` high) is never exercised, so ``scan_out`` is only checked for unknowns.
+- Internal state, the configuration registers and the counters are seen only through configuration reads in the
+  cases.
+- The bench runs without delays. Timing is left to static timing analysis.
+- The 90% bar on the figure is a sign-off goal and is not checked by the bench.
