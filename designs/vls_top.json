@@ -62,14 +62,26 @@
       "tb/vls_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 30,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith",
+      "+test=mask",
+      "+test=reduce",
+      "+test=permute",
+      "+test=memory",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/interface.rst",
+  "model": "model/vls_model.py",
   "macros": [
     "fakeram7_256x32",
     "vls_lane"

@@ -53,6 +53,8 @@ STATUS bits 7:1) are taken from the cycle model alone.
 
 A reset splits a run into segments. The interpreter marks every register bit as lost at a reset, and a result or
 store that depends on a lost bit stops the generator, so no kernel relies on register contents across a reset.
+Every bit also starts lost, since the macros power up with unknown contents, so a source writes each register before
+a result or a store depends on it.
 Results and store beats delivered before a reset must be a prefix of what the interpreter expects for that segment.
 
 The generator also refuses an instruction that names one register at two layouts (``vadd.vv v1, v0, v2, v0.t``).
@@ -108,7 +110,8 @@ Cross-lane operations:
 - For ``vmv.x.s`` only lane 0 sends a value, and y is the first cycle at whose start that value is held.
 - A slide or gather writes ceil(n SEW / 8) words in lane l. The second phase produces words (w, l) in the order w
   then l, skipping lanes that have no word w. For ``vrgather.vv`` an index word is held from the cycle after it is on
-  ``perm_out_``, and the destination word is sent in the cycle after its last element read.
+  ``perm_out_``, and the destination word is sent in the second cycle after its last element read, because the
+  buffer data leaves the macro in the cycle after the read and the lane port is driven from a register.
 - A word counts against its lane's 8-word permute input buffer from the end of the first cycle of its step (the
   cycle in which a reshuffle reads lanes 0 and 1, a slide or a gather by scalar reads its source words, or
   ``vrgather.vv`` reads its first element) until the end of the cycle in which the lane's ``credit_return`` for its ``PERM_WRITE`` is high. A step

@@ -207,8 +207,8 @@ Cross-lane sequence
      - a slide or a gather by scalar reads the two buffer words that hold a destination word in one cycle and sends it
        two cycles later, one destination word per cycle;
      - ``vrgather.vv`` waits until the lane's index word is held, then reads one source element per cycle (8 / e
-       cycles) and sends the word in the cycle after the last read. The next destination word starts in the cycle
-       after that last read.
+       cycles) and sends the word in the second cycle after the last read. The next destination word starts in the
+       cycle after that last read.
 
      A lane's permute input buffer holds 8 words. The dispatcher's record per outstanding micro-op also tells a
      retiring ``PERM_WRITE``, and the permute unit counts for each lane the words it has sent whose ``PERM_WRITE`` has

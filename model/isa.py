@@ -273,7 +273,7 @@ class Machine:
     def __init__(self, depth=16):
         self.depth = depth
         self.v = bytearray(32 * REG_BYTES)
-        self.poison = bytearray(32 * REG_BYTES)
+        self.poison = bytearray(b'\xff' * (32 * REG_BYTES))
         self.reset_config()
 
     def reset_config(self):

@@ -734,8 +734,8 @@ class Model:
                 if not held or held[0][0] > t:
                     return
                 index_word = held.popleft()[1]
-                send = t + 8 // seq.sew
-                seq.free = send
+                send = t + 8 // seq.sew + 1
+                seq.free = t + 8 // seq.sew
                 word = self.destination_word(seq, w, l, index_word)
             else:
                 send = t + 2

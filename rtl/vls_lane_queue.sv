@@ -37,7 +37,15 @@ module vls_lane_queue
 );
 
   // POINTERS
-  // One wrap bit above the index tells a full queue from an empty one.
+  // One wrap bit above the index tells a full queue from an empty one. The depth need not be a power of two, so
+  // the index wraps from DEPTH - 1 to 0 and toggles the wrap bit.
+  function automatic logic [INDEX:0] advance(logic [INDEX:0] pointer);
+    if (pointer[INDEX-1:0] == INDEX'(DEPTH - 1)) begin
+      return {~pointer[INDEX], {INDEX{1'b0}}};
+    end
+    return pointer + 1'b1;
+  endfunction
+
   logic [INDEX:0] head;
   logic [INDEX:0] next_issue;
   logic [INDEX:0] tail;
@@ -49,13 +57,13 @@ module vls_lane_queue
       tail <= '0;
     end else begin
       if (retire) begin
-        head <= head + 1'b1;
+        head <= advance(head);
       end
       if (issue) begin
-        next_issue <= next_issue + 1'b1;
+        next_issue <= advance(next_issue);
       end
       if (alloc) begin
-        tail <= tail + 1'b1;
+        tail <= advance(tail);
       end
     end
   end
