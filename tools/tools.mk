@@ -11,7 +11,13 @@ run_synth = mkdir -p $(4) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYN
 	$(GATESYN) --run-record $(4)/synth.record.json tools/synth.tcl > $(4)/synth.log 2>&1 \
 	|| { tail -20 $(4)/synth.log; exit 1; }
 
+# $(call layout_command,SCRIPT,DESIGN,FLOW_DIR,BLOCK_VIEWS[,CORNER])
+layout_command = env DESIGN=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(3) BLOCK_VIEWS="$(4)" \
+	$(if $(5),CORNER=$(5)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1)
+
 # $(call run_layout,SCRIPT,DESIGN,FLOW_DIR,LOG,BLOCK_VIEWS[,CORNER])
-run_layout = env DESIGN=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(3) BLOCK_VIEWS="$(5)" \
-	$(if $(6),CORNER=$(6)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(4) 2>&1 \
-	|| { tail -20 $(4); exit 1; }
+run_layout = $(call layout_command,$(1),$(2),$(3),$(5),$(6)) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+# $(call run_equiv,TOP,FLOW_DIR,NETLIST,SDC,FILES)
+run_equiv = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN) \
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
