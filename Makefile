@@ -4,6 +4,7 @@ SHELL := bash
 .SUFFIXES:
 
 THREADS ?= 8
+PYTHON_EXE ?= python3
 SYNTH_KEEP_MIN ?= 0
 PLATFORM_DIR := build/platform/asap7
 PLATFORM_STAMP := $(PLATFORM_DIR)/.manifest.sum
@@ -21,7 +22,7 @@ TOP_RTL ?= $(call design_files,vls_top)
 
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
-	bench model signoff ci FORCE
+	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE
 all: place-lane lane-abstract place-top
 
 # CONTENT HASHES
@@ -64,7 +65,7 @@ synth-top: $(TOP_DIR)/1_synth.v
 
 # LAYOUT TO GLOBAL PLACEMENT
 # $(call layout_stages,DIR,DESIGN,BLOCK_VIEWS,BLOCK_VIEW_HASHES)
-FLOW_COMMON := flow/load.tcl flow/settings/asap7.tcl
+FLOW_COMMON := flow/load.tcl flow/settings/asap7.tcl flow/settings/outline.tcl
 define layout_stages
 $(1)/2_floorplan.odb: $(call hashed,$(1)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) flow/settings/$(2).tcl) $(4)
 	$$(call run_layout,flow/floorplan.tcl,$(2),$(1),$(1)/2_floorplan.log,$(3))
@@ -76,7 +77,7 @@ $(1)/5_pdn.odb: $(call hashed,$(1)/4_pins.odb flow/pdn.tcl $(FLOW_COMMON) flow/s
 	$$(call run_layout,flow/pdn.tcl,$(2),$(1),$(1)/5_pdn.log,$(3))
 $(1)/6_scan.odb: $(call hashed,$(1)/5_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
 	$$(call run_layout,flow/scan_swap.tcl,$(2),$(1),$(1)/6_scan.log,$(3))
-$(1)/7_place.odb $(1)/7_place.def &: $(call hashed,$(1)/6_scan.odb flow/place.tcl $(FLOW_COMMON) flow/settings/$(2).tcl) $(4)
+$(1)/7_place.odb $(1)/7_place.def $(1)/7_place.v &: $(call hashed,$(1)/6_scan.odb flow/place.tcl $(FLOW_COMMON) flow/settings/$(2).tcl) $(4)
 	$$(call run_layout,flow/place.tcl,$(2),$(1),$(1)/7_place.log,$(3))
 endef
 $(eval $(call layout_stages,$(LANE_DIR),vls_lane,,))
@@ -113,26 +114,127 @@ check-floorplan-lane: $(LANE_DIR)/7_place.def
 check-floorplan-top: $(TOP_DIR)/7_place.def
 	$(call check_floorplan,vls_top,$(TOP_DIR),$(ABSTRACT_DIR))
 
-# The check must fail on a copy of the lane whose first mirrored memory is turned back to R0
-test-check-floorplan: $(LANE_DIR)/7_place.def
+# The check must fail on a lane whose first mirrored memory is turned back to R0, on a lane whose
+# synthesized area has grown by 5%, and on a top with a wider die, lane 3 moved 3 um east and a
+# permute memory in the strip
+CHECKS_DIR := build/flow-checks
+BAD_LANE_DIR := $(CHECKS_DIR)/floorplan-lane
+BAD_TOP_DIR := $(CHECKS_DIR)/floorplan-top
+
+# $(call floorplan_must_fail,DESIGN,FLOW_DIR,DEF,BLOCK_VIEWS,LOG)
+floorplan_must_fail = if env DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(2) DEF=$(3) BLOCK_VIEWS="$(4)" \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(5) 2>&1; then \
+		echo "test-check-floorplan: the check passed $(3)" >&2; exit 1; fi
+
+test-check-floorplan: $(LANE_DIR)/7_place.def $(TOP_DIR)/7_place.def
+	rm -rf $(BAD_LANE_DIR) $(BAD_TOP_DIR)
+	mkdir -p $(BAD_LANE_DIR) $(BAD_TOP_DIR)
 	awk '!done && /fakeram7_256x32 \+ FIXED .* FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' $< \
-		> $(LANE_DIR)/bad_orientation.def
-	if env DESIGN=vls_lane PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(LANE_DIR) DEF=$(LANE_DIR)/bad_orientation.def \
-		openroad -exit -no_init scripts/check_floorplan.tcl > $(LANE_DIR)/bad_orientation.log 2>&1; then \
-		echo "test-check-floorplan: the check passed a memory in the wrong orientation" >&2; exit 1; fi
-	grep '^FAIL orientation' $(LANE_DIR)/bad_orientation.log
+		> $(BAD_LANE_DIR)/bad_orientation.def
+	awk '{ printf "cell_area %.3f\n", 1.05 * $$2 }' $(LANE_DIR)/2_floorplan.area > $(BAD_LANE_DIR)/2_floorplan.area
+	awk '/^DIEAREA/ { $$7 += 40000 } \
+		/^ *- u_lane3 / { $$7 += 3000 } \
+		/^ *- u_permute[^ ]*u_low fakeram7_256x32 / && !moved { $$8 = 10000; moved = 1 } { print }' \
+		$(TOP_DIR)/7_place.def > $(BAD_TOP_DIR)/bad_top.def
+	$(call floorplan_must_fail,vls_lane,$(LANE_DIR),$(BAD_LANE_DIR)/bad_orientation.def,,$(BAD_LANE_DIR)/bad_orientation.log)
+	grep '^FAIL orientation' $(BAD_LANE_DIR)/bad_orientation.log
+	$(call floorplan_must_fail,vls_lane,$(BAD_LANE_DIR),$<,,$(BAD_LANE_DIR)/bad_area.log)
+	grep '^FAIL utilization' $(BAD_LANE_DIR)/bad_area.log
+	cp $(TOP_DIR)/2_floorplan.area $(BAD_TOP_DIR)/
+	$(call floorplan_must_fail,vls_top,$(BAD_TOP_DIR),$(BAD_TOP_DIR)/bad_top.def,$(ABSTRACT_DIR),$(BAD_TOP_DIR)/bad_top.log)
+	grep -E '^FAIL (outline|lane_channels|strip_free|aspect)' $(BAD_TOP_DIR)/bad_top.log
+	test $$(grep -c -E '^FAIL (outline|lane_channels|strip_free|aspect)' $(BAD_TOP_DIR)/bad_top.log) -eq 4
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed levels; PARTIAL is the best verdict before routing
+early_signoff = signoff run $(1) --early $(2) 2>&1 | tee $(3); grep -q '^SIGNOFF PARTIAL' $(3)
 
 early: early-lane early-top
 
 early-lane: $(LANE_DIR)/7_place.def
-	signoff run signoff/vls_lane.toml --early $(LANE_DIR)/7_place.def
+	$(call early_signoff,signoff/vls_lane.toml,$(LANE_DIR)/7_place.def,$(LANE_DIR)/early.log)
 
-early-top: $(TOP_DIR)/7_place.def
-	signoff run signoff/vls_top.toml --early $(TOP_DIR)/7_place.def
+early-top: $(TOP_DIR)/7_place.def lane-abstract
+	$(call early_signoff,signoff/vls_top.toml,$(TOP_DIR)/7_place.def,$(TOP_DIR)/early.log)
+
+# EQUIVALENCE
+# The placed lane, after the scan swap, against its RTL in functional mode
+$(LANE_DIR)/equiv.passed: $(call hashed,$(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v constraints/vls_lane.func.sdc) \
+		$(call hashed,$(LANE_RTL) tools/synth.tcl tools/equiv.sh tools/equiv.py tools/equiv_stages.tcl)
+	$(call run_equiv,vls_lane,$(LANE_DIR),$(LANE_DIR)/7_place.v,constraints/vls_lane.func.sdc,$(LANE_RTL))
+	touch $@
+
+equiv-lane: $(LANE_DIR)/equiv.passed
+
+# The check must fail on a copy of the placed netlist in which one AND gate has become an OR gate
+EQUIV_CHECK_DIR := $(CHECKS_DIR)/equiv
+test-equiv: $(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v
+	rm -rf $(EQUIV_CHECK_DIR)
+	mkdir -p $(EQUIV_CHECK_DIR)
+	cp $(LANE_DIR)/1_synth.v $(EQUIV_CHECK_DIR)/
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(EQUIV_CHECK_DIR)/7_place.v
+	! cmp -s $< $(EQUIV_CHECK_DIR)/7_place.v
+	if $(call run_equiv,vls_lane,$(EQUIV_CHECK_DIR),$(EQUIV_CHECK_DIR)/7_place.v,constraints/vls_lane.func.sdc,$(LANE_RTL)) \
+		> $(EQUIV_CHECK_DIR)/equiv.log 2>&1; then \
+		echo "test-equiv: the check passed a netlist with a changed gate" >&2; exit 1; fi
+	grep -m1 'differs from its RTL' $(EQUIV_CHECK_DIR)/equiv.log
+
+# FLOW CHECKS
+# The placement run must stop at each fault below, each put into a copy of the lane's good stage
+# $(call place_must_fail,FAULT,MESSAGE[,ENVIRONMENT])
+place_must_fail = if $(3) $(call layout_command,flow/place.tcl,vls_lane,$(CHECKS_DIR)/$(1),) \
+		> $(CHECKS_DIR)/$(1)/7_place.log 2>&1; then \
+		echo "test-flow-checks: the placement passed with $(1)" >&2; exit 1; fi; \
+	grep -m1 -F '$(2)' $(CHECKS_DIR)/$(1)/7_place.log
+
+FLOW_FAULTS := sdc_misspelled sdc_unconstrained macro_outside supply_open
+
+test-flow-checks: $(LANE_DIR)/6_scan.odb
+	rm -rf $(addprefix $(CHECKS_DIR)/,$(FLOW_FAULTS))
+	mkdir -p $(addprefix $(CHECKS_DIR)/,$(FLOW_FAULTS))
+	cp $< $(CHECKS_DIR)/sdc_misspelled/
+	cp $< $(CHECKS_DIR)/sdc_unconstrained/
+	sed 's/get_ports scan_en]/get_ports scan_enable]/' constraints/vls_lane.func.sdc > $(CHECKS_DIR)/misspelled.sdc
+	grep -v '^set_output_delay' constraints/vls_lane.func.sdc > $(CHECKS_DIR)/unconstrained.sdc
+	FAULT=macro_outside FROM_DIR=$(LANE_DIR) $(call layout_command,flow/break.tcl,vls_lane,$(CHECKS_DIR)/macro_outside,) \
+		> $(CHECKS_DIR)/macro_outside/break.log 2>&1
+	FAULT=supply_open FROM_DIR=$(LANE_DIR) $(call layout_command,flow/break.tcl,vls_lane,$(CHECKS_DIR)/supply_open,) \
+		> $(CHECKS_DIR)/supply_open/break.log 2>&1
+	$(call place_must_fail,sdc_misspelled,misspelled.sdc: ,SDC_FILE=$(CHECKS_DIR)/misspelled.sdc)
+	$(call place_must_fail,sdc_unconstrained,leave ports or endpoints untimed,SDC_FILE=$(CHECKS_DIR)/unconstrained.sdc)
+	$(call place_must_fail,macro_outside,illegal placement)
+	$(call place_must_fail,supply_open,not on their supply net)
+
+# PICTURES
+PICTURE_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef)
+
+doc/images/vls_lane_placed.png: $(LANE_DIR)/7_place.def scripts/picture.py
+	$(PYTHON_EXE) scripts/picture.py --def $< $(PICTURE_LEFS) --png $@ --pixels 800
+
+doc/images/vls_top_placed.png: $(TOP_DIR)/7_place.def $(ABSTRACT_DIR)/vls_lane.lef scripts/picture.py
+	$(PYTHON_EXE) scripts/picture.py --def $< $(PICTURE_LEFS) --lef $(ABSTRACT_DIR)/vls_lane.lef --png $@ --pixels 1000
+
+pictures: doc/images/vls_lane_placed.png doc/images/vls_top_placed.png
+
+# CI FLOW
+# Every step is timed, so that the run can be held to its share of the CI's time
+CI_FLOW_STEPS := setup check-withdrawn synth-lane place-lane equiv-lane lane-abstract synth-top place-top \
+	early-lane early-top check-floorplan test-check-floorplan test-flow-checks test-equiv
+
+ci-flow:
+	@mkdir -p build
+	@rm -f build/ci-flow.times
+	@for step in $(CI_FLOW_STEPS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || exit 1; \
+		printf 'ci-flow: %-22s %5d s\n' $$step $$(( $$(date +%s) - start )) | tee -a build/ci-flow.times; \
+	done
 
 # LATER STAGES
-# Placeholders for the testbench, the reference model, the whole sign-off run and the CI entry point.
+# Placeholders for the testbench, the reference model, the whole sign-off run and the CI entry point
 bench model signoff ci:
 	@echo "make $@: not defined yet" >&2; exit 1
 
 FORCE:
+-include flow/backend.mk

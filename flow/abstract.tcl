@@ -8,7 +8,7 @@ read_db $flow_dir/7_place.odb
 
 # The enable stays free so that the scan ports keep their arcs for the top's shift mode
 set ::flow_scan_free 1
-read_sdc $flow_dir/abstract.sdc
+read_sdc_strictly $flow_dir/abstract.sdc
 source $rc_script
 estimate_parasitics -placement
 

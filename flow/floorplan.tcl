@@ -8,6 +8,13 @@ set grid 0.432
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set die_width [snap $die_width $grid]
 
+# The outline arithmetic assumes the memory's size
+set sram [[ord::get_db] findMaster $sram_master]
+if {abs([$sram getWidth] / double($dbu) - $sram_width) > 0.001
+        || abs([$sram getHeight] / double($dbu) - $sram_height) > 0.001} {
+    error "$sram_master is not $sram_size um, as flow/settings/outline.tcl assumes"
+}
+
 # STANDARD-CELL AREA
 set cell_area 0.0
 set macro_area 0.0
@@ -26,22 +33,12 @@ if {$design eq "vls_top"} {
     set lane [[ord::get_db] findMaster $lane_master]
     set die_height [expr {[$lane getHeight] / double($dbu) + $strip_height}]
 } else {
-    # Cells and taps over the core less the memories and their halos, with about four taps a row
-    lassign $macro_halo halo_x halo_y
-    set blocked 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} continue
-        set blocked [expr {$blocked + ([$master getWidth] / double($dbu) + $halo_x) * ([$master getHeight] / double($dbu) + $halo_y)}]
-    }
-    set tap_per_um [expr {4 * [[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu)}]
+    # The outline comes from the planned cell area; report the height that this netlist would ask for
     set core_width [expr {$die_width - $margin_left - $margin_right}]
-    set core_height [expr {($cell_area / $target_utilization + $blocked) / ($core_width - $tap_per_um / $target_utilization)}]
-    set fitted_height [expr {$core_height + $margin_bottom + $margin_top}]
-    puts [format "floorplan: %.0f%% utilization asks for a die height of %.2f um" [expr {100 * $target_utilization}] $fitted_height]
-    if {$die_height eq ""} {
-        set die_height $fitted_height
-    }
+    set fitted_height [expr {($lane_blocked + $cell_area / $target_utilization)
+        / ($core_width - $tap_area_per_um / $target_utilization) + $margin_bottom + $margin_top}]
+    puts [format "floorplan: %.0f%% utilization asks for a die height of %.2f um, the outline has %.2f um" \
+        [expr {100 * $target_utilization}] $fitted_height $die_height]
 }
 set rows [expr {int(($die_height - $margin_bottom - $margin_top) / $row_height + 0.5)}]
 set die_height [expr {$margin_bottom + $rows * $row_height + $margin_top}]

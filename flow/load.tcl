@@ -4,6 +4,9 @@ set flow_dir $::env(FLOW_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source flow/settings/asap7.tcl
 source flow/settings/$design.tcl
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+}
 
 # Views of hardened blocks: LEF and this corner's Liberty
 set block_lefs {}
@@ -21,8 +24,22 @@ proc read_libraries {} {
     }
 }
 
+# A constraint that matches nothing or fails is an error
+proc read_sdc_strictly {file} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set messages [utl::teeStringEnd]
+    if {$failed} {
+        error "$file: $message"
+    }
+    set warnings [regexp -all -inline -line {^\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
+    if {[llength $warnings]} {
+        error "$file: [expr {[llength $warnings] / 2}] warnings, the first: [lindex $warnings 0]"
+    }
+}
+
 proc read_constraints {} {
-    read_sdc $::sdc_file
+    read_sdc_strictly $::sdc_file
     source $::rc_script
     set_dont_use $::dont_use_cells
 }

@@ -2,6 +2,12 @@ source flow/load.tcl
 load_stage 6_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# CONSTRAINTS
+# Every endpoint and port must be timed before the placement is driven by timing
+if {![check_setup -verbose]} {
+    error "the constraints leave ports or endpoints untimed"
+}
+
 # PORT BUFFERS
 # buffer_ports leaves out the inputs that case analysis holds, such as the scan enable, though they
 # switch between modes: those get a buffer of their own.
@@ -22,9 +28,32 @@ foreach port [all_inputs -no_clocks] {
 global_placement -timing_driven -density $place_density
 
 # LEGALIZATION
-# A legal placement lets the taps, halos and the next stages be judged on real sites
+# A legal placement lets the taps, halos and the next stages be judged on real sites. check_placement
+# also stops at a macro that leaves the die or overlaps another.
 detailed_placement
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+    error "illegal placement: $message"
+}
+
+# SUPPLY
+# check_power_grid follows the shapes only and passes a cell whose supply pin is left open, so every
+# pin is checked as well, the buffers of placement included.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set open {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open]} {
+    error "[llength $open] supply pins are not on their supply net: [lrange $open 0 9]"
+}
 
 # REPORTS
 estimate_parasitics -placement

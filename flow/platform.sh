@@ -51,7 +51,8 @@ fi
 staging=$dest.staging
 rm -rf -- "$staging"
 mkdir -p "$staging"
-(cd "$source_dir" && cp --parents -p -- "${kept[@]}" "$OLDPWD/$staging/")
+staging_path=$(cd "$staging" && pwd)
+(cd "$source_dir" && cp --parents -p -- "${kept[@]}" "$staging_path/")
 printf '%s\n' "$manifest" >"$staging/.manifest"
 printf '%s\n' "$manifest_sum" >"$staging/.manifest.sum"
 if ! verify "$staging"; then

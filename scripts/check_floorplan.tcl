@@ -16,8 +16,8 @@ proc near {value target tolerance} {
 
 # TARGETS
 set targets {
-    vls_lane {width 56 height 154 utilization 0.54 top_layer M6 supply_layers {M1 M2 M5 M6} supply_pins M6}
-    vls_top {width 300 height 188 strip 34 channel 10 max_channel 12 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} supply_pins M9}
+    vls_lane {utilization 0.54 top_layer M6 supply_layers {M1 M2 M5 M6} supply_pins M6}
+    vls_top {aspect 1.6 max_channel 12 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} supply_pins M9}
 }
 set target [dict get $targets $design]
 
@@ -54,10 +54,14 @@ set srams [lmap inst $macros { expr {[[$inst getMaster] getName] eq $sram_master
 set lanes [lmap inst $macros { expr {[[$inst getMaster] getName] eq "vls_lane" ? $inst : [continue]} }]
 
 # OUTLINE
-verdict [near $die_width [dict get $target width] [expr {0.03 * [dict get $target width]}]] outline_width \
-    [format "%.2f um against about %s" $die_width [dict get $target width]]
-verdict [near $die_height [dict get $target height] [expr {0.03 * [dict get $target height]}]] outline_height \
-    [format "%.2f um against about %s" $die_height [dict get $target height]]
+# The die must be the one that flow/settings/outline.tcl derives, so that a stale layout shows
+if {$design eq "vls_lane"} {
+    set want [list $lane_width $lane_height]
+} else {
+    set want [list [expr {round($top_width / 0.432) * 0.432}] $top_height]
+}
+verdict [expr {[near $die_width [lindex $want 0] 0.01] && [near $die_height [lindex $want 1] 0.01]}] outline \
+    [format "%.3f x %.3f um, derived %.3f x %.3f um" $die_width $die_height {*}$want]
 
 # UTILIZATION
 # The outline rests on the synthesized cells and the taps, without fill and decap, over the core less
@@ -75,7 +79,7 @@ foreach inst $cells {
         set tap_area [expr {$tap_area + $area}]
     }
 }
-set blocked 0.0
+set halos {}
 foreach inst $macros {
     set box [$inst getBBox]
     set x0 [expr {max([um [$box xMin]] - $halo_x, [um [$core xMin]])}]
@@ -83,9 +87,29 @@ foreach inst $macros {
     set y0 [expr {max([um [$box yMin]] - $halo_y, [um [$core yMin]])}]
     set y1 [expr {min([um [$box yMax]] + $halo_y, [um [$core yMax]])}]
     if {$x1 > $x0 && $y1 > $y0} {
-        set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
+        lappend halos [list $x0 $y0 $x1 $y1]
     }
 }
+
+# Stacked memories share halo area, so the blocked area is the union of the boxes
+proc union_area {boxes} {
+    set xs [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
+    set ys [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+    set area 0.0
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+                    set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+set blocked [union_area $halos]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set record [open $flow_dir/2_floorplan.area]
 regexp {cell_area ([0-9.]+)} [read $record] -> synthesized_area
@@ -94,7 +118,7 @@ set basis [expr {($synthesized_area + $tap_area) / $free}]
 set placed [expr {$placed_area / $free}]
 if {[dict exists $target utilization]} {
     set aim [dict get $target utilization]
-    verdict [near $basis $aim 0.02] utilization \
+    verdict [near $basis $aim 0.01] utilization \
         [format "%.1f%% at synthesis (aim %.0f%%), %.1f%% placed, of %.0f um2" [expr {100 * $basis}] [expr {100 * $aim}] [expr {100 * $placed}] $free]
 }
 verdict [expr {$placed > 0 && $placed < 0.75}] placed_density [format "%.1f%% placed, under 75%%" [expr {100 * $placed}]]
@@ -176,20 +200,20 @@ if {$design eq "vls_top"} {
         }
     }
     verdict $row_ok lanes_north "R0, flush with the north edge"
-    set channel [dict get $target channel]
     set gaps_ok [expr {[llength $gaps] == 3}]
     foreach gap $gaps {
-        if {!([near $gap $channel 0.5] && $gap <= [dict get $target max_channel])} { set gaps_ok 0 }
+        if {$gap <= 0 || $gap > [dict get $target max_channel]} { set gaps_ok 0 }
     }
-    verdict $gaps_ok lane_channels "channels $gaps um (about $channel, at most [dict get $target max_channel])"
+    verdict $gaps_ok lane_channels "channels $gaps um (at most [dict get $target max_channel])"
     set strip [um [expr {[lindex [lsort -integer [lmap lane $lanes { [$lane getBBox] yMin }]] 0] - [$die yMin]}]]
-    verdict [near $strip [dict get $target strip] 1.5] strip_height [format "%.2f um below the lanes" $strip]
+    verdict [near $strip $strip_height 0.01] strip_height [format "%.2f um below the lanes (want %.2f)" $strip $strip_height]
     set in_strip [lmap inst $macros { expr {[um [[$inst getBBox] yMin]] < $strip - 0.001 ? [$inst getName] : [continue]} }]
     verdict [expr {[llength $in_strip] == 0}] strip_free "macros in the strip: $in_strip"
     set lanes_right [[lindex $lanes end] getBBox]
     set east_of [expr {[llength [lmap sram $srams { expr {[[$sram getBBox] xMin] >= [$lanes_right xMax] ? 1 : [continue]} }]] == 4}]
     verdict $east_of permute_east "memories east of lane 3"
-    verdict [near [expr {$die_width / $die_height}] 1.6 0.1] aspect [format "%.2f:1" [expr {$die_width / $die_height}]]
+    set aim [dict get $target aspect]
+    verdict [near [expr {$die_width / $die_height}] $aim 0.05] aspect [format "%.3f:1 (aim %.1f within 0.05)" [expr {$die_width / $die_height}] $aim]
 }
 
 # PINS

@@ -5,19 +5,16 @@ set ::flow_scan_free 0
 # FLOORPLAN
 # The lanes stand along the north edge above a strip that holds the pin registers and the
 # dispatcher; the die height is the lanes' height plus that strip.
-set die_width 300.0
-set strip_height 34.56
+source flow/settings/outline.tcl
+set die_width $top_width
 set lane_master vls_lane
-set lane_channel 10.0
 set core_margin {1.08 0.54 0.216 1.08} ;# bottom top left right: pins south and east, no rail on the die edge
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # MACROS
 # The permute buffer's two stacked pairs east of lane 3, pins facing the crossbar between them
-set macro_halo {2.0 2.0}
 set macro_columns {west MY east R0}
-set permute_channel 10.0
 set row_min_width 10.0
 
 # PINS

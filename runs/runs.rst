@@ -1,0 +1,97 @@
+Runs
+====
+
+Placement runs at SS, with ideal clocks and placement parasitics. Overflow is the density overflow at the end of
+global placement; no global route has been run yet, so routing overflow and DRC are not measured, and hold is not
+timed before the clock tree. Area is the placed standard-cell and macro area with its utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - State
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - lane
+     - 33af0bd, depth 16, RTL of 23:12
+     - placement
+     - +45.7
+     - 0
+     - not timed
+     - not kept
+     - not routed
+     - 5,355 (66%)
+   * - 001
+     - top
+     - 33af0bd, depth 16, RTL of 23:12
+     - placement
+     - +34.4
+     - 0
+     - not timed
+     - 0.099
+     - not routed
+     - 39,689 (74%)
+   * - 002
+     - lane
+     - 33af0bd, depth 24, fixed width
+     - placement
+     - +40.7
+     - 0
+     - not timed
+     - 0.099
+     - not routed
+     - 6,014 (66%)
+   * - 003
+     - lane
+     - 33af0bd and derived outline, lane RTL of 23:09
+     - placement
+     - +21.7
+     - 0
+     - not timed
+     - not kept
+     - not routed
+     - 6,011 (67%)
+   * - 003
+     - top
+     - 33af0bd and derived outline, top RTL of 23:50
+     - placement
+     - +13.4
+     - 0
+     - not timed
+     - 0.100
+     - not routed
+     - 43,482 (74%)
+   * - 004
+     - lane
+     - copy of the work tree at 00:21, queue pointers wrap at 24
+     - placement, equivalence
+     - +38.3
+     - 0
+     - not timed
+     - 0.099
+     - not routed
+     - 6,020 (67%)
+   * - 004
+     - top
+     - copy of the work tree at 00:21
+     - placement
+     - -6.2
+     - -9.0
+     - not timed
+     - 0.099
+     - not routed
+     - 43,609 (74%)
+
+Records:
+
+* ``001-first-placement.rst``: the first placement of both levels at depth 16.
+* ``002-depth24-fixed-width.rst``: depth 24 on the old outline, which left the top at 1.49:1.
+* ``003-derived-outline.rst``: both levels on the derived outlines.
+* ``004-ci-flow.rst``: the CI flow from a clean copy, with step times and the checks seen to fail.
