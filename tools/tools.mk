@@ -21,3 +21,8 @@ run_layout = $(call layout_command,$(1),$(2),$(3),$(5),$(6)) > $(4) 2>&1 || { ta
 # $(call run_equiv,TOP,FLOW_DIR,NETLIST,SDC,FILES)
 run_equiv = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN) \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
+# $(call run_bench,FILE_LIST,PLUSARGS,LOG): one bench run in the four-state simulator; the simulator's exit code
+# does not tell a failing bench, so the last BENCH line decides
+run_bench = $(POPPY) sim -f $(1) --top vls_tb $(2) +period_ns=1.176 > $(3) 2>&1 || { tail -5 $(3); exit 1; }; \
+	grep '^BENCH' $(3) | tail -1 | grep -q '^BENCH PASS' || { grep -E '^BENCH|FAIL' $(3) | tail -5; exit 1; }
