@@ -20,6 +20,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
+.PHONY: model model-check bench four-state signoff-function ci
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
 	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE
@@ -231,10 +232,44 @@ ci-flow:
 		printf 'ci-flow: %-22s %5d s\n' $$step $$(( $$(date +%s) - start )) | tee -a build/ci-flow.times; \
 	done
 
-# LATER STAGES
-# Placeholders for the testbench, the reference model, the whole sign-off run and the CI entry point
-bench model signoff ci:
-	@echo "make $@: not defined yet" >&2; exit 1
+# REFERENCE MODEL AND TESTBENCH
+# The cases in tests/cases are generated from the kernel sources and committed; model-check holds them to the model
+model:
+	python3 model/gen.py
+
+model-check:
+	python3 model/gen.py --check > build/model-check.log 2>&1 || { tail -20 build/model-check.log; exit 1; }
+
+BENCH_RUNS := workload arith mask reduce permute memory config backpressure reset random+seed=1 random+seed=2
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+build/bench/files.f: designs/vls_top.json FORCE
+	@mkdir -p $(@D)
+	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/vls_top.json"))["files"]))'; \
+		echo sim/fakeram7_256x32.sv; for model in $(KIT_MODELS); do echo "-v $$model"; done; \
+		echo tb/vls_tb.sv; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+bench: build/bench/files.f
+	@for run in $(BENCH_RUNS); do \
+		plusargs="+test=$${run%%+*}"; case $$run in *+seed=*) plusargs="$$plusargs +seed=$${run##*=}";; esac; \
+		log=build/bench/$$run.log; \
+		$(call run_bench,build/bench/files.f,$$plusargs,$$log); \
+		echo "bench: $$run $$(grep -E '^(FIGURE|BENCH)' $$log | tail -2 | tr '\n' ' ')"; \
+	done
+
+# A short four-state run through reset pulses in mid-traffic: the bench fails on any unknown control output
+four-state: build/bench/files.f
+	$(call run_bench,build/bench/files.f,+test=reset,build/bench/four-state.log)
+	@echo "four-state: reset run passes with no unknown control output"
+
+# SIGN-OFF OF THE FUNCTION
+signoff-function:
+	signoff run signoff/vls_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
+
+# CI ENTRY POINT
+ci: model-check ci-flow signoff-function four-state
 
 FORCE:
 -include flow/backend.mk
