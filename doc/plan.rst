@@ -321,3 +321,119 @@ counters are gated. All registers use synchronous reset, because ASAP7's scan fl
 
 Every flop becomes a scan flop. Each lane has four chains and the top four, 20 at the top's ports, each within 10% of
 the mean length, and every chain starts and ends at a top register beside the east-edge scan pins.
+
+The clock tree of a lane runs from its ``clk`` pin to its registers, clock gates and the four macros' clock pins,
+which hang on the register tree rather than on a tree of their own, so that the macros are not clocked ahead of the
+flops that feed them. The top's tree drives its own registers, the permute macros and the four lanes' ``clk`` pins,
+and is balanced against the lanes' insertion delay as their timing views give it. Each lane view is written in a
+session with one corner loaded, from an SDC without ``set_driving_cell``, because with several corners loaded the fast
+view takes the slow clock-to-output and hides hold misses at the top.
+
+Size
+----
+
+We counted cells at the first synthesis and then set ``LANE_QUEUE_DEPTH`` as the plan asks, nearest to 121,000
+placed cells among the depths from 12 to 24 at which the model's workload holds 90%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Lane cells
+     - Block (4 lanes + top of 26,458)
+     - Workload (model)
+   * - 12
+     - 19,718
+     - 105,330
+     - 90.3%
+   * - 16
+     - 20,867
+     - 109,926
+     - 92.5%
+   * - 24
+     - 23,711
+     - 121,302
+     - 92.5%
+
+A queue entry costs about 350 cells at this size. Depth 24 comes nearest and was chosen. The top is larger than its
+estimate (about 27,000 against 17,000), mostly because the four sequencers, the layout table and the store buffers
+of 8 beats a lane cost more than planned. Neither count is padded or cut.
+
+Floorplan
+---------
+
+The lane and the top are sized together, because the top is four lanes wide. The lane holds its cells at 54%
+utilization (standard-cell area with taps, without fill or decap, over the core less the memories and their halos),
+and the top, four lanes and three channels wide and a lane and the strip tall, stays near 1.6:1. Both conditions are
+arithmetic in ``flow/settings/outline.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - lane standard-cell area at the floorplan, depth 24
+     - 3,890.8 um2
+   * - taps, three 0.108 x 0.27 um cells a row
+     - 0.324 um2 per um of core height
+   * - lane core margins (bottom, top, sides)
+     - 1.08, 0.54, 0.216 um
+   * - memory, halo
+     - 8.36 x 42.0 um, 2.0 um
+   * - channel between lanes (23 steps of the 0.432 um grid)
+     - 9.936 um
+   * - permute region: channel, two memory columns, crossbar
+     - 10.0 + 2 x 8.36 + 18.64 = 45.36 um
+   * - strip below the lanes
+     - 34.56 um
+
+Each stacked pair stands against a side and the north edge, so each column blocks (8.36 + 2.0 - 0.216) x
+(84.0 + 2.0 - 0.54) = 866.9 um2 of the core, 1,733.8 um2 for both. For a lane core of x by y um:
+
+- utilization: x y = 1733.8 + (3890.8 + 0.324 y) / 0.54, so y (x - 0.6) = 8939.0;
+- aspect: 4 (x + 0.432) + 3 x 9.936 + 45.36 = 1.6 (y + 1.62 + 34.56), so y = 2.5 x + 11.88.
+
+Together they give x = 57.78 um. We round the lane width to the grid, 58.32 um, and take the height from utilization
+alone, 578 rows, so the lane is 58.32 x 157.68 um (9,196 um2) and the top 308.45 x 192.24 um (59,296 um2), 1.604:1.
+The plan's first sizes (56 x 154 and 300 x 188 um) assumed a smaller lane.
+
+- Lane: the two memory columns stand flush with the west and east edges in the northern part, the west column
+  mirrored (MY) and the east column at R0, so that every macro's pin edge faces the operand logic between them. The
+  queue, port registers and the multiply-accumulate fill the southern part near the pins. All lane pins are on the
+  south edge on M5 (M3 too), in groups that face the top's units that drive or read them.
+- Top: the four lanes stand in a row along the north edge, all at R0 and 9.9 um apart. East of lane 3 stand the
+  permute macros in two columns under the same orientation rule, with the crossbar and reduction tree between them.
+  The strip below the lanes holds the rest of the top's logic and no macro, so its west-east buses can use M2, M4 and
+  M6 over their full length. Every wide interface sits on the south edge on M5 in the load-store unit's order (for
+  each byte: load data, load strobe, store data, store strobe), then the load and store handshakes, then the
+  instruction and result pins at the east end. Clock, reset and test pins are on the east edge on M4.
+- Routing layers: lanes M1 to M6, the top M1 to M7, and M8 and M9 carry only power.
+
+Lane port budgets
+-----------------
+
+Every lane input is registered next to its pin and every lane output leaves straight from a register. The top
+registers its own side of each signal too, so a boundary path is the top's flop, the top's logic, the wire to the lane
+and then only a buffer inside the lane. We give the lane a quarter of the period, 296 ps, of which the setup
+uncertainty takes 35 ps: the port buffer, a short wire and the flop's setup on an input, and clock-to-output, the
+inverter behind ASAP7's QN-only scan flop and the port buffer on an output. The top's side is the rest, so the lane's
+SDC has input and output delays of 880 ps (0 ps minimum), counted from the mean clock arrival at the lane's registers.
+``scan_en`` is not registered, since it reaches every flop and clock gate through a buffer tree, and keeps half of
+the period (input delay 590 ps). In shift mode every lane port gets 5 ns on each side. On the first placement the
+lane used 115 ps on its worst input and 149 ps on its worst output.
+
+Power grid and IR drop
+----------------------
+
+Each lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6, and the macros reach the grid through
+the straps that cross them. The top adds M7 straps that reach the lanes' M6 pins and a mesh on M8 and M9, fed at the
+bump positions given as ``[power] sources`` in the top's sign-off configuration. The 3% static drop is shared out as
+1.0% inside a lane and 2.0% from the bumps to the lane pins and the strip, with 1.2 mW added for each macro at full
+read rate. Between M6 and M7 and between M8 and M9 the via arrays use a wider cut pitch than the grid generator's
+default, because the default breaks the kit's via spacing rules.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. Freeze is declared here, with its commit, once the routed levels have been through
+sign-off and the last RTL changes that those runs call for have landed.
