@@ -238,6 +238,7 @@ model:
 	python3 model/gen.py
 
 model-check:
+	@mkdir -p build
 	python3 model/gen.py --check > build/model-check.log 2>&1 || { tail -20 build/model-check.log; exit 1; }
 
 BENCH_RUNS := workload arith mask reduce permute memory config backpressure reset random+seed=1 random+seed=2
