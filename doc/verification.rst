@@ -58,9 +58,20 @@ that each one covers are listed in ``tests/cases/README.rst``. Seen from the por
      - random mixes under moderate back-pressure
    * - ``+test=reset``
      - result 5/2, store 6/3, load 4/1
-     - three reset pulses (1, 2 and 25 cycles) in mid-traffic and the reset timeline
+     - four reset pulses (1, 2, 25 and 3 cycles) in mid-traffic and the reset timeline, the last one starting in
+       the cycle in which decode takes a packet from the full instruction queue
 
 A pattern *p*/*l* holds the input low in the first *l* cycles of every *p*.
+
+A few kernels aim at control paths that ordinary traffic seldom reaches:
+
+- ``mask_chain`` (``mask``) puts a mask read that must wait for an older writer of v0 still in flight into every
+  entry of the lane queue.
+- ``maxu_lane_partial`` (``reduce``) gives lane 0 a ``vredmaxu.vs`` partial whose largest element is not the first.
+- ``barrier_timeout_lane0`` (``config``) times a barrier out with lane 0 as the only missing lane.
+- ``result_queue_full`` (``backpressure``) makes configuration reads wait for room in the full result queue.
+- ``after_pop_pulse`` (``reset``) follows a pulse that starts as decode takes a packet from the full instruction
+  queue, so only the reset holds ``instr_ready`` low in cycle k+1.
 
 A run prints one line per kernel, the figure where the run has one, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason. The reason of a mismatch gives the time *t*, the port, the expected and the received
@@ -210,3 +221,22 @@ What the bench does not check
   cases.
 - The bench runs without delays. Timing is left to static timing analysis.
 - The 90% bar on the figure is a sign-off goal and is not checked by the bench.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic. On its default draw the first
+bench caught 26 and 18 of them. We answered each survivor with a kernel (``result_queue_full``,
+``barrier_timeout_lane0``, ``maxu_lane_partial``, ``after_pop_pulse`` and ``mask_chain``), and the re-run catches
+30 and 19.
+
+One survivor remains, and we list it as a known miss. It holds the chaining scoreboard's allocation strobe high for
+one entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``). It only changes behaviour when
+that lane's queue is full with the entry at the head still waiting for a row read. No test has reached that state:
+the queue can fill only about five cycles after the head's predecessor has left, and with nothing older in flight no
+write-back holds up the head's reads, so at most four reads finish first. The cycle model agrees, since full queues
+occur in ``backpressure`` and in six further seeds with heavy back-pressure, but never with the head still reading.
+We have not proved the state unreachable, so the survivor stays listed.
+
+The ``after_pop_pulse`` reset event is placed by its cycle alone (``after=251``), so it must be recomputed from a
+model run without the pulse whenever the traffic ahead of it changes.
