@@ -54,6 +54,7 @@
       "rtl/vls_store_shuffle.sv",
       "rtl/vls_top.sv",
       "rtl/vls_unshuffle.sv",
+      "rtl/vls_scan_ports.sv",
       "tb/vls_tb.sv"
     ],
     "inc": [],

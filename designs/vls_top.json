@@ -30,6 +30,7 @@
     "rtl/vls_reduce.sv",
     "rtl/vls_reset.sv",
     "rtl/vls_result_queue.sv",
+    "rtl/vls_scan_ports.sv",
     "rtl/vls_sequencer.sv",
     "rtl/vls_shuffle.sv",
     "rtl/vls_slice.sv",

@@ -49,8 +49,17 @@ module vls_top (
     .out_block(out_block)
   );
 
-  // Scan chains are stitched in the layout.
-  assign scan_out = 20'd0;
+  // SCAN PORTS
+  logic [15:0] lane_scan_in;
+  logic [15:0] lane_scan_out;
+
+  vls_scan_ports u_scan_ports (
+    .clk(clk_core),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lane_scan_in(lane_scan_in),
+    .lane_scan_out(lane_scan_out)
+  );
 
   // LANE CONNECTIONS
   logic [3:0] uop_valid;
@@ -69,7 +78,6 @@ module vls_top (
   logic [3:0][63:0] perm_in_data;
   logic [3:0] red_valid;
   logic [3:0][31:0] red_data;
-  logic [3:0][3:0] lane_scan_out;
 
   // DISPATCHER
   logic perm_phase;
@@ -243,8 +251,8 @@ module vls_top (
     .clk(clk_core),
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    .scan_out(lane_scan_out[0]),
+    .scan_in(lane_scan_in[3:0]),
+    .scan_out(lane_scan_out[3:0]),
     .lane_id(2'd0),
     .uop_valid(uop_valid[0]),
     .uop_data(uop_data[0]),
@@ -268,8 +276,8 @@ module vls_top (
     .clk(clk_core),
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    .scan_out(lane_scan_out[1]),
+    .scan_in(lane_scan_in[7:4]),
+    .scan_out(lane_scan_out[7:4]),
     .lane_id(2'd1),
     .uop_valid(uop_valid[1]),
     .uop_data(uop_data[1]),
@@ -293,8 +301,8 @@ module vls_top (
     .clk(clk_core),
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    .scan_out(lane_scan_out[2]),
+    .scan_in(lane_scan_in[11:8]),
+    .scan_out(lane_scan_out[11:8]),
     .lane_id(2'd2),
     .uop_valid(uop_valid[2]),
     .uop_data(uop_data[2]),
@@ -318,8 +326,8 @@ module vls_top (
     .clk(clk_core),
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    .scan_out(lane_scan_out[3]),
+    .scan_in(lane_scan_in[15:12]),
+    .scan_out(lane_scan_out[15:12]),
     .lane_id(2'd3),
     .uop_valid(uop_valid[3]),
     .uop_data(uop_data[3]),
