@@ -156,7 +156,7 @@ early-lane: $(LANE_DIR)/7_place.def
 	$(call early_signoff,signoff/vls_lane.toml,$(LANE_DIR)/7_place.def,$(LANE_DIR)/early.log)
 
 early-top: $(TOP_DIR)/7_place.def lane-abstract
-	$(call early_signoff,signoff/vls_top.toml,$(TOP_DIR)/7_place.def,$(TOP_DIR)/early.log)
+	$(call early_signoff,signoff/vls_top.toml -D lane_views=$(ABSTRACT_DIR),$(TOP_DIR)/7_place.def,$(TOP_DIR)/early.log)
 
 # EQUIVALENCE
 # The placed lane, after the scan swap, against its RTL in functional mode
@@ -274,3 +274,4 @@ ci: model-check ci-flow signoff-function four-state
 
 FORCE:
 -include flow/backend.mk
+-include flow/backend_top.mk

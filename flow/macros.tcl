@@ -57,12 +57,16 @@ if {$design eq "vls_top"} {
     set west_x $die_left
 }
 set east_x [expr {$die_right - $sram_width}]
+# Each memory's y lies on the 48 nm M4 track grid, or its pins miss the tracks. The two memories of a stack stand
+# 96 nm apart, because the upper one's lowest pin is too close to the lower one's M4 obstruction when they abut.
+set stack_gap 0.096
 foreach {side orientation} $macro_columns parent [lsort [dict keys $pairs]] {
     set x [expr {$side eq "west" ? $west_x : $east_x}]
     set y $die_top
     foreach sram [dict get $pairs $parent] {
-        set y [expr {$y - $sram_height}]
+        set y [snap_down [expr {$y - $sram_height}] 0.048]
         place_fixed $sram $x $y $orientation
+        set y [expr {$y - $stack_gap}]
     }
 }
 

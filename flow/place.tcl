@@ -20,8 +20,10 @@ foreach port [all_inputs -no_clocks] {
         set cell [get_cells [[[lindex $loads 0] getInst] getName]]
         if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
     }
+    # Bus brackets in a buffer's name read back from SPEF as a bus bit, which leaves the net unannotated
+    set plain [string map {[ _ ] _} $name]
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer \
-        -buffer_name input_$name -net_name ${name}_buffered
+        -buffer_name input_$plain -net_name ${plain}_buffered
 }
 
 # GLOBAL PLACEMENT

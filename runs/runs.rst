@@ -88,6 +88,36 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0.099
      - not routed
      - 43,609 (74%)
+   * - 005
+     - lane
+     - placement of 23:15 on the old outline, memories moved by hand
+     - routing, sign-off of timing and layout
+     - +37.3
+     - 0
+     - +3.3 ps
+     - 0 (global route)
+     - 2 at sign-off (M4 spacing)
+     - 5,574 (69%)
+   * - 006
+     - lane
+     - placement of 00:20, queue pointers wrap at 24, memories moved by hand
+     - routing, sign-off of timing, layout and gate simulation
+     - +84.2
+     - 0
+     - -0.1 ps (FF)
+     - 0 (global route)
+     - 0
+     - 6,286 (70%)
+   * - 007
+     - lane
+     - as 006, with hold repaired on the extracted routes
+     - GDS, whole sign-off
+     - +67.3
+     - 0
+     - +7.8 ps (FF)
+     - 0 (global route)
+     - 0
+     - 6,325 (71%)
 
 Records:
 
@@ -95,3 +125,6 @@ Records:
 * ``002-depth24-fixed-width.rst``: depth 24 on the old outline, which left the top at 1.49:1.
 * ``003-derived-outline.rst``: both levels on the derived outlines.
 * ``004-ci-flow.rst``: the CI flow from a clean copy, with step times and the checks seen to fail.
+* ``005-lane-backend-bringup.rst``: the lane's first pass from placement to GDS, and the five faults it found.
+* ``006-lane-extracted-hold.rst``: hold on the input ports after routing, repaired on extracted parasitics.
+* ``007-lane-signoff.rst``: the whole sign-off of the routed lane.

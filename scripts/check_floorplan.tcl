@@ -176,8 +176,12 @@ set sram_heights {}
 foreach x $centres {
     set column [lmap sram $srams { expr {abs(([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2 - $x) < 2 ? $sram : [continue]} }]
     set boxes [lsort -integer -index 0 [lmap sram $column { list [[$sram getBBox] yMin] [[$sram getBBox] yMax] }]]
-    set stacked [expr {[llength $boxes] == 2 && [lindex $boxes 0 1] == [lindex $boxes 1 0] && [lindex $boxes 1 1] == [$die yMax]}]
-    verdict $stacked "stack at x [format %.1f [um $x]]" "[llength $boxes] memories, abutting and flush with the north edge"
+    # A stack keeps 96 nm between its memories and may stand up to one 48 nm track below the north edge
+    set gap [expr {[llength $boxes] == 2 ? [lindex $boxes 1 0] - [lindex $boxes 0 1] : -1}]
+    set top_gap [expr {[$die yMax] - [lindex $boxes end 1]}]
+    set stacked [expr {[llength $boxes] == 2 && $gap >= 0.096 * $dbu && $gap <= 0.2 * $dbu && $top_gap < 0.048 * $dbu}]
+    verdict $stacked "stack at x [format %.1f [um $x]]" \
+        [format "%d memories, %.3f um apart, %.3f um below the north edge" [llength $boxes] [um $gap] [um $top_gap]]
 }
 if {$design eq "vls_lane"} {
     set left [lindex [lsort -integer [lmap sram $srams { [$sram getBBox] xMin }]] 0]

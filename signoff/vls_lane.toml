@@ -81,5 +81,5 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 
 [files]
 synth = "build/flow-lane/1_synth.v"
-def = "build/flow-lane/final.def"
-gds = "build/flow-lane/final.gds"
+def = "build/backend-lane/final.def"
+gds = "build/backend-lane/final.gds"

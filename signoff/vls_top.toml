@@ -1,6 +1,10 @@
 include = "signoff/vls_top.limits.toml"
 design = "designs/vls_top.json"
 
+# The lane views come from the routed lane; the early check of the placed top takes the placed lane's views
+[vars]
+lane_views = "build/backend-lane/abstract"
+
 # MODES
 [[mode]]
 name = "func"
@@ -36,9 +40,9 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "vls_lane"
-lef = "build/flow-lane/abstract/vls_lane.lef"
-gds = "build/flow-lane/final.gds"
-lib = { slow = "build/flow-lane/abstract/vls_lane_SS.lib", typical = "build/flow-lane/abstract/vls_lane_TT.lib", fast = "build/flow-lane/abstract/vls_lane_FF.lib" }
+lef = "$lane_views/vls_lane.lef"
+gds = "build/backend-lane/final.gds"
+lib = { slow = "$lane_views/vls_lane_SS.lib", typical = "$lane_views/vls_lane_TT.lib", fast = "$lane_views/vls_lane_FF.lib" }
 
 [platform]
 lef = [
