@@ -92,7 +92,12 @@ place-top: $(TOP_DIR)/7_place.def
 $(LANE_DIR)/abstract.sdc: $(call hashed,constraints/vls_lane.func.sdc)
 	grep -v '^[[:space:]]*set_driving_cell' constraints/vls_lane.func.sdc > $@
 
-ABSTRACT_INPUTS := $(call hashed,$(LANE_DIR)/7_place.odb $(LANE_DIR)/abstract.sdc flow/abstract.tcl $(FLOW_COMMON))
+# The placed lane's chains are stitched before its views are written, because the top's tail registers time
+# the lanes' scan outputs in both modes.
+$(LANE_DIR)/8_stitch.odb: $(call hashed,$(LANE_DIR)/7_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) flow/settings/vls_lane.tcl)
+	$(call run_layout,flow/scan_stitch.tcl,vls_lane,$(LANE_DIR),$(LANE_DIR)/8_stitch.log,)
+
+ABSTRACT_INPUTS := $(call hashed,$(LANE_DIR)/8_stitch.odb $(LANE_DIR)/abstract.sdc flow/abstract.tcl $(FLOW_COMMON))
 $(ABSTRACT_DIR)/vls_lane_SS.lib $(ABSTRACT_DIR)/vls_lane.lef &: $(ABSTRACT_INPUTS)
 	$(call run_layout,flow/abstract.tcl,vls_lane,$(LANE_DIR),$(LANE_DIR)/abstract_SS.log,,SS)
 $(ABSTRACT_DIR)/vls_lane_TT.lib: $(ABSTRACT_INPUTS)

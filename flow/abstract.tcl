@@ -4,7 +4,8 @@ file mkdir $out
 
 # One corner in this session, so that each view keeps its own clock-to-output
 read_libraries
-read_db $flow_dir/7_place.odb
+# The stitched lane, so that the scan ports have arcs for the top's tail registers
+read_db $flow_dir/8_stitch.odb
 
 # The enable stays free so that the scan ports keep their arcs for the top's shift mode
 set ::flow_scan_free 1
