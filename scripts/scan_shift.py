@@ -159,14 +159,15 @@ def main():
     stub = write_stubs(text + blocks, defined, args.top, work)
     bench = write_bench(ports, args.top, args.clock, holds, chains, cycles, patterns, work)
 
-    compiled = (work / "scan_shift.vvp").resolve()
-    sources = [str(bench), os.path.abspath(args.netlist), *map(os.path.abspath, args.block_netlist), str(stub)]
-    sources += [os.path.abspath(model) for model in args.macro_model] + [str(model) for model in models]
-    build = subprocess.run(["iverilog", "-g2012", "-o", str(compiled), *sources],
-                           capture_output=True, text=True)
-    if build.returncode:
-        sys.exit("scan shift: compile failed\n" + build.stderr[-4000:])
-    run = subprocess.run(["vvp", "-n", str(compiled)], cwd=work, capture_output=True, text=True)
+    # The simulator's command line comes from the make include of the tools
+    simulator = os.environ.get("SCAN_SIMULATOR", "").split()
+    if not simulator:
+        sys.exit("scan shift: SCAN_SIMULATOR is not set")
+    sources = [str(bench.resolve()), os.path.abspath(args.netlist), *map(os.path.abspath, args.block_netlist),
+               str(stub.resolve())]
+    sources += [os.path.abspath(model) for model in args.macro_model] + [str(model.resolve()) for model in models]
+    run = subprocess.run([*simulator, *sources, "--top", "scan_shift_bench"], cwd=work, capture_output=True,
+                         text=True)
     if run.returncode:
         sys.exit("scan shift: simulation failed\n" + run.stdout[-2000:] + run.stderr[-2000:])
 
