@@ -67,7 +67,14 @@ A few kernels aim at control paths that ordinary traffic seldom reaches:
 
 - ``mask_chain`` (``mask``) puts a mask read that must wait for an older writer of v0 still in flight into every
   entry of the lane queue.
+- ``mask_chain_far`` (``mask``) does the same with the mask read three micro-ops behind the writer of v0, which
+  itself waits for its source.
+- ``vs1_chain`` (``arith``) puts a vs1 read right behind its writer into every entry of the lane queue, for v9 and
+  for v1.
+- ``shift_by_byte`` (``arith``) shifts ones left by 8 at SEW 32 and 16, so every bit above bit 7 crosses a byte.
 - ``maxu_lane_partial`` (``reduce``) gives lane 0 a ``vredmaxu.vs`` partial whose largest element is not the first.
+- ``minu_quad`` (``reduce``) gives lane 0 a ``vredminu.vs`` at SEW 8 whose two pair minima (0x13 and 0x05) compare
+  the wrong way without bit 4.
 - ``barrier_timeout_lane0`` (``config``) times a barrier out with lane 0 as the only missing lane.
 - ``result_queue_full`` (``backpressure``) makes configuration reads wait for room in the full result queue.
 - ``after_pop_pulse`` (``reset``) follows a pulse that starts as decode takes a packet from the full instruction
@@ -227,16 +234,41 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic. On its default draw the first
 bench caught 26 and 18 of them. We answered each survivor with a kernel (``result_queue_full``,
-``barrier_timeout_lane0``, ``maxu_lane_partial``, ``after_pop_pulse`` and ``mask_chain``), and the re-run catches
-30 and 19.
+``barrier_timeout_lane0``, ``maxu_lane_partial``, ``after_pop_pulse`` and ``mask_chain``), and the re-run caught
+30 and 19. The scan head and tail registers have since changed the draw, and the bench now catches 29 and 18.
 
-One survivor remains, and we list it as a known miss. It holds the chaining scoreboard's allocation strobe high for
-one entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``). It only changes behaviour when
-that lane's queue is full with the entry at the head still waiting for a row read. No test has reached that state:
-the queue can fill only about five cycles after the head's predecessor has left, and with nothing older in flight no
+Three survivors of the top's draw remain. The first holds the chaining scoreboard's allocation strobe high for one
+entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``). It only changes behaviour when that
+lane's queue is full with the entry at the head still waiting for a row read. No test has reached that state: the
+queue can fill only about five cycles after the head's predecessor has left, and with nothing older in flight no
 write-back holds up the head's reads, so at most four reads finish first. The cycle model agrees, since full queues
 occur in ``backpressure`` and in six further seeds with heavy back-pressure, but never with the head still reading.
-We have not proved the state unreachable, so the survivor stays listed.
+We have not proved the state unreachable, so the survivor stays listed. The other two also survive the cases from
+before the lane kernels below, and we have not answered them:
+
+- bit 2 of the scan head register stuck at 1 (``vls_scan_ports.sv``), which shows only as a constant 1 on
+  ``scan_out[2]``, a pin that the bench checks only for unknown values;
+- the ``vrgather.vv`` assembly register in ``vls_permute.sv`` loaded on every fetch (``fetched && gather`` with
+  ``gather`` stuck at 1), which we have not analysed.
+
+The lane's own sign-off draws its mutants over the lane's modules and tests them on lane 0 inside the top's bench.
+Its default draw left 25 of 30 and 18 of 20 caught. The kernels ``shift_by_byte``, ``vs1_chain``,
+``mask_chain_far`` and ``minu_quad`` answer five survivors, and the re-run catches 29 and 19. The two left cannot
+be reached from the top's ports, and we list them as known misses.
+
+- The SEW 16 match of the element read (``vls_lane_execute.sv``, ``element0``) with SEW bit 1 stuck at 0 differs
+  only for a ``READ_ELEM`` micro-op with SEW code 3. The sequencer adds one to SEW only for the vs1 read of a
+  widening reduction, and decode rejects a widening reduction at SEW 32 and any vtype with SEW code 3, so no lane
+  ever receives such a micro-op.
+- The clock enable of the write-back row register (``vls_lane_writeback.sv``) stuck at 1 also loads the register in
+  cycles without a writing micro-op. The write-back inputs hold the last micro-op then, so the load repeats its merge,
+  and the result differs only if that merge started from the old row and the old-row buffer has been refilled since.
+  The buffer is three rows deep and a destination read is granted only once the micro-op of the previous one has
+  issued, so the slot is refilled only after the next micro-op of the row has written back. A row that starts from the
+  register is written whole by its own micro-ops, because the dispatcher sets ``rd_vd`` for every row with a byte left
+  out and the load strobes cover every body byte. Micro-ops that write nothing sit between rows, except the
+  ``PERM_OUT`` of ``vrgather.vv``, which enables no byte. The enable therefore only saves power. The sign-off cannot
+  prove this, because at the lane's own ports any micro-op sequence is allowed.
 
 The ``after_pop_pulse`` reset event is placed by its cycle alone (``after=251``), so it must be recomputed from a
 model run without the pulse whenever the traffic ahead of it changes.
