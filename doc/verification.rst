@@ -247,7 +247,9 @@ We have not proved the state unreachable, so the survivor stays listed. The othe
 before the lane kernels below, and we have not answered them:
 
 - bit 2 of the scan head register stuck at 1 (``vls_scan_ports.sv``), which shows only as a constant 1 on
-  ``scan_out[2]``, a pin that the bench checks only for unknown values;
+  ``scan_out[2]``, a pin that the bench checks only for unknown values. The bench cannot expect a value there,
+  because in the netlists that the sign-off also simulates, ``scan_out`` carries the last flop of a stitched chain in
+  functional mode. The scan shift check of the layout covers these registers instead;
 - the ``vrgather.vv`` assembly register in ``vls_permute.sv`` loaded on every fetch (``fetched && gather`` with
   ``gather`` stuck at 1), which we have not analysed.
 
