@@ -119,6 +119,17 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0
      - 6,325 (71%)
 
+   * - 008
+     - lane
+     - commit 88433ee, the committed flow with no hand fix, memories on the M4 track grid
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +51.7
+     - 0
+     - +10.2 ps (FF)
+     - 0 (global route)
+     - 0
+     - 6,271 (70%)
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -128,3 +139,4 @@ Records:
 * ``005-lane-backend-bringup.rst``: the lane's first pass from placement to GDS, and the five faults it found.
 * ``006-lane-extracted-hold.rst``: hold on the input ports after routing, repaired on extracted parasitics.
 * ``007-lane-signoff.rst``: the whole sign-off of the routed lane.
+* ``008-lane-signoff-pass.rst``: the lane rebuilt by the committed flow, and its passing sign-off.

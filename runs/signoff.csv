@@ -1,0 +1,14 @@
+name,figure,value
+vls_lane,bench_sustained_pct,92.5
+vls_lane,cell_area_um2,4866.7
+vls_lane,core_area_um2,9034
+vls_lane,die_area_um2,9195.9
+vls_lane,excepted_endpoints,0
+vls_lane,exceptions,2
+vls_lane,hold_slack_ns,0.010166
+vls_lane,period_ns,1.176
+vls_lane,power_mw,21.1099
+vls_lane,setup_slack_ns,0.051654
+vls_lane,synth_cells,23815
+vls_lane,timed_endpoints,28530
+vls_lane,wire_length_um,193683
