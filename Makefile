@@ -20,7 +20,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
-.PHONY: model model-check bench four-state signoff-function ci
+.PHONY: model model-check bench four-state signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
+	test-check-size
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
 	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE
@@ -273,6 +274,35 @@ four-state: build/bench/files.f
 # SIGN-OFF OF THE FUNCTION
 signoff-function:
 	signoff run signoff/vls_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
+
+# WHOLE SIGN-OFF
+# Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
+# own checks. Every step runs even after a failure, and the target fails if any of them did.
+SIGNOFF_STEPS := finish-lane check-scan-final signoff-lane-whole finish-top scan-top flat-timing-top signoff-top-whole \
+	check-size four-state check-floorplan
+
+signoff-lane-whole: finish-lane
+	signoff run signoff/vls_lane.toml
+
+signoff-top-whole: finish-top
+	$(MAKE) --no-print-directory SIGNOFF_LANE_REPORT=build/signoff/vls_lane/report.json \
+		SIGNOFF_TOP_OUT=build/signoff/vls_top signoff-top
+
+check-size: build/backend-lane/final.v build/backend-top/final.v
+	python3 scripts/check_size.py --lane build/backend-lane/final.v --top build/backend-top/final.v
+
+# The check must fail on a copy of the lane whose cells are all turned to SLVT
+test-check-size: build/backend-lane/final.v build/backend-top/final.v
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/backend-lane/final.v > build/backend-lane/all_slvt.v
+	if python3 scripts/check_size.py --lane build/backend-lane/all_slvt.v --top build/backend-top/final.v \
+		> build/backend-lane/all_slvt.log; then echo "test-check-size: an all-SLVT lane passed" >&2; exit 1; fi
+	grep '^FAIL slvt_vls_lane' build/backend-lane/all_slvt.log
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
 ci: model-check ci-flow signoff-function four-state

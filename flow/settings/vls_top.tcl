@@ -27,11 +27,22 @@ set rail_pitch 0.54
 set straps {
     M5 0.12 0.072 2.16 1.5
     M6 0.288 0.096 4.32 1.504
-    M7 0.544 0.096 10.8 2.0
-    M8 1.6 1.0 21.6 4.0
-    M9 1.6 1.0 21.6 4.0
+    M7 0.544 0.096 5.4 2.0
+    M8 1.6 1.0 10.8 4.0
+    M9 1.6 1.0 10.8 4.0
 }
 set cut_pitch {M6-M7 0.078 M8-M9 0.114}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+# The clock mux drives the tree; memories hang on leaves that it feeds through buffers alone
+set clock_root u_clock_mux.u_select
+
+# BUMPS
+# Seven columns 44 um apart and eight rows 24 um apart, VDD and VSS in alternate rows, so that each
+# supply has a bump every 44 by 48 um
+set bump_columns 7
+set bump_rows 8
+set bump_pad 16.0

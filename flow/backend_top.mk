@@ -1,0 +1,131 @@
+# TOP BACKEND
+# The top from synthesis to GDS on the routed lane, in a folder of its own
+BACKEND_TOP_DIR ?= build/backend-top
+ROUTED_LANE_DIR ?= build/backend-lane
+ROUTED_LANE_VIEWS := $(ROUTED_LANE_DIR)/abstract
+TOP_VIEW_HASHES := $(call hashed,$(ROUTED_LANE_VIEWS)/vls_lane.lef \
+	$(foreach corner,$(CORNERS),$(ROUTED_LANE_VIEWS)/vls_lane_$(corner).lib))
+TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl flow/corners.tcl flow/top_corners.tcl
+SIGNOFF_TOP_OUT ?= $(BACKEND_TOP_DIR)/signoff
+SIGNOFF_TOP_ARGS ?=
+
+.PHONY: synth-top-backend place-top-backend scan-top cts-top route-top finish-top test-scan-shift-top \
+	flat-timing-top test-flat-timing-top signoff-top
+
+# SYNTHESIS AND PLACEMENT
+$(BACKEND_TOP_DIR)/synth.vars: FORCE
+	@mkdir -p $(@D)
+	@echo 'SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN)' | cmp -s - $@ || echo 'SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN)' > $@
+
+$(BACKEND_TOP_DIR)/1_synth.v: $(call hashed,$(PLATFORM_STAMP) $(BACKEND_TOP_DIR)/synth.vars) \
+		$(call hashed,$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib) \
+		$(call hashed,$(TOP_RTL) tools/synth.tcl constraints/vls_top.func.sdc constraints/derates.sdc)
+	$(call run_synth,vls_top,$(TOP_RTL),constraints/vls_top.func.sdc,$(BACKEND_TOP_DIR),vls_lane,$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib)
+	cp $(BACKEND_TOP_DIR)/synth.v $@
+
+$(eval $(call layout_stages,$(BACKEND_TOP_DIR),vls_top,$(ROUTED_LANE_VIEWS),$(TOP_VIEW_HASHES)))
+
+synth-top-backend: $(BACKEND_TOP_DIR)/1_synth.v
+place-top-backend: $(BACKEND_TOP_DIR)/7_place.def
+
+# SCAN
+# The lane's chain file gives the length of the chains that pass through the lanes
+$(BACKEND_TOP_DIR)/8_stitch.odb $(BACKEND_TOP_DIR)/8_stitch.v $(BACKEND_TOP_DIR)/scan_chains.txt &: \
+		$(call hashed,$(BACKEND_TOP_DIR)/7_place.odb $(ROUTED_LANE_DIR)/scan_chains.txt flow/top_stitch.tcl $(TOP_BACKEND_COMMON))
+	LANE_CHAINS=$(ROUTED_LANE_DIR)/scan_chains.txt \
+		$(call run_layout,flow/top_stitch.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/8_stitch.log,$(ROUTED_LANE_VIEWS))
+
+# A shift through all 20 chains, the top's netlist with the lane's netlist under it
+# $(call top_scan_shift,NETLIST,LANE_NETLIST,WORK_DIR,LOG)
+top_scan_shift = scripts/scan_shift.py $(1) --top vls_top --block-netlist $(2) --chains $(BACKEND_TOP_DIR)/scan_chains.txt \
+	--clock scan_clk --hold scan_mode=1 --work $(3)
+
+$(BACKEND_TOP_DIR)/scan_shift.log: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.v $(ROUTED_LANE_DIR)/final.v \
+		$(BACKEND_TOP_DIR)/scan_chains.txt scripts/scan_shift.py)
+	$(call top_scan_shift,$(BACKEND_TOP_DIR)/8_stitch.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift) \
+		> $@.part 2>&1 || { cat $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $@
+
+$(BACKEND_TOP_DIR)/scan_shift_final.log: $(call hashed,$(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v \
+		$(BACKEND_TOP_DIR)/scan_chains.txt scripts/scan_shift.py)
+	$(call top_scan_shift,$(BACKEND_TOP_DIR)/final.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift_final) \
+		> $@.part 2>&1 || { cat $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $@
+
+scan-top: $(BACKEND_TOP_DIR)/8_stitch.odb $(BACKEND_TOP_DIR)/scan_shift.log
+
+# The check must fail on a copy of the top netlist whose first scan input is tied low
+test-scan-shift-top: $(BACKEND_TOP_DIR)/8_stitch.v $(BACKEND_TOP_DIR)/scan_chains.txt $(ROUTED_LANE_DIR)/final.v
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $< > $(BACKEND_TOP_DIR)/broken_chain.v
+	if $(call top_scan_shift,$(BACKEND_TOP_DIR)/broken_chain.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift_broken) \
+		> $(BACKEND_TOP_DIR)/broken_chain.log 2>&1; then \
+		echo "test-scan-shift-top: the check passed a broken chain" >&2; exit 1; fi
+	grep -E '^(FAIL|[0-9]+ passed)' $(BACKEND_TOP_DIR)/broken_chain.log
+
+# CLOCK TREE AND ROUTING
+$(BACKEND_TOP_DIR)/9_cts.odb: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.odb flow/top_cts.tcl $(TOP_BACKEND_COMMON)) $(TOP_VIEW_HASHES)
+	$(call run_layout,flow/top_cts.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/9_cts.log,$(ROUTED_LANE_VIEWS))
+
+$(BACKEND_TOP_DIR)/10_global_route.odb: $(call hashed,$(BACKEND_TOP_DIR)/9_cts.odb flow/top_global_route.tcl $(TOP_BACKEND_COMMON))
+	$(call run_layout,flow/top_global_route.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/10_global_route.log,$(ROUTED_LANE_VIEWS))
+
+$(BACKEND_TOP_DIR)/11_route.odb: $(call hashed,$(BACKEND_TOP_DIR)/10_global_route.odb flow/top_route.tcl $(TOP_BACKEND_COMMON))
+	$(call run_layout,flow/top_route.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/11_route.log,$(ROUTED_LANE_VIEWS))
+
+cts-top: $(BACKEND_TOP_DIR)/9_cts.odb
+route-top: $(BACKEND_TOP_DIR)/11_route.odb
+
+# FINISHED TOP
+TOP_FINISH_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb flow/top_finish.tcl $(TOP_BACKEND_COMMON))
+$(BACKEND_TOP_DIR)/final.def $(BACKEND_TOP_DIR)/final.v $(BACKEND_TOP_DIR)/final_SS.spef \
+		$(BACKEND_TOP_DIR)/power_sources.toml &: $(TOP_FINISH_INPUTS)
+	$(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_SS.log,$(ROUTED_LANE_VIEWS),SS)
+$(BACKEND_TOP_DIR)/final_TT.spef: $(TOP_FINISH_INPUTS) $(BACKEND_TOP_DIR)/final.def
+	$(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_TT.log,$(ROUTED_LANE_VIEWS),TT)
+$(BACKEND_TOP_DIR)/final_FF.spef: $(TOP_FINISH_INPUTS) $(BACKEND_TOP_DIR)/final.def
+	$(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_FF.log,$(ROUTED_LANE_VIEWS),FF)
+
+# Each lane instance refers to the lane's own cell, drawn from the lane's GDS; the memories stay black boxes
+$(BACKEND_TOP_DIR)/final.gds: $(call hashed,$(BACKEND_TOP_DIR)/final.def $(ROUTED_LANE_DIR)/final.gds \
+		$(ROUTED_LANE_VIEWS)/vls_lane.lef flow/stream_gds.py $(PLATFORM_STAMP))
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BACKEND_TOP_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(STREAM_LEFS) $(ROUTED_LANE_VIEWS)/vls_lane.lef) $(addprefix --gds ,$(STREAM_GDS)) \
+		--block-gds $(ROUTED_LANE_DIR)/final.gds --black-box 'fakeram*' --out $@
+
+finish-top: $(BACKEND_TOP_DIR)/final.gds $(foreach corner,$(CORNERS),$(BACKEND_TOP_DIR)/final_$(corner).spef)
+
+# FLAT TIMING
+# The top's routed netlist with the lane's under each lane instance, one mode and corner a session
+FLAT_TIMING_INPUTS := $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v scripts/flat_timing.tcl \
+	$(foreach corner,SS FF,$(BACKEND_TOP_DIR)/final_$(corner).spef $(ROUTED_LANE_DIR)/final_$(corner).spef)
+# $(call flat_timing,MODE,CORNER,LOG[,PERIOD_SCALE])
+flat_timing = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_DIR=$(ROUTED_LANE_DIR) MODE=$(1) CORNER=$(2) \
+	$(if $(4),PERIOD_SCALE=$(4)) sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(3) 2>&1
+
+$(BACKEND_TOP_DIR)/flat_%.log: $(FLAT_TIMING_INPUTS)
+	mode_corner=$*; $(call flat_timing,$${mode_corner%_*},$${mode_corner#*_},$@.part) || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep '^FLAT' $@
+
+flat-timing-top: $(foreach run,func_SS func_FF shift_SS shift_FF,$(BACKEND_TOP_DIR)/flat_$(run).log)
+
+# The check must fail when the functional clock is 10% faster than the sign-off period
+test-flat-timing-top: $(FLAT_TIMING_INPUTS)
+	if $(call flat_timing,func,SS,$(BACKEND_TOP_DIR)/flat_cut_period.log,0.9); then \
+		echo "test-flat-timing-top: flat timing passed a 10% shorter period" >&2; exit 1; fi
+	grep '^FLAT' $(BACKEND_TOP_DIR)/flat_cut_period.log
+
+# SIGN-OFF
+# A copy of the configuration whose files and lane point into the build folders. Until the configuration
+# states the bumps, the copy takes those that the finished top wrote.
+$(BACKEND_TOP_DIR)/vls_top.toml: $(call hashed,signoff/vls_top.toml $(BACKEND_TOP_DIR)/power_sources.toml) FORCE
+	sed -e 's|"$(TOP_DIR)/|"$(BACKEND_TOP_DIR)/|' -e 's|^lane_views = .*|lane_views = "$(ROUTED_LANE_VIEWS)"|' \
+		-e '/^name = "vls_lane"$$/,/^lib = /s|^gds = .*|gds = "$(ROUTED_LANE_DIR)/final.gds"|' \
+		signoff/vls_top.toml > $@.part
+	grep -q '^sources\.' $@.part || { printf '\n[power]\n'; cat $(BACKEND_TOP_DIR)/power_sources.toml; } >> $@.part
+	mv $@.part $@
+
+signoff-top: $(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v
+	signoff run $< --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_TOP_ARGS)

@@ -1,0 +1,32 @@
+source flow/load.tcl
+source flow/top_corners.tcl
+set ::flow_scan_free 1
+load_top_stage 9_cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+# A route with overflow stops here
+global_route -congestion_report_file $flow_dir/10_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "global route after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage 10_global_route
+
+# Detailed routing starts only where timing is nearly met: within 2% of the period for setup, and
+# within 5 ps for hold
+set period [get_property [get_clocks clk] period]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < -0.02 * $period || $hold < -5} {
+    error "global route: timing is too far off to route in detail"
+}

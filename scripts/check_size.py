@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Placed cells and threshold mix of the finished levels against the plan's size and SLVT share."""
+import argparse
+import re
+import sys
+from collections import Counter
+
+CELL = re.compile(r"^\s+(\w+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.MULTILINE)
+NOT_LOGIC = ("FILLER", "DECAP", "TAPCELL")
+
+
+def count(netlist):
+    with open(netlist) as handle:
+        text = handle.read()
+    flavours = Counter()
+    for master, flavour in CELL.findall(text):
+        if not master.startswith(NOT_LOGIC):
+            flavours[flavour] += 1
+    if not flavours:
+        sys.exit(f"check_size: no standard cell found in {netlist}")
+    return flavours
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lane", required=True, help="the lane's final netlist")
+    parser.add_argument("--top", required=True, help="the top's final netlist")
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--planned", type=int, default=121000)
+    parser.add_argument("--tolerance", type=float, default=0.10)
+    parser.add_argument("--slvt-limit", type=float, default=35.0)
+    args = parser.parse_args()
+
+    failed = False
+    totals = {}
+    for level, netlist in (("vls_lane", args.lane), ("vls_top", args.top)):
+        flavours = count(netlist)
+        cells = sum(flavours.values())
+        share = 100.0 * flavours["SL"] / cells
+        totals[level] = cells
+        verdict = "PASS" if share <= args.slvt_limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} slvt_{level:<9} {share:5.1f}% of {cells} placed cells (limit {args.slvt_limit:.0f}%), "
+              f"LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']}")
+
+    block = args.lanes * totals["vls_lane"] + totals["vls_top"]
+    off = block / args.planned - 1.0
+    verdict = "PASS" if abs(off) <= args.tolerance else "FAIL"
+    failed |= verdict == "FAIL"
+    print(f"{verdict} placed_cells     {block} = {args.lanes} x {totals['vls_lane']} + {totals['vls_top']}, "
+          f"{100 * off:+.1f}% against about {args.planned} (within {100 * args.tolerance:.0f}%)")
+    print("CHECK SIZE", "FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
