@@ -435,5 +435,26 @@ default, because the default breaks the kit's via spacing rules.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Freeze is declared here, with its commit, once the routed levels have been through
-sign-off and the last RTL changes that those runs call for have landed.
+The RTL is frozen at commit d677f32, the last commit that changed ``rtl/``. The routed lane signed off on it
+(``runs/008-lane-signoff-pass.rst``), and the routed top met setup and hold at sign-off and in our flat timing across
+both levels, so none of those runs called for another RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test.
+
+At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
+and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Run
+   * - lane
+     - 58.32 x 157.68 um
+     - 9,195.9 um2
+     - ``runs/008-lane-signoff-pass.rst``
+   * - top
+     - 308.45 x 192.24 um (1.604:1)
+     - 59,296.0 um2
+     - the timing and layout sign-off of the routed top in ``runs/``

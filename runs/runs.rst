@@ -130,6 +130,17 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0
      - 6,271 (70%)
 
+   * - 009
+     - top
+     - commit d677f32 RTL, routed lane of run 008, first pass of the top's backend
+     - GDS, sign-off of timing and layout
+     - +40.3
+     - 0
+     - +10.8 ps (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 41,463 cells (75.9%)
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -140,3 +151,4 @@ Records:
 * ``006-lane-extracted-hold.rst``: hold on the input ports after routing, repaired on extracted parasitics.
 * ``007-lane-signoff.rst``: the whole sign-off of the routed lane.
 * ``008-lane-signoff-pass.rst``: the lane rebuilt by the committed flow, and its passing sign-off.
+* ``009-top-first-route.rst``: the top routed on the signed-off lane, its timing and layout sign-off and flat timing.
