@@ -52,63 +52,6 @@ proc find_inst {name} {
     return $inst
 }
 
-# MEMORY GAP
-# Where two memories of a column abut, a pin 48 nm above the upper one's bottom edge lies too near the
-# lower one's M4 obstruction, which counts as wide metal. The lower memory goes 96 nm down with its M4
-# to M5 supply vias, which keeps its pins on the 48 nm M4 tracks.
-set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
-set gap [expr {round(0.096 * $dbu)}]
-foreach inst $memories {
-    set box [$inst getBBox]
-    set below 0
-    foreach other $memories {
-        if {[[$other getBBox] xMin] == [$box xMin] && [[$other getBBox] yMin] == [$box yMax]} { set below 1 }
-    }
-    if {!$below} continue
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$y - $gap}]
-    $inst setPlacementStatus $status
-    set moved 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {![$sbox isVia]} continue
-                set via [$sbox getTechVia]
-                if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-                if {[[$via getBottomLayer] getName] ne "M4"} continue
-                lassign [$sbox getViaXY] via_x via_y
-                if {$via_x < $x0 || $via_x > $x1 || $via_y < $y0 || $via_y > $y1} continue
-                set type [$sbox getWireShapeType]
-                odb::dbSBox_destroy $sbox
-                odb::dbSBox_create $swire $via $via_x [expr {$via_y - $gap}] $type
-                incr moved
-            }
-        }
-    }
-    puts [format "memory gap: %s down by %.3f um with %d vias" [$inst getName] [expr {$gap / double($dbu)}] $moved]
-}
-foreach inst $memories {
-    if {[[$inst getBBox] yMin] % round(0.048 * $dbu)} {
-        error "[$inst getName] is off the 48 nm M4 tracks"
-    }
-}
-
-# PORT BUFFER NAMES
-# A name such as input_instr_data[34]809 reads back from SPEF as a bus bit, which leaves the buffer's
-# nets without parasitics in timing: the brackets go.
-foreach inst [$block getInsts] {
-    if {[string match {input_*} [$inst getName]] && [regsub -all {[][]} [$inst getName] _ plain]} {
-        $inst rename $plain
-    }
-}
-
 # HEAD AND TAIL REGISTERS
 # Each stands in the row of its pin against the east end of the core; legalization moves it the least
 # that it can.
