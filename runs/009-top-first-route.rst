@@ -43,3 +43,13 @@ slack figures are used for shift mode.
 
 Not run on this layout: the function, logic and deck checks of the top's whole sign-off (bench, gate simulation,
 equivalence, crossings, DRC, LVS), and the scan shift through all 20 chains of the routed top.
+
+Second pass
+-----------
+
+The second pass, built with the committed ``flow/settings/vls_top.tcl`` (M7 straps at 5.4 um, M8 and M9 at 10.8 um,
+bumps in seven columns of which one stands over the permute region), was routed, and a power and ir run of the
+sign-off command that also counts the four lanes' power read ``ir_drop_pct 1.30`` (9.1 mV) at 105.3 mW. Its whole
+sign-off run was started and had failed ``structure`` on eleven unread inputs (``instr_data[34]`` and others), which
+are the packet's reserved bits and vta and vma. We list them under ``[[allow]]`` in ``signoff/vls_top.toml``. That
+run had not finished when this record was written, so the rest of its verdict is not known.

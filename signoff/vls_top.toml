@@ -68,3 +68,9 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 synth = "build/flow-top/1_synth.v"
 def = "build/flow-top/final.def"
 gds = "build/flow-top/final.gds"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["instr_data[34]", "instr_data[35]", "instr_data[42]", "instr_data[43]", "instr_data[57]", "instr_data[58]", "instr_data[59]", "instr_data[60]", "instr_data[61]", "instr_data[62]", "instr_data[63]"]
+reason = "reserved packet bits (35:34, 63:57), and vta and vma (43:42), which the unit ignores because it always leaves tail and inactive elements undisturbed"
