@@ -141,6 +141,17 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (router)
      - 41,463 cells (75.9%)
 
+   * - 010
+     - top
+     - d677f32 RTL, lane of run 008, M7 at 5.4 um and M8/M9 at 10.8 um, bump array over the permute region
+     - GDS, whole sign-off
+     - +67.3
+     - 0
+     - +11.5 ps (FF)
+     - 0 (global route)
+     - 0 (router and deck)
+     - 41,583 cells (76.0%)
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -152,3 +163,4 @@ Records:
 * ``007-lane-signoff.rst``: the whole sign-off of the routed lane.
 * ``008-lane-signoff-pass.rst``: the lane rebuilt by the committed flow, and its passing sign-off.
 * ``009-top-first-route.rst``: the top routed on the signed-off lane, its timing and layout sign-off and flat timing.
+* ``010-top-grid-and-signoff.rst``: the top on a denser grid above M6, its scan, clock and flat timing, and its whole sign-off.

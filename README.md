@@ -10,9 +10,10 @@ corner: about 121,000 cells and 20 macros, as a top (`vls_top`) with four instan
 ![Placed top: four lanes along the north edge, permute buffer east of lane 3, the strip below](doc/images/vls_top_placed.png)
 
 **The design is not signed off.** The lane signs off (`SIGNOFF PASS vls_lane`, run 008). The top is routed and
-meets setup and hold at sign-off and in flat timing across both levels, but its whole sign-off run has not finished on
-the current layout (the first pass dropped 3.42% on VDD against 2.0%, the second, with the committed grid, 1.30%),
-and the block has more placed cells than planned. The
+meets setup and hold at sign-off and in flat timing across both levels, and its whole sign-off run on the second grid pass
+(runs/010) failed only on the packet's unread bits (since allowed with a reason), on the IR pending row that the
+1.30% drop made obsolete (since removed) and on the missing record row; it has not been re-run with those fixed or
+with `--record`. The block also has more placed cells than planned. The
 open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -34,8 +35,8 @@ are described in `runs/`.
 | Channels between lanes | at most 12 um | 9.94 um | floorplan check |
 | Top aspect | about 1.6:1 | 1.604:1 (308.45 x 192.24 um) | floorplan check |
 | Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing` |
-| DRC and LVS | clean beyond a stock block | lane clean | runs/008; top not run |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.23%; top 3.42% on the first pass, 1.30% on the second (committed grid) | runs/008, runs/009, open until a whole top run |
+| DRC and LVS | clean beyond a stock block | lane and top clean (top DRC on 124 of 620 windows, as the command samples) | runs/008, runs/010 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.23%; top 1.30% VDD, 1.13% VSS (first pass 3.42%) | runs/008, runs/010 |
 | Coverage | 90% lines and branches | lane 100.0% and 99.7% | runs/008 |
 | Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | doc/verification.rst |
 | Scan | full scan, 20 chains within 10% | every flop a scan flop, lane chains 1,729 to 1,730 flops, shift check passes | `make check-scan-final`, `make scan-top` |
@@ -47,8 +48,9 @@ reference model, the RTL at both levels (frozen), the self-checking bench (11 ru
 from random start states), constraints for both modes at both levels, the lane from synthesis to GDS and its
 sign-off, the top from synthesis to GDS on the routed lane, flat timing and scan shift checks.
 
-Open, and listed in `signoff/pending`: the top's static drop on VDD until a whole run confirms the second pass, the
-placed cell count, and the top's whole sign-off run (function, logic and deck checks on the routed top). Two lane mutants and three top
+Open, and listed in `signoff/pending`: the top's record row (a whole run with `--record` has not been made) and the
+placed cell count. The top's whole run must be repeated with the allowed inputs and without the obsolete IR row
+before the top can pass. Two lane mutants and three top
 mutants survive, each explained in `doc/verification.rst`.
 
 ## Using it
