@@ -5,7 +5,7 @@ import isa
 OPI_NAMES = {name: funct6 for funct6, (name, _) in isa.OPI_TABLE.items()}
 OPM_NAMES = {name: funct6 for funct6, (name, _) in isa.OPM_TABLE.items()}
 MULTIPLY_ADD = ('vmacc', 'vnmsac', 'vmadd', 'vnmsub', 'vwmaccu', 'vwmacc', 'vwmaccsu', 'vwmaccus')
-EEW_WIDTH = {8: 0b000, 16: 0b101, 32: 0b110}
+EEW_WIDTH = {8: 0b000, 16: 0b101, 32: 0b110, 64: 0b111}  # EEW 64 assembles, and the unit drops it
 SCALAR_REGISTER = 10
 
 
@@ -132,7 +132,7 @@ def memory(mnemonic, operands, vm):
     if mnemonic in ('vlm.v', 'vsm.v'):
         width, mop, lumop = 0, 0, 0b01011
     else:
-        match = re.fullmatch(r'v[ls]s?e(8|16|32)\.v', mnemonic)
+        match = re.fullmatch(r'v[ls]s?e(8|16|32|64)\.v', mnemonic)
         if not match:
             raise AsmError(f'unknown memory instruction: {mnemonic}')
         width = EEW_WIDTH[int(match.group(1))]

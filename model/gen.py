@@ -69,6 +69,10 @@ class Run:
             if ins is not None and verdict == 'ok' and ins.cls in ('load', 'loadmask'):
                 if packet['memory'] is None:
                     packet['memory'] = self.memory('rand', ins, packet['vl'])
+            form = isa.lsu_form(packet['insn'], packet['vl'])
+            if verdict != 'ok' and form is not None and form[0] == 'load' and form[1]:
+                # the load-store unit still delivers the beats of a failed load
+                packet['memory'] = bytes(self.rng.getrandbits(8) for _ in range(32 * form[1]))
         self.packets.append(packet)
         return len(self.packets) - 1
 

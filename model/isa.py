@@ -182,6 +182,35 @@ def _decode_memory(ins):
     return ins
 
 
+# Widths of the accesses whose beats the load-store unit moves, whether the unit supports them or not
+LSU_WIDTH_BYTES = {0b000: 1, 0b101: 2, 0b110: 4, 0b111: 8}
+
+
+def lsu_form(word, vl):
+    """('load' or 'store', beats, bytes) for a packet whose beats the load-store unit moves: a unit-stride
+    or strided access with nf 0 and mew 0 at a vector width, EEW 64 included, or a mask access of width
+    000. None for every other packet."""
+    opcode = word & 0x7F
+    if opcode not in (LOAD_FP, STORE_FP):
+        return None
+    width = (word >> 12) & 7
+    selector = (word >> 20) & 0x1F
+    mop = (word >> 26) & 3
+    mew = (word >> 28) & 1
+    nf = (word >> 29) & 7
+    if width not in LSU_WIDTH_BYTES or mew or nf or mop not in (0, 2):
+        return None
+    if mop == 0 and selector == 0b01011:
+        if width != 0:
+            return None
+        size = -(-vl // 8)
+    elif mop == 0 and selector != 0:
+        return None
+    else:
+        size = vl * LSU_WIDTH_BYTES[width]
+    return ('load' if opcode == LOAD_FP else 'store', -(-size // 32), size)
+
+
 def vtype_fields(vtype):
     """(sew bytes, lmul as Fraction) or None when the vtype is not supported."""
     vlmul = vtype & 7
@@ -331,20 +360,27 @@ class Machine:
         self.instructions += 1
         ins = decode(packet['insn'] & MASK32)
         if ins is None:
-            self.illegal = 1
-            return []
+            return self.dropped(packet)
         vtype, vl, scalar = packet['vtype'], packet['vl'], packet['scalar']
         verdict = check(ins, vtype, vl)
         if verdict != 'ok':
             if verdict == 'fail' and ins.cls in RESULT_CLASSES:
                 return [('result', 0, 1, MASK64)]
-            self.illegal = 1
-            return []
+            return self.dropped(packet)
         sew, lmul = vtype_fields(vtype)
         if vl == 0 and ins.cls not in RESULT_CLASSES:
             return []
         handler = getattr(self, 'do_' + ins.cls)
         return handler(ins, sew, lmul, vl, scalar, memory)
+
+    def dropped(self, packet):
+        """A failed instruction changes no register. If the load-store unit serves its form, the unit
+        drops the load's beats, or sends the store's beats with every strobe low and zero data."""
+        self.illegal = 1
+        form = lsu_form(packet['insn'] & MASK32, packet['vl'])
+        if form is not None and form[0] == 'store' and form[1]:
+            return [('store', [(0, 0)] * form[1])]
+        return []
 
     def config_write(self, address, value):
         if address < 4:

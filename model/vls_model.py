@@ -16,6 +16,7 @@ RESULT_QUEUE = 4
 PERM_BUFFER = 8
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
+DISCARD = 'discard'   # information entry of a failed access whose beats are dropped or sent empty
 
 
 class Sequence:
@@ -50,8 +51,8 @@ class Snapshot:
     """State at the start of a cycle, which every condition of that cycle reads."""
 
     __slots__ = ('iq_len', 'fifo_len', 'seq_empty', 'outstanding', 'limits', 'expected',
-                 'load_count', 'store_busy', 'results', 'load_info', 'store_info', 'pin_full',
-                 'phase')
+                 'load_count', 'store_busy', 'store_discard', 'results', 'load_info', 'store_info',
+                 'pin_full', 'phase')
 
 
 def required_layouts(ins, sew, lmul):
@@ -206,7 +207,7 @@ class Model:
             return False
         if any(start + length + 6 >= t for start, length in self.reset_events):
             return False
-        if self.result_queue or self.store_pin or self.expected or self.load_pin:
+        if self.result_queue or self.store_pin or self.expected or self.load_pin or self.store_info:
             return False
         for l in range(LANES):
             if self.fifos[l] or self.current[l] or self.outstanding[l] or self.store_buffers[l]:
@@ -250,7 +251,8 @@ class Model:
         s.limits = list(self.limits)
         s.expected = self.expected
         s.load_count = list(self.load_counts)
-        s.store_busy = self.store_pin is not None or any(self.store_buffers)
+        s.store_discard = bool(self.store_info) and self.store_info[0][0] == DISCARD
+        s.store_busy = self.store_pin is not None or any(self.store_buffers) or s.store_discard
         s.results = len(self.result_queue)
         s.load_info = len(self.load_info)
         s.store_info = len(self.store_info)
@@ -352,10 +354,15 @@ class Model:
             data, strobes = self.load_pin
             self.load_pin = None
             info = self.load_info[0]
-            words = L.split(data, info[0])
-            lane_strobes = L.split_strobes(strobes, info[0])
-            for l in range(LANES):
-                self.lanes[l].load_share(words[l], lane_strobes[l], t + 1)
+            if info[0] == DISCARD:
+                # a dropped beat frees its place in every lane at the end of this cycle
+                for l in range(LANES):
+                    self.load_counts[l] -= 1
+            else:
+                words = L.split(data, info[0])
+                lane_strobes = L.split_strobes(strobes, info[0])
+                for l in range(LANES):
+                    self.lanes[l].load_share(words[l], lane_strobes[l], t + 1)
             info[1] -= 1
             if info[1] == 0:
                 self.load_info.popleft()
@@ -386,7 +393,14 @@ class Model:
             self.stores.append((strobes, data, t))
             self.store_pin = None
             emptied = True
-        if all(self.store_buffers) and (not s.pin_full or emptied):
+        if s.store_discard and (not s.pin_full or emptied):
+            # a failed store at the head sends a beat with every strobe low and leaves the buffers
+            self.store_pin = (0, 0)
+            info = self.store_info[0]
+            info[1] -= 1
+            if info[1] == 0:
+                self.store_info.popleft()
+        elif all(self.store_buffers) and (not s.pin_full or emptied):
             shares = [buffer.popleft() for buffer in self.store_buffers]
             info = self.store_info[0]
             mode = info[0]
@@ -475,6 +489,21 @@ class Model:
                     self.result_queue.append((0, 1, index))
                     self.pop_instruction()
                 return
+            # A failed access that the load-store unit serves still moves its beats.
+            form = isa.lsu_form(packet['insn'], packet['vl'])
+            if form is not None and form[1]:
+                direction, beats, size = form
+                if direction == 'load':
+                    if s.load_info >= INFO_FIFO:
+                        return
+                    self.load_info.append([DISCARD, beats])
+                    self.beat_sources.append({'memory': packet['memory'], 'limit': size,
+                                              'beats': beats, 'next': 0})
+                    self.expected += beats
+                else:
+                    if s.store_info >= INFO_FIFO:
+                        return
+                    self.store_info.append([DISCARD, beats, size, beats])
             self.status |= 1
             self.pop_instruction()
             return

@@ -16,6 +16,7 @@ module vls_decode
   output logic        skip_empty,      // vl = 0: popped without micro-ops
   output logic        is_load,
   output logic        is_store,
+  output logic        lsu_served,      // a form whose beats the load-store unit moves, supported or not
   output logic        is_reduction,
 
   // RECORDS
@@ -169,10 +170,31 @@ module vls_decode
     endcase
   end
 
+  // The load-store unit moves beats for every unit-stride or strided access with nf 0 and mew 0 at a
+  // vector width (EEW 64 included) and for mask accesses of width 000, whether the unit supports the
+  // packet or not. The beat count follows the width, so a failed one can be drained or filled.
+  logic [1:0] lsu_width;
+  logic       lsu_width_ok;
+
+  always_comb begin
+    lsu_width_ok = 1'b1;
+    lsu_width = 2'd0;
+    case (funct3)
+      3'b000: lsu_width = 2'd0;
+      3'b101: lsu_width = 2'd1;
+      3'b110: lsu_width = 2'd2;
+      3'b111: lsu_width = 2'd3;
+      default: lsu_width_ok = 1'b0;
+    endcase
+  end
+
   // Strided accesses (mop 10) are taken as unit-stride, and their rs2 field is not a mask selector.
   assign mask_access = (insn[27:26] == 2'b00) && (vs2 == 5'b01011);
   assign memory_form_ok = eew_ok && !insn[28] && (insn[31:29] == 3'd0) && !insn[26]
       && (insn[27] || (vs2 == 5'b00000) || (mask_access && (funct3 == 3'b000) && vm));
+
+  assign lsu_served = (load_fp || store_fp) && lsu_width_ok && !insn[28] && (insn[31:29] == 3'd0) && !insn[26]
+      && (insn[27] || (vs2 == 5'b00000) || (mask_access && (funct3 == 3'b000)));
 
   assign emul_log = {2'd0, eew} - {2'd0, sew} + {vlmul[2], vlmul};
   assign emul_ok = ($signed(emul_log) >= -4'sd3) && ($signed(emul_log) <= 4'sd3);
@@ -628,11 +650,11 @@ module vls_decode
   assign perm_vlmax = vlmax;
 
   // LOAD AND STORE INFORMATION
-  logic [14:0] memory_bytes;
+  logic [16:0] memory_bytes;
 
-  assign memory_bytes = {2'd0, vl} << eew;
+  assign memory_bytes = {4'd0, vl} << lsu_width;
   assign memory_mode = memory_mask ? 2'd3 : eew;
-  assign memory_beats = memory_mask ? 13'((vl + 13'd255) >> 8) : 13'((memory_bytes + 15'd31) >> 5);
+  assign memory_beats = memory_mask ? 13'((vl + 13'd255) >> 8) : 13'((memory_bytes + 17'd31) >> 5);
 
   // MAIN RECORD
   seq_record_t main_fields;

@@ -27,6 +27,7 @@ module vls_dispatch
   // LOAD PATH
   output logic             load_info_push,
   output logic [1:0]       load_info_mode,
+  output logic             load_info_discard,
   output logic [12:0]      load_info_beats,
   input  logic             load_info_full,
   output logic [3:0]       load_retire,
@@ -36,6 +37,7 @@ module vls_dispatch
   // STORE PATH
   output logic             store_info_push,
   output logic [1:0]       store_info_mode,
+  output logic             store_info_discard,
   output logic [12:0]      store_info_beats,
   output logic [12:0]      store_info_vl,
   input  logic             store_info_full,
@@ -100,6 +102,7 @@ module vls_dispatch
   logic        skip_empty;
   logic        is_load;
   logic        is_store;
+  logic        lsu_served;
   logic        is_reduction;
   seq_record_t main_record;
   seq_record_t second_record;
@@ -131,6 +134,7 @@ module vls_dispatch
     .skip_empty(skip_empty),
     .is_load(is_load),
     .is_store(is_store),
+    .lsu_served(lsu_served),
     .is_reduction(is_reduction),
     .record(main_record),
     .second_record(second_record),
@@ -294,6 +298,14 @@ module vls_dispatch
     write_elem_record = set_length(write_elem_record, VL_LANE0_ONLY);
   end
 
+  // A failed access of a form that the load-store unit serves still moves its beats: the load's are
+  // taken and dropped, the store's are sent with every strobe low, in order with the other accesses.
+  logic drain_load;
+  logic drain_store;
+
+  assign drain_load = lsu_served && is_load && (memory_beats != 13'd0);
+  assign drain_store = lsu_served && is_store && (memory_beats != 13'd0);
+
   assign local_ready = lanes_room && !(is_load && load_info_full) && !(is_store && store_info_full);
 
   always_comb begin
@@ -342,9 +354,11 @@ module vls_dispatch
                     result_push_error = 1'b1;
                     pop = 1'b1;
                   end
-                end else begin
+                end else if (!(drain_load && load_info_full) && !(drain_store && store_info_full)) begin
                   set_illegal = 1'b1;
                   pop = 1'b1;
+                  load_info_push = drain_load;
+                  store_info_push = drain_store;
                 end
               end else if (skip_empty) begin
                 pop = 1'b1;
@@ -587,6 +601,8 @@ module vls_dispatch
 
   // LOAD AND STORE INFORMATION
   assign load_info_mode = memory_mode;
+  assign load_info_discard = fail;
+  assign store_info_discard = fail;
   assign load_info_beats = memory_beats;
   assign store_info_mode = memory_mode;
   assign store_info_beats = memory_beats;

@@ -9,6 +9,7 @@ module vls_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
+  output logic             valid,  // the head holds an entry
   output logic             full
 );
 
@@ -56,6 +57,7 @@ module vls_fifo #(
     end
   end
 
+  assign valid = (count != '0);
   assign full = (count == DEPTH[POINTER_WIDTH:0]);
 
 endmodule

@@ -13,6 +13,7 @@ module vls_load_shuffle (
   // DISPATCHER
   input  logic             info_push,
   input  logic [1:0]       info_mode,   // 0 e8, 1 e16, 2 e32, 3 mask
+  input  logic             info_discard,  // a failed load: its beats are taken and dropped
   input  logic [12:0]      info_beats,
   output logic             info_full,
   output logic             expecting,
@@ -26,8 +27,8 @@ module vls_load_shuffle (
 
   import vls_pkg::*;
 
-  localparam int BEAT_WIDTH = 8;       // at most 128 beats a load
-  localparam int EXPECTED_WIDTH = 10;  // four loads of 128 beats
+  localparam int BEAT_WIDTH = 12;      // 128 beats a load, 2,048 for a failed EEW 64 access at vl 8191
+  localparam int EXPECTED_WIDTH = 14;  // four such accesses
 
   logic accept;
   logic [EXPECTED_WIDTH-1:0] expected;
@@ -55,12 +56,15 @@ module vls_load_shuffle (
   end
 
   // LANE LOAD COUNTS
+  // A dropped beat holds a place in every lane from its acceptance to the end of its shuffle cycle.
+  logic dropped;
+
   for (genvar l = 0; l < LANES; l++) begin : g_count
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_count[l] <= 4'd0;
       end else begin
-        lane_count[l] <= lane_count[l] + 4'(accept) - 4'(retire[l]);
+        lane_count[l] <= lane_count[l] + 4'(accept) - 4'(retire[l]) - 4'(dropped);
       end
     end
   end
@@ -85,26 +89,30 @@ module vls_load_shuffle (
 
   // INFORMATION FIFO
   // The head describes the beat in the shuffle stage and leaves with that load's last beat.
-  logic [BEAT_WIDTH+1:0] info_head;
+  logic [BEAT_WIDTH+2:0] info_head;
+  logic head_discard;
   logic [1:0] head_mode;
   logic [BEAT_WIDTH-1:0] head_beats;
   logic [BEAT_WIDTH-1:0] shuffled;
   logic last_beat;
 
+  assign head_discard = info_head[BEAT_WIDTH+2];
   assign head_mode = info_head[BEAT_WIDTH+1:BEAT_WIDTH];
   assign head_beats = info_head[BEAT_WIDTH-1:0];
   assign last_beat = beat_valid && (shuffled + 1'b1 == head_beats);
+  assign dropped = beat_valid && head_discard;
 
   vls_fifo #(
-    .WIDTH(BEAT_WIDTH + 2),
+    .WIDTH(BEAT_WIDTH + 3),
     .POINTER_WIDTH(2)
   ) u_info (
     .clk(clk),
     .rst(rst),
     .push(info_push),
-    .push_data({info_mode, info_beats[BEAT_WIDTH-1:0]}),
+    .push_data({info_discard, info_mode, info_beats[BEAT_WIDTH-1:0]}),
     .pop(last_beat),
     .head(info_head),
+    .valid(),
     .full(info_full)
   );
 
@@ -142,7 +150,7 @@ module vls_load_shuffle (
       if (rst) begin
         lane_valid[l] <= 1'b0;
       end else begin
-        lane_valid[l] <= beat_valid;
+        lane_valid[l] <= beat_valid && !head_discard;
       end
     end
 

@@ -14,6 +14,7 @@ module vls_store_shuffle (
   // DISPATCHER
   input  logic             info_push,
   input  logic [1:0]       info_mode,   // 0 e8, 1 e16, 2 e32, 3 mask
+  input  logic             info_discard,  // a failed store: its beats go out with every strobe low
   input  logic [12:0]      info_beats,
   input  logic [12:0]      info_vl,
   output logic             info_full,
@@ -28,9 +29,10 @@ module vls_store_shuffle (
 
   import vls_pkg::*;
 
-  localparam int BEAT_WIDTH = 8;  // at most 128 beats a store
+  localparam int BEAT_WIDTH = 12;  // 128 beats a store, 2,048 for a failed EEW 64 access at vl 8191
 
   logic move;
+  logic take;       // move the lanes' heads into the pin register
   logic pin_valid;
 
   // STORE BUFFERS
@@ -57,8 +59,8 @@ module vls_store_shuffle (
     logic [RING_DEPTH-1:0][7:0] ring_strb;
 
     assign ring_empty = (ring_count == 3'd0);
-    assign refill = move && !ring_empty;
-    assign to_head = lane_valid[l] && (!holding[l] || (move && ring_empty));
+    assign refill = take && !ring_empty;
+    assign to_head = lane_valid[l] && (!holding[l] || (take && ring_empty));
     assign to_ring = lane_valid[l] && !to_head;
 
     // POINTERS
@@ -76,7 +78,7 @@ module vls_store_shuffle (
           read_pointer <= (read_pointer == 3'(RING_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
         end
         ring_count <= ring_count + 3'(to_ring) - 3'(refill);
-        holding[l] <= to_head || refill || (holding[l] && !move);
+        holding[l] <= to_head || refill || (holding[l] && !take);
       end
     end
 
@@ -126,31 +128,33 @@ module vls_store_shuffle (
     assign head_strb[l] = kept_strb;
   end
 
-  assign busy = (holding != 4'd0) || pin_valid;
-
   // INFORMATION FIFO
-  logic [BEAT_WIDTH+14:0] info_head;
+  logic [BEAT_WIDTH+15:0] info_head;
+  logic info_valid;
+  logic head_discard;
   logic [1:0] head_mode;
   logic [BEAT_WIDTH-1:0] head_beats;
   logic [12:0] head_vl;
   logic [BEAT_WIDTH-1:0] moved;
   logic last_beat;
 
+  assign head_discard = info_valid && info_head[BEAT_WIDTH+15];
   assign head_mode = info_head[BEAT_WIDTH+14:BEAT_WIDTH+13];
   assign head_beats = info_head[BEAT_WIDTH+12:13];
   assign head_vl = info_head[12:0];
   assign last_beat = move && (moved + 1'b1 == head_beats);
 
   vls_fifo #(
-    .WIDTH(BEAT_WIDTH + 15),
+    .WIDTH(BEAT_WIDTH + 16),
     .POINTER_WIDTH(2)
   ) u_info (
     .clk(clk),
     .rst(rst),
     .push(info_push),
-    .push_data({info_mode, info_beats[BEAT_WIDTH-1:0], info_vl}),
+    .push_data({info_discard, info_mode, info_beats[BEAT_WIDTH-1:0], info_vl}),
     .pop(last_beat),
     .head(info_head),
+    .valid(info_valid),
     .full(info_full)
   );
 
@@ -188,8 +192,8 @@ module vls_store_shuffle (
   logic part_beat;
   logic [31:0] mask_strb;
 
-  assign whole_beat = ({3'd0, head_vl[12:8]} > moved);
-  assign part_beat = ({3'd0, head_vl[12:8]} == moved);
+  assign whole_beat = (BEAT_WIDTH'(head_vl[12:8]) > moved);
+  assign part_beat = (BEAT_WIDTH'(head_vl[12:8]) == moved);
 
   for (genvar k = 0; k < 32; k++) begin : g_mask_strobe
     assign mask_strb[k] = whole_beat || (part_beat && (head_vl[7:0] > 8'(8 * k)));
@@ -198,8 +202,11 @@ module vls_store_shuffle (
   // PIN REGISTER
   logic pin_clk;
 
-  assign move = (holding == 4'hF) && (!pin_valid || (store_valid && store_ready));
-  assign credit_return = {4{move}};
+  // A failed store at the head fills the pin register without taking the lanes' heads.
+  assign move = ((holding == 4'hF) || head_discard) && (!pin_valid || (store_valid && store_ready));
+  assign take = move && !head_discard;
+  assign credit_return = {4{take}};
+  assign busy = (holding != 4'd0) || pin_valid || head_discard;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,8 +231,8 @@ module vls_store_shuffle (
       store_data <= 256'd0;
       store_strb <= 32'd0;
     end else begin
-      store_data <= gathered_data;
-      store_strb <= (head_mode == 2'd3) ? mask_strb : gathered_strb;
+      store_data <= head_discard ? 256'd0 : gathered_data;
+      store_strb <= head_discard ? 32'd0 : ((head_mode == 2'd3) ? mask_strb : gathered_strb);
     end
   end
 

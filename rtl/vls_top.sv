@@ -83,6 +83,7 @@ module vls_top (
   logic perm_phase;
   logic load_info_push;
   logic [1:0] load_info_mode;
+  logic load_info_discard;
   logic [12:0] load_info_beats;
   logic load_info_full;
   logic [3:0] load_retire;
@@ -90,6 +91,7 @@ module vls_top (
   logic load_expecting;
   logic store_info_push;
   logic [1:0] store_info_mode;
+  logic store_info_discard;
   logic [12:0] store_info_beats;
   logic [12:0] store_info_vl;
   logic store_info_full;
@@ -133,6 +135,7 @@ module vls_top (
     .perm_phase(perm_phase),
     .load_info_push(load_info_push),
     .load_info_mode(load_info_mode),
+    .load_info_discard(load_info_discard),
     .load_info_beats(load_info_beats),
     .load_info_full(load_info_full),
     .load_retire(load_retire),
@@ -140,6 +143,7 @@ module vls_top (
     .load_expecting(load_expecting),
     .store_info_push(store_info_push),
     .store_info_mode(store_info_mode),
+    .store_info_discard(store_info_discard),
     .store_info_beats(store_info_beats),
     .store_info_vl(store_info_vl),
     .store_info_full(store_info_full),
@@ -176,6 +180,7 @@ module vls_top (
     .load_strb(load_strb),
     .info_push(load_info_push),
     .info_mode(load_info_mode),
+    .info_discard(load_info_discard),
     .info_beats(load_info_beats),
     .info_full(load_info_full),
     .expecting(load_expecting),
@@ -197,6 +202,7 @@ module vls_top (
     .store_strb(store_strb),
     .info_push(store_info_push),
     .info_mode(store_info_mode),
+    .info_discard(store_info_discard),
     .info_beats(store_info_beats),
     .info_vl(store_info_vl),
     .info_full(store_info_full),
