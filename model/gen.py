@@ -14,6 +14,7 @@ from vls_model import Model, required_layouts  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
+MISSES = os.path.join(CASES, 'misses')
 PACKAGE = os.path.join(ROOT, 'rtl', 'vls_pkg.sv')
 
 
@@ -47,6 +48,7 @@ class Run:
         self.vtype = 0b010000
         self.vl = 0
         self.open_kernel = None
+        self.two_layouts = False
 
     # PACKETS
     def add(self, kind, insn, scalar=0, vtype=None, vl=None, memory=None, line=''):
@@ -63,7 +65,7 @@ class Run:
                 fields = isa.vtype_fields(packet['vtype'])
                 seen = {}
                 for register, layout in required_layouts(ins, *fields)[0]:
-                    if seen.setdefault(register, layout) != layout:
+                    if seen.setdefault(register, layout) != layout and not self.two_layouts:
                         raise SourceError(f'v{register} is named at two layouts, and the unit '
                                           'checks only the first, so the data would not match')
             if ins is not None and verdict == 'ok' and ins.cls in ('load', 'loadmask'):
@@ -124,6 +126,9 @@ class Run:
                 key, _, value = item.partition('=')
                 period, _, low = value.partition('/')
                 self.ports[key] = (int(period), int(low or 0))
+        elif head == 'allow' and words[1:] == ['two-layouts']:
+            # only for the known misses: a register named at two layouts
+            self.two_layouts = True
         elif head == 'watchdog':
             self.watchdog = int(words[1])
         elif head == 'vtype':
@@ -411,6 +416,31 @@ def safe_job(arguments):
         return f'{type(error).__name__}: {error}'
 
 
+def run_misses(folder, depth):
+    """Each source in the folder shows a known departure from the standard. It must still give
+    a data difference against the interpreter; one that passes, or fails for another reason, is an error."""
+    names = sorted(name for name in os.listdir(folder) if name.endswith('.vk'))
+    if not names:
+        print(f'FAIL no sources in {folder}')
+        return 1
+    failed = False
+    for name in names:
+        try:
+            for run in load_run(os.path.join(folder, name), None):
+                build(run, depth, False)
+        except SourceError as error:
+            text = str(error)
+            if ' differs' in text or 'result of packet' in text:
+                print(f'MISS {name[:-3]}: {text}')
+                continue
+            print(f'FAIL {name[:-3]}: not the listed miss: {text}')
+            failed = True
+            continue
+        print(f'FAIL {name[:-3]}: passes now; move it into the runs and off the list of misses')
+        failed = True
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description='Build the test cases from tests/cases/*.vk.')
     parser.add_argument('sources', nargs='*', help='source names without .vk (default: all)')
@@ -419,7 +449,11 @@ def main():
     parser.add_argument('--check', action='store_true', help='check only, write no files')
     parser.add_argument('--trace', metavar='DIR', help='write dispatch and issue traces to DIR')
     parser.add_argument('--jobs', type=int, default=8)
+    parser.add_argument('--misses', nargs='?', const=MISSES, metavar='DIR',
+                        help='run the known misses (default tests/cases/misses); each must still fail')
     options = parser.parse_args()
+    if options.misses:
+        return run_misses(options.misses, options.depth)
 
     names = sorted(name[:-3] for name in os.listdir(CASES) if name.endswith('.vk'))
     unknown = set(options.sources) - set(names)
