@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it:
+The plan was reviewed against the requirements before design work began (R1 to R13), and read again later against
+the design as built (R14 to R17), by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
 in the plan and the test or run that covers it.
@@ -102,3 +103,40 @@ in the plan and the test or run that covers it.
      - ``cells`` is a ceiling against a runaway synthesis. The planned size is held by the project's own placed-cell
        count and the sizing parameter, and neither padding nor cutting function is allowed.
      - the project's cell count at every synthesis, reported against 121,000
+   * - R14
+     - ``vle32.v v4`` in full, then ``vle8.v v4`` at vl 4, then ``vse8.v v4`` at vl 512: if only the new EEW were
+       recorded, byte 8 would come from the old EEW 32 layout. Masked writes, compares and reductions into a
+       register of another layout are alike. It holds for the legal overlaps of section 5.2 of the standard
+       (a widening instruction's narrow source in its destination group, a narrowing instruction, compare or
+       reduction writing one of its own sources), where one register is read in one layout and written in another.
+     - serious
+     - None for the plain case: decode already checks every written register as a source, so the destination is
+       reshuffled to the new layout before the write. The overlaps stay open: the register's undisturbed bytes
+       end in the source layout. The specification states this as a known departure.
+     - permute kernel ``partial_write_new_layout`` (passes); four failing sources in ``tests/cases/misses``, run by
+       ``make model-check`` as listed misses
+   * - R15
+     - ``vle64.v`` at vl 4 is dropped (EEW 64 is not supported), but the LSU still delivers its beat, and the next
+       ``vle32.v`` took it as its own; a dropped ``vse64.v`` left the LSU waiting for a beat.
+     - serious
+     - The specification names the forms whose beats the LSU moves. A failed one of these pushes a discard entry:
+       the unit drops the load's beats and sends the store's with every strobe low, in program order.
+     - memory kernel ``failed_access`` (EEW 64, misaligned group, masked load into v0, masked ``vlm.v``, vl above
+       VLMAX, SEW 64, vl 0) and backpressure kernel ``failed_access_throttled``; both failed on the RTL of d677f32
+   * - R16
+     - The top's drop check knew only the top's own memories (4 x 1.2 mW), while most of the current is drawn inside
+       the lanes, so the top could pass 2.0% without it.
+     - none (no change)
+     - The sign-off's analysis at the top already draws each hardened lane's power from the lane's own run on the
+       same workload (21.11 mW, memories included) at its supply pins. The plan now says so.
+     - the top's ``ir`` check: run 009's first grid read 3.71% with the lanes' power counted and failed, run 010's
+       grid reads 1.30%
+   * - R17
+     - ``vmacc.vv`` at EEW 32: two micro-ops share a 64-bit bank word; with a write per micro-op, five accesses
+       would serve two micro-ops, and joining the writes could hang a lane at a credit limit of 1.
+     - none (no change)
+     - A lane accesses whole 128-bit rows: the row is read once and written once, by the micro-op with
+       ``wr_last``, after every micro-op of the row has retired and returned its credit.
+     - arith kernels ``macc_single_credit`` (credit limit 1 in every lane, multiply-adds and masked adds at SEW
+       32) and ``macc_rate_e32`` (1,024 micro-ops a lane in 1,039 cycles for ``vmacc.vv`` and 1,046 for masked
+       ``vadd.vv``)

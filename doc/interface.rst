@@ -265,7 +265,15 @@ Tail and inactive elements are always left undisturbed, which the standard allow
 fixed point, SEW 64, indexed and segment accesses, whole-register moves and every other encoding change no state and
 set ``STATUS.ILLEGAL``. Register groups must be aligned to their EMUL, and a masked instruction may not write v0
 unless its destination is a mask; both faults drop the instruction and set ``STATUS.ILLEGAL``. Other overlaps that the
-standard reserves are not detected and leave the destination unspecified. vstart is always 0. With vl = 0 an
+standard reserves are not detected and leave the destination unspecified.
+
+Known departure, open: the standard allows a destination to overlap a source of another EEW in three ways
+(section 5.2): a widening instruction whose narrow source is the highest-numbered part of its destination group, a
+narrowing instruction or a compare whose destination is the lowest-numbered part of a source group, and a reduction
+whose destination is one of its sources. Such a register is held in two layouts at once. Decode checks it only at
+its first operand position, so the instruction reads and writes correctly, but the bytes it leaves undisturbed stay
+in the source layout while the layout table records the destination's, and a later read finds them in the wrong
+lanes. These four cases are kept as failing sources in ``tests/cases/misses`` (``doc/verification.rst``). vstart is always 0. With vl = 0 an
 instruction changes no vector register.
 
 Encodings
@@ -370,6 +378,17 @@ A load or store of vl elements of EEW bytes moves ``ceil(vl * EEW / 32)`` beats;
 ``ceil(ceil(vl / 8) / 32)`` beats. Beat *b* carries bytes 32b to 32b+31 of the access, byte *k* on bits 8k+7:8k. The
 LSU must deliver exactly that many beats for each load, in program order, and the unit produces exactly that many for
 each store.
+
+The LSU generates the addresses and acts on every memory packet itself, so it cannot know which ones the unit
+drops. It serves every packet of kind 0 on LOAD-FP or STORE-FP with mew 0, nf 0 and width 000, 101, 110 or 111
+(EEW 8, 16, 32 or 64) that is unit-stride (lumop or sumop 00000), strided (mop 10) or, at width 000, a mask access
+(lumop or sumop 01011), whether or not the unit supports it, and moves the beats above for it, with EEW 64 counted
+as 8 bytes. It serves no other memory encoding (indexed, segment, whole-register, fault-only-first, mew 1, or a
+mask access at another width) and moves no beats for one. When such a served access fails (EEW 64, an unsupported
+vtype, vl above VLMAX, a misaligned group, a masked load into v0, ``vlm.v`` or ``vsm.v`` with vm = 0), the unit
+changes no register and sets ``STATUS.ILLEGAL`` as for any failed instruction, and still moves its beats in program
+order with every other access: it accepts and drops each beat of a failed load, and sends each beat of a failed
+store with every strobe low and zero data. A failed access at vl = 0 moves no beat.
 
 - ``load_strb[k]`` must be high for every byte of the access below vl x EEW / 8 and low beyond it. The unit writes a
   byte only if its strobe is high, its element is below vl and the element is active. A low strobe inside the access

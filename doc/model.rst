@@ -59,7 +59,9 @@ Results and store beats delivered before a reset must be a prefix of what the in
 
 The generator also refuses an instruction that names one register at two layouts (``vadd.vv v1, v0, v2, v0.t``).
 The unit checks such a register only at its first position, so the other position reads it in the wrong layout and
-the data would not match the standard. A permute write to a bank that is already written in the same cycle, or a
+the data would not match the standard. A source that states ``allow two-layouts`` is let through; only the known
+misses in ``tests/cases/misses`` do, and ``gen.py --misses`` requires each of them to differ from the interpreter
+(``doc/verification.rst``). A permute write to a bank that is already written in the same cycle, or a
 scalar result that finds the result queue full, stops the model.
 
 Readings of the cycle rules
@@ -84,6 +86,12 @@ Decode and counters:
   register.
 - A masked reduction, ``vmerge``, slide, gather or load with vd = v0 is illegal. Only compares may write v0 while
   masked.
+- A failed access of a form that the LSU serves, with vl above 0, waits for room in its information FIFO (4
+  entries) like a legal one and is then popped. A failed load's discard entry takes its beats from the LSU in
+  order and drops them in the shuffle cycle, in which every lane's load count falls again. A failed store's entry,
+  once at the head, fills the empty or emptying pin register with a zero beat with every strobe low each cycle, and
+  counts as store beats waiting in the top from the cycle after it was pushed. ``isa.lsu_form`` gives the beat
+  count, and the interpreter expects the failed store's beats in order with the other stores.
 
 Micro-ops and lanes:
 

@@ -69,7 +69,10 @@ effect at its end.
   outstanding, no load beat expected, store buffers and the store pin register empty) and the result queue has room,
   then pushes the value and pops.
 - Kind 3, a failed or unsupported instruction: popped, with ``STATUS.ILLEGAL`` set. ``vmv.x.s``, ``vcpop.m`` and
-  ``vfirst.m`` that fail push an error result instead and wait for room in the result queue to do so.
+  ``vfirst.m`` that fail push an error result instead and wait for room in the result queue to do so. A failed
+  access of a form that the LSU serves (``doc/interface.rst``, load and store beats) with vl above 0 also pushes a
+  discard entry with its beat count into the load or store information FIFO, and waits for room there; a failed
+  load adds its beats to the expected beats.
 - vl = 0: popped with no micro-ops, except ``vmv.x.s``, which runs.
 - A lane-local instruction (arithmetic, compares, mask logic, loads, stores, ``vmv.s.x``) whose registers all hold the
   layout it reads: pushed into all four lane instruction FIFOs when each has fewer than two entries, and popped. A load
@@ -222,12 +225,18 @@ Load and store paths
 when a beat is taken and falls when that lane retires a ``LOAD`` or ``LOAD_MASK`` micro-op; the dispatcher keeps a
 one-bit record per outstanding micro-op to tell those apart. A beat taken at the end of cycle *x* is shuffled by the
 load information FIFO's head (EEW or mask bit transpose) into a register per lane at the end of x+1 and is on the
-lanes' ``load_`` ports in cycle x+2.
+lanes' ``load_`` ports in cycle x+2. When the head is a discard entry, the beat goes to no lane, and every lane's
+load count falls again at the end of x+1.
 
 Store shares that arrive on a lane's ``store_`` port in cycle *y* enter that lane's store buffer (8 entries) at the
 end of *y*. In a cycle in which every store buffer holds an entry and the store pin register is empty or being
 emptied, the four heads are unshuffled by the store information FIFO's head into the pin register at the end of the
 cycle, and ``store_valid`` rises in the next.
+
+When the store information FIFO's head is a discard entry, the pin register takes a beat of zero data with every
+strobe low in each cycle in which it is empty or being emptied, without taking the buffers' heads or returning
+store credits, until the entry's beats are sent. Such an entry counts as store beats waiting in the top, for the
+configuration read and for the barrier timer.
 
 Result queue
 ~~~~~~~~~~~~
@@ -429,16 +438,30 @@ Each lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6, 
 the straps that cross them. The top adds M7 straps that reach the lanes' M6 pins and a mesh on M8 and M9, fed at the
 bump positions given as ``[power] sources`` in the top's sign-off configuration. The 3% static drop is shared out as
 1.0% inside a lane and 2.0% from the bumps to the lane pins and the strip, with 1.2 mW added for each macro at full
-read rate. Between M6 and M7 and between M8 and M9 the via arrays use a wider cut pitch than the grid generator's
+read rate.
+
+At the top each lane is a hardened block, and the sign-off's drop analysis draws each ``vls_lane`` instance's power
+at its supply pins. That power is the lane's own sign-off figure on the same workload, which already holds its four
+memories: 21.11 mW a lane in run 008, of which 14.55 mW are the memories' (their power from the workload, above the
+4 x 1.2 mW floor). The top's analysis therefore carries about 84 mW of lane current besides its own 21 mW (105.35 mW
+in all, run 010), and its 2.0% share covers the path from the bumps to the lane pins under that load. A lane's own
+1.0% is judged from ideal pins in its own run, and the two shares add up to the 3% budget. Between M6 and M7 and between M8 and M9 the via arrays use a wider cut pitch than the grid generator's
 default, because the default breaks the kit's via spacing rules.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d677f32, the last commit that changed ``rtl/``. The routed lane signed off on it
+The RTL was frozen at commit d677f32. The routed lane signed off on it
 (``runs/008-lane-signoff-pass.rst``), and the routed top met setup and hold at sign-off and in our flat timing across
 both levels, so none of those runs called for another RTL change. From here on an RTL change needs a reason from a
 report, a review or a failing test.
+
+Changes after freeze:
+
+- 66ab1eb, the top only: a failed load or store of a form that the LSU serves moves its beats (drops the load's,
+  sends the store's with every strobe low). Reason: the memory kernel ``failed_access`` and the backpressure kernel
+  ``failed_access_throttled`` failed on the RTL of d677f32, since the next load took a failed load's beat as its own
+  (design review R15). The lane is unchanged.
 
 At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
 and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are:
