@@ -12,3 +12,16 @@ vls_lane,setup_slack_ns,0.051654
 vls_lane,synth_cells,23815
 vls_lane,timed_endpoints,28530
 vls_lane,wire_length_um,193683
+vls_top,bench_sustained_pct,92.5
+vls_top,cell_area_um2,6146.52
+vls_top,core_area_um2,58549.3
+vls_top,die_area_um2,59296
+vls_top,excepted_endpoints,0
+vls_top,exceptions,4
+vls_top,hold_slack_ns,0.010989
+vls_top,period_ns,1.176
+vls_top,power_mw,105.4
+vls_top,setup_slack_ns,0.053409
+vls_top,synth_cells,28465
+vls_top,timed_endpoints,36240
+vls_top,wire_length_um,461836
