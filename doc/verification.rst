@@ -129,8 +129,9 @@ blank lines. The bench reads a file only when its count in ``meta.hex`` is not z
      - 17
      - one expected result ``{3'b000, error, data[63:0]}``, in order
    * - ``store.hex``
-     - 72
-     - one expected store beat ``{strb[31:0], data[255:0]}``, in order
+     - 73
+     - one expected store beat ``{3'b000, full, strb[31:0], data[255:0]}``, in order; the bench compares the data
+       under the strobes, or every bit of it where ``full`` is 1 (a failed store's beat, whose data must be zero)
    * - ``meta.hex``
      - 8
      - one 32-bit word, as listed below

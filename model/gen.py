@@ -348,8 +348,10 @@ def write_case(run, model, meta, folder):
                 [beat_hex(strobes, data) for strobes, data, _ in model.loads])
     write_lines(os.path.join(folder, 'result.hex'),
                 [f'{error:01x}{value:016x}' for value, error, _, _ in model.results])
+    # A leading 1 asks the bench to check every data bit of the beat, as for a failed store's zero data
     write_lines(os.path.join(folder, 'store.hex'),
-                [beat_hex(strobes, mask_data(strobes, data)) for strobes, data, _ in model.stores])
+                [f'{int(full)}' + beat_hex(strobes, mask_data(strobes, data))
+                 for (strobes, data, _), full in zip(model.stores, model.store_full)])
     write_lines(os.path.join(folder, 'meta.hex'), [f'{value:08x}' for value in meta])
 
 

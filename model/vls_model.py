@@ -131,6 +131,7 @@ class Model:
         self.instr_cycles = [None] * len(packets)
         self.results = []
         self.stores = []
+        self.store_full = []   # per store beat: its data is checked in full, not under its strobes only
         self.loads = []
 
         # RESET PIPELINE
@@ -389,13 +390,14 @@ class Model:
     def store_path(self, t, s, block, events):
         emptied = False
         if s.pin_full and not block and pattern(self.store_pattern, t):
-            strobes, data = self.store_pin
+            strobes, data, full = self.store_pin
             self.stores.append((strobes, data, t))
+            self.store_full.append(full)
             self.store_pin = None
             emptied = True
         if s.store_discard and (not s.pin_full or emptied):
             # a failed store at the head sends a beat with every strobe low and leaves the buffers
-            self.store_pin = (0, 0)
+            self.store_pin = (0, 0, True)
             info = self.store_info[0]
             info[1] -= 1
             if info[1] == 0:
@@ -413,7 +415,7 @@ class Model:
                         strobes |= 1 << k
             else:
                 strobes = L.join_strobes([share[1] for share in shares], mode)
-            self.store_pin = (strobes, data)
+            self.store_pin = (strobes, data, False)
             for l in range(LANES):
                 self.store_credits[l] += 1
             info[1] -= 1

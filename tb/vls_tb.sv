@@ -71,7 +71,7 @@ module vls_tb;
   logic [127:0] instr_mem  [0:MAX_INSTR-1];
   logic [287:0] load_mem   [0:MAX_LOAD-1];
   logic [67:0]  result_mem [0:MAX_RESULT-1];
-  logic [287:0] store_mem  [0:MAX_STORE-1];
+  logic [291:0] store_mem  [0:MAX_STORE-1];  // {3'b000, full, strb, data}
   logic [31:0]  meta       [0:MAX_META-1];
 
   int n_instr, n_load, n_result, n_store, n_kernel, n_reset;
@@ -366,7 +366,8 @@ module vls_tb;
           fail($sformatf("store beat beyond the %0d expected at t=%0d: strb %h data %h", n_store, t, store_strb,
                          store_data));
         end else begin
-          care = byte_mask(store_mem[store_count][287:256]);
+          // A beat marked full (a failed store's) must match in every data bit, else under its strobes
+          care = store_mem[store_count][288] ? '1 : byte_mask(store_mem[store_count][287:256]);
           if (store_strb !== store_mem[store_count][287:256] ||
               ((store_data ^ store_mem[store_count][255:0]) & care) !== '0)
             fail($sformatf("store beat %0d at t=%0d: expected strb %h data %h, got strb %h data %h", store_count,
