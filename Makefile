@@ -293,7 +293,7 @@ SIGNOFF_STEPS := finish-lane check-scan-final signoff-lane-whole finish-top scan
 	check-size four-state check-floorplan
 
 signoff-lane-whole: finish-lane
-	signoff run signoff/vls_lane.toml
+	signoff run signoff/vls_lane.toml $(SIGNOFF_LANE_ARGS)
 
 signoff-top-whole: finish-top
 	$(MAKE) --no-print-directory SIGNOFF_LANE_REPORT=build/signoff/vls_lane/report.json \

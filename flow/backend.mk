@@ -18,15 +18,17 @@ $(BACKEND_LANE_DIR)/8_stitch.odb $(BACKEND_LANE_DIR)/8_stitch.v $(BACKEND_LANE_D
 	$(call run_layout,flow/scan_stitch.tcl,vls_lane,$(BACKEND_LANE_DIR),$(BACKEND_LANE_DIR)/8_stitch.log,)
 
 # A shift through every chain of a netlist, with the kit's cell models
-# $(call scan_shift,NETLIST,WORK_DIR,LOG)
-scan_shift = scripts/scan_shift.py $(1) --chains $(BACKEND_LANE_DIR)/scan_chains.txt --work $(2) > $(3).part 2>&1 \
+# $(call scan_shift,NETLIST,WORK_DIR,LOG,CHAIN_FILE)
+scan_shift = scripts/scan_shift.py $(1) --chains $(4) --work $(2) > $(3).part 2>&1 \
 	|| { cat $(3).part; exit 1; }; mv $(3).part $(3); tail -1 $(3)
 
 $(BACKEND_LANE_DIR)/scan_shift.log: $(call hashed,$(BACKEND_LANE_DIR)/8_stitch.v $(BACKEND_LANE_DIR)/scan_chains.txt scripts/scan_shift.py)
-	$(call scan_shift,$(BACKEND_LANE_DIR)/8_stitch.v,$(BACKEND_LANE_DIR)/scan_shift,$@)
+	$(call scan_shift,$(BACKEND_LANE_DIR)/8_stitch.v,$(BACKEND_LANE_DIR)/scan_shift,$@,$(BACKEND_LANE_DIR)/scan_chains.txt)
 
-$(BACKEND_LANE_DIR)/scan_shift_final.log: $(call hashed,$(BACKEND_LANE_DIR)/final.v $(BACKEND_LANE_DIR)/scan_chains.txt scripts/scan_shift.py)
-	$(call scan_shift,$(BACKEND_LANE_DIR)/final.v,$(BACKEND_LANE_DIR)/scan_shift_final,$@)
+# The final netlist is checked against the order that the clock tree stage left
+$(BACKEND_LANE_DIR)/scan_shift_final.log: $(call hashed,$(BACKEND_LANE_DIR)/final.v $(BACKEND_LANE_DIR)/scan_chains_final.txt \
+		scripts/scan_shift.py)
+	$(call scan_shift,$(BACKEND_LANE_DIR)/final.v,$(BACKEND_LANE_DIR)/scan_shift_final,$@,$(BACKEND_LANE_DIR)/scan_chains_final.txt)
 
 scan-lane: $(BACKEND_LANE_DIR)/8_stitch.odb $(BACKEND_LANE_DIR)/scan_shift.log
 
@@ -39,7 +41,9 @@ test-scan-shift: $(BACKEND_LANE_DIR)/8_stitch.v $(BACKEND_LANE_DIR)/scan_chains.
 	cat $(BACKEND_LANE_DIR)/broken_chain.log
 
 # CLOCK TREE AND ROUTING
-$(BACKEND_LANE_DIR)/9_cts.odb: $(call hashed,$(BACKEND_LANE_DIR)/8_stitch.odb flow/cts.tcl $(BACKEND_CORNERS) $(BACKEND_COMMON))
+# The tree stage also takes each chain leaf by leaf and writes the final order
+$(BACKEND_LANE_DIR)/9_cts.odb $(BACKEND_LANE_DIR)/scan_chains_final.txt &: $(call hashed,$(BACKEND_LANE_DIR)/8_stitch.odb \
+		$(BACKEND_LANE_DIR)/scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_CORNERS) $(BACKEND_COMMON))
 	$(call run_layout,flow/cts.tcl,vls_lane,$(BACKEND_LANE_DIR),$(BACKEND_LANE_DIR)/9_cts.log,)
 
 $(BACKEND_LANE_DIR)/10_route.odb: $(call hashed,$(BACKEND_LANE_DIR)/9_cts.odb flow/route.tcl $(BACKEND_CORNERS) $(BACKEND_COMMON))

@@ -31,14 +31,14 @@ place-top-backend: $(BACKEND_TOP_DIR)/7_place.def
 # SCAN
 # The lane's chain file gives the length of the chains that pass through the lanes
 $(BACKEND_TOP_DIR)/8_stitch.odb $(BACKEND_TOP_DIR)/8_stitch.v $(BACKEND_TOP_DIR)/scan_chains.txt &: \
-		$(call hashed,$(BACKEND_TOP_DIR)/7_place.odb $(ROUTED_LANE_DIR)/scan_chains.txt flow/top_stitch.tcl $(TOP_BACKEND_COMMON))
-	LANE_CHAINS=$(ROUTED_LANE_DIR)/scan_chains.txt \
+		$(call hashed,$(BACKEND_TOP_DIR)/7_place.odb $(ROUTED_LANE_DIR)/scan_chains_final.txt flow/top_stitch.tcl $(TOP_BACKEND_COMMON))
+	LANE_CHAINS=$(ROUTED_LANE_DIR)/scan_chains_final.txt \
 		$(call run_layout,flow/top_stitch.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/8_stitch.log,$(ROUTED_LANE_VIEWS))
 
 # A shift through all 20 chains, the top's netlist with the lane's netlist under it
-# $(call top_scan_shift,NETLIST,LANE_NETLIST,WORK_DIR,LOG)
-top_scan_shift = scripts/scan_shift.py $(1) --top vls_top --block-netlist $(2) --chains $(BACKEND_TOP_DIR)/scan_chains.txt \
-	--clock scan_clk --hold scan_mode=1 --work $(3)
+# $(call top_scan_shift,NETLIST,LANE_NETLIST,WORK_DIR[,CHAIN_FILE])
+top_scan_shift = scripts/scan_shift.py $(1) --top vls_top --block-netlist $(2) \
+	--chains $(if $(4),$(4),$(BACKEND_TOP_DIR)/scan_chains.txt) --clock scan_clk --hold scan_mode=1 --work $(3)
 
 $(BACKEND_TOP_DIR)/scan_shift.log: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.v $(ROUTED_LANE_DIR)/final.v \
 		$(BACKEND_TOP_DIR)/scan_chains.txt scripts/scan_shift.py)
@@ -48,8 +48,8 @@ $(BACKEND_TOP_DIR)/scan_shift.log: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.v $
 	tail -1 $@
 
 $(BACKEND_TOP_DIR)/scan_shift_final.log: $(call hashed,$(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v \
-		$(BACKEND_TOP_DIR)/scan_chains.txt scripts/scan_shift.py)
-	$(call top_scan_shift,$(BACKEND_TOP_DIR)/final.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift_final) \
+		$(BACKEND_TOP_DIR)/scan_chains_final.txt scripts/scan_shift.py)
+	$(call top_scan_shift,$(BACKEND_TOP_DIR)/final.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift_final,$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
 		> $@.part 2>&1 || { cat $@.part; exit 1; }
 	mv $@.part $@
 	tail -1 $@
@@ -65,7 +65,9 @@ test-scan-shift-top: $(BACKEND_TOP_DIR)/8_stitch.v $(BACKEND_TOP_DIR)/scan_chain
 	grep -E '^(FAIL|[0-9]+ passed)' $(BACKEND_TOP_DIR)/broken_chain.log
 
 # CLOCK TREE AND ROUTING
-$(BACKEND_TOP_DIR)/9_cts.odb: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.odb flow/top_cts.tcl $(TOP_BACKEND_COMMON)) $(TOP_VIEW_HASHES)
+# The tree stage also takes each run of the top's own flops leaf by leaf and writes the final order
+$(BACKEND_TOP_DIR)/9_cts.odb $(BACKEND_TOP_DIR)/scan_chains_final.txt &: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.odb \
+		$(BACKEND_TOP_DIR)/scan_chains.txt flow/top_cts.tcl flow/scan_reorder.tcl $(TOP_BACKEND_COMMON)) $(TOP_VIEW_HASHES)
 	$(call run_layout,flow/top_cts.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/9_cts.log,$(ROUTED_LANE_VIEWS))
 
 $(BACKEND_TOP_DIR)/10_global_route.odb: $(call hashed,$(BACKEND_TOP_DIR)/9_cts.odb flow/top_global_route.tcl $(TOP_BACKEND_COMMON))

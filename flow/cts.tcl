@@ -84,6 +84,15 @@ foreach pin $memory_pins {
 }
 detailed_placement
 
+# SCAN ORDER
+# The chains are taken leaf by leaf now that the tree stands, and the new scan wires get buffers where
+# limits ask for them
+source flow/scan_reorder.tcl
+scan_reorder_by_leaf $flow_dir/scan_chains.txt $flow_dir/scan_chains_final.txt
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # TIMING REPAIR
 # The SDC is read again so that the port budgets count from the tree
 reread_constraints

@@ -108,6 +108,15 @@ foreach lane [get_cells -filter "ref_name == $lane_master" *] {
 }
 report_clock_latency -include_internal_latency
 
+# SCAN ORDER
+# Each run of the top's own flops is taken leaf by leaf now that the tree stands, and the new scan wires
+# get buffers where limits ask for them
+source flow/scan_reorder.tcl
+scan_reorder_by_leaf $flow_dir/scan_chains.txt $flow_dir/scan_chains_final.txt
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # TIMING REPAIR
 # The SDC is read again so that the port budgets count from the tree
 reread_top_constraints
