@@ -331,6 +331,15 @@ counters are gated. All registers use synchronous reset, because ASAP7's scan fl
 Every flop becomes a scan flop. Each lane has four chains and the top four, 20 at the top's ports, each within 10% of
 the mean length, and every chain starts and ends at a top register beside the east-edge scan pins.
 
+The chains are stitched by location after the first global placement, before the clock tree exists, and taken
+again leaf by leaf once the tree stands (``flow/scan_reorder.tcl``): within each run of a level's own flops, the
+flops of one clock leaf follow each other, the leaves in the order that the stitching visited them. The skew
+between two leaves is what eats the hold slack of a shift path from one flop's QN to the next one's SI. On the
+lane's first tree every shift path with less than 10 ps of hold slack at FF joined two leaves (835 of them) and
+none of the 1,865 paths within one leaf did. The first and last flop of each run keep their places, so every chain
+keeps its ends, its length and its inversions, and the order after the tree stage (``scan_chains_final.txt``) is
+the one handed off and checked by the shift simulation of the final netlists.
+
 The clock tree of a lane runs from its ``clk`` pin to its registers, clock gates and the four macros' clock pins,
 which hang on the register tree rather than on a tree of their own, so that the macros are not clocked ahead of the
 flops that feed them. The top's tree drives its own registers, the permute macros and the four lanes' ``clk`` pins,

@@ -262,6 +262,13 @@ bench caught 26 and 18 of them. We answered each survivor with a kernel (``resul
 ``barrier_timeout_lane0``, ``maxu_lane_partial``, ``after_pop_pulse`` and ``mask_chain``), and the re-run caught
 30 and 19. The scan head and tail registers have since changed the draw, and the bench now catches 29 and 18.
 
+The drain of failed loads and stores (66ab1eb) changed the draw again. Its first run (the top's whole sign-off of
+run 012, at 9f7fc6f) left one new survivor: ``head_discard`` stuck at 0 as the select of the store pin's data
+(``vls_store_shuffle.sv``), which sends a failed store's beat with the stale data of the buffers' heads instead of
+zero. The bench compared store data under the strobes only, and such a beat has every strobe low. ``store.hex`` now
+flags a failed store's beats, whose data the bench compares in full; a copy of the module with the multiplexer taken
+out fails the ``memory`` run at store beat 1035.
+
 Three survivors of the top's draw remain. The first holds the chaining scoreboard's allocation strobe high for one
 entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``). It only changes behaviour when that
 lane's queue is full with the entry at the head still waiting for a row read. No test has reached that state: the
@@ -269,14 +276,18 @@ queue can fill only about five cycles after the head's predecessor has left, and
 write-back holds up the head's reads, so at most four reads finish first. The cycle model agrees, since full queues
 occur in ``backpressure`` and in six further seeds with heavy back-pressure, but never with the head still reading.
 We have not proved the state unreachable, so the survivor stays listed. The other two also survive the cases from
-before the lane kernels below, and we have not answered them:
+before the lane kernels below, and no kernel answers them:
 
 - bit 2 of the scan head register stuck at 1 (``vls_scan_ports.sv``), which shows only as a constant 1 on
   ``scan_out[2]``, a pin that the bench checks only for unknown values. The bench cannot expect a value there,
   because in the netlists that the sign-off also simulates, ``scan_out`` carries the last flop of a stitched chain in
   functional mode. The scan shift check of the layout covers these registers instead;
 - the ``vrgather.vv`` assembly register in ``vls_permute.sv`` loaded on every fetch (``fetched && gather`` with
-  ``gather`` stuck at 1), which we have not analysed.
+  ``gather`` stuck at 1). By reading the RTL we find it only saves power: every operation other than
+  ``vrgather.vv`` takes all eight byte positions from the fetched word (``position_bytes`` is all ones without
+  ``gather``), so the register is never read there, and ``vrgather.vv`` reads 8 / e elements for every destination
+  word, each filling its own e bytes, so each byte of a sent word comes from a read of that word and nothing left
+  in the register from before can reach the lane. No formal proof was run.
 
 The lane's own sign-off draws its mutants over the lane's modules and tests them on lane 0 inside the top's bench.
 Its default draw left 25 of 30 and 18 of 20 caught. The kernels ``shift_by_byte``, ``vs1_chain``,
