@@ -289,7 +289,8 @@ signoff-function:
 # WHOLE SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := finish-lane check-scan-final signoff-lane-whole finish-top scan-top flat-timing-top signoff-top-whole \
+SIGNOFF_STEPS := finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
+	signoff-top-whole \
 	check-size four-state check-floorplan
 
 signoff-lane-whole: finish-lane
