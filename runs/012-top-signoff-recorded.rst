@@ -42,5 +42,5 @@ Mutants
 -------
 
 One survivor of the top's draw is new: ``head_discard`` stuck at 0 as the select of the store pin's data. The bench
-did not check a failed store's zero data; e110ef1 answers it (``doc/verification.rst``). The other three remain from
+did not check a failed store's zero data; 8dc515c answers it (``doc/verification.rst``). The other three remain from
 earlier draws: bit 2 of the scan head register, the ``vrgather.vv`` assembly load and lane 2's allocation strobe.

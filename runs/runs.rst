@@ -152,6 +152,38 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (router and deck)
      - 41,583 cells (76.0%)
 
+   * - 012
+     - both
+     - 9f7fc6f: RTL 66ab1eb (failed accesses drained), top rebuilt from synthesis on the lane of run 008
+     - GDS, ``make signoff`` with the top recorded
+     - +53.4 (top)
+     - 0
+     - +11.0 ps (FF)
+     - 0 (global route)
+     - 0 (router and deck)
+     - 40,613 cells
+   * - 013
+     - lane (scratch), then both
+     - attempts at the placed cell count: scan order by clock leaf, delay cells for hold, placement without kept
+       repairs
+     - route (lane), GDS (both, for the first)
+     - lane +37.3, top +45.5 (global route)
+     - 0
+     - +10.3 ps, +11.3 ps (global route, FF)
+     - 0
+     - not run
+     - 145,498 cells in all (+20.2%)
+   * - 014
+     - both
+     - d0afeff: scan chains taken leaf by leaf after the tree
+     - GDS, ``make signoff`` with both levels recorded
+     - lane +44.0, top +53.5
+     - 0
+     - lane +10.3, top +11.4 ps (FF)
+     - 0 (global route)
+     - 0 (router and deck)
+     - 26,777 and 38,390 cells
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -164,3 +196,7 @@ Records:
 * ``008-lane-signoff-pass.rst``: the lane rebuilt by the committed flow, and its passing sign-off.
 * ``009-top-first-route.rst``: the top routed on the signed-off lane, its timing and layout sign-off and flat timing.
 * ``010-top-grid-and-signoff.rst``: the top on a denser grid above M6, its scan, clock and flat timing, and its whole sign-off.
+* ``011-review-cases.rst``: the four cases of the second review, as kernels on the RTL of d677f32 and after the fix.
+* ``012-top-signoff-recorded.rst``: both levels through ``make signoff`` on the drained RTL, with the top recorded.
+* ``013-placed-cells.rst``: three attempts at the placed cell count, and what is left.
+* ``014-final-signoff.rst``: both levels through ``make signoff`` with the chains in leaf order, both recorded.
