@@ -129,8 +129,8 @@ in the plan and the test or run that covers it.
      - none (no change)
      - The sign-off's analysis at the top already draws each hardened lane's power from the lane's own run on the
        same workload (21.11 mW, memories included) at its supply pins. The plan now says so.
-     - the top's ``ir`` check: run 009's first grid read 3.71% with the lanes' power counted and failed, run 010's
-       grid reads 1.30%
+     - the top's ``ir`` check: run 009's first grid read 3.71% with the lanes' power counted and failed, the
+       present grid reads 1.30% (runs 010 and 014)
    * - R17
      - ``vmacc.vv`` at EEW 32: two micro-ops share a 64-bit bank word; with a write per micro-op, five accesses
        would serve two micro-ops, and joining the writes could hang a lane at a credit limit of 1.

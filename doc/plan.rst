@@ -451,9 +451,10 @@ read rate.
 
 At the top each lane is a hardened block, and the sign-off's drop analysis draws each ``vls_lane`` instance's power
 at its supply pins. That power is the lane's own sign-off figure on the same workload, which already holds its four
-memories: 21.11 mW a lane in run 008, of which 14.55 mW are the memories' (their power from the workload, above the
-4 x 1.2 mW floor). The top's analysis therefore carries about 84 mW of lane current besides its own 21 mW (105.35 mW
-in all, run 010), and its 2.0% share covers the path from the bumps to the lane pins under that load. A lane's own
+memories: 21.16 mW a lane in run 014, of which 14.55 mW are the memories' (their power from the workload, above the
+4 x 1.2 mW floor). The top's analysis therefore carries about 85 mW of lane current besides its own 20 mW (105.16 mW
+in all, run 014, where the drop reads 1.30%), and its 2.0% share covers the path from the bumps to the lane pins
+under that load. A lane's own
 1.0% is judged from ideal pins in its own run, and the two shares add up to the 3% budget. Between M6 and M7 and between M8 and M9 the via arrays use a wider cut pitch than the grid generator's
 default, because the default breaks the kit's via spacing rules.
 
