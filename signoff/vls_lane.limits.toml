@@ -23,3 +23,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# The lane's outline at RTL freeze, from 54% utilization: 58.32 x 157.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 9200

@@ -55,3 +55,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_sustained_pct"
 min = 90
+
+# The top's outline at RTL freeze, four lanes wide at about 1.6:1: 308.45 x 192.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 59300
