@@ -267,14 +267,14 @@ set ``STATUS.ILLEGAL``. Register groups must be aligned to their EMUL, and a mas
 unless its destination is a mask; both faults drop the instruction and set ``STATUS.ILLEGAL``. Other overlaps that the
 standard reserves are not detected and leave the destination unspecified.
 
-Known departure, open: the standard allows a destination to overlap a source of another EEW in three ways
-(section 5.2): a widening instruction whose narrow source is the highest-numbered part of its destination group, a
-narrowing instruction or a compare whose destination is the lowest-numbered part of a source group, and a reduction
-whose destination is one of its sources. Such a register is held in two layouts at once. Decode checks it only at
-its first operand position, so the instruction reads and writes correctly, but the bytes it leaves undisturbed stay
-in the source layout while the layout table records the destination's, and a later read finds them in the wrong
-lanes. These four cases are kept as failing sources in ``tests/cases/misses`` (``doc/verification.rst``). vstart is always 0. With vl = 0 an
-instruction changes no vector register.
+The standard allows a destination to overlap a source of another EEW in these cases (section 5.2, and section 14 for
+reductions): a widening instruction whose narrow source is the highest-numbered part of its destination group, a
+narrowing instruction or a compare whose destination is the lowest-numbered part of a source group, and a widening
+reduction whose destination is one of its sources. These run as the standard defines them, with every element that
+the instruction does not write left undisturbed, at the cost of a barrier and a pass of the overlapping registers
+through the permute buffer (``doc/plan.rst``, keep sequence).
+
+vstart is always 0. With vl = 0 an instruction changes no vector register.
 
 Encodings
 ~~~~~~~~~

@@ -52,6 +52,13 @@ Widening and narrowing keep an element in its lane. A register written at one EE
 in the wrong lanes, so the dispatcher keeps the layout of each register (unknown, 8, 16, 32 or mask) and reshuffles a
 register through the permute path before such a read.
 
+The standard lets a destination overlap a source of another EEW in a few places (section 5.2 of the RISC-V vector
+specification, and section 14 for reductions). Such a register is read in the source layout and written in the
+destination layout by the same instruction, and the elements that the instruction leaves undisturbed must end up in
+the destination layout as well. The dispatcher copies the register into the permute buffer before the instruction,
+and after it writes back from the buffer, in the new layout, exactly the elements that the instruction did not write
+(the keep sequence below).
+
 Top
 ---
 
@@ -82,6 +89,9 @@ effect at its end.
   each in ascending order) is reshuffled as a cross-lane operation. The instruction stays at the head. A register
   named in two operand positions at different layouts is checked only in the first, so that no instruction
   reshuffles the same register back and forth.
+- An instruction with an overlap group (below) whose registers all hold the layout they are read in: the keep
+  sequence below. A widening reduction with an overlap group runs as a cross-lane instruction and keeps the group
+  at its end.
 - A cross-lane instruction (reductions, ``vmv.x.s``, ``vcpop.m``, ``vfirst.m``, slides, gathers) and a reshuffle run
   the sequence below. Decode does nothing else meanwhile. One that returns a result starts only when the result queue
   has room, so the result can always enter it at the end of the sequence.
@@ -91,6 +101,20 @@ old value. The layout read for each operand is: SEW for vs1 and vs2, 2 SEW for t
 of widening instructions and the vs1 and vd of widening reductions, EEW for loads and stores, and mask for v0 when vm
 is 0, for compare destinations, for mask logic, ``vcpop.m``, ``vfirst.m``, ``vlm.v`` and ``vsm.v``. An unknown
 layout matches everything.
+
+The overlap group is found from the register numbers alone, whatever the layout table holds. Groups are aligned, so
+two groups that share a register lie one inside the other.
+
+- A widening instruction other than a widening multiply-add whose vs2 group, or for the .vv form whose vs1 group,
+  lies inside its vd group: that source group. The vs2 group is tried first.
+- A narrowing instruction whose vd group lies inside its vs2 group: the vd group.
+- A compare whose vd lies inside its vs2 group or, for the .vv form, its vs1 group: vd.
+- A widening reduction whose vd lies inside its vs2 group: vd.
+
+The group has k = 1, 2 or 4 registers and starts p registers above vd. Its source layout is SEW (2 SEW for a narrowing
+instruction) and its destination layout is that of vd. Overlaps that the standard reserves, such as a widening
+multiply-add whose narrow source lies in vd, are not singled out. Some of them are also found this way, which costs
+cycles and leaves the destination as unspecified as before.
 
 Lane sequencers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,9 +193,18 @@ destination element bytes *d*, and ``ceil`` rounding up:
    * - permute, second phase
      - ceil(n e / 8) (16 per register for a reshuffle)
      - 64-bit word 2j of vd; for ``vrgather.vv`` each ``PERM_WRITE`` follows a ``PERM_OUT`` of vs1 word 2j
+   * - keep write
+     - 16 k, also in a lane with n = 0
+     - 64-bit word 2j of the vd group for j from 16 p to 16 (p + k) - 1; elem = j (8 / e), or 64 j in the mask layout
 
 Body bytes are those whose lane element is below n; for ``vslideup`` also those whose element index is below the
 offset are left out, and for ``vslide1up`` element 0 is written from the scalar. A reshuffle writes every byte.
+
+A keep write is a ``PERM_WRITE`` with ``scalar_op`` set. Its sew field carries the destination layout (code 3 for the
+mask layout), its body counts the instruction's body elements at that width (in bytes, or in bits from bit 0 in the
+mask layout, 64 to a word), and it is masked when the instruction is. The lane writes the complement of the
+instruction's writes: the bytes (or bits) that are not body or, when masked, not active. ``rd_vd`` is set on the
+first micro-op of each of its rows.
 
 The row flags follow from these addresses. ``rd_vs2`` and ``rd_vs1`` are set on the first micro-op of the instruction
 that reads the operand and on each later one whose source row differs from the row that the last reading micro-op of
@@ -217,6 +250,36 @@ Cross-lane sequence
      retiring ``PERM_WRITE``, and the permute unit counts for each lane the words it has sent whose ``PERM_WRITE`` has
      not yet retired. A step whose lane (every lane, for a reshuffle) already has 8 such words waits, and later steps
      wait behind it. The instruction is popped in the cycle in which the last ``perm_in`` word is sent.
+
+Keep sequence
+~~~~~~~~~~~~~
+
+An instruction with an overlap group of k registers runs as follows.
+
+1. The barrier of steps 1 and 2 above, with its timer and count.
+2. In the first cycle with all four acknowledgements held, decode pushes into each FIFO ``PERM_OUT`` of the k
+   registers of the group (16 a register, 64-bit word 2j from the group's first register) and starts the permute
+   unit on a reshuffle of k registers from the source layout to the destination layout (16 k words a lane).
+3. In the next cycle in which every lane FIFO holds fewer than two entries, decode pushes the instruction into all
+   four FIFOs as a lane-local instruction.
+4. In the next cycle in which every lane FIFO holds fewer than two entries, decode pushes the keep write into all
+   four FIFOs, pops the instruction and gives the vd group its new layout.
+5. Decode waits for the cycle in which the permute unit sends its last ``perm_in`` word, and takes the next packet in
+   the cycle after.
+
+The reshuffle runs exactly as for a layout change. Its words reach the lanes while the instruction's micro-ops are
+still in the lane queues, wait in the permute input buffers, and in-order issue puts every keep write after every
+micro-op of the instruction. The group's rows are read by ``PERM_OUT`` before the instruction writes them and written
+by the keep writes after it, and the chaining scoreboard orders each keep write's read of its row after the
+instruction's write.
+
+A widening reduction with an overlap group runs the reduction sequence, but at the end of y+3 its result goes into a
+holding register and the instruction stays at the head. In the next cycle in which all four lane FIFOs and sequencers
+are empty, decode pushes ``PERM_OUT`` of vd and starts a reshuffle of vd from SEW to 2 SEW, and pushes its
+``PERM_WRITE`` in the cycle after, as for a layout change. In the cycle after the one in which the permute unit sends
+its last word, and then in the first cycle in which lane 0's FIFO holds fewer than two entries, the ``WRITE_ELEM`` of
+the held result enters lane 0's FIFO, vd takes the 2 SEW layout and the instruction is popped. The reshuffle leaves
+every element of vd in the new layout, and the ``WRITE_ELEM`` then replaces element 0.
 
 Load and store paths
 ~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +339,7 @@ permute and reduction port buffers. Conditions are taken at the start of a cycle
   in its buffer from the start of x+2.
 - After issue in cycle *s*: read (s+1), execute (s+2), execute 2 (s+3), write-back (s+4). Nothing stalls after issue.
 - Write-back merges the results of the row's micro-ops with the old row in the bytes (or mask bits) that are not body
-  or not active. A store, permute output or reduction value is registered at the end of write-back and is on the port
+  or not active. A keep write does the opposite, and takes 64 mask bits of v0 in the mask layout. A store, permute output or reduction value is registered at the end of write-back and is on the port
   in s+5. The credit register is set one cycle later, so ``credit_return`` or ``credit_barrier`` is high in s+6.
 
 With one row access per cycle, a multiply-add of three vector operands uses three reads and one write for every four
