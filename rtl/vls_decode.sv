@@ -22,6 +22,13 @@ module vls_decode
   // RECORDS
   output seq_record_t record,          // lane-local work or the first phase
   output seq_record_t second_record,   // second phase of a slide or gather
+  output seq_record_t keep_record,     // undisturbed elements of an overlap group
+
+  // OVERLAP GROUP
+  output logic        keep,
+  output logic [4:0]  keep_reg,
+  output logic [1:0]  keep_size,
+  output logic [2:0]  keep_from,
 
   // LAYOUT SLOTS
   output logic        vs2_used,
@@ -756,5 +763,71 @@ module vls_decode
   end
 
   assign second_record = set_length(second_fields, vl);
+
+  // OVERLAP GROUP
+  // A source read at one EEW that lies inside a destination written at another. Groups are aligned, so a
+  // smaller group that shares a register with a larger one lies inside it.
+  function automatic logic group_within(logic [4:0] inner, logic [1:0] inner_size,
+                                        logic [4:0] outer, logic [1:0] outer_size);
+    return (inner_size <= outer_size) && ((inner >> outer_size) == (outer >> outer_size));
+  endfunction
+
+  logic vs2_in_vd;
+  logic vs1_in_vd;
+  logic vd_in_vs2;
+  logic vd_in_vs1;
+
+  assign vs2_in_vd = group_within(vs2, vs2_size, vd, vd_size);
+  assign vs1_in_vd = vector_form && group_within(vs1, vs1_size, vd, vd_size);
+  assign vd_in_vs2 = group_within(vd, vd_size, vs2, vs2_size);
+  assign vd_in_vs1 = vector_form && group_within(vd, vd_size, vs1, vs1_size);
+
+  always_comb begin
+    keep = 1'b0;
+    keep_reg = vd;
+    keep_size = vd_size;
+    keep_from = single_layout;
+    case (class_code)
+      CL_WIDEN: begin
+        keep = vs2_in_vd || vs1_in_vd;
+        keep_reg = vs2_in_vd ? vs2 : vs1;
+        keep_size = vs2_in_vd ? vs2_size : vs1_size;
+      end
+      CL_NARROW: begin
+        keep = vd_in_vs2;
+        keep_from = double_layout;
+      end
+      CL_COMPARE: keep = vd_in_vs2 || vd_in_vs1;
+      CL_WIDE_REDUCE: keep = vd_in_vs2;
+      default: ;
+    endcase
+  end
+
+  // KEEP WRITE RECORD
+  // Words 16 p to 16 (p + k) - 1 of the vd group, where the overlap group starts p registers above vd.
+  logic [2:0] keep_offset;
+  logic [7:0] keep_first;
+  logic [7:0] keep_last;
+  seq_record_t keep_fields;
+
+  assign keep_offset = 3'(keep_reg - vd);
+  assign keep_first = {1'b0, keep_offset, 4'd0};
+  assign keep_last = keep_first + ((8'd16 << keep_size) - 8'd1);
+
+  always_comb begin
+    keep_fields = '0;
+    keep_fields.shape = SEQ_KEEP;
+    keep_fields.op = OP_PERM_WRITE;
+    keep_fields.sew = (vd_layout == LAYOUT_MASK) ? 2'd3 : vd_layout[1:0];
+    keep_fields.masked = !vm;
+    keep_fields.scalar_op = 1'b1;
+    keep_fields.writes_vd = 1'b1;
+    keep_fields.reads_vd = 1'b1;
+    keep_fields.reads_mask = !vm;
+    keep_fields.vd = vd;
+    keep_fields.scalar = {16'd0, keep_last, keep_first};
+  end
+
+  assign keep_record = set_length(keep_fields, vl);
 
 endmodule

@@ -106,6 +106,11 @@ module vls_dispatch
   logic        is_reduction;
   seq_record_t main_record;
   seq_record_t second_record;
+  seq_record_t keep_record;
+  logic        keep;
+  logic [4:0]  keep_reg;
+  logic [1:0]  keep_size;
+  logic [2:0]  keep_from;
   logic [3:0]       slot_used;
   logic [3:0][4:0]  slot_reg;
   logic [3:0][1:0]  slot_size;
@@ -138,6 +143,11 @@ module vls_dispatch
     .is_reduction(is_reduction),
     .record(main_record),
     .second_record(second_record),
+    .keep_record(keep_record),
+    .keep(keep),
+    .keep_reg(keep_reg),
+    .keep_size(keep_size),
+    .keep_from(keep_from),
     .vs2_used(slot_used[0]),
     .vs2_reg(slot_reg[0]),
     .vs2_size(slot_size[0]),
@@ -231,15 +241,24 @@ module vls_dispatch
   localparam logic [2:0] XS_REDUCE = 3'd2;
   localparam logic [2:0] XS_SECOND = 3'd3;
   localparam logic [2:0] XS_PERMUTE = 3'd4;
+  localparam logic [2:0] XS_KEEP_INSN = 3'd5;  // the instruction between the two phases of its overlap group
+  localparam logic [2:0] XS_KEEP_WRITE = 3'd6;
+  localparam logic [2:0] XS_KEEP_ELEM = 3'd7;  // a widening reduction's result after its vd is kept
 
   logic [2:0]  state;
   logic [3:0]  acks;
   logic [31:0] timer;
   logic        timed_out;
   logic        xl_reshuffle;
+  logic        xl_keep;
+  logic        xl_keep_reduce;
+  logic        keep_out;
+  logic        keep_pending;
+  logic [31:0] held_result;
   logic        xl_permute;
   logic        xl_result;
   logic [4:0]  xl_reg;
+  logic [1:0]  xl_size;
   logic [2:0]  xl_to;
   logic [31:0] barrier_timeout;
   logic        result_room;
@@ -277,7 +296,7 @@ module vls_dispatch
     reshuffle_out_record.sew = SEW_32;
     reshuffle_out_record.reads_vs2 = 1'b1;
     reshuffle_out_record.vs2 = xl_reg;
-    reshuffle_out_record = set_length(reshuffle_out_record, VL_ONE_REGISTER);
+    reshuffle_out_record = set_length(reshuffle_out_record, VL_ONE_REGISTER << xl_size);
 
     reshuffle_write_record = '0;
     reshuffle_write_record.shape = SEQ_PERM_WRITE;
@@ -294,7 +313,7 @@ module vls_dispatch
     write_elem_record.scalar_op = 1'b1;
     write_elem_record.writes_vd = 1'b1;
     write_elem_record.vd = main_record.vd;
-    write_elem_record.scalar = red_result[31:0];
+    write_elem_record.scalar = xl_keep_reduce ? held_result : red_result[31:0];
     write_elem_record = set_length(write_elem_record, VL_LANE0_ONLY);
   end
 
@@ -362,7 +381,7 @@ module vls_dispatch
                 end
               end else if (skip_empty) begin
                 pop = 1'b1;
-              end else if (mismatch || cross_lane) begin
+              end else if (mismatch || cross_lane || keep) begin
                 if (lanes_empty && (mismatch || !returns_result || result_room)) begin
                   start_barrier = 1'b1;
                   push_all = 1'b1;
@@ -388,7 +407,7 @@ module vls_dispatch
         if (acks == 4'hF) begin
           barrier_done = 1'b1;
           push_all = 1'b1;
-          push_record = xl_reshuffle ? reshuffle_out_record : main_record;
+          push_record = (xl_reshuffle || xl_keep) ? reshuffle_out_record : main_record;
           red_start = !xl_permute;
           perm_start = xl_permute;
         end else if ((barrier_timeout != 32'd0) && (timer == barrier_timeout) && !timed_out) begin
@@ -397,7 +416,7 @@ module vls_dispatch
       end
 
       XS_REDUCE: begin
-        if (red_done) begin
+        if (red_done && !xl_keep_reduce) begin
           pop = 1'b1;
           if (xl_result) begin
             result_push = 1'b1;
@@ -408,15 +427,20 @@ module vls_dispatch
             table_update = 1'b1;
           end
         end
+        if (keep_out) begin
+          push_all = 1'b1;
+          push_record = reshuffle_out_record;
+          perm_start = 1'b1;
+        end
       end
 
       XS_SECOND: begin
         push_all = 1'b1;
-        push_record = xl_reshuffle ? reshuffle_write_record : second_record;
+        push_record = (xl_reshuffle || xl_keep_reduce) ? reshuffle_write_record : second_record;
       end
 
       XS_PERMUTE: begin
-        if (perm_done) begin
+        if (perm_done && !xl_keep && !xl_keep_reduce) begin
           table_update = 1'b1;
           if (xl_reshuffle) begin
             table_reg = xl_reg;
@@ -428,9 +452,37 @@ module vls_dispatch
         end
       end
 
+      // KEEP SEQUENCE
+      XS_KEEP_INSN: begin
+        if (lanes_room) begin
+          push_all = 1'b1;
+        end
+      end
+
+      XS_KEEP_WRITE: begin
+        if (lanes_room) begin
+          push_all = 1'b1;
+          push_record = keep_record;
+          pop = 1'b1;
+          table_update = 1'b1;
+        end
+      end
+
+      XS_KEEP_ELEM: begin
+        if (fifo_count[0] != 2'd2) begin
+          push_lane0 = 1'b1;
+          push_record = write_elem_record;
+          pop = 1'b1;
+          table_update = 1'b1;
+        end
+      end
+
       default: ;
     endcase
   end
+
+  // A widening reduction with an overlap group waits for empty lanes after its result, then keeps vd.
+  assign keep_out = keep_pending && lanes_empty;
 
   // SEQUENCE STATE
   always_ff @(posedge clk) begin
@@ -453,23 +505,65 @@ module vls_dispatch
             timed_out <= 1'b1;
           end
           if (barrier_done) begin
-            state <= xl_permute ? XS_SECOND : XS_REDUCE;
+            state <= xl_keep ? XS_KEEP_INSN : xl_permute ? XS_SECOND : XS_REDUCE;
           end
         end
         XS_REDUCE: begin
-          if (red_done) begin
+          if (red_done && !xl_keep_reduce) begin
             state <= XS_IDLE;
+          end
+          if (keep_out) begin
+            state <= XS_SECOND;
           end
         end
         XS_SECOND: state <= XS_PERMUTE;
         XS_PERMUTE: begin
           if (perm_done) begin
+            state <= xl_keep_reduce ? XS_KEEP_ELEM : XS_IDLE;
+          end
+        end
+        XS_KEEP_INSN: begin
+          if (lanes_room) begin
+            state <= XS_KEEP_WRITE;
+          end
+        end
+        XS_KEEP_WRITE: begin
+          if (lanes_room) begin
+            state <= XS_PERMUTE;
+          end
+        end
+        XS_KEEP_ELEM: begin
+          if (fifo_count[0] != 2'd2) begin
             state <= XS_IDLE;
           end
         end
         default: state <= XS_IDLE;
       endcase
     end
+  end
+
+  // HELD REDUCTION RESULT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_pending <= 1'b0;
+    end else if (red_done && xl_keep_reduce) begin
+      keep_pending <= 1'b1;
+    end else if (keep_out) begin
+      keep_pending <= 1'b0;
+    end
+  end
+
+  logic held_clk;
+
+  vls_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(red_done && xl_keep_reduce),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_result <= red_result[31:0];
   end
 
   // BARRIER TIMER
@@ -507,7 +601,7 @@ module vls_dispatch
 
       elements = 11'((head_vl + 13'(3 - l)) >> 2);
       lane_bytes = ({3'd0, elements} << decoded_perm_sew) + 14'd7;
-      dest_words[l] = mismatch ? 8'd16 : 8'(lane_bytes >> 3);
+      dest_words[l] = mismatch ? 8'd16 : keep ? (8'd16 << keep_size) : 8'(lane_bytes >> 3);
     end
   end
 
@@ -520,18 +614,21 @@ module vls_dispatch
 
   always_ff @(posedge xl_clk) begin
     xl_reshuffle <= mismatch;
-    xl_permute <= mismatch || (cross_lane && !is_reduction && !returns_result);
+    xl_keep <= !mismatch && keep && !cross_lane;
+    xl_keep_reduce <= !mismatch && keep && cross_lane;
+    xl_permute <= mismatch || (keep && !cross_lane) || (cross_lane && !is_reduction && !returns_result);
     xl_result <= returns_result;
-    xl_reg <= mismatch_reg;
+    xl_reg <= mismatch ? mismatch_reg : keep_reg;
+    xl_size <= mismatch ? 2'd0 : keep_size;
     xl_to <= mismatch_to;
     red_kind <= decoded_red_kind;
     red_sew <= decoded_red_sew;
     red_with_vs1 <= decoded_red_with_vs1;
-    perm_kind <= mismatch ? PERM_RESHUFFLE : decoded_perm_kind;
+    perm_kind <= (mismatch || keep) ? PERM_RESHUFFLE : decoded_perm_kind;
     perm_sew <= decoded_perm_sew;
-    perm_from <= mismatch_from;
-    perm_to <= mismatch_to;
-    perm_src_regs <= mismatch ? 4'd1 : decoded_perm_src_regs;
+    perm_from <= mismatch ? mismatch_from : keep_from;
+    perm_to <= mismatch ? mismatch_to : slot_layout[3];
+    perm_src_regs <= mismatch ? 4'd1 : keep ? (4'd1 << keep_size) : decoded_perm_src_regs;
     perm_vl <= head_vl;
     perm_vlmax <= decoded_perm_vlmax;
     perm_offset <= decoded_perm_offset;

@@ -14,6 +14,7 @@ package vls_dispatch_pkg;
   localparam logic [3:0] SEQ_PERM_OUT = 4'd9;    // first phase of a permute
   localparam logic [3:0] SEQ_PERM_WRITE = 4'd10;
   localparam logic [3:0] SEQ_GATHER = 4'd11;     // vrgather.vv second phase
+  localparam logic [3:0] SEQ_KEEP = 4'd12;       // undisturbed elements of an overlap group
 
   // INSTRUCTION RECORD
   // One lane FIFO entry. The sequencer derives every per-lane count from vl, so single micro-ops

@@ -176,7 +176,7 @@ module vls_lane
   logic [63:0]  vs2_pair;
   logic [31:0]  vs1_word;
   logic [31:0]  vd_word;
-  logic [31:0]  mask_word;
+  logic [63:0]  mask_pair;
 
   vls_lane_collector u_collector (
     .clk(clk),
@@ -218,7 +218,7 @@ module vls_lane
     .vs2_pair(vs2_pair),
     .vs1_word(vs1_word),
     .vd_word(vd_word),
-    .mask_word(mask_word)
+    .mask_pair(mask_pair)
   );
 
   vls_slice u_slice (
@@ -289,7 +289,7 @@ module vls_lane
     .vs2_pair(vs2_pair),
     .vs1_word(vs1_word),
     .vd_word(vd_word),
-    .mask_word(mask_word),
+    .mask_pair(mask_pair),
     .load_entry(load_entry),
     .perm_entry(perm_entry),
     .load_share(load_share),

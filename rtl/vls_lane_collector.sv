@@ -50,7 +50,7 @@ module vls_lane_collector
   output logic [63:0]                 vs2_pair,
   output logic [31:0]                 vs1_word,
   output logic [31:0]                 vd_word,
-  output logic [31:0]                 mask_word
+  output logic [63:0]                 mask_pair
 );
 
   localparam int VS2 = 0;
@@ -366,7 +366,8 @@ module vls_lane_collector
   assign vs2_pair[63:32] = vs2_row[32 * {fetch_vs2_word[1], 1'b1} +: 32];
   assign vs1_word = vs1_row[32 * fetch_vs1_word +: 32];
   assign vd_word = vd_row[32 * fetch_vd_word +: 32];
-  assign mask_word = mask_row[32 * fetch_mask_word +: 32];
+  assign mask_pair[31:0] = mask_row[32 * fetch_mask_word +: 32];
+  assign mask_pair[63:32] = mask_row[32 * {fetch_mask_word[1], 1'b1} +: 32];
 
   assign wb_old_row = wb_vd_slot[1] ? vd_rows[2] : vd_rows[{1'b0, wb_vd_slot[0]}];
 

@@ -15,7 +15,7 @@ module vls_lane_execute
   input  logic [63:0] vs2_pair,
   input  logic [31:0] vs1_word,
   input  logic [31:0] vd_word,
-  input  logic [31:0] mask_word,
+  input  logic [63:0] mask_pair,
 
   output logic [2:0]  load_entry,
   output logic [2:0]  perm_entry,
@@ -197,6 +197,8 @@ module vls_lane_execute
   logic [63:0] ex_op2;
   logic [31:0] ex_addend;
   logic [31:0] ex_mask;
+  logic [31:0] ex_mask_high;
+  logic        ex_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +250,9 @@ module vls_lane_execute
     ex_op1 <= op1_next;
     ex_op2 <= op2_next;
     ex_addend <= addend_next;
-    ex_mask <= mask_word >> read_uop.elem[4:0];
+    ex_mask <= mask_pair[31:0] >> read_uop.elem[4:0];
+    ex_mask_high <= mask_pair[63:32];
+    ex_keep <= read_perm_write & read_uop.scalar_op;
     load_entry <= read_load_entry;
     perm_entry <= read_perm_entry;
   end
@@ -269,6 +273,8 @@ module vls_lane_execute
 
   vls_lane_mask u_mask (
     .mask_bits(ex_mask),
+    .mask_high(ex_mask_high),
+    .keep(ex_keep),
     .masked(ex_masked),
     .body(ex_body),
     .element_width(element_width),

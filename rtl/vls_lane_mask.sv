@@ -3,6 +3,8 @@ module vls_lane_mask
   import vls_pkg::*;
 (
   input  logic [31:0] mask_bits,       // v0 from bit elem on
+  input  logic [31:0] mask_high,       // the next 32 bits of v0, for a keep write in the mask layout
+  input  logic        keep,            // writes what is not body or not active
   input  logic        masked,
   input  logic [7:0]  body,
   input  logic [1:0]  element_width,   // bytes of a destination element, as a power of two
@@ -68,10 +70,19 @@ module vls_lane_mask
       byte_enable = element_width == 2'd0 ? 8'h01 : element_width == 2'd1 ? 8'h03 : 8'h0F;
     end else if (load) begin
       byte_enable = body & byte_active & strobe;
+    end else if (keep) begin
+      byte_enable = ~(body & byte_active);
     end else begin
       byte_enable = body & byte_active;
     end
   end
+
+  // A keep write in the mask layout enables single bits, 64 to a word.
+  logic        keep_bits;
+  logic [63:0] active_bits;
+
+  assign keep_bits = keep && (element_width == 2'd3);
+  assign active_bits = masked ? {mask_high, mask_bits} : 64'hFFFF_FFFF_FFFF_FFFF;
 
   assign compare_enable = below_body[3:0] & active[3:0];
   assign compare_word = {28'd0, compare_bits} << elem_bit;
@@ -81,6 +92,8 @@ module vls_lane_mask
       enable = {32'd0, {28'd0, compare_enable} << elem_bit};
     end else if (bit_count) begin
       enable = below_body;
+    end else if (keep_bits) begin
+      enable = ~(below_body & active_bits);
     end else begin
       for (int b = 0; b < 8; b++) begin
         enable[8 * b +: 8] = {8{byte_enable[b]}};

@@ -124,6 +124,15 @@ module vls_sequencer
         vl_unit_log = 2'd2;
       end
       SEQ_PERM_WRITE, SEQ_GATHER: word_log = 3'd3;
+      SEQ_KEEP: begin
+        word_log = 3'd3;
+        at_least_one = 1'b1;
+        if (head.sew == 2'd3) begin
+          unit_log = 3'd0;
+          word_log = 3'd6;
+          byte_body = 1'b0;
+        end
+      end
       default: ;
     endcase
   end
@@ -165,7 +174,8 @@ module vls_sequencer
 
   // Memory and first-phase counts come from vl, which is never 0 for them.
   assign vl_last_unit = ({2'd0, head.last_element} << vl_unit_log) | ((15'd1 << vl_unit_log) - 15'd1);
-  assign last_index = from_vl ? 8'(vl_last_unit >> vl_word_log) : high_word;
+  assign last_index = (head.shape == SEQ_KEEP) ? head.scalar[15:8]
+                    : from_vl ? 8'(vl_last_unit >> vl_word_log) : high_word;
 
   // SLIDE-UP LOWER BOUND
   logic [10:0] offset_elements;
@@ -287,6 +297,11 @@ module vls_sequencer
         vd_offset = {index[6:0], 1'b0};
         vs2_offset = {index[6:0], 1'b0};
         elem_shift = 3'd3 - {1'b0, cur_sew};
+        row_mask = 7'd1;
+      end
+      SEQ_KEEP: begin
+        vd_offset = {index[6:0], 1'b0};
+        elem_shift = (cur_sew == 2'd3) ? 3'd6 : 3'd3 - {1'b0, cur_sew};
         row_mask = 7'd1;
       end
       default: ;
@@ -412,7 +427,7 @@ module vls_sequencer
       zero <= (count != 2'd0) && !from_vl && !any_element && !at_least_one;
       prefix <= (count != 2'd0) && (head.shape == SEQ_REDUCE) && (LANE == 2'd0);
       half <= 1'b0;
-      index <= 8'd0;
+      index <= (head.shape == SEQ_KEEP) ? head.scalar[7:0] : 8'd0;
       vs2_seen <= 1'b0;
       vs1_seen <= 1'b0;
       mask_seen <= 1'b0;
