@@ -517,17 +517,18 @@ is address 32r + w, so a register holds words 0 to 31 of the lane's share.
      - operation (table below)
    * - 7:6
      - ``sew``
-     - element width of the sources: 0 for 8, 1 for 16, 2 for 32 bits
+     - element width of the sources: 0 for 8, 1 for 16, 2 for 32 bits; for ``WRITE_ELEM`` and ``PERM_WRITE`` the
+       width of the written element, and 3 for a keep write in the mask layout
    * - 8
      - ``masked``
      - 1 when vm is 0: only elements whose bit in v0 is set are active
    * - 9
      - ``scalar_op``
-     - 1 when the first operand is ``scalar`` rather than vs1
+     - 1 when the first operand is ``scalar`` rather than vs1; on a ``PERM_WRITE``, 1 for a keep write
    * - 17:10
      - ``body``
      - byte enables of the destination word (bits 3:0 for a 32-bit word, 7:0 for a 64-bit one); for a mask
-       destination, the number of body bits from the micro-op's first bit
+       destination, the number of body bits from the micro-op's first bit (up to 64 for a keep write)
    * - 27:18
      - ``vd_word``
      - destination word address (for 64-bit micro-ops the even word)
@@ -624,7 +625,9 @@ set by the dispatcher, so the lane needs no knowledge of instruction boundaries 
      - sends the 64-bit vs2 word on ``perm_out_``
    * - 0x3F
      - ``PERM_WRITE``
-     - writes the next ``perm_in`` word into the 64-bit vd word
+     - writes the next ``perm_in`` word into the 64-bit vd word. A keep write writes only the bytes (in the mask
+       layout, the bits) that are not body or, when masked, not active, with 64 bits of v0 from bit ``elem`` in the
+       mask layout
 
 Operands follow the standard's definitions, with op1 the vs1 element, or ``scalar`` truncated to the source width
 when ``scalar_op`` is set, and op2 the vs2 element:

@@ -82,7 +82,7 @@ effect at its end.
   load adds its beats to the expected beats.
 - vl = 0: popped with no micro-ops, except ``vmv.x.s``, which runs.
 - A lane-local instruction (arithmetic, compares, mask logic, loads, stores, ``vmv.s.x``) whose registers all hold the
-  layout it reads: pushed into all four lane instruction FIFOs when each has fewer than two entries, and popped. A load
+  layout it reads and that has no overlap group: pushed into all four lane instruction FIFOs when each has fewer than two entries, and popped. A load
   also needs room in the load information FIFO (4 entries) and adds its beats to the expected beats; a store needs room
   in the store information FIFO (4 entries). The destination registers take the new layout.
 - A register in the wrong layout: the first such register (vs2 group, vs1 group, v0 when masked, vd or vs3 group,
@@ -112,7 +112,8 @@ two groups that share a register lie one inside the other.
 - A widening reduction whose vd lies inside its vs2 group: vd.
 
 The group has k = 1, 2 or 4 registers and starts p registers above vd. Its source layout is SEW (2 SEW for a narrowing
-instruction) and its destination layout is that of vd. Overlaps that the standard reserves, such as a widening
+instruction). Its destination layout is the one the instruction writes: 2 SEW for a widening instruction or
+reduction, SEW for a narrowing instruction and the mask layout for a compare. Overlaps that the standard reserves, such as a widening
 multiply-add whose narrow source lies in vd, are not singled out. Some of them are also found this way, which costs
 cycles and leaves the destination as unspecified as before.
 
@@ -164,8 +165,8 @@ destination element bytes *d*, and ``ceil`` rounding up:
      - ceil(n d / 4)
      - vd word j; source word j div 2, half j mod 2; elem = j (4 / d)
    * - narrowing
-     - ceil(n s / 4)
-     - vd and vs1 word j; vs2 words 2j and 2j+1; elem = j (4 / s)
+     - ceil(n d / 4)
+     - vd and vs1 word j; vs2 words 2j and 2j+1; elem = j (4 / d)
    * - mask logic
      - ceil(n / 32)
      - words j; elem = 32 j; body = min(32, n - 32 j)
@@ -195,14 +196,15 @@ destination element bytes *d*, and ``ceil`` rounding up:
      - 64-bit word 2j of vd; for ``vrgather.vv`` each ``PERM_WRITE`` follows a ``PERM_OUT`` of vs1 word 2j
    * - keep write
      - 16 k, also in a lane with n = 0
-     - 64-bit word 2j of the vd group for j from 16 p to 16 (p + k) - 1; elem = j (8 / e), or 64 j in the mask layout
+     - 64-bit word 2j of the vd group for j from 16 p to 16 (p + k) - 1; elem = j (8 / d), or 64 j in the mask layout
 
 Body bytes are those whose lane element is below n; for ``vslideup`` also those whose element index is below the
 offset are left out, and for ``vslide1up`` element 0 is written from the scalar. A reshuffle writes every byte.
 
 A keep write is a ``PERM_WRITE`` with ``scalar_op`` set. Its sew field carries the destination layout (code 3 for the
-mask layout), its body counts the instruction's body elements at that width (in bytes, or in bits from bit 0 in the
-mask layout, 64 to a word), and it is masked when the instruction is. The lane writes the complement of the
+mask layout). Its body holds the byte enables of the instruction's body elements in the 64-bit word, as for a
+``PERM_WRITE`` at the destination width, or in the mask layout the number of body bits from bit 0 of the word, and it
+is masked when the instruction is. The lane writes the complement of the
 instruction's writes: the bytes (or bits) that are not body or, when masked, not active. ``rd_vd`` is set on the
 first micro-op of each of its rows.
 
@@ -235,7 +237,8 @@ Cross-lane sequence
    - Slides, gathers and reshuffles go through the permute buffer in two phases. The first phase pushes into each
      lane ``PERM_OUT`` of the source group, and the second phase is pushed in the next cycle. Each word that arrives
      on ``perm_out_`` in cycle *y* is written into the buffer in cycle y+1, word *k* of lane *l* at bank (k + l) mod 2,
-     address 64 l + k div 2. The second phase starts in cycle *z*, the first at whose start every word of the first
+     address 64 l + k div 2. Lanes that run out of step (unequal credit limits) can deliver two words for one bank in a
+     cycle. The word that loses waits in its lane's spill register and takes the bank before any newer word. The second phase starts in cycle *z*, the first at whose start every word of the first
      phase is written, and produces destination words in the order lane 0 to 3 for word 0, then for word 1 and so on:
 
      - a reshuffle reads word *k* of lanes 0 and 1 in cycle z + 2k and of lanes 2 and 3 in z + 2k + 1, and sends word
@@ -249,7 +252,7 @@ Cross-lane sequence
      A lane's permute input buffer holds 8 words. The dispatcher's record per outstanding micro-op also tells a
      retiring ``PERM_WRITE``, and the permute unit counts for each lane the words it has sent whose ``PERM_WRITE`` has
      not yet retired. A step whose lane (every lane, for a reshuffle) already has 8 such words waits, and later steps
-     wait behind it. The instruction is popped in the cycle in which the last ``perm_in`` word is sent.
+     wait behind it. A slide or gather is popped in the cycle in which the last ``perm_in`` word is sent.
 
 Keep sequence
 ~~~~~~~~~~~~~
@@ -258,8 +261,8 @@ An instruction with an overlap group of k registers runs as follows.
 
 1. The barrier of steps 1 and 2 above, with its timer and count.
 2. In the first cycle with all four acknowledgements held, decode pushes into each FIFO ``PERM_OUT`` of the k
-   registers of the group (16 a register, 64-bit word 2j from the group's first register) and starts the permute
-   unit on a reshuffle of k registers from the source layout to the destination layout (16 k words a lane).
+   registers of the group (16 a register, 64-bit word 2j from the group's first register), a first phase for the
+   phase bit, and starts the permute unit on a reshuffle of k registers from the source layout to the destination layout (16 k words a lane).
 3. In the next cycle in which every lane FIFO holds fewer than two entries, decode pushes the instruction into all
    four FIFOs as a lane-local instruction.
 4. In the next cycle in which every lane FIFO holds fewer than two entries, decode pushes the keep write into all
