@@ -4,6 +4,7 @@ import isa
 import uops as U
 
 ALU_NAMES = {code: name for name, code in U.OP_CODES.items()}
+MASK64 = (1 << 64) - 1
 
 
 class Entry:
@@ -169,7 +170,10 @@ class Lane:
             self.send(c + 5, 'perm', self.word64(uop.vs2_word))
         elif op == U.PERM_WRITE:
             _, data = self.perm_buffer.popleft()
-            self.load(uop, data, 0xFF)
+            if uop.scalar_op:
+                self.keep(uop, data)
+            else:
+                self.load(uop, data, 0xFF)
         if op == U.LOAD or op == U.LOAD_MASK:
             self.send(c + 6, 'credit', 'load')
         elif op == U.PERM_WRITE:
@@ -333,6 +337,22 @@ class Lane:
                 if (strobes >> b) & 1:
                     new = (new & ~(0xFF << (8 * b))) | (data & (0xFF << (8 * b)))
         self.put64(uop.vd_word, new)
+
+    def keep(self, uop, data):
+        """The complement of the instruction's writes: bytes or mask bits not body or not active."""
+        if uop.sew == U.MASK_SEW:
+            written = (1 << uop.body) - 1
+            if uop.masked:
+                written &= self.word64(uop.elem >> 5)
+            kept = ~written & MASK64
+        else:
+            eb = uop.sew
+            kept = 0
+            for k in range(8 // eb):
+                if not (uop.body >> (k * eb)) & 1 or not self.active(uop, k):
+                    kept |= ((1 << (8 * eb)) - 1) << (8 * eb * k)
+        old = self.word64(uop.vd_word)
+        self.put64(uop.vd_word, (old & ~kept) | (data & kept))
 
     def store_strobes(self, uop):
         if uop.op == U.STORE_MASK:

@@ -26,7 +26,8 @@ NAMES.update({BARRIER: 'BARRIER', CPOP: 'CPOP', FIRST: 'FIRST', REDUCE: 'REDUCE'
 
 REDUCE_KINDS = {'vredsum': 0, 'vredand': 1, 'vredor': 2, 'vredxor': 3, 'vredminu': 4,
                 'vredmin': 5, 'vredmaxu': 6, 'vredmax': 7, 'vwredsumu': 8, 'vwredsum': 9}
-SEW_CODE = {1: 0, 2: 1, 4: 2}
+MASK_SEW = 8   # sew of a keep write in the mask layout, code 3
+SEW_CODE = {1: 0, 2: 1, 4: 2, MASK_SEW: 3}
 
 VS2, VS1, VD, MASK = 0, 1, 2, 3
 READS_ACCUMULATOR = ('vmacc', 'vnmsac', 'vmadd', 'vnmsub', 'vwmaccu', 'vwmacc', 'vwmaccsu',
@@ -285,6 +286,24 @@ def reshuffle_write_uops(register, target):
         elem = 64 * j if target == 3 else j * (8 // eb)
         uops.append(Uop(PERM_WRITE, eb, 0, 0, 0xFF, 32 * register + 2 * j, 0, 0, elem, 0, set(),
                         True))
+    return finish(uops)
+
+
+def keep_write_uops(ins, vl, lane, first, count, target):
+    """Keep write of an overlap group of count registers from vd + first, at layout target."""
+    n = lane_elements(vl, lane)
+    masked = 1 - ins.vm
+    uses = {MASK} if masked else set()
+    uops = []
+    for j in range(16 * first, 16 * (first + count)):
+        if target == 3:
+            sew, elem, body = MASK_SEW, 64 * j, max(0, min(64, n - 64 * j))
+        else:
+            sew = {0: 1, 1: 2, 2: 4}[target]
+            elem = j * (8 // sew)
+            body = body_bytes(n, elem, 8 // sew, sew)
+        uops.append(Uop(PERM_WRITE, sew, masked, 1, body, 32 * ins.vd + 2 * j, 0, 0, elem, 0, uses,
+                        True, True))
     return finish(uops)
 
 

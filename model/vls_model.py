@@ -27,7 +27,12 @@ class Sequence:
         self.packet = packet
         self.ins = ins
         self.sew = self.lmul = self.vl = None
-        self.register = self.source = self.target = None    # reshuffle only
+        self.register = self.source = self.target = None    # registers to reshuffle, layouts
+        self.count = 1
+        self.group = None                                   # overlap group of a widening reduction
+        self.written = ()
+        self.pushed = 0                                     # keep sequence: instruction, keep write
+        self.held = None                                    # widening reduction result held back
         self.stage = 'drain'
         self.started = None                                 # cycle the first phase is pushed
         self.timer = 0
@@ -45,6 +50,9 @@ class Sequence:
         self.steps = None                                   # second-phase steps left
         self.free = None                                    # earliest cycle of the next step
         self.in_buffer = [0] * LANES                        # words sent, PERM_WRITE not retired
+
+    def whole_registers(self):
+        return self.kind in ('reshuffle', 'keep') or self.held is not None
 
 
 class Snapshot:
@@ -107,6 +115,33 @@ def required_layouts(ins, sew, lmul):
         order.append((0, L.MASK))
     order += [(r, vd_layout) for r in vd]
     return order, (vd if isa.writes_vector(ins) else []), vd_layout
+
+
+def overlap_group(ins, sew, lmul):
+    """(first register, registers, source layout) that the keep sequence carries, or None. Register
+    numbers alone decide, and aligned groups that share a register lie one inside the other."""
+    size = max(1, int(lmul))
+    wide = max(1, int(2 * lmul))
+
+    def inside(inner, inner_size, outer, outer_size):
+        return inner_size <= outer_size and inner // outer_size == outer // outer_size
+
+    vector = ins.form == 'V'
+    if ins.cls == 'widen':
+        for source in (ins.vs2, ins.vs1) if vector else (ins.vs2,):
+            if inside(source, size, ins.vd, wide):
+                return source, size, L.of_bytes(sew)
+    elif ins.cls == 'narrow':
+        if inside(ins.vd, size, ins.vs2, wide):
+            return ins.vd, size, L.of_bytes(2 * sew)
+    elif ins.cls == 'compare':
+        for source in (ins.vs2, ins.vs1) if vector else (ins.vs2,):
+            if inside(ins.vd, 1, source, size):
+                return ins.vd, 1, L.of_bytes(sew)
+    elif ins.cls == 'wreduce':
+        if inside(ins.vd, 1, ins.vs2, size):
+            return ins.vd, 1, L.of_bytes(sew)
+    return None
 
 
 class Model:
@@ -530,9 +565,20 @@ class Model:
                 self.cross_lane(t, s, events)
                 return
 
+        group = overlap_group(ins, sew, lmul)
         if ins.cls in isa.CROSS_LANE_CLASSES:
             self.sequence = Sequence(ins.cls, index, ins)
             self.sequence.sew, self.sequence.lmul, self.sequence.vl = sew, lmul, vl
+            self.sequence.group = group
+            self.cross_lane(t, s, events)
+            return
+        if group is not None:
+            seq = Sequence('keep', index, ins)
+            seq.sew, seq.lmul, seq.vl = sew, lmul, vl
+            seq.register, seq.count, seq.source = group
+            seq.target = written_layout
+            seq.written = written
+            self.sequence = seq
             self.cross_lane(t, s, events)
             return
 
@@ -607,7 +653,14 @@ class Model:
                 seq.timer += 1
             return
 
-        if seq.kind in ('reduce', 'wreduce', 'mvxs', 'cpop', 'first'):
+        if seq.stage == 'held':
+            self.held_reshuffle(t, s, seq)
+            return
+        if seq.stage == 'write':
+            self.held_write(s, seq)
+            return
+
+        if seq.kind in ('reduce', 'wreduce', 'mvxs', 'cpop', 'first') and seq.held is None:
             self.reduction_run(t, s, events, seq)
         else:
             self.permute_run(t, s, events, seq)
@@ -627,8 +680,8 @@ class Model:
                 self.fifos[l].append(U.mask_count_uops(seq.ins, seq.vl, l))
             seq.expect = [1, 1, 1, 1]
         else:
-            if seq.kind == 'reshuffle':
-                register, count = seq.register, 1
+            if seq.kind in ('reshuffle', 'keep'):
+                register, count = seq.register, seq.count
             else:
                 register, count = seq.ins.vs2, max(1, int(seq.lmul))
             seq.first_words = 16 * count
@@ -653,6 +706,10 @@ class Model:
         if seq.kind in ('reduce', 'wreduce'):
             width = seq.sew * (2 if seq.kind == 'wreduce' else 1)
             value = self.tree(ins, seq, width)
+            if seq.group is not None:
+                seq.held = value
+                seq.stage = 'held'
+                return
             if seq.vl > 0:
                 self.fifos[0].append(U.write_elem_uops(ins.vd, width, value))
             self.layouts[ins.vd] = L.of_bytes(width)
@@ -680,9 +737,55 @@ class Model:
         level2 = isa.reduce_step(name, level1[0], level1[1], bits)
         return isa.reduce_step(name, level2, seq.values[0][0], bits)
 
+    # WIDENING REDUCTION OVER ITS OWN SOURCE
+    def held_reshuffle(self, t, s, seq):
+        if any(s.fifo_len) or not all(s.seq_empty):
+            return
+        vd = seq.ins.vd
+        for l in range(LANES):
+            self.fifos[l].append(U.perm_out_uops(vd, 1))
+        seq.register, seq.count = vd, 1
+        seq.source, seq.target = L.of_bytes(seq.sew), L.of_bytes(2 * seq.sew)
+        seq.first_words = 16
+        seq.last_arrival = -1
+        seq.finish = None
+        seq.started = t
+        seq.stage = 'run'
+
+    def held_write(self, s, seq):
+        if s.fifo_len[0] >= LANE_FIFO:
+            return
+        width = 2 * seq.sew
+        self.fifos[0].append(U.write_elem_uops(seq.ins.vd, width, seq.held))
+        self.layouts[seq.ins.vd] = L.of_bytes(width)
+        self.sequence = None
+        self.pop_instruction()
+
+    # KEEP SEQUENCE
+    def keep_step(self, s, seq):
+        """The instruction, then the keep write, each when every lane FIFO has room."""
+        if seq.pushed == 2 or any(n >= LANE_FIFO for n in s.fifo_len):
+            return
+        ins = seq.ins
+        if seq.pushed == 0:
+            scalar = self.packets[seq.packet]['scalar']
+            for l in range(LANES):
+                self.fifos[l].append(U.arith_uops(ins, seq.sew, seq.vl, l, scalar))
+        else:
+            first = seq.register - ins.vd
+            for l in range(LANES):
+                self.fifos[l].append(U.keep_write_uops(ins, seq.vl, l, first, seq.count,
+                                                       seq.target))
+            for register in seq.written:
+                self.layouts[register] = seq.target
+            self.pop_instruction()
+        seq.pushed += 1
+
     # PERMUTES
     def permute_run(self, t, s, events, seq):
-        if t == seq.started + 1:
+        if seq.kind == 'keep':
+            self.keep_step(s, seq)
+        elif t == seq.started + 1:
             self.second_phase(seq)
 
         # first-phase words into the buffer, index words for vrgather.vv
@@ -717,6 +820,12 @@ class Model:
             if seq.kind == 'reshuffle':
                 self.layouts[seq.register] = seq.target
                 self.sequence = None
+            elif seq.kind == 'keep':
+                if seq.pushed < 2:
+                    raise RuntimeError(f'cycle {t}: the keep reshuffle ended before its write')
+                self.sequence = None
+            elif seq.held is not None:
+                seq.stage = 'write'
             else:
                 for register in range(seq.ins.vd, seq.ins.vd + max(1, int(seq.lmul))):
                     self.layouts[register] = L.of_bytes(seq.sew)
@@ -725,7 +834,7 @@ class Model:
 
     def second_phase(self, seq):
         for l in range(LANES):
-            if seq.kind == 'reshuffle':
+            if seq.whole_registers():
                 self.fifos[l].append(U.reshuffle_write_uops(seq.register, seq.target))
             else:
                 offset = self.offset(seq)
@@ -733,8 +842,8 @@ class Model:
 
     def plan_second_phase(self, seq):
         """The destination words in the order the second phase produces them."""
-        if seq.kind == 'reshuffle':
-            seq.steps = deque(range(16))
+        if seq.whole_registers():
+            seq.steps = deque(range(16 * seq.count))
         else:
             counts = [-(-U.lane_elements(seq.vl, l) * seq.sew // 8) for l in range(LANES)]
             seq.steps = deque((w, l) for w in range(max(counts)) for l in range(LANES)
@@ -745,7 +854,7 @@ class Model:
         """Start the next step when its cycle has come and its lanes have buffer room."""
         if t < seq.free:
             return
-        if seq.kind == 'reshuffle':
+        if seq.whole_registers():
             if any(n >= PERM_BUFFER for n in seq.in_buffer):
                 return
             k = seq.steps.popleft()
