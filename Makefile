@@ -20,7 +20,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
-.PHONY: model model-check test-model-misses bench four-state signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
+.PHONY: model model-check test-model-overlaps bench four-state signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
@@ -246,17 +246,24 @@ model:
 model-check:
 	@mkdir -p build
 	python3 model/gen.py --check > build/model-check.log 2>&1 || { tail -20 build/model-check.log; exit 1; }
-	python3 model/gen.py --misses > build/model-misses.log 2>&1 || { cat build/model-misses.log; exit 1; }
-	@cat build/model-misses.log
 
-# The misses runner must fail on a source that passes: a copy of the memory run stands in for one
-test-model-misses:
-	@rm -rf build/misses-test && mkdir -p build/misses-test
-	cp tests/cases/memory.vk build/misses-test/passing.vk
-	@if python3 model/gen.py --misses build/misses-test > build/misses-test/log 2>&1; then \
-		echo "test-model-misses: a passing source was accepted as a miss"; exit 1; fi
-	@grep -q '^FAIL passing: passes now' build/misses-test/log
-	@echo "test-model-misses: the runner fails on a source that passes"
+# The generator must refuse each of these overlaps of two EEWs, which the standard reserves or the unit does
+# not carry over: a narrow source in the lower half or at fractional LMUL, a widening multiply-add, a narrow
+# destination in the upper half, a mask in the second register of its source, and sources at two EEWs
+REFUSED_OVERLAPS := 'e8 m1|vwadd.vv v4, v4, v8' 'e8 mf2|vwadd.vv v4, v4, v8' 'e8 m1|vwmacc.vv v4, v8, v5' \
+	'e8 m1|vnsrl.wi v5, v4, 3' 'e16 m2|vmseq.vi v7, v6, 0' 'e8 m1|vwredsum.vs v7, v7, v7' \
+	'e32 m1|vadd.vv v1, v0, v2, v0.t'
+
+test-model-overlaps:
+	@rm -rf build/overlap-test && mkdir -p build/overlap-test
+	@for case in $(REFUSED_OVERLAPS); do \
+		printf 'kernel refused\nvtype %s\nvl max\n%s\nread STATUS\nend\n' "$${case%%|*}" "$${case#*|}" \
+			> build/overlap-test/refused.vk; \
+		if python3 model/gen.py --check build/overlap-test/refused.vk > build/overlap-test/log 2>&1; then \
+			echo "test-model-overlaps: accepted $${case#*|}"; exit 1; fi; \
+		grep -q 'reserves' build/overlap-test/log || { cat build/overlap-test/log; exit 1; }; \
+	done
+	@echo "test-model-overlaps: the generator refuses every reserved overlap"
 
 BENCH_RUNS := workload arith mask reduce permute memory config backpressure reset random+seed=1 random+seed=2
 KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -317,7 +324,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
-ci: model-check test-model-misses ci-flow signoff-function four-state
+ci: model-check test-model-overlaps ci-flow signoff-function four-state
 
 FORCE:
 -include flow/backend.mk

@@ -10,11 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import asm          # noqa: E402
 import isa          # noqa: E402
 import mix          # noqa: E402
-from vls_model import Model, required_layouts  # noqa: E402
+from vls_model import Model, overlap_group, required_layouts  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
-MISSES = os.path.join(CASES, 'misses')
 PACKAGE = os.path.join(ROOT, 'rtl', 'vls_pkg.sv')
 
 
@@ -48,7 +47,6 @@ class Run:
         self.vtype = 0b010000
         self.vl = 0
         self.open_kernel = None
-        self.two_layouts = False
 
     # PACKETS
     def add(self, kind, insn, scalar=0, vtype=None, vl=None, memory=None, line=''):
@@ -62,12 +60,9 @@ class Run:
             verdict = 'illegal' if ins is None else isa.check(ins, packet['vtype'], packet['vl'])
             packet['decoded'] = (ins, verdict)
             if verdict == 'ok':
-                fields = isa.vtype_fields(packet['vtype'])
-                seen = {}
-                for register, layout in required_layouts(ins, *fields)[0]:
-                    if seen.setdefault(register, layout) != layout and not self.two_layouts:
-                        raise SourceError(f'v{register} is named at two layouts, and the unit '
-                                          'checks only the first, so the data would not match')
+                reason = reserved_overlap(ins, *isa.vtype_fields(packet['vtype']))
+                if reason:
+                    raise SourceError(reason)
             if ins is not None and verdict == 'ok' and ins.cls in ('load', 'loadmask'):
                 if packet['memory'] is None:
                     packet['memory'] = self.memory('rand', ins, packet['vl'])
@@ -126,9 +121,6 @@ class Run:
                 key, _, value = item.partition('=')
                 period, _, low = value.partition('/')
                 self.ports[key] = (int(period), int(low or 0))
-        elif head == 'allow' and words[1:] == ['two-layouts']:
-            # only for the known misses: a register named at two layouts
-            self.two_layouts = True
         elif head == 'watchdog':
             self.watchdog = int(words[1])
         elif head == 'vtype':
@@ -188,6 +180,50 @@ class Run:
         if ins is not None and ins.cls in ('load', 'loadmask', 'store', 'storemask'):
             scalar = scalar or 0x80000000 + 0x1000 * len(self.packets)
         self.add(isa.KIND_INSN, word, scalar, memory=memory, line=line)
+
+
+def reserved_overlap(ins, sew, lmul):
+    """Why an instruction that names a register at two layouts would not give the standard's data,
+    or None. Two sources at different EEWs are reserved. A destination may overlap a source of
+    another EEW only as section 5.2 of the standard allows, and only where the keep sequence
+    carries that register."""
+    order, written, written_layout = required_layouts(ins, sew, lmul)
+    sources = {}
+    for register, layout in order[:len(order) - len(written)]:
+        sources.setdefault(register, set()).add(layout)
+    for register, layouts in sources.items():
+        if len(layouts) > 1:
+            return f'v{register} is read at two EEWs, which the standard reserves'
+    mixed = [r for r in written if r in sources and sources[r] != {written_layout}]
+    if not mixed:
+        return None
+    group = overlap_group(ins, sew, lmul)
+    carried = range(group[0], group[0] + group[1]) if group else ()
+    if any(r not in carried for r in mixed) or not standard_overlap(ins, lmul):
+        return (f'v{mixed[0]} is read and written at two EEWs in an overlap that the standard '
+                'reserves or the unit does not carry over')
+    return None
+
+
+def standard_overlap(ins, lmul):
+    """Every source group that shares a register with the destination does so as section 5.2
+    allows (section 14 for a widening reduction, whose vd may lie anywhere in vs2)."""
+    size = max(1, int(lmul))
+    wide = max(1, int(2 * lmul))
+    vector = ins.form == 'V'
+    if ins.cls == 'widen':
+        for source in (ins.vs2, ins.vs1) if vector else (ins.vs2,):
+            if source // wide == ins.vd // wide and (lmul < 1 or source != ins.vd + size):
+                return False
+        return True
+    if ins.cls == 'narrow':
+        return ins.vd // wide != ins.vs2 // wide or ins.vd == ins.vs2
+    if ins.cls == 'compare':
+        for source in (ins.vs2, ins.vs1) if vector else (ins.vs2,):
+            if ins.vd // size == source // size and ins.vd != source:
+                return False
+        return True
+    return ins.cls == 'wreduce'
 
 
 def expand_repeats(lines):
@@ -418,52 +454,32 @@ def safe_job(arguments):
         return f'{type(error).__name__}: {error}'
 
 
-def run_misses(folder, depth):
-    """Each source in the folder shows a known departure from the standard. It must still give
-    a data difference against the interpreter; one that passes, or fails for another reason, is an error."""
-    names = sorted(name for name in os.listdir(folder) if name.endswith('.vk'))
-    if not names:
-        print(f'FAIL no sources in {folder}')
-        return 1
-    failed = False
-    for name in names:
-        try:
-            for run in load_run(os.path.join(folder, name), None):
-                build(run, depth, False)
-        except SourceError as error:
-            text = str(error)
-            if ' differs' in text or 'result of packet' in text:
-                print(f'MISS {name[:-3]}: {text}')
-                continue
-            print(f'FAIL {name[:-3]}: not the listed miss: {text}')
-            failed = True
-            continue
-        print(f'FAIL {name[:-3]}: passes now; move it into the runs and off the list of misses')
-        failed = True
-    return 1 if failed else 0
-
-
 def main():
     parser = argparse.ArgumentParser(description='Build the test cases from tests/cases/*.vk.')
-    parser.add_argument('sources', nargs='*', help='source names without .vk (default: all)')
+    parser.add_argument('sources', nargs='*',
+                        help='source names without .vk (default: all), or paths of other .vk files '
+                        'with --check')
     parser.add_argument('--depth', type=int, default=rtl_depth(),
                         help='LANE_QUEUE_DEPTH; files are only written at the RTL value')
     parser.add_argument('--check', action='store_true', help='check only, write no files')
     parser.add_argument('--trace', metavar='DIR', help='write dispatch and issue traces to DIR')
     parser.add_argument('--jobs', type=int, default=8)
-    parser.add_argument('--misses', nargs='?', const=MISSES, metavar='DIR',
-                        help='run the known misses (default tests/cases/misses); each must still fail')
     options = parser.parse_args()
-    if options.misses:
-        return run_misses(options.misses, options.depth)
 
     names = sorted(name[:-3] for name in os.listdir(CASES) if name.endswith('.vk'))
-    unknown = set(options.sources) - set(names)
+    paths = [source for source in options.sources if source.endswith('.vk')]
+    unknown = set(options.sources) - set(names) - set(paths)
     if unknown:
         parser.error(f'no source for {", ".join(sorted(unknown))}')
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        parser.error(f'no file {", ".join(missing)}')
+    if paths and not options.check:
+        parser.error('a source outside tests/cases is only checked, so give --check')
     write = not options.check and options.depth == rtl_depth()
-    jobs = [(os.path.join(CASES, name + '.vk'), options.depth, write, options.trace)
-            for name in names if not options.sources or name in options.sources]
+    sources = [os.path.join(CASES, name + '.vk') for name in names
+               if not options.sources or name in options.sources]
+    jobs = [(source, options.depth, write, options.trace) for source in sources + paths]
     failed = False
     with ProcessPoolExecutor(max_workers=options.jobs) as pool:
         for arguments, outcome in zip(jobs, pool.map(safe_job, jobs)):
