@@ -111,10 +111,11 @@ in the plan and the test or run that covers it.
        reduction writing one of its own sources), where one register is read in one layout and written in another.
      - serious
      - None for the plain case: decode already checks every written register as a source, so the destination is
-       reshuffled to the new layout before the write. The overlaps stay open: the register's undisturbed bytes
-       end in the source layout. The specification states this as a known departure.
-     - permute kernel ``partial_write_new_layout`` (passes); four failing sources in ``tests/cases/misses``, run by
-       ``make model-check`` as listed misses
+       reshuffled to the new layout before the write. The overlaps take the keep sequence of the plan, which
+       writes the undisturbed bytes back from the permute buffer in the new layout.
+     - permute kernel ``partial_write_new_layout``; permute kernels ``overlap_widen``, ``overlap_narrow``,
+       ``overlap_compare`` and ``overlap_wreduce`` and the ten ``overlap_*`` variants after them (masked, vl 2,
+       LMUL 1/4 to 8, credit limit 1). The RTL of 342fb30, without the keep sequence, fails the first of them.
    * - R15
      - ``vle64.v`` at vl 4 is dropped (EEW 64 is not supported), but the LSU still delivers its beat, and the next
        ``vle32.v`` took it as its own; a dropped ``vse64.v`` left the LSU waiting for a beat.

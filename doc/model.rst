@@ -25,7 +25,8 @@ Structure
        and permute input buffers, and the data operations of every micro-op
    * - ``vls_model.py``
      - the top: instruction queue, decode, layout table, lane FIFOs and sequencers, credits, barriers and timer,
-       reduction tree, permute buffer, load and store paths, result queue, counters and the reset pipeline
+       reduction tree, permute buffer and keep sequence, load and store paths, result queue, counters and the reset
+       pipeline
    * - ``asm.py``
      - assembler from the usual assembly syntax to instruction words
    * - ``mix.py``
@@ -57,12 +58,14 @@ Every bit also starts lost, since the macros power up with unknown contents, so 
 a result or a store depends on it.
 Results and store beats delivered before a reset must be a prefix of what the interpreter expects for that segment.
 
-The generator also refuses an instruction that names one register at two layouts (``vadd.vv v1, v0, v2, v0.t``).
+The generator also refuses an instruction that reads one register at two EEWs (``vadd.vv v1, v0, v2, v0.t``).
 The unit checks such a register only at its first position, so the other position reads it in the wrong layout and
-the data would not match the standard. A source that states ``allow two-layouts`` is let through; only the known
-misses in ``tests/cases/misses`` do, and ``gen.py --misses`` requires each of them to differ from the interpreter
-(``doc/verification.rst``). A permute write to a bank that is already written in the same cycle, or a
-scalar result that finds the result queue full, stops the model.
+the data would not match the standard. A destination that overlaps a source of another EEW is let through only
+where section 5.2 of the standard allows it (a widening reduction's vd may lie anywhere in vs2) and the keep
+sequence carries that register, which leaves widening multiply-adds out. ``make test-model-overlaps`` feeds the
+generator seven overlaps that must be refused, one at a time, and passes only when each is. A permute write to a
+bank that is already written in the same cycle, or a scalar result that finds the result queue full, stops the
+model.
 
 Readings of the cycle rules
 ---------------------------
@@ -128,6 +131,30 @@ Cross-lane operations:
   a word is sent three cycles after its step starts.
 - A reduction with vl > 0 pushes its ``WRITE_ELEM`` into the FIFO of lane 0 only. vd takes the layout SEW (2 SEW
   for widening) when the instruction is popped.
+
+Keep sequence:
+
+- The overlap group is looked for only in an instruction that passes every legality check, has vl > 0 and has no
+  register in the wrong layout, so the reshuffles of mismatched registers come first. Only ``vwadd``, ``vwaddu``,
+  ``vwsub``, ``vwsubu``, ``vwmul``, ``vwmulu`` and ``vwmulsu`` count as widening instructions there. A group of
+  2^a registers at A lies inside 2^b registers at B when a <= b and A >> b equals B >> b, and at fractional LMUL
+  every group is one register.
+- The permute unit starts a reshuffle of the k registers in the cycle in which the barrier completes, exactly as for
+  one register but with 16 k words a lane.
+- The instruction and then the keep write are each pushed in the first later cycle in which every lane FIFO holds
+  fewer than two entries. ``INSTRUCTIONS`` counts the pop with the keep write and ``BARRIERS`` the one barrier.
+  Should the reshuffle send its last word before the keep write is pushed, the model stops, because the plan gives
+  that case no exit. It does not happen: the lanes are idle at the barrier, so the keep write follows two cycles
+  after it, long before the reshuffle ends.
+- The keep write has ``scalar_op`` set, ``masked`` and the v0 read as the instruction has them, ``vs2_word``,
+  ``vs1_word`` and ``scalar`` at 0, and ``rd_vd`` on the first micro-op of each row. Like any ``PERM_WRITE``, it
+  has two micro-ops a row. Its body is the byte body of a ``PERM_WRITE`` at the destination width, or in the mask
+  layout the number of body bits from bit 64 j.
+- A widening reduction with an overlap group holds its 32-bit result from the end of y+3. From the next cycle, the
+  first cycle in which all four lane FIFOs and sequencers are empty pushes ``PERM_OUT`` of vd and starts the
+  reshuffle to 2 SEW, and the cycle after pushes its ``PERM_WRITE``. From the cycle after the last ``perm_in``
+  word, the first cycle in which lane 0's FIFO holds fewer than two entries pushes the ``WRITE_ELEM``, pops the
+  instruction and gives vd the 2 SEW layout.
 
 Memory and reset:
 

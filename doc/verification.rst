@@ -86,6 +86,12 @@ A few kernels aim at control paths that ordinary traffic seldom reaches:
   mask layout (a short load, a masked add, compares, a reduction, ``vmv.s.x``) and stores them whole.
 - ``macc_single_credit`` (``arith``) runs multiply-adds and masked adds at SEW 32 with a credit limit of 1 in every
   lane, and ``macc_rate_e32`` reads ``CYCLES`` around 1,024 multiply-add and masked-add micro-ops a lane.
+- ``overlap_widen``, ``overlap_narrow``, ``overlap_compare`` and ``overlap_wreduce`` (``permute``) run the legal
+  overlaps of a destination with a source of another EEW (``vwadd.vv v4, v5, v8`` at e8, ``vnsrl.wi v4, v4, 3``,
+  ``vmseq.vv v6, v6, v7``, ``vwredsum.vs v7, v7, v8``), which left the undisturbed bytes in the source layout until
+  the keep sequence (design review R14). The ten ``overlap_*`` kernels after them take the same cases masked, at
+  vl 2 with idle lanes, at LMUL 1/4 to 8 and with a credit limit of 1. Each case is followed by a store of the
+  whole destination group.
 
 A run prints one line per kernel, the figure where the run has one, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason. The reason of a mismatch gives the time *t*, the port, the expected and the received
@@ -236,23 +242,6 @@ What the bench does not check
   cases.
 - The bench runs without delays. Timing is left to static timing analysis.
 - The 90% bar on the figure is a sign-off goal and is not checked by the bench.
-
-Known misses
-------------
-
-``tests/cases/misses`` holds kernel sources that the design fails, each a case of the standard that the unit does
-not yet meet. ``python3 model/gen.py --misses`` runs them through the cycle model and the interpreter, and
-``make model-check`` (in CI) passes only while each still gives a data difference; one that passes, or fails in
-another way, fails the target, so that it moves into the runs. ``make test-model-misses`` shows the target fail on
-a source that passes. The cycle model follows the RTL, so the bench on these cases would fail the same way; they
-get no run folder.
-
-- ``overlap_widen``, ``overlap_narrow``, ``overlap_compare``, ``overlap_wreduce``: a register that a legal overlap
-  of section 5.2 of the standard names at two EEWs (``vwadd.vv v4, v5, v8`` at e8, ``vnsrl.wi v4, v4, 3``,
-  ``vmseq.vv v6, v6, v7``, ``vwredsum.vs v7, v7, v8``) keeps the bytes that the instruction leaves undisturbed in
-  the source layout, while the layout table records the destination's. The next read at the recorded layout takes
-  those bytes from the wrong lanes (design review R14). A fix needs the permute path to restore those bytes after
-  the write, including inactive elements, which the lanes' ``PERM_WRITE`` cannot yet select.
 
 Mutants
 -------

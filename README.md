@@ -11,8 +11,7 @@ corner: about 121,000 cells and 20 macros, as a top (`vls_top`) with four instan
 
 **The design is not signed off.** Run 014 (`make signoff` at commit d0afeff) gives SIGNOFF PASS for `vls_lane` and
 SIGNOFF PASS for `vls_top`, and every project check passes but one: the placed cell count is 20% over the estimate
-after three attempts (runs/013), and stands open in `signoff/pending`. Legal register overlaps of four kinds are
-known misses of the function (below).
+after three attempts (runs/013), and stands open in `signoff/pending`.
 
 ## Targets and results
 
@@ -53,11 +52,9 @@ Open:
 - Placed cells: 145,498 against about 121,000 (+20.2%), the best of three attempts (runs/013), listed in
   `signoff/pending`. Synthesis alone gives 123,317; the rest is hold, setup-repair, slew, port, clock and
   scan-enable buffers.
-- Known misses (`tests/cases/misses`, run by `make model-check`): a register that a legal overlap of the
-  standard's section 5.2 names at two EEWs (a widening instruction's narrow source in its destination group, a
-  narrowing instruction, compare or widening reduction writing one of its own sources) keeps the bytes the
-  instruction leaves undisturbed in the source layout. `doc/interface.rst` states the departure.
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
+- The `overlap_*` kernels of the permute run expect the keep sequence of `doc/plan.rst` in the RTL. Until the RTL
+  has it, the bench fails the permute run at `overlap_widen`.
 
 ## Using it
 
@@ -66,14 +63,15 @@ equivalence and simulation tools listed in `tools/README.rst`, OpenROAD and KLay
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; `make setup` builds the restricted copy without the
 withdrawn `fakeram_256x64` under `build/platform`, and every step reads that copy.
 
-The test command is `make ci`: the model check with the known misses, the flow of the lane through placement with its equivalence check,
+The test command is `make ci`: the model check and the test of the generator's overlap refusals, the flow of the lane through placement with its equivalence check,
 the early sign-off of both levels, the floorplan checks, the sign-off command's bench, mutant and coverage checks,
 and a four-state run through reset. Other targets:
 
 | Target | Does |
 |---|---|
 | `make model` | regenerates `tests/cases` from the kernel sources with the reference model |
-| `make model-check` | checks the model against the interpreter on every run, and that each known miss still fails |
+| `make model-check` | checks the model against the interpreter on every run |
+| `make test-model-overlaps` | feeds the generator overlaps of two EEWs that the standard reserves, and passes only when each is refused |
 | `make bench` | all bench runs in the four-state simulator |
 | `make place-lane`, `make place-top` | synthesis to global placement of a level |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
