@@ -53,8 +53,6 @@ Open:
   `signoff/pending`. Synthesis alone gives 123,317; the rest is hold, setup-repair, slew, port, clock and
   scan-enable buffers.
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
-- The `overlap_*` kernels of the permute run expect the keep sequence of `doc/plan.rst` in the RTL. Until the RTL
-  has it, the bench fails the permute run at `overlap_widen`.
 
 ## Using it
 
