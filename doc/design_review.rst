@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began (R1 to R13), and read again later against
-the design as built (R14 to R17), by working concrete cases through it:
+the design as built (R14 to R17) and once more on the keep sequence for legal overlaps (R18 to R24), by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
 in the plan and the test or run that covers it.
@@ -141,3 +141,56 @@ in the plan and the test or run that covers it.
      - arith kernels ``macc_single_credit`` (credit limit 1 in every lane, multiply-adds and masked adds at SEW
        32) and ``macc_rate_e32`` (1,024 micro-ops a lane in 1,039 cycles for ``vmacc.vv`` and 1,046 for masked
        ``vadd.vv``)
+   * - R18
+     - ``vwadd.vv v4, v5, v8`` at SEW 8, LMUL 1: the lane-local bullet of decode and the new keep bullet both
+       matched, and following the first pushes the instruction with no keep, which leaves v5's undisturbed bytes
+       in the EEW 8 layout.
+     - serious
+     - The lane-local bullet excludes an instruction with an overlap group, so only the keep sequence applies.
+     - permute kernels ``overlap_widen`` and ``overlap_widen_forms`` to ``overlap_widen_lmul``
+   * - R19
+     - ``vnsrl.wi v4, v4, 3`` at vl 100: ``doc/interface.rst`` described ``PERM_WRITE`` as a plain write of its body
+       bytes, with sew 0 to 2 only. Keep write 3 (body 0x01) would then overwrite element 24's result and leave bytes
+       1 to 7 in the old layout, and the mask-layout keep write of a compare had no sew code.
+     - serious
+     - The micro-op format defines the keep write (``scalar_op`` set on a ``PERM_WRITE``, sew 3 for the mask layout,
+       the complement of body and mask, 64 mask bits of v0), and the plan gives its elem from the destination
+       element bytes and its body as byte enables.
+     - permute kernels ``overlap_narrow``, ``overlap_narrow_forms``, ``overlap_compare`` and ``overlap_compare_forms``
+   * - R20
+     - ``vwredsum.vs v7, v7, v8`` at SEW 8: the micro-op format said ``WRITE_ELEM`` writes SEW bits, with sew the
+       source width, so the 16-bit sum would lose its upper byte.
+     - minor (text)
+     - The RTL already sends the widened width in the sew field. The micro-op format now says that the sew field of
+       ``WRITE_ELEM`` and ``PERM_WRITE`` is the width of the written element.
+     - reduce run (widening sums) and permute kernels ``overlap_wreduce`` and ``overlap_wreduce_forms``
+   * - R21
+     - A keep or any permute with lane 0's credit limit at 2 and lane 1's at 24: lane 0's word 2 and lane 1's word
+       5 reach the permute buffer in one cycle and both want bank 0.
+     - moderate
+     - The RTL keeps the losing word in its lane's spill register, which takes the bank before any newer word. The
+       plan now states it.
+     - not covered: the cycle model stops on such a conflict instead of modelling the spill register, so no
+       generated case reaches it. Listed in ``doc/verification.rst``.
+   * - R22
+     - ``vnsrl.wi v4, v4, 3`` with v4 held at EEW 16: "the destination layout is that of vd" could be read as the
+       layout table's entry for v4 (EEW 16), a reshuffle from 16 to 16.
+     - minor (text)
+     - The destination layout is the one the instruction writes: 2 SEW for widening, SEW for narrowing, the mask
+       layout for a compare.
+     - permute kernels ``overlap_narrow`` and ``overlap_narrow_lmul``
+   * - R23
+     - Narrowing at SEW 8: the micro-op table counted ceil(n s / 4) micro-ops with s the source element bytes, which
+       for vs2 gives 13 micro-ops with elem 2j against the 7 with elem 4j that the keep complement assumes.
+     - minor (text)
+     - The narrowing row counts destination (SEW) bytes.
+     - arith run (narrowing shifts) and permute kernels ``overlap_narrow_forms`` and ``overlap_fractional``
+   * - R24
+     - The permute text said that the instruction is popped when the last ``perm_in`` word is sent. Applied to a
+       keep, which pops at its step 4, it would drop the next packet (the kernel's closing configuration read).
+       Nor was it said that the keep's ``PERM_OUT`` micro-ops follow the phase bit.
+     - minor (text)
+     - Only slides and gathers pop when the permute unit finishes, and the keep's ``PERM_OUT`` micro-ops are a first
+       phase for the phase bit.
+     - every ``overlap_*`` kernel ends with a configuration read; ``overlap_single_credit`` runs the keep at a
+       credit limit of 1 in every lane

@@ -242,6 +242,9 @@ What the bench does not check
   cases.
 - The bench runs without delays. Timing is left to static timing analysis.
 - The 90% bar on the figure is a sign-off goal and is not checked by the bench.
+- The permute buffer's spill register is never used. Lanes whose credit limits differ can deliver two first-phase
+  words for one bank in a cycle, and the RTL holds the loser back a cycle, but the cycle model stops on such a
+  conflict, so no generated case reaches it (design review R21).
 
 Mutants
 -------
