@@ -11,6 +11,12 @@ run_synth = mkdir -p $(4) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYN
 	$(GATESYN) --run-record $(4)/synth.record.json tools/synth.tcl > $(4)/synth.log 2>&1 \
 	|| { tail -20 $(4)/synth.log; exit 1; }
 
+# $(call run_synth_unit,MODULE,PARAMETERS,BLACKBOXES,FILES,PERIOD_PS,OUT_DIR,NAME): one module alone, with the
+# settings of run_synth and one period in place of the SDC; the netlist is OUT_DIR/NAME.v
+run_synth_unit = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_PARAMETERS="$(2)" SYNTH_BLACKBOX="$(3)" \
+	SYNTH_FILES="$(4)" SYNTH_PERIOD=$(5) SYNTH_OUT=$(6) SYNTH_NAME=$(7) SYNTH_THREADS=$(THREADS) \
+	SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN) $(GATESYN) tools/synth_unit.tcl < /dev/null > $(6)/$(7).log 2>&1 || { tail -20 $(6)/$(7).log; exit 1; }
+
 # $(call layout_command,SCRIPT,DESIGN,FLOW_DIR,BLOCK_VIEWS[,CORNER])
 layout_command = env DESIGN=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(3) BLOCK_VIEWS="$(4)" \
 	$(if $(5),CORNER=$(5)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1)
