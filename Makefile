@@ -21,7 +21,7 @@ LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
 .PHONY: model model-check test-model-misses bench four-state signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
-	test-check-size
+	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
 	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE
@@ -309,6 +309,48 @@ test-check-size: build/backend-lane/final.v build/backend-top/final.v
 	if python3 scripts/check_size.py --lane build/backend-lane/all_slvt.v --top build/backend-top/final.v \
 		> build/backend-lane/all_slvt.log; then echo "test-check-size: an all-SLVT lane passed" >&2; exit 1; fi
 	grep '^FAIL slvt_vls_lane' build/backend-lane/all_slvt.log
+
+# SIZE REPORT
+# Each unit under a level is synthesized alone, and the level itself with every module under it as a black
+# box. The report sets their sum against the flat synthesis and counts the final netlists' cells by class.
+SIZE_DIR := build/size
+UNIT_DIR := $(SIZE_DIR)/units
+UNIT_PERIOD_PS = $(shell python3 -c 'import json; print(round(1000 * json.load(open("designs/vls_lane.json"))["clocks"][0]["period_ns"]))')
+rtl_modules = $(filter-out %_pkg,$(basename $(notdir $(1))))
+
+# $(call synth_units,LEVEL,FILES,SKIP)
+synth_units = $(call run_synth_unit,$(1),,$(filter-out $(1),$(call rtl_modules,$(2))),$(2),$(UNIT_PERIOD_PS),$(UNIT_DIR),$(1).own); \
+	python3 scripts/size_report.py units $(UNIT_DIR)/$(1).own.v $(3) > $(UNIT_DIR)/$(1).units; \
+	while read -r instance module parameters; do \
+		$(call run_synth_unit,$$module,$$parameters,,$(2),$(UNIT_PERIOD_PS),$(UNIT_DIR),$(1).$$instance); \
+	done < $(UNIT_DIR)/$(1).units
+
+# $(call size_report,LANE,UNIT_DIR,REPORT)
+size_report = python3 scripts/size_report.py report --lane $(1) --top build/backend-top/final.v \
+	--lane-synth $(LANE_DIR)/1_synth.v --top-synth build/backend-top/1_synth.v --units $(2) > $(3)
+
+size-report: $(LANE_DIR)/1_synth.v build/backend-top/1_synth.v build/backend-lane/final.v build/backend-top/final.v
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	$(call synth_units,vls_lane,$(LANE_RTL),)
+	$(call synth_units,vls_top,$(TOP_RTL),--skip vls_lane)
+	$(call size_report,build/backend-lane/final.v,$(UNIT_DIR),$(SIZE_DIR)/report.txt) \
+		|| { grep -E '^(unclassified|FAIL)' $(SIZE_DIR)/report.txt; exit 1; }
+	grep -E '^(unclassified|synthesized|SIZE REPORT)' $(SIZE_DIR)/report.txt
+
+# The report must fail on a lane whose hold buffers have a name of no class, and on a unit netlist with fewer
+# registers than the unit has in the flat netlist
+BAD_SIZE_DIR := $(SIZE_DIR)/bad
+test-size-report: size-report
+	rm -rf $(BAD_SIZE_DIR) && mkdir -p $(BAD_SIZE_DIR)
+	sed 's/^ \([A-Za-z0-9_]*\) hold\([0-9]\)/ \1 keep\2/' build/backend-lane/final.v > $(BAD_SIZE_DIR)/renamed_hold.v
+	if $(call size_report,$(BAD_SIZE_DIR)/renamed_hold.v,$(UNIT_DIR),$(BAD_SIZE_DIR)/renamed_hold.txt); then \
+		echo "test-size-report: a lane with unnamed hold buffers passed" >&2; exit 1; fi
+	grep '^FAIL .* of vls_lane in no class' $(BAD_SIZE_DIR)/renamed_hold.txt
+	cp -r $(UNIT_DIR) $(BAD_SIZE_DIR)/units
+	cp $(UNIT_DIR)/vls_lane.u_perm_buffer.v $(BAD_SIZE_DIR)/units/vls_lane.u_load_buffer.v
+	if $(call size_report,build/backend-lane/final.v,$(BAD_SIZE_DIR)/units,$(BAD_SIZE_DIR)/swapped_unit.txt); then \
+		echo "test-size-report: a unit netlist of the wrong width passed" >&2; exit 1; fi
+	grep '^FAIL u_load_buffer ' $(BAD_SIZE_DIR)/swapped_unit.txt
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
