@@ -303,12 +303,21 @@ signoff-top-whole: finish-top
 check-size: build/backend-lane/final.v build/backend-top/final.v
 	python3 scripts/check_size.py --lane build/backend-lane/final.v --top build/backend-top/final.v
 
-# The check must fail on a copy of the lane whose cells are all turned to SLVT
+# The check must fail on a copy of the lane whose cells are all turned to SLVT, and on a copy in which every
+# eighth cell is doubled: the lane is then 12.5% over its plan while the block stays within 10%.
 test-check-size: build/backend-lane/final.v build/backend-top/final.v
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/backend-lane/final.v > build/backend-lane/all_slvt.v
 	if python3 scripts/check_size.py --lane build/backend-lane/all_slvt.v --top build/backend-top/final.v \
 		> build/backend-lane/all_slvt.log; then echo "test-check-size: an all-SLVT lane passed" >&2; exit 1; fi
 	grep '^FAIL slvt_vls_lane' build/backend-lane/all_slvt.log
+	awk '/^ [A-Za-z0-9]+_ASAP7_75t_(R|L|SL) / && !/^ (FILLER|DECAP|TAPCELL)/ && ++cells % 8 == 0 { copy = 1; text = "" } \
+		{ print } \
+		copy { line = $$0; if (text == "") sub(/^ [^ ]+ [^ ]+/, "&_copy", line); text = text line ORS } \
+		copy && /;$$/ { printf "%s", text; copy = 0 }' build/backend-lane/final.v > build/backend-lane/more_cells.v
+	if python3 scripts/check_size.py --lane build/backend-lane/more_cells.v --top build/backend-top/final.v \
+		> build/backend-lane/more_cells.log; then echo "test-check-size: a lane 12.5% over its plan passed" >&2; exit 1; fi
+	grep '^FAIL placed_vls_lane' build/backend-lane/more_cells.log
+	grep '^PASS placed_cells' build/backend-lane/more_cells.log
 
 # SIZE REPORT
 # Each unit under a level is synthesized alone, and the level itself with every module under it as a black

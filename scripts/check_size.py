@@ -26,7 +26,8 @@ def main():
     parser.add_argument("--lane", required=True, help="the lane's final netlist")
     parser.add_argument("--top", required=True, help="the top's final netlist")
     parser.add_argument("--lanes", type=int, default=4)
-    parser.add_argument("--planned", type=int, default=121000)
+    parser.add_argument("--planned-lane", type=int, default=26777, help="planned placed cells of one lane")
+    parser.add_argument("--planned-top", type=int, default=38390, help="planned placed cells of the top")
     parser.add_argument("--tolerance", type=float, default=0.10)
     parser.add_argument("--slvt-limit", type=float, default=35.0)
     args = parser.parse_args()
@@ -43,12 +44,20 @@ def main():
         print(f"{verdict} slvt_{level:<9} {share:5.1f}% of {cells} placed cells (limit {args.slvt_limit:.0f}%), "
               f"LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']}")
 
+    # PLACED CELLS
     block = args.lanes * totals["vls_lane"] + totals["vls_top"]
-    off = block / args.planned - 1.0
-    verdict = "PASS" if abs(off) <= args.tolerance else "FAIL"
-    failed |= verdict == "FAIL"
-    print(f"{verdict} placed_cells     {block} = {args.lanes} x {totals['vls_lane']} + {totals['vls_top']}, "
-          f"{100 * off:+.1f}% against about {args.planned} (within {100 * args.tolerance:.0f}%)")
+    planned_block = args.lanes * args.planned_lane + args.planned_top
+    checks = (
+        ("placed_vls_lane", totals["vls_lane"], args.planned_lane, ""),
+        ("placed_vls_top", totals["vls_top"], args.planned_top, ""),
+        ("placed_cells", block, planned_block, f" = {args.lanes} x {totals['vls_lane']} + {totals['vls_top']}"),
+    )
+    for name, cells, planned, parts in checks:
+        off = cells / planned - 1.0
+        verdict = "PASS" if abs(off) <= args.tolerance else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} {name:<16} {cells}{parts}, {100 * off:+.1f}% against the planned {planned} "
+              f"(within {100 * args.tolerance:.0f}%)")
     print("CHECK SIZE", "FAIL" if failed else "PASS")
     return 1 if failed else 0
 
