@@ -263,10 +263,10 @@ An instruction with an overlap group of k registers runs as follows.
 2. In the first cycle with all four acknowledgements held, decode pushes into each FIFO ``PERM_OUT`` of the k
    registers of the group (16 a register, 64-bit word 2j from the group's first register), a first phase for the
    phase bit, and starts the permute unit on a reshuffle of k registers from the source layout to the destination layout (16 k words a lane).
-3. In the next cycle in which every lane FIFO holds fewer than two entries, decode pushes the instruction into all
-   four FIFOs as a lane-local instruction.
-4. In the next cycle in which every lane FIFO holds fewer than two entries, decode pushes the keep write into all
-   four FIFOs, pops the instruction and gives the vd group its new layout.
+3. In the next cycle decode pushes the instruction into all four FIFOs as a lane-local instruction.
+4. In the cycle after, decode pushes the keep write into all four FIFOs, pops the instruction and gives the vd group
+   its new layout. The FIFOs have room for both, because every sequencer was idle when the barrier completed and
+   takes the ``PERM_OUT`` record in the cycle after its push.
 5. Decode waits for the cycle in which the permute unit sends its last ``perm_in`` word, and takes the next packet in
    the cycle after.
 
@@ -280,8 +280,8 @@ A widening reduction with an overlap group runs the reduction sequence, but at t
 holding register and the instruction stays at the head. In the next cycle in which all four lane FIFOs and sequencers
 are empty, decode pushes ``PERM_OUT`` of vd and starts a reshuffle of vd from SEW to 2 SEW, and pushes its
 ``PERM_WRITE`` in the cycle after, as for a layout change. In the cycle after the one in which the permute unit sends
-its last word, and then in the first cycle in which lane 0's FIFO holds fewer than two entries, the ``WRITE_ELEM`` of
-the held result enters lane 0's FIFO, vd takes the 2 SEW layout and the instruction is popped. The reshuffle leaves
+its last word, the ``WRITE_ELEM`` of the held result enters lane 0's FIFO, which is empty then, vd takes the 2 SEW
+layout and the instruction is popped. The reshuffle leaves
 every element of vd in the new layout, and the ``WRITE_ELEM`` then replaces element 0.
 
 Load and store paths

@@ -765,11 +765,11 @@ module vls_decode
   assign second_record = set_length(second_fields, vl);
 
   // OVERLAP GROUP
-  // A source read at one EEW that lies inside a destination written at another. Groups are aligned, so a
-  // smaller group that shares a register with a larger one lies inside it.
-  function automatic logic group_within(logic [4:0] inner, logic [1:0] inner_size,
-                                        logic [4:0] outer, logic [1:0] outer_size);
-    return (inner_size <= outer_size) && ((inner >> outer_size) == (outer >> outer_size));
+  // A source read at one EEW that lies inside a destination written at another. Groups are aligned, and in
+  // each class below the named outer group is never the smaller one, so sharing the register bits above the
+  // outer group's size means lying inside it.
+  function automatic logic group_within(logic [4:0] inner, logic [4:0] outer, logic [1:0] outer_size);
+    return (inner >> outer_size) == (outer >> outer_size);
   endfunction
 
   logic vs2_in_vd;
@@ -777,10 +777,10 @@ module vls_decode
   logic vd_in_vs2;
   logic vd_in_vs1;
 
-  assign vs2_in_vd = group_within(vs2, vs2_size, vd, vd_size);
-  assign vs1_in_vd = vector_form && group_within(vs1, vs1_size, vd, vd_size);
-  assign vd_in_vs2 = group_within(vd, vd_size, vs2, vs2_size);
-  assign vd_in_vs1 = vector_form && group_within(vd, vd_size, vs1, vs1_size);
+  assign vs2_in_vd = group_within(vs2, vd, vd_size);
+  assign vs1_in_vd = vector_form && group_within(vs1, vd, vd_size);
+  assign vd_in_vs2 = group_within(vd, vs2, vs2_size);
+  assign vd_in_vs1 = vector_form && group_within(vd, vs1, vs1_size);
 
   always_comb begin
     keep = 1'b0;

@@ -453,28 +453,25 @@ module vls_dispatch
       end
 
       // KEEP SEQUENCE
+      // Every sequencer was idle when the barrier completed and takes the PERM_OUT record in the next cycle,
+      // so the FIFOs have room for the instruction and the keep write. Lane 0's sequencer holds the
+      // reshuffle's PERM_WRITE record when the permute unit finishes, so its FIFO is empty then.
       XS_KEEP_INSN: begin
-        if (lanes_room) begin
-          push_all = 1'b1;
-        end
+        push_all = 1'b1;
       end
 
       XS_KEEP_WRITE: begin
-        if (lanes_room) begin
-          push_all = 1'b1;
-          push_record = keep_record;
-          pop = 1'b1;
-          table_update = 1'b1;
-        end
+        push_all = 1'b1;
+        push_record = keep_record;
+        pop = 1'b1;
+        table_update = 1'b1;
       end
 
       XS_KEEP_ELEM: begin
-        if (fifo_count[0] != 2'd2) begin
-          push_lane0 = 1'b1;
-          push_record = write_elem_record;
-          pop = 1'b1;
-          table_update = 1'b1;
-        end
+        push_lane0 = 1'b1;
+        push_record = write_elem_record;
+        pop = 1'b1;
+        table_update = 1'b1;
       end
 
       default: ;
@@ -522,21 +519,9 @@ module vls_dispatch
             state <= xl_keep_reduce ? XS_KEEP_ELEM : XS_IDLE;
           end
         end
-        XS_KEEP_INSN: begin
-          if (lanes_room) begin
-            state <= XS_KEEP_WRITE;
-          end
-        end
-        XS_KEEP_WRITE: begin
-          if (lanes_room) begin
-            state <= XS_PERMUTE;
-          end
-        end
-        XS_KEEP_ELEM: begin
-          if (fifo_count[0] != 2'd2) begin
-            state <= XS_IDLE;
-          end
-        end
+        XS_KEEP_INSN: state <= XS_KEEP_WRITE;
+        XS_KEEP_WRITE: state <= XS_PERMUTE;
+        XS_KEEP_ELEM: state <= XS_IDLE;
         default: state <= XS_IDLE;
       endcase
     end
