@@ -62,7 +62,7 @@ if {$design eq "vls_lane"} {
 
     # PLACES
     # Byte lanes spread under the hardened lanes, the rest between lane 3 and the east edge
-    set lanes [lsort [lmap inst [$block getInsts] {
+    set lanes [lsort -real [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $lane_master} continue
         expr {[[$inst getBBox] xMax] / double($dbu)}
     }]]
