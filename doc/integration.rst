@@ -1,0 +1,252 @@
+Alderney-VLS chip integration
+=============================
+
+``vls_top`` is delivered as one hard block of 308.448 x 192.240 um (59,296 um2) on ASAP7. The four hardened lanes
+stand in a row along its north edge, all at R0, with lane 0 at the west corner. The permute buffer's four memories
+stand in two columns east of lane 3, and a strip 34.56 um tall along the south edge holds the rest of the top's
+logic and no memory. Every signal pin is on the south or the east edge, and the supplies are M9 straps over the whole
+block. The block runs at 850 MHz at the SS corner from one functional clock.
+
+Measured figures come from the sign-off of run 014 (``runs/014-final-signoff.rst``) unless their row names another
+source. A closing run after the next RTL change will replace them, so each stands in a table with its run. Figures
+marked "baseline" were measured on the baseline build at commit 698d211 with the command given beside them.
+
+Outline and orientation
+-----------------------
+
+=================== ==================================================================================
+Item                Place (um, from the south-west corner)
+=================== ==================================================================================
+lanes 0 to 3        58.32 x 157.68 each, at x = 0, 68.256, 136.512 and 204.768, y = 34.56
+permute memories    two columns of two ``fakeram7_256x32``, x = 273.088 (MY) and 300.088 (R0),
+                    stacked from the north edge
+strip               y = 0 to 34.56, the full width
+=================== ==================================================================================
+
+The layout is drawn at R0, and the chip may place it at R0, MX, MY or R180. A quarter turn would put the south pins
+on a vertical edge, where their M5 layer cannot leave them. Pin centres lie on the 48 nm M4 and M5 tracks, 12 nm from
+the block's origin, so the chip should place the origin on a multiple of 48 nm.
+
+Pins
+----
+
+Each signal pin is a 24 x 84 nm rectangle that touches the die edge. The south edge carries the load-store unit's
+bytes in its order, byte 0 at the west corner, and for each byte its eight ``load_data`` bits, its ``load_strb`` bit,
+its eight ``store_data`` bits and its ``store_strb`` bit. The handshakes and the instruction and result ports follow
+to the east, each bus in bit order. Positions are those of the routed top in the baseline build
+(``build/backend-top/final.def`` and ``pin_order.txt``).
+
+=========== ============================================= ===== ========= ====================== =============
+Group       Pins                                          Count Edge      Span (um)              Pitch
+=========== ============================================= ===== ========= ====================== =============
+bytes       ``load_data``, ``load_strb``, ``store_data``, 576   south, M5 x = 1.068 to 58.284    96 nm
+            ``store_strb``, byte 0 to 31
+handshakes  ``load_valid``, ``load_ready``,               4     south, M5 x = 59.916 to 63.612   about 1.2 um
+            ``store_valid``, ``store_ready``
+instruction ``instr_data``, ``instr_ready``,              130   south, M5 x = 64.860 to 223.452  about 1.2 um
+            ``instr_valid``
+result      ``result_data``, ``result_error``,            67    south, M5 x = 224.700 to 305.820 about 1.2 um
+            ``result_ready``, ``result_valid``
+clocks      ``clk``, ``rst_n``, ``scan_clk``, ``scan_en`` 4     east, M4  y = 2.412 to 4.428     about 0.67 um
+scan        ``scan_in``, ``scan_mode``, ``scan_out``      41    east, M4  y = 5.148 to 32.220    about 0.67 um
+=========== ============================================= ===== ========= ====================== =============
+
+Note that ``flow/pins.tcl`` means to spread the 576 byte pins under all four lanes. It sorts the lanes' east edges as
+text, takes lane 0's edge (58.32 um) for the last one and so packs the bytes under lane 0. Timing and routing passed
+with this placement, but a fix will move every south pin, so the chip should take positions from the top's LEF of the
+release it builds with.
+
+Eleven bits of ``instr_data`` are never read: 34, 35, 42, 43 and 57 to 63 (the reserved packet bits, and vta and vma,
+since tail and inactive elements are always left undisturbed).
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, not from the clock pin. An input budget is the
+time that the chip's launching register and wire may take after that arrival, and an output budget the time that the
+chip's side needs before the next edge. Every minimum is 0 ps, so the chip must hold each input until that arrival,
+and no output changes before it. The budgets assume ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each
+output. They are set in ``constraints/vls_top.func.sdc`` and ``vls_top.shift.sdc`` and held as limits in
+``signoff/vls_top.limits.toml``.
+
+====== ===================================================================== ========= =========
+Mode   Ports                                                                 Input     Output
+====== ===================================================================== ========= =========
+func   ``instr_*``, ``result_*``                                             640 ps    590 ps
+func   ``load_*``, ``store_*``                                               530 ps    470 ps
+func   ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,     640 ps    590 ps
+       ``scan_out``
+shift  every port                                                            5 ns      5 ns
+====== ===================================================================== ========= =========
+
+The block's own timing at each pin and corner is in the top's Liberty views ``build/handoff/vls_top_SS.lib``,
+``vls_top_TT.lib`` and ``vls_top_FF.lib``, written by ``make handoff`` from the routed top. Chip timing should read
+those views and hold its own side to the budgets above.
+
+``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so no path from these pins is timed at
+sign-off. The chip must treat both as static and change them only while ``clk`` and ``scan_clk`` are stopped.
+
+Clocks
+------
+
+============ ================== ============================================ ======================
+Clock        Period             Mode                                         Uncertainty
+============ ================== ============================================ ======================
+``clk``      1176 ps (850 MHz)  func (``scan_mode`` = 0, ``scan_en`` = 0)    35 ps setup, 8 ps hold
+``scan_clk`` 10 ns (100 MHz)    shift (``scan_mode`` = 1, ``scan_en`` = 1)   35 ps setup, 8 ps hold
+============ ================== ============================================ ======================
+
+Both clocks meet in ``vls_clock_mux`` (``rtl/vls_clock_mux.sv``), an AO22 cell with ``scan_mode`` and its inverse as
+selects, which drives the top's tree and the four lanes' ``clk`` pins. It is not a glitch-free mux, which is a
+further reason to switch ``scan_mode`` only with both clocks stopped. The memories hang on the register tree, so they
+are clocked with the flops that feed them.
+
+The chip's clock tree must be balanced against the insertion delay below, from the clock pin to the clock pins of all
+35,947 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
+early arrivals the hold view, both with the 5% derates of ``constraints/derates.sdc`` and the SDC's
+``BUFx4_ASAP7_75t_L`` on the clock pin.
+
+================= ============================ ============================ ==============================
+Clock, corner     Late (ps)                    Early (ps)                   Source
+================= ============================ ============================ ==============================
+``clk``, SS       345.3 to 383.1, mean 360.8   293.2 to 327.1, mean 305.3   late run 014, early baseline
+``clk``, TT       258.4 to 287.8, mean 273.0   221.0 to 247.5, mean 232.3   baseline
+``clk``, FF       209.9 to 237.9, mean 224.5   179.9 to 204.3, mean 191.6   late baseline, early run 014
+``scan_clk``, SS  522.7 to 560.4, mean 538.1   453.4 to 487.3, mean 465.5   late run 014, early baseline
+``scan_clk``, TT  367.2 to 396.6, mean 381.8   319.6 to 346.0, mean 330.8   baseline
+``scan_clk``, FF  280.7 to 308.6, mean 295.3   244.6 to 268.9, mean 256.2   late baseline, early run 014
+================= ============================ ============================ ==============================
+
+The 20 memories' clock pins see 336.2 to 396.5 ps late at SS (run 014). Run 014's figures come from
+``make flat-timing-top``. The baseline figures come from a timing session (``sta -threads 4``, one mode and corner a
+session) that loads the design as ``scripts/flat_timing.tcl`` does (both levels' final netlists and SPEF at the
+corner, the mode's SDC, propagated clocks) and then reads every flop's arrival::
+
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+        set pin [get_pins [get_full_name $flop]/CLK]
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+
+On the baseline build this session gives every figure of run 014 again, to 0.1 ps.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It passes three registers to every destination, and a stretcher
+holds the internal reset for at least four cycles however short the pulse. The timeline is in ``doc/interface.rst``
+(Reset). With edge *k* the first at which ``rst_n`` is sampled low and edge *m* the first after it at which it is
+sampled high:
+
+- from cycle k+1 the ready and valid outputs are low
+- the internal reset of the top and the lanes is active from cycle k+3 to cycle m+5
+- cycle m+6 is the first cycle after reset
+
+================ ================================================================================================
+Port             In cycle m+6
+================ ================================================================================================
+``instr_ready``  high, so a packet offered from cycle m on is taken at the end of m+6
+``load_ready``   low until a load has left the instruction queue
+``result_valid`` low until the first result
+``store_valid``  low until the first store beat
+data outputs     ``result_data``, ``result_error``, ``store_data`` and ``store_strb`` have no meaning while their
+                 valid is low
+``scan_out``     no meaning in functional mode
+================ ================================================================================================
+
+Reset empties every queue, drops everything in flight and sets the configuration registers to their reset values.
+The vector registers keep their contents, with every layout marked unknown.
+
+Test
+----
+
+Every flop is a scan flop. ``scan_mode`` switches every register to ``scan_clk`` through the clock mux, and
+``scan_en`` is the shift enable of every flop and the test enable of every clock gate. Shift runs with both high, at
+up to 100 MHz. Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and starts and ends at a register beside its
+pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of the baseline build, as one
+plus the highest position of each chain. The file also gives each chain's order and the polarity of every stage.
+
+===================== ========================================== ================================================
+Chains                Through                                    Flops
+===================== ========================================== ================================================
+0 to 3                the top's own flops                        1,799, 1,799, 1,799 and 1,798
+4 + 4l to 7 + 4l      a chain of lane l, then the top's flops    1,797 each, 1,729 or 1,730 of them in the lane
+                      nearest that lane's output
+===================== ========================================== ================================================
+
+Run 014 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
+operation are signed off. Capture at ``scan_clk`` (``scan_mode`` = 1, ``scan_en`` = 0) is timed by
+``make flat-timing-top`` alone, whose shift mode releases ``scan_en``.
+
+Power
+-----
+
+The supply pins are ``VDD`` (28 straps) and ``VSS`` (29 straps) on M9, each 1.6 um wide and 190.6 um long and
+10.8 um apart for each net. They are the upper half of a mesh whose M8 straps have the same width and pitch. Below
+it lie M7 straps 5.4 um apart, which reach the lanes' M6 supply pins, and the M5 and M6 straps of the strip and the
+lanes (``flow/pdn.tcl``, ``flow/settings/vls_top.tcl``).
+
+The drop analysis assumes bumps in seven columns and eight rows, centred at x = 22.0, 66.1, 110.2, 154.2, 198.3,
+242.4 and 286.4 um and y = 12.0, 36.0, 60.1, 84.1, 108.1, 132.2, 156.2 and 180.2 um. VDD takes the rows at 12.0,
+60.1, 108.1 and 156.2 um and VSS the others, 28 bumps each with 16 um pads. Each bump feeds every M9 strap of its net
+under its pad at three points 6 um apart, listed under ``[power]`` in ``signoff/vls_top.toml``. A chip that feeds
+the block in another way must repeat the drop analysis.
+
+=============================================== ======= ================================ =======
+Figure                                          Budget  Measured                         Run
+=============================================== ======= ================================ =======
+power of the whole block on the workload, TT            105.16 mW                        014
+power of each lane, memories included                   21.16 mW (14.55 mW memories)     014
+static drop in a lane, from ideal pins          1.0%    0.23%                            014
+static drop at the top, bumps to lanes          2.0%    1.30% (9.1 mV)                   014
+=============================================== ======= ================================ =======
+
+The two shares make up the 3% budget, and the two measured drops add up to 1.53%. Each level's analysis adds 1.2 mW
+for each of its own memories at full read rate, and the top's draws each lane's own 21.16 mW at the lane's supply
+pins.
+
+Routing layers
+--------------
+
+The lanes route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry only the supply mesh. No routing layer over
+the block is left to the chip. The chip connects to the M9 straps from above, through V9 and the kit's pad layer.
+
+Interfaces
+----------
+
+The load-store unit's beat rules (beat counts, strobes, failed accesses and the forms that it must serve) are in
+``doc/interface.rst``, section Load and store beats. The instruction and configuration packets and the register map
+are in its sections Instruction packet and Configuration registers, and the outcome wherever two requests meet is in
+Ordering where requests meet.
+
+Known departures
+----------------
+
+This section follows ``doc/interface.rst`` and must change with it. A fix for the open departure below is being made
+now, after which this section will be updated.
+
+- Open: a register that a legal overlap of section 5.2 of the standard holds at two EEWs (a widening instruction's
+  narrow source in its destination group, a narrowing instruction or compare writing the lowest part of a source
+  group, a reduction writing one of its sources) keeps the bytes that the instruction leaves undisturbed in the
+  source layout, where a later read finds them in the wrong lanes. The four cases stand as known misses in
+  ``tests/cases/misses``.
+
+The subset that ``doc/interface.rst`` states (Supported instructions) also matters to the core and the load-store
+unit:
+
+- strided loads and stores are taken as unit-stride, because the load-store unit delivers data in element order
+- floating point, fixed point, SEW 64, indexed and segment accesses and whole-register moves change no state and set
+  ``STATUS.ILLEGAL``
+- other overlaps that the standard reserves are not detected and leave the destination unspecified
+- vstart is always 0
+
+Set-up
+------
+
+Every step reads a restricted copy of the ASAP7 platform, made by ``flow/platform.sh`` from
+``$FLOW_HOME/platforms/asap7`` without the files that name the withdrawn ``fakeram_256x64``. To build it alone, run
+``make setup``, or ``flow/platform.sh DEST`` with ``FLOW_HOME`` set. The script writes a manifest of SHA-256 sums,
+checks the copy against it and leaves an up-to-date copy as it is. It fails when the installed platform no longer
+names the withdrawn macro. Into an empty build folder it wrote 193 files in 2.6 s and left out the macro's LEF,
+Liberty and Verilog model. ``make check-withdrawn`` then shows that a netlist which uses the withdrawn macro fails to
+link against the copy.
