@@ -82,6 +82,11 @@ and a four-state run through reset. Other targets:
 | `make signoff` | every level from this checkout to GDS, the sign-off command at each level and the project's own checks |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 
+Notes for chip integration:
+
+- `doc/integration.rst`: outline, pins, port budgets, clocks, reset, test and power of the block as the chip sees it
+- `doc/memories.rst`: the pairs of `fakeram7_256x32` that replace the withdrawn macro, their placement and views
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -96,5 +101,5 @@ and a four-state run through reset. Other targets:
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `doc/` | plan, interface, model, verification and design review |
+| `doc/` | plan, interface, model, verification, design review, integration and memories |
 | `runs/` | the table of runs and a record of each run that decided something |
