@@ -122,11 +122,8 @@ detailed_placement
 reread_top_constraints
 estimate_parasitics -placement
 report_corners "before repair"
-
-# Setup is repaired to 30 ps, and hold repair may not take a path below it. With the stock margins the hold
-# buffers on the port paths (result_ready into the result count, five of them) left 11 ps at SS.
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 10 -setup_margin 30
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

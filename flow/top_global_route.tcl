@@ -12,8 +12,8 @@ report_corners "global route"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 10 -setup_margin 30
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

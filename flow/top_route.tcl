@@ -23,8 +23,8 @@ proc read_extracted {} {
 read_extracted
 report_corners "extracted route"
 global_route -start_incremental
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5 -setup_margin 20
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/11_route_drc.rpt -top_routing_layer $top_layer -verbose 1
