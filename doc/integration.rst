@@ -222,21 +222,19 @@ Ordering where requests meet.
 Known departures
 ----------------
 
-This section follows ``doc/interface.rst`` and must change with it. A fix for the open departure below is being made
-now, after which this section will be updated.
+This section follows ``doc/interface.rst`` and must change with it. The legal overlaps of two EEWs in section 5.2 of
+the standard (a widening instruction's narrow source in its destination group, a narrowing instruction or compare
+writing the lowest register of a source group, a widening reduction writing one of its sources) run as the standard
+defines them, at the cost of a barrier and a pass of the overlapping registers through the permute buffer.
 
-- Open: a register that a legal overlap of section 5.2 of the standard holds at two EEWs (a widening instruction's
-  narrow source in its destination group, a narrowing instruction or compare writing the lowest part of a source
-  group, a reduction writing one of its sources) keeps the bytes that the instruction leaves undisturbed in the
-  source layout, where a later read finds them in the wrong lanes. The four cases stand as known misses in
-  ``tests/cases/misses``.
-
-The subset that ``doc/interface.rst`` states (Supported instructions) also matters to the core and the load-store
-unit:
+The subset that ``doc/interface.rst`` states (Supported instructions) matters to the core and the load-store unit:
 
 - strided loads and stores are taken as unit-stride, because the load-store unit delivers data in element order
 - floating point, fixed point, SEW 64, indexed and segment accesses and whole-register moves change no state and set
   ``STATUS.ILLEGAL``
+- a masked instruction may not write v0 unless its destination is a mask, and is dropped with ``STATUS.ILLEGAL``.
+  For a reduction this is a departure, since the standard (section 14) lets a masked reduction write its result into
+  v0
 - other overlaps that the standard reserves are not detected and leave the destination unspecified
 - vstart is always 0
 
