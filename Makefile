@@ -123,7 +123,7 @@ check-floorplan-top: $(TOP_DIR)/7_place.def
 
 # The check must fail on a lane whose first mirrored memory is turned back to R0, on a lane whose
 # synthesized area has grown by 5%, and on a top with a wider die, lane 3 moved 3 um east and a
-# permute memory in the strip, and on a top whose south pins are drawn a quarter as far from its west edge
+# permute memory in the strip
 CHECKS_DIR := build/flow-checks
 BAD_LANE_DIR := $(CHECKS_DIR)/floorplan-lane
 BAD_TOP_DIR := $(CHECKS_DIR)/floorplan-top
@@ -151,10 +151,6 @@ test-check-floorplan: $(LANE_DIR)/7_place.def $(TOP_DIR)/7_place.def
 	$(call floorplan_must_fail,vls_top,$(BAD_TOP_DIR),$(BAD_TOP_DIR)/bad_top.def,$(ABSTRACT_DIR),$(BAD_TOP_DIR)/bad_top.log)
 	grep -E '^FAIL (outline|lane_channels|strip_free|aspect)' $(BAD_TOP_DIR)/bad_top.log
 	test $$(grep -c -E '^FAIL (outline|lane_channels|strip_free|aspect)' $(BAD_TOP_DIR)/bad_top.log) -eq 4
-	awk '/^ *\+ (FIXED|PLACED) \( [0-9]+ 42 \) N ;/ { $$3 = int($$3 / 4) } { print }' $(TOP_DIR)/7_place.def \
-		> $(BAD_TOP_DIR)/bad_pins.def
-	$(call floorplan_must_fail,vls_top,$(BAD_TOP_DIR),$(BAD_TOP_DIR)/bad_pins.def,$(ABSTRACT_DIR),$(BAD_TOP_DIR)/bad_pins.log)
-	grep '^FAIL lsu_under_lanes' $(BAD_TOP_DIR)/bad_pins.log
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed levels; PARTIAL is the best verdict before routing

@@ -61,22 +61,24 @@ if {$design eq "vls_lane"} {
     write_order $flow_dir/pin_order.txt [dict create south $south east $east]
 
     # PLACES
-    # Byte lanes spread under the hardened lanes, the rest between lane 3 and the east edge
+    # The byte pins sit together at the west end, under lane 0, and the rest spread from there to the east
+    # edge. Spread under all four lanes, the load and store paths pulled the top's logic apart and global route
+    # missed setup by 130 ps.
     set lanes [lsort -real [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $lane_master} continue
         expr {[[$inst getBBox] xMax] / double($dbu)}
     }]]
-    set lanes_right [lindex $lanes end]
+    set bytes_right [lindex $lanes 0]
     set left [expr {[$die xMin] / double($dbu) + 1.0}]
     set right [expr {[$die xMax] / double($dbu) - 2.0}]
-    set pitch [expr {($lanes_right - $left) / $lsu_pins}]
+    set pitch [expr {($bytes_right - $left) / $lsu_pins}]
     set index 0
     foreach name $south {
         if {$index < $lsu_pins} {
             set x [expr {$left + ($index + 0.5) * $pitch}]
         } else {
             set rest [expr {[llength $south] - $lsu_pins}]
-            set x [expr {$lanes_right + 1.0 + ($index - $lsu_pins + 0.5) * ($right - $lanes_right - 1.0) / $rest}]
+            set x [expr {$bytes_right + 1.0 + ($index - $lsu_pins + 0.5) * ($right - $bytes_right - 1.0) / $rest}]
         }
         place_pin -pin_name $name -layer $pin_layer_south -location [list [on_track $x] 0] -force_to_die_boundary
         incr index

@@ -281,24 +281,6 @@ if {$design eq "vls_top"} {
     }
     verdict [expr {$mismatch eq "" && $tail_ok}] pin_order \
         "[llength $head] load-store pins in order, [llength $tail] instruction and result pins at the east end $mismatch"
-
-    # Each quarter of the load-store pins lies under its own lane, give or take a channel
-    set lane_boxes [lsort -real -index 0 [lmap inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "vls_lane"} continue
-        list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]
-    }]]
-    set bytes [lrange $head 0 end-4]
-    set quarter [expr {[llength $bytes] / 4}]
-    set strays 0
-    foreach name $bytes index [lsearch -all $bytes *] {
-        lassign [lindex $lane_boxes [expr {$index / $quarter}]] lane_left lane_right
-        set x [um [lindex [dict get $ports $name] 2]]
-        if {$x < $lane_left - [dict get $target max_channel] || $x > $lane_right + [dict get $target max_channel]} {
-            incr strays
-        }
-    }
-    verdict [expr {[llength $lane_boxes] == 4 && $strays == 0}] lsu_under_lanes \
-        "$strays of [llength $bytes] load and store byte pins outside the lane of their quarter"
 }
 
 # LAYERS
