@@ -51,10 +51,8 @@ clocks      ``clk``, ``rst_n``, ``scan_clk``, ``scan_en`` 4     east, M4  y = 2.
 scan        ``scan_in``, ``scan_mode``, ``scan_out``      41    east, M4  y = 5.148 to 32.220    about 0.67 um
 =========== ============================================= ===== ========= ====================== =============
 
-Note that ``flow/pins.tcl`` means to spread the 576 byte pins under all four lanes. It sorts the lanes' east edges as
-text, takes lane 0's edge (58.32 um) for the last one and so packs the bytes under lane 0. Timing and routing passed
-with this placement, but a fix will move every south pin, so the chip should take positions from the top's LEF of the
-release it builds with.
+The 576 byte pins sit together under lane 0. Spread under all four lanes, the load and store paths pulled the top's
+logic apart, and global route missed setup by 130 ps on the dispatcher's paths (run 015).
 
 Eleven bits of ``instr_data`` are never read: 34, 35, 42, 43 and 57 to 63 (the reserved packet bits, and vta and vma,
 since tail and inactive elements are always left undisturbed).
