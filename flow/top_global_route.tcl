@@ -12,8 +12,10 @@ report_corners "global route"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+
+# Setup and hold are repaired in one call. Repaired apart, the setup repair was taken back whenever it cost
+# hold slack (RSZ-9930), and the hold buffers that followed left setup 175 ps short.
+repair_timing -setup_margin 5 -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
