@@ -289,7 +289,9 @@ be reached from the top's ports, and we list them as known misses.
 - The SEW 16 match of the element read (``vls_lane_execute.sv``, ``element0``) with SEW bit 1 stuck at 0 differs
   only for a ``READ_ELEM`` micro-op with SEW code 3. The sequencer adds one to SEW only for the vs1 read of a
   widening reduction, and decode rejects a widening reduction at SEW 32 and any vtype with SEW code 3, so no lane
-  ever receives such a micro-op.
+  ever receives such a micro-op. The keep write of the mask layout carries SEW code 3, but it is a ``PERM_WRITE``,
+  whose data never passes the element read. The draw after the keep sequence (run 015) left these same two
+  survivors at the lane.
 - The clock enable of the write-back row register (``vls_lane_writeback.sv``) stuck at 1 also loads the register in
   cycles without a writing micro-op. The write-back inputs hold the last micro-op then, so the load repeats its merge,
   and the result differs only if that merge started from the old row and the old-row buffer has been refilled since.
