@@ -10,7 +10,7 @@ SIGNOFF_TOP_OUT ?= $(BACKEND_TOP_DIR)/signoff
 SIGNOFF_TOP_ARGS ?=
 
 .PHONY: routed-pictures check-scan-final-top synth-top-backend place-top-backend scan-top cts-top route-top finish-top test-scan-shift-top \
-	flat-timing-top test-flat-timing-top signoff-top
+	flat-timing-top test-flat-timing-top worst-paths signoff-top
 
 # SYNTHESIS AND PLACEMENT
 $(BACKEND_TOP_DIR)/synth.vars: FORCE
@@ -121,6 +121,35 @@ test-flat-timing-top: $(FLAT_TIMING_INPUTS)
 	if $(call flat_timing,func,SS,$(BACKEND_TOP_DIR)/flat_cut_period.log,0.9); then \
 		echo "test-flat-timing-top: flat timing passed a 10% shorter period" >&2; exit 1; fi
 	grep '^FLAT' $(BACKEND_TOP_DIR)/flat_cut_period.log
+
+# WORST PATHS
+# The worst setup paths at SS and hold paths at FF of the lane alone, of the top with the lanes as their
+# timing views and of flat timing, in functional mode, one level and corner a session
+WORST_PATHS_DIR := $(BACKEND_TOP_DIR)/worst_paths
+WORST_PATHS_COUNT ?= 10
+WORST_PATHS_TABLES := $(foreach level,lane top flat,$(WORST_PATHS_DIR)/$(level)_setup_SS.txt $(WORST_PATHS_DIR)/$(level)_hold_FF.txt)
+WORST_PATHS_INPUTS := $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v scripts/worst_paths.tcl \
+	constraints/vls_lane.func.sdc constraints/vls_top.func.sdc constraints/derates.sdc \
+	$(foreach corner,SS FF,$(BACKEND_TOP_DIR)/final_$(corner).spef $(ROUTED_LANE_DIR)/final_$(corner).spef \
+		$(ROUTED_LANE_VIEWS)/vls_lane_$(corner).lib)
+# $(call worst_paths,LEVEL,CORNER,TABLE,LOG[,PATHS,LANE_DIR])
+worst_paths = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_DIR=$(or $(6),$(ROUTED_LANE_DIR)) \
+	LEVEL=$(1) CORNER=$(2) PATHS=$(or $(5),$(WORST_PATHS_COUNT)) TABLE=$(3) \
+	sta -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl > $(4) 2>&1
+
+$(WORST_PATHS_DIR)/%.txt: $(WORST_PATHS_INPUTS)
+	@mkdir -p $(@D)
+	table=$*; $(call worst_paths,$${table%%_*},$${table##*_},$@,$(@:.txt=.log)) || { tail -20 $(@:.txt=.log); exit 1; }
+	grep '^WORST' $(@:.txt=.log)
+
+# Flat timing takes the longest, so its tables come first when make runs several sessions at once
+$(WORST_PATHS_DIR)/summary.txt: $(filter %/flat_setup_SS.txt %/flat_hold_FF.txt,$(WORST_PATHS_TABLES)) \
+		$(WORST_PATHS_TABLES) scripts/worst_paths.py
+	python3 scripts/worst_paths.py --paths $(WORST_PATHS_COUNT) $(WORST_PATHS_TABLES) > $@.part
+	mv $@.part $@
+	cat $@
+
+worst-paths: $(WORST_PATHS_DIR)/summary.txt
 
 # SIGN-OFF
 # A copy of the configuration whose files and lane point into the build folders. Until the configuration
