@@ -10,7 +10,7 @@ SIGNOFF_TOP_OUT ?= $(BACKEND_TOP_DIR)/signoff
 SIGNOFF_TOP_ARGS ?=
 
 .PHONY: routed-pictures check-scan-final-top synth-top-backend place-top-backend scan-top cts-top route-top finish-top test-scan-shift-top \
-	flat-timing-top test-flat-timing-top worst-paths signoff-top
+	flat-timing-top test-flat-timing-top worst-paths test-worst-paths signoff-top
 
 # SYNTHESIS AND PLACEMENT
 $(BACKEND_TOP_DIR)/synth.vars: FORCE
@@ -150,6 +150,27 @@ $(WORST_PATHS_DIR)/summary.txt: $(filter %/flat_setup_SS.txt %/flat_hold_FF.txt,
 	cat $@
 
 worst-paths: $(WORST_PATHS_DIR)/summary.txt
+
+# The report must fail on a lane folder without its netlist and on more paths than the lane has endpoints,
+# and the summary on a missing table, on one with a row cut off and on one with a slack it cannot read
+BAD_PATHS_DIR := $(WORST_PATHS_DIR)/bad
+test-worst-paths: $(WORST_PATHS_DIR)/lane_setup_SS.txt $(WORST_PATHS_DIR)/lane_hold_FF.txt
+	rm -rf $(BAD_PATHS_DIR)
+	mkdir -p $(BAD_PATHS_DIR)/empty_lane
+	if $(call worst_paths,lane,SS,$(BAD_PATHS_DIR)/no_netlist.txt,$(BAD_PATHS_DIR)/no_netlist.log,,$(BAD_PATHS_DIR)/empty_lane); then \
+		echo "test-worst-paths: the report passed without the lane's netlist" >&2; exit 1; fi
+	grep -m1 'cannot read' $(BAD_PATHS_DIR)/no_netlist.log
+	if $(call worst_paths,lane,FF,$(BAD_PATHS_DIR)/too_many.txt,$(BAD_PATHS_DIR)/too_many.log,100000); then \
+		echo "test-worst-paths: the report passed with fewer paths than asked" >&2; exit 1; fi
+	grep -m1 'paths of 100000' $(BAD_PATHS_DIR)/too_many.log
+	head -n -1 $(WORST_PATHS_DIR)/lane_setup_SS.txt > $(BAD_PATHS_DIR)/row_cut.txt
+	sed '3s/^\( *1 *\)[-0-9.]*/\1none/' $(WORST_PATHS_DIR)/lane_hold_FF.txt > $(BAD_PATHS_DIR)/bad_slack.txt
+	for table in missing row_cut bad_slack; do \
+		if python3 scripts/worst_paths.py --paths $(WORST_PATHS_COUNT) $(BAD_PATHS_DIR)/$$table.txt \
+			> $(BAD_PATHS_DIR)/$$table.log 2>&1; then \
+			echo "test-worst-paths: the summary passed $$table.txt" >&2; exit 1; fi; \
+		cat $(BAD_PATHS_DIR)/$$table.log; \
+	done
 
 # SIGN-OFF
 # A copy of the configuration whose files and lane point into the build folders. Until the configuration
