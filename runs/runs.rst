@@ -200,3 +200,5 @@ Records:
 * ``012-top-signoff-recorded.rst``: both levels through ``make signoff`` on the drained RTL, with the top recorded.
 * ``013-placed-cells.rst``: three attempts at the placed cell count, and what is left.
 * ``014-final-signoff.rst``: both levels through ``make signoff`` with the chains in leaf order, both recorded.
+* ``015-worst-paths.rst``: the ten worst setup and hold paths of each level and of flat timing, against flat
+  timing and the sign-off.
