@@ -269,14 +269,23 @@ zero. The bench compared store data under the strobes only, and such a beat has 
 flags a failed store's beats, whose data the bench compares in full; a copy of the module with the multiplexer taken
 out fails the ``memory`` run at store beat 1035.
 
-Three survivors of the top's draw remain. The first holds the chaining scoreboard's allocation strobe high for one
-entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``). It only changes behaviour when that
-lane's queue is full with the entry at the head still waiting for a row read. No test has reached that state: the
-queue can fill only about five cycles after the head's predecessor has left, and with nothing older in flight no
-write-back holds up the head's reads, so at most four reads finish first. The cycle model agrees, since full queues
-occur in ``backpressure`` and in six further seeds with heavy back-pressure, but never with the head still reading.
-We have not proved the state unreachable, so the survivor stays listed. The other two also survive the cases from
-before the lane kernels below, and no kernel answers them:
+Three survivors of the top's draw remain. The first holds the ``alloc`` term of the chaining scoreboard's allocation
+strobe high for one entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``), so that the entry
+reloads its wait flags whenever the tail points at it. The tail points at a valid entry only when the queue is full,
+and then at the head, so the change shows only if the head of a full queue still has a row read left. Holding the
+whole strobe high instead fails ``workload`` and most other runs. A lane holds at most 24 micro-ops and a credit comes
+back two cycles after write-back, so the queue fills again six cycles after the head's predecessor has left at the
+earliest. Nothing older is then in flight to hold up the head, which reads one row a cycle and has at most four. The
+kernel ``macc_chain_full`` (``backpressure``) reaches that bound. It chains masked one-word ``vmacc.vv`` that each
+read vs2, vs1, vd and v0 behind their predecessor, and brings every entry to the head with its last read two cycles
+before the queue fills. A probe in scratch copies of the cycle model and of the RTL showed this for all 24 entries of
+each lane. With the mutant put into a scratch copy of the RTL at each of the 24 entries in turn, the ``backpressure``
+run still passes in the four-state simulator. The equivalence tool, run from reset with the mutant at entry 7, finds
+the lane alone different (exit 1). At the lane's own ports a micro-op may arrive in the cycle of a retirement, and a
+scratch bench of one lane that refills its queue that way saw the head of a full queue still reading, and the mutant
+stopped the chain after seven credits. With the lane behind a model of the top's credit loop the tool gave no
+answer in 17 minutes (exit 2), so the survivor stays listed. The other two also survive the cases from before the
+lane kernels below, and no kernel answers them:
 
 - bit 2 of the scan head register stuck at 1 (``vls_scan_ports.sv``), which shows only as a constant 1 on
   ``scan_out[2]``, a pin that the bench checks only for unknown values. The bench cannot expect a value there,
