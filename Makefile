@@ -322,3 +322,4 @@ ci: model-check test-model-misses ci-flow signoff-function four-state
 FORCE:
 -include flow/backend.mk
 -include flow/backend_top.mk
+-include flow/handoff.mk
