@@ -3,7 +3,7 @@
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: top-abstract
+.PHONY: top-abstract check-abstract-top test-check-abstract-top
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -21,3 +21,49 @@ $(TOP_VIEWS)/vls_top_FF.lib: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_
 	$(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_FF.log,$(ROUTED_LANE_VIEWS),FF)
 
 top-abstract: $(TOP_VIEWS)/vls_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/vls_top_$(corner).lib)
+
+# ABSTRACT CHECK
+# Each corner's view against a timing run of the routed top with the same SDC and parasitics
+$(TOP_VIEWS)/timing_%.csv: $(BACKEND_TOP_DIR)/final.v $(BACKEND_TOP_DIR)/final_%.spef $(BACKEND_TOP_DIR)/views.sdc \
+		$(ROUTED_LANE_VIEWS)/vls_lane_%.lib scripts/abstract_timing.tcl
+	mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_VIEWS=$(ROUTED_LANE_VIEWS) CORNER=$* \
+		SDC=$(BACKEND_TOP_DIR)/views.sdc OUT=$@.part sta -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/abstract_timing.tcl > $(TOP_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/timing_$*.log; exit 1; }
+	mv $@.part $@
+
+TOP_VIEW_TIMING := $(foreach corner,$(CORNERS),$(TOP_VIEWS)/timing_$(corner).csv)
+
+# $(call check_abstract,LEF,LIBERTY_DIR,CORNERS)
+check_abstract = python3 scripts/check_abstract.py --lef $(1) --def $(BACKEND_TOP_DIR)/final.def \
+	$(foreach corner,$(3),--corner $(corner)=$(2)/vls_top_$(corner).lib,$(TOP_VIEWS)/timing_$(corner).csv)
+
+check-abstract-top: top-abstract $(TOP_VIEW_TIMING)
+	$(call check_abstract,$(TOP_VIEWS)/vls_top.lef,$(TOP_VIEWS),$(CORNERS)) | tee $(TOP_VIEWS)/check_abstract.log
+
+# The check must fail on a LEF whose pin instr_data[0] has moved one track east, and on an SS view
+# whose setup of scan_en, rising, is 10% longer
+ABSTRACT_CHECK_DIR := $(CHECKS_DIR)/abstract
+test-check-abstract-top: top-abstract $(TOP_VIEWS)/timing_SS.csv
+	rm -rf $(ABSTRACT_CHECK_DIR)
+	mkdir -p $(ABSTRACT_CHECK_DIR)
+	awk '/^  PIN instr_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; pin = 0 } { print }' \
+		$(TOP_VIEWS)/vls_top.lef > $(ABSTRACT_CHECK_DIR)/vls_top.lef
+	awk '/pin\("scan_en"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+		arc && /rise_constraint/ { table = 1; print; next } \
+		table && /}/ { pin = arc = table = 0 } \
+		table { line = $$0; out = ""; \
+			while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+				out = out substr(line, 1, RSTART - 1) sprintf("%.2f", 1.1 * substr(line, RSTART, RLENGTH)); \
+				line = substr(line, RSTART + RLENGTH) } \
+			$$0 = out line } { print }' \
+		$(TOP_VIEWS)/vls_top_SS.lib > $(ABSTRACT_CHECK_DIR)/vls_top_SS.lib
+	! cmp -s $(TOP_VIEWS)/vls_top.lef $(ABSTRACT_CHECK_DIR)/vls_top.lef
+	! cmp -s $(TOP_VIEWS)/vls_top_SS.lib $(ABSTRACT_CHECK_DIR)/vls_top_SS.lib
+	if $(call check_abstract,$(ABSTRACT_CHECK_DIR)/vls_top.lef,$(TOP_VIEWS),SS) > $(ABSTRACT_CHECK_DIR)/moved_pin.log; then \
+		echo "test-check-abstract-top: the check passed a moved pin" >&2; exit 1; fi
+	grep -A1 '^FAIL pins' $(ABSTRACT_CHECK_DIR)/moved_pin.log | grep -F 'pin instr_data[0]:'
+	if $(call check_abstract,$(TOP_VIEWS)/vls_top.lef,$(ABSTRACT_CHECK_DIR),SS) > $(ABSTRACT_CHECK_DIR)/longer_arc.log; then \
+		echo "test-check-abstract-top: the check passed a setup arc 10% longer" >&2; exit 1; fi
+	grep '^FAIL timing SS setup' $(ABSTRACT_CHECK_DIR)/longer_arc.log
+	grep -F '  scan_en rise: view' $(ABSTRACT_CHECK_DIR)/longer_arc.log
