@@ -3,7 +3,7 @@
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: top-abstract check-abstract-top test-check-abstract-top
+.PHONY: top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -67,3 +67,42 @@ test-check-abstract-top: top-abstract $(TOP_VIEWS)/timing_SS.csv
 		echo "test-check-abstract-top: the check passed a setup arc 10% longer" >&2; exit 1; fi
 	grep '^FAIL timing SS setup' $(ABSTRACT_CHECK_DIR)/longer_arc.log
 	grep -F '  scan_en rise: view' $(ABSTRACT_CHECK_DIR)/longer_arc.log
+
+# INTEGRATION CONSTRAINTS
+# Written back by the timer, the integration SDC in each mode must equal that mode's own SDC but for
+# the derates, which the chip sets for itself
+INTEGRATION_SDC := constraints/vls_top.integration.sdc
+INTEGRATION_CHECK_DIR := $(BACKEND_TOP_DIR)/integration
+
+# $(call write_constraints,SDC,OUT[,MODE])
+write_constraints = env PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(ROUTED_LANE_VIEWS) NETLIST=$(BACKEND_TOP_DIR)/final.v \
+	SDC=$(1) OUT=$(2) $(if $(3),MODE=$(3)) sta -no_init -no_splash -exit scripts/write_constraints.tcl > $(2).log 2>&1 \
+	|| { tail -5 $(2).log; exit 1; }
+
+# $(call compare_constraints,INTEGRATION_SDC,DIR,MODE)
+compare_constraints = $(call write_constraints,constraints/vls_top.$(3).sdc,$(2)/$(3).sdc) \
+	&& $(call write_constraints,$(1),$(2)/integration_$(3).sdc,$(3)) \
+	&& grep -q '^create_clock' $(2)/$(3).sdc && grep -q '^create_clock' $(2)/integration_$(3).sdc \
+	&& diff <(grep -v -e '^\#' -e '^set_timing_derate' $(2)/$(3).sdc) <(grep -v '^\#' $(2)/integration_$(3).sdc) \
+	> $(2)/$(3).diff && echo "integration SDC: $(3) mode equal to constraints/vls_top.$(3).sdc"
+
+INTEGRATION_INPUTS := $(call hashed,$(INTEGRATION_SDC) constraints/vls_top.func.sdc constraints/vls_top.shift.sdc \
+	constraints/derates.sdc scripts/write_constraints.tcl) $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_VIEWS)/vls_lane_SS.lib
+$(INTEGRATION_CHECK_DIR)/equal: $(INTEGRATION_INPUTS)
+	mkdir -p $(@D)
+	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),func)
+	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),shift)
+	touch $@
+
+check-integration-sdc: $(INTEGRATION_CHECK_DIR)/equal
+
+# The check must fail on a copy whose load and store inputs have 600 ps outside in place of 530
+INTEGRATION_BAD_DIR := $(CHECKS_DIR)/integration
+test-check-integration-sdc: $(INTEGRATION_INPUTS)
+	rm -rf $(INTEGRATION_BAD_DIR)
+	mkdir -p $(INTEGRATION_BAD_DIR)
+	sed 's/-max 530 /-max 600 /' $(INTEGRATION_SDC) > $(INTEGRATION_BAD_DIR)/wider.sdc
+	! cmp -s $(INTEGRATION_SDC) $(INTEGRATION_BAD_DIR)/wider.sdc
+	if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/wider.sdc,$(INTEGRATION_BAD_DIR),func); then \
+		echo "test-check-integration-sdc: the check passed a wider input budget" >&2; exit 1; fi
+	grep -m1 '^> set_input_delay 600' $(INTEGRATION_BAD_DIR)/func.diff
