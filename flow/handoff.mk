@@ -1,9 +1,10 @@
 # HAND-OFF
 # The views of both finished levels for chip integration
+HANDOFF_DIR ?= build/handoff
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -106,3 +107,59 @@ test-check-integration-sdc: $(INTEGRATION_INPUTS)
 	if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/wider.sdc,$(INTEGRATION_BAD_DIR),func); then \
 		echo "test-check-integration-sdc: the check passed a wider input budget" >&2; exit 1; fi
 	grep -m1 '^> set_input_delay 600' $(INTEGRATION_BAD_DIR)/func.diff
+
+# NETLISTS WITH SUPPLY PINS
+$(ROUTED_LANE_DIR)/final_pg.v: $(call hashed,$(ROUTED_LANE_DIR)/10_route.odb flow/supply_netlist.tcl $(FLOW_COMMON) \
+		flow/settings/vls_lane.tcl)
+	ROUTED_STAGE=10_route $(call run_layout,flow/supply_netlist.tcl,vls_lane,$(ROUTED_LANE_DIR),$(ROUTED_LANE_DIR)/final_pg.log,)
+
+$(BACKEND_TOP_DIR)/final_pg.v: $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb flow/supply_netlist.tcl $(TOP_VIEW_COMMON))
+	ROUTED_STAGE=11_route $(call run_layout,flow/supply_netlist.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/final_pg.log,$(ROUTED_LANE_VIEWS))
+
+# TOP WITH THE LANE BY REFERENCE
+# Each lane instance refers to an empty vls_lane cell, which the lane's own GDS fills in a merge
+$(BACKEND_TOP_DIR)/final_lane_ref.gds: $(call hashed,$(BACKEND_TOP_DIR)/final.def $(ROUTED_LANE_VIEWS)/vls_lane.lef \
+		flow/stream_gds.py $(PLATFORM_STAMP))
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BACKEND_TOP_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(STREAM_LEFS) $(ROUTED_LANE_VIEWS)/vls_lane.lef) $(addprefix --gds ,$(STREAM_GDS)) \
+		--black-box 'fakeram*' --black-box vls_lane --out $@
+
+# HAND-OFF FOLDER
+# Rebuilt whole on every call, so that the manifest names the present commit and sign-off reports
+LANE_HANDOFF := $(foreach corner,$(CORNERS),vls_lane/vls_lane_$(corner).lib=$(ROUTED_LANE_VIEWS)/vls_lane_$(corner).lib \
+	vls_lane/vls_lane_$(corner).spef=$(ROUTED_LANE_DIR)/final_$(corner).spef) \
+	vls_lane/vls_lane.gds=$(ROUTED_LANE_DIR)/final.gds vls_lane/vls_lane.lef=$(ROUTED_LANE_VIEWS)/vls_lane.lef \
+	vls_lane/vls_lane.v=$(ROUTED_LANE_DIR)/final.v vls_lane/vls_lane_pg.v=$(ROUTED_LANE_DIR)/final_pg.v
+TOP_HANDOFF := $(foreach corner,$(CORNERS),vls_top/vls_top_$(corner).lib=$(TOP_VIEWS)/vls_top_$(corner).lib \
+	vls_top/vls_top_$(corner).spef=$(BACKEND_TOP_DIR)/final_$(corner).spef) \
+	vls_top/vls_top.gds=$(BACKEND_TOP_DIR)/final.gds vls_top/vls_top_lane_ref.gds=$(BACKEND_TOP_DIR)/final_lane_ref.gds \
+	vls_top/vls_top.lef=$(TOP_VIEWS)/vls_top.lef \
+	vls_top/vls_top.v=$(BACKEND_TOP_DIR)/final.v vls_top/vls_top_pg.v=$(BACKEND_TOP_DIR)/final_pg.v
+CONSTRAINT_HANDOFF := $(foreach sdc,vls_lane.func vls_lane.shift vls_top.func vls_top.shift vls_top.integration derates, \
+	constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
+	constraints/vls_lane.views.sdc=$(ROUTED_LANE_DIR)/views.sdc constraints/vls_top.views.sdc=$(BACKEND_TOP_DIR)/views.sdc
+HANDOFF_VIEWS := $(foreach corner,$(CORNERS), \
+	vls_lane/vls_lane_$(corner).lib=constraints/vls_lane.views.sdc,vls_lane/vls_lane_$(corner).spef \
+	vls_top/vls_top_$(corner).lib=constraints/vls_top.views.sdc,vls_top/vls_top_$(corner).spef)
+HANDOFF_SOURCES := $(foreach pair,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF),$(lastword $(subst =, ,$(pair))))
+SCAN_HANDOFF := vls_lane/vls_lane.scan_chains.csv vls_lane/vls_lane.scan_order.csv vls_top/vls_top.scan_chains.csv \
+	vls_top/vls_top.scan_order.csv
+
+# The chains go out only once their shift check has passed on the final netlists, and the integration SDC
+# only once it equals the modes' own
+handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TOP_DIR)/scan_shift_final.log \
+		$(INTEGRATION_CHECK_DIR)/equal
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/vls_lane $(HANDOFF_DIR)/vls_top
+	python3 scripts/scan_chains.py $(ROUTED_LANE_DIR)/scan_chains_final.txt --clock clk --hold scan_en=1 \
+		--chains $(HANDOFF_DIR)/vls_lane/vls_lane.scan_chains.csv --order $(HANDOFF_DIR)/vls_lane/vls_lane.scan_order.csv
+	python3 scripts/scan_chains.py $(BACKEND_TOP_DIR)/scan_chains_final.txt --clock scan_clk --hold scan_mode=1 \
+		--hold scan_en=1 --chains $(HANDOFF_DIR)/vls_top/vls_top.scan_chains.csv \
+		--order $(HANDOFF_DIR)/vls_top/vls_top.scan_order.csv
+	python3 scripts/handoff.py --dir $(HANDOFF_DIR) $(addprefix --copy ,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF)) \
+		$(foreach file,$(filter vls_lane/%,$(SCAN_HANDOFF)),--made $(file)=$(ROUTED_LANE_DIR)/scan_chains_final.txt) \
+		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
+		$(addprefix --view ,$(HANDOFF_VIEWS)) \
+		--signoff vls_lane=build/signoff/vls_lane/report.json \
+		--signoff vls_top=build/signoff/vls_top/report.json,$(SIGNOFF_TOP_OUT)/report.json \
+		--check abstract=$(TOP_VIEWS)/check_abstract.log,vls_top/vls_top.lef,vls_top/vls_top_SS.lib,vls_top/vls_top_TT.lib,vls_top/vls_top_FF.lib
