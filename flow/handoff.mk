@@ -25,8 +25,8 @@ top-abstract: $(TOP_VIEWS)/vls_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/
 
 # ABSTRACT CHECK
 # Each corner's view against a timing run of the routed top with the same SDC and parasitics
-$(TOP_VIEWS)/timing_%.csv: $(BACKEND_TOP_DIR)/final.v $(BACKEND_TOP_DIR)/final_%.spef $(BACKEND_TOP_DIR)/views.sdc \
-		$(ROUTED_LANE_VIEWS)/vls_lane_%.lib scripts/abstract_timing.tcl
+$(TOP_VIEWS)/timing_%.csv: $(call hashed,$(BACKEND_TOP_DIR)/final.v $(BACKEND_TOP_DIR)/final_%.spef \
+		$(BACKEND_TOP_DIR)/views.sdc $(ROUTED_LANE_VIEWS)/vls_lane_%.lib scripts/abstract_timing.tcl)
 	mkdir -p $(@D)
 	env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_VIEWS=$(ROUTED_LANE_VIEWS) CORNER=$* \
 		SDC=$(BACKEND_TOP_DIR)/views.sdc OUT=$@.part sta -no_init -no_splash -exit -threads $(THREADS) \
