@@ -4,7 +4,8 @@ HANDOFF_DIR ?= build/handoff
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-abstract-top-openroad check-integration-sdc \
+	test-check-integration-sdc
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -68,6 +69,25 @@ test-check-abstract-top: top-abstract $(TOP_VIEWS)/timing_SS.csv
 		echo "test-check-abstract-top: the check passed a setup arc 10% longer" >&2; exit 1; fi
 	grep '^FAIL timing SS setup' $(ABSTRACT_CHECK_DIR)/longer_arc.log
 	grep -F '  scan_en rise: view' $(ABSTRACT_CHECK_DIR)/longer_arc.log
+
+# OPENROAD TIMING VIEWS
+# The same views from OpenROAD's own model writer on the routed DEF, checked against the same timing runs and
+# the layout tool's LEF. They stay out of the hand-off, because this writer leaves the derates out of the setup
+# and hold arcs and writes no early clock-to-output arcs (runs/015-handoff.rst).
+OPENROAD_VIEWS := $(BACKEND_TOP_DIR)/abstract-openroad
+$(OPENROAD_VIEWS)/vls_top_%.lib: $(call hashed,$(BACKEND_TOP_DIR)/final.def $(BACKEND_TOP_DIR)/final_%.spef \
+		$(BACKEND_TOP_DIR)/views.sdc $(ROUTED_LANE_VIEWS)/vls_lane.lef $(ROUTED_LANE_VIEWS)/vls_lane_%.lib \
+		flow/top_views.tcl flow/settings/asap7.tcl $(PLATFORM_STAMP))
+	mkdir -p $(@D)
+	rm -f $@.part
+	env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_VIEWS=$(ROUTED_LANE_VIEWS) CORNER=$* \
+		SDC=$(BACKEND_TOP_DIR)/views.sdc OUT=$@.part openroad -exit -no_init -no_splash -threads $(THREADS) \
+		flow/top_views.tcl > $(OPENROAD_VIEWS)/vls_top_$*.log 2>&1 || { tail -20 $(OPENROAD_VIEWS)/vls_top_$*.log; exit 1; }
+	mv $@.part $@
+
+check-abstract-top-openroad: $(TOP_VIEWS)/vls_top.lef $(foreach corner,$(CORNERS),$(OPENROAD_VIEWS)/vls_top_$(corner).lib) \
+		$(TOP_VIEW_TIMING)
+	$(call check_abstract,$(TOP_VIEWS)/vls_top.lef,$(OPENROAD_VIEWS),$(CORNERS)) | tee $(OPENROAD_VIEWS)/check_abstract.log
 
 # INTEGRATION CONSTRAINTS
 # Written back by the timer, the integration SDC in each mode must equal that mode's own SDC but for
