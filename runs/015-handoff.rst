@@ -61,12 +61,63 @@ miss are the hold arcs of the handshake inputs (``store_ready``, ``load_valid``,
 where the view asks 3.7 to 6.8 ps more hold than the timing run. On ``store_ready`` to ``u_store_shuffle.holding[1]``
 at SS, taken stage by stage in both tools, the layout tool gives the long net into an AND-OR gate and the gate itself
 6.8 ps less early delay than the timer, and every other stage agrees within 0.3 ps. The view is on the safe side
-there, and we left the views and the 2% bound as they are. The check stays failing until the two agree or the bound
-takes the side into account.
+there, and we left the 2% bound as it is. OpenROAD's own writer does no better (next section), so the layout tool's
+views stay in ``top-abstract`` and the hand-off, and the check stays failing until the two agree.
 
 ``make test-check-abstract-top`` (7 seconds) passes: the check fails with the pin ``instr_data[0]`` moved 48 nm east
 (``LEF M5 (64.896 0 64.92 0.084), DEF M5 (64.848 0 64.872 0.084)``) and with the SS setup of ``scan_en`` 10% longer
 (``view 639.61 ps, run 581.99 ps``).
+
+Views from OpenROAD's writer
+----------------------------
+
+We wrote the three views again with OpenROAD's own ``write_timing_model`` (``flow/top_views.tcl``), from the routed
+DEF, the same views SDC with the scan enable free and each corner's SPEF, as the check's timing runs are set up.
+``make check-abstract-top-openroad`` took 2 minutes 27 to 38 seconds in two runs, about 50 seconds a corner, and
+fails at every corner:
+
+.. code-block:: text
+
+   FAIL timing SS arcs: 2478 in the view, 3232 in the timing run; 0 only in the view, 754 only in the run
+   FAIL timing SS setup: 862 arcs, 862 off by more than 2 ps or 2%; largest difference -37.02 ps (load_valid fall: view 134.24 ps, run 171.26 ps)
+   FAIL timing SS hold: 862 arcs, 862 off by more than 2 ps or 2%; largest difference -28.82 ps (instr_data[103] fall: view 114.96 ps, run 143.77 ps)
+   PASS timing SS clock_to_output_late: 754 arcs, 0 off by more than 2 ps or 2%; largest difference +0.00 ps (store_data[171] rise: view 502.43 ps, run 502.43 ps)
+   FAIL timing SS clock_to_output_early: no arc compared
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Writer
+     - Setup, arcs off and largest difference
+     - Hold, arcs off and largest difference
+     - Early clock to output
+   * - SS
+     - layout tool / OpenROAD
+     - 0, -1.58 ps / 862, -37.02 ps
+     - 5, +6.83 ps / 862, -28.82 ps
+     - 754 arcs / none
+   * - TT
+     - layout tool / OpenROAD
+     - 0, -1.23 ps / 862, -27.60 ps
+     - 2, +4.81 ps / 862, -21.15 ps
+     - 754 arcs / none
+   * - FF
+     - layout tool / OpenROAD
+     - 0, -1.08 ps / 862, -22.41 ps
+     - 1, +3.74 ps / 862, -16.92 ps
+     - 754 arcs / none
+
+The writer sets the SDC's derates aside while it times the model, for the setup and hold arcs too, and it writes one
+clock-to-output group for each output with the late delays only. Its setup and hold arcs are therefore 17 to 37 ps
+smaller than the check's run, which is on the unsafe side at the chip. To separate this from the delay calculation we
+ran a copy of ``scripts/abstract_timing.tcl`` with ``unset_timing_derate`` after the SDC in sta, by hand. Against that
+run OpenROAD's setup, hold and late clock-to-output arcs agree within 0.01 ps at all three corners (``store_ready``
+rise hold at SS is 202.75 ps in both). OpenROAD thus times the DEF as sta times the netlist, and the 6.8 ps belong to
+the layout tool.
+
+``make check-abstract-top`` and ``make test-check-abstract-top`` were run again on the same build after the new
+target was added. They took 4 and 6 seconds with the timing runs up to date and gave the figures above.
 
 Integration SDC
 ---------------
@@ -109,3 +160,5 @@ Not run or not checked
 - The GDS with the lanes by reference was opened once in KLayout (four references to ``vls_lane``, which holds no
   shape), but no target checks it.
 - The abstract check does not compare the clock tree, pulse width or period arcs of the clock pin.
+- The run without derates is a copy of the timing script edited by hand, not a make target.
+- OpenROAD's views were only compared by the check, never read into a chip-level timing run.

@@ -200,4 +200,4 @@ Records:
 * ``012-top-signoff-recorded.rst``: both levels through ``make signoff`` on the drained RTL, with the top recorded.
 * ``013-placed-cells.rst``: three attempts at the placed cell count, and what is left.
 * ``014-final-signoff.rst``: both levels through ``make signoff`` with the chains in leaf order, both recorded.
-* ``015-handoff.rst``: the hand-off folder of both levels, the top's own abstract and its check, on the build of 698d211.
+* ``015-handoff.rst``: the hand-off folder of both levels, the top's own abstract and its check, and the same views from OpenROAD's writer, on the build of 698d211.
