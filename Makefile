@@ -380,3 +380,4 @@ ci: model-check test-model-overlaps ci-flow signoff-function four-state
 FORCE:
 -include flow/backend.mk
 -include flow/backend_top.mk
+-include flow/handoff.mk

@@ -1,0 +1,166 @@
+# HAND-OFF
+# The views of both finished levels for chip integration
+HANDOFF_DIR ?= build/handoff
+TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
+TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
+
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc \
+	test-check-integration-sdc
+
+# TOP ABSTRACT
+# Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
+# finished top wrote for that corner
+$(BACKEND_TOP_DIR)/views.sdc: $(call hashed,constraints/vls_top.func.sdc)
+	grep -v '^[[:space:]]*set_driving_cell' constraints/vls_top.func.sdc > $@
+
+TOP_ABSTRACT_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb $(BACKEND_TOP_DIR)/views.sdc flow/top_abstract.tcl \
+	$(TOP_VIEW_COMMON)) $(TOP_VIEW_HASHES)
+$(TOP_VIEWS)/vls_top.lef $(TOP_VIEWS)/vls_top_SS.lib &: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_DIR)/final_SS.spef)
+	$(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_SS.log,$(ROUTED_LANE_VIEWS),SS)
+$(TOP_VIEWS)/vls_top_TT.lib: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_DIR)/final_TT.spef)
+	$(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_TT.log,$(ROUTED_LANE_VIEWS),TT)
+$(TOP_VIEWS)/vls_top_FF.lib: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_DIR)/final_FF.spef)
+	$(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_FF.log,$(ROUTED_LANE_VIEWS),FF)
+
+top-abstract: $(TOP_VIEWS)/vls_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/vls_top_$(corner).lib)
+
+# ABSTRACT CHECK
+# Each corner's view against a timing run of the routed top with the same SDC and parasitics
+$(TOP_VIEWS)/timing_%.csv: $(call hashed,$(BACKEND_TOP_DIR)/final.v $(BACKEND_TOP_DIR)/final_%.spef \
+		$(BACKEND_TOP_DIR)/views.sdc $(ROUTED_LANE_VIEWS)/vls_lane_%.lib scripts/abstract_timing.tcl)
+	mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_VIEWS=$(ROUTED_LANE_VIEWS) CORNER=$* \
+		SDC=$(BACKEND_TOP_DIR)/views.sdc OUT=$@.part sta -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/abstract_timing.tcl > $(TOP_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/timing_$*.log; exit 1; }
+	mv $@.part $@
+
+TOP_VIEW_TIMING := $(foreach corner,$(CORNERS),$(TOP_VIEWS)/timing_$(corner).csv)
+
+# $(call check_abstract,LEF,LIBERTY_DIR,CORNERS)
+check_abstract = python3 scripts/check_abstract.py --lef $(1) --def $(BACKEND_TOP_DIR)/final.def \
+	$(foreach corner,$(3),--corner $(corner)=$(2)/vls_top_$(corner).lib,$(TOP_VIEWS)/timing_$(corner).csv)
+
+check-abstract-top: top-abstract $(TOP_VIEW_TIMING)
+	$(call check_abstract,$(TOP_VIEWS)/vls_top.lef,$(TOP_VIEWS),$(CORNERS)) | tee $(TOP_VIEWS)/check_abstract.log
+
+# The check must fail on a LEF whose pin instr_data[0] has moved one track east, and on an SS view
+# whose setup of scan_en, rising, is 10% longer
+ABSTRACT_CHECK_DIR := $(CHECKS_DIR)/abstract
+test-check-abstract-top: top-abstract $(TOP_VIEWS)/timing_SS.csv
+	rm -rf $(ABSTRACT_CHECK_DIR)
+	mkdir -p $(ABSTRACT_CHECK_DIR)
+	awk '/^  PIN instr_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; pin = 0 } { print }' \
+		$(TOP_VIEWS)/vls_top.lef > $(ABSTRACT_CHECK_DIR)/vls_top.lef
+	awk '/pin\("scan_en"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+		arc && /rise_constraint/ { table = 1; print; next } \
+		table && /}/ { pin = arc = table = 0 } \
+		table { line = $$0; out = ""; \
+			while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+				out = out substr(line, 1, RSTART - 1) sprintf("%.2f", 1.1 * substr(line, RSTART, RLENGTH)); \
+				line = substr(line, RSTART + RLENGTH) } \
+			$$0 = out line } { print }' \
+		$(TOP_VIEWS)/vls_top_SS.lib > $(ABSTRACT_CHECK_DIR)/vls_top_SS.lib
+	! cmp -s $(TOP_VIEWS)/vls_top.lef $(ABSTRACT_CHECK_DIR)/vls_top.lef
+	! cmp -s $(TOP_VIEWS)/vls_top_SS.lib $(ABSTRACT_CHECK_DIR)/vls_top_SS.lib
+	if $(call check_abstract,$(ABSTRACT_CHECK_DIR)/vls_top.lef,$(TOP_VIEWS),SS) > $(ABSTRACT_CHECK_DIR)/moved_pin.log; then \
+		echo "test-check-abstract-top: the check passed a moved pin" >&2; exit 1; fi
+	grep -A1 '^FAIL pins' $(ABSTRACT_CHECK_DIR)/moved_pin.log | grep -F 'pin instr_data[0]:'
+	if $(call check_abstract,$(TOP_VIEWS)/vls_top.lef,$(ABSTRACT_CHECK_DIR),SS) > $(ABSTRACT_CHECK_DIR)/longer_arc.log; then \
+		echo "test-check-abstract-top: the check passed a setup arc 10% longer" >&2; exit 1; fi
+	grep '^FAIL timing SS setup' $(ABSTRACT_CHECK_DIR)/longer_arc.log
+	grep -F '  scan_en rise: view' $(ABSTRACT_CHECK_DIR)/longer_arc.log
+
+# INTEGRATION CONSTRAINTS
+# Written back by the timer, the integration SDC in each mode must equal that mode's own SDC but for
+# the derates, which the chip sets for itself
+INTEGRATION_SDC := constraints/vls_top.integration.sdc
+INTEGRATION_CHECK_DIR := $(BACKEND_TOP_DIR)/integration
+
+# $(call write_constraints,SDC,OUT[,MODE])
+write_constraints = env PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(ROUTED_LANE_VIEWS) NETLIST=$(BACKEND_TOP_DIR)/final.v \
+	SDC=$(1) OUT=$(2) $(if $(3),MODE=$(3)) sta -no_init -no_splash -exit scripts/write_constraints.tcl > $(2).log 2>&1 \
+	|| { tail -5 $(2).log; exit 1; }
+
+# $(call compare_constraints,INTEGRATION_SDC,DIR,MODE)
+compare_constraints = $(call write_constraints,constraints/vls_top.$(3).sdc,$(2)/$(3).sdc) \
+	&& $(call write_constraints,$(1),$(2)/integration_$(3).sdc,$(3)) \
+	&& grep -q '^create_clock' $(2)/$(3).sdc && grep -q '^create_clock' $(2)/integration_$(3).sdc \
+	&& diff <(grep -v -e '^\#' -e '^set_timing_derate' $(2)/$(3).sdc) <(grep -v '^\#' $(2)/integration_$(3).sdc) \
+	> $(2)/$(3).diff && echo "integration SDC: $(3) mode equal to constraints/vls_top.$(3).sdc"
+
+INTEGRATION_INPUTS := $(call hashed,$(INTEGRATION_SDC) constraints/vls_top.func.sdc constraints/vls_top.shift.sdc \
+	constraints/derates.sdc scripts/write_constraints.tcl) $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_VIEWS)/vls_lane_SS.lib
+$(INTEGRATION_CHECK_DIR)/equal: $(INTEGRATION_INPUTS)
+	mkdir -p $(@D)
+	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),func)
+	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),shift)
+	touch $@
+
+check-integration-sdc: $(INTEGRATION_CHECK_DIR)/equal
+
+# The check must fail on a copy whose load and store inputs have 600 ps outside in place of 530
+INTEGRATION_BAD_DIR := $(CHECKS_DIR)/integration
+test-check-integration-sdc: $(INTEGRATION_INPUTS)
+	rm -rf $(INTEGRATION_BAD_DIR)
+	mkdir -p $(INTEGRATION_BAD_DIR)
+	sed 's/-max 530 /-max 600 /' $(INTEGRATION_SDC) > $(INTEGRATION_BAD_DIR)/wider.sdc
+	! cmp -s $(INTEGRATION_SDC) $(INTEGRATION_BAD_DIR)/wider.sdc
+	if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/wider.sdc,$(INTEGRATION_BAD_DIR),func); then \
+		echo "test-check-integration-sdc: the check passed a wider input budget" >&2; exit 1; fi
+	grep -m1 '^> set_input_delay 600' $(INTEGRATION_BAD_DIR)/func.diff
+
+# NETLISTS WITH SUPPLY PINS
+$(ROUTED_LANE_DIR)/final_pg.v: $(call hashed,$(ROUTED_LANE_DIR)/10_route.odb flow/supply_netlist.tcl $(FLOW_COMMON) \
+		flow/settings/vls_lane.tcl)
+	ROUTED_STAGE=10_route $(call run_layout,flow/supply_netlist.tcl,vls_lane,$(ROUTED_LANE_DIR),$(ROUTED_LANE_DIR)/final_pg.log,)
+
+$(BACKEND_TOP_DIR)/final_pg.v: $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb flow/supply_netlist.tcl $(TOP_VIEW_COMMON))
+	ROUTED_STAGE=11_route $(call run_layout,flow/supply_netlist.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/final_pg.log,$(ROUTED_LANE_VIEWS))
+
+# TOP WITH THE LANE BY REFERENCE
+# Each lane instance refers to an empty vls_lane cell, which the lane's own GDS fills in a merge
+$(BACKEND_TOP_DIR)/final_lane_ref.gds: $(call hashed,$(BACKEND_TOP_DIR)/final.def $(ROUTED_LANE_VIEWS)/vls_lane.lef \
+		flow/stream_gds.py $(PLATFORM_STAMP))
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BACKEND_TOP_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(STREAM_LEFS) $(ROUTED_LANE_VIEWS)/vls_lane.lef) $(addprefix --gds ,$(STREAM_GDS)) \
+		--black-box 'fakeram*' --black-box vls_lane --out $@
+
+# HAND-OFF FOLDER
+# Rebuilt whole on every call, so that the manifest names the present commit and sign-off reports
+LANE_HANDOFF := $(foreach corner,$(CORNERS),vls_lane/vls_lane_$(corner).lib=$(ROUTED_LANE_VIEWS)/vls_lane_$(corner).lib \
+	vls_lane/vls_lane_$(corner).spef=$(ROUTED_LANE_DIR)/final_$(corner).spef) \
+	vls_lane/vls_lane.gds=$(ROUTED_LANE_DIR)/final.gds vls_lane/vls_lane.lef=$(ROUTED_LANE_VIEWS)/vls_lane.lef \
+	vls_lane/vls_lane.v=$(ROUTED_LANE_DIR)/final.v vls_lane/vls_lane_pg.v=$(ROUTED_LANE_DIR)/final_pg.v
+TOP_HANDOFF := $(foreach corner,$(CORNERS),vls_top/vls_top_$(corner).lib=$(TOP_VIEWS)/vls_top_$(corner).lib \
+	vls_top/vls_top_$(corner).spef=$(BACKEND_TOP_DIR)/final_$(corner).spef) \
+	vls_top/vls_top.gds=$(BACKEND_TOP_DIR)/final.gds vls_top/vls_top_lane_ref.gds=$(BACKEND_TOP_DIR)/final_lane_ref.gds \
+	vls_top/vls_top.lef=$(TOP_VIEWS)/vls_top.lef \
+	vls_top/vls_top.v=$(BACKEND_TOP_DIR)/final.v vls_top/vls_top_pg.v=$(BACKEND_TOP_DIR)/final_pg.v
+CONSTRAINT_HANDOFF := $(foreach sdc,vls_lane.func vls_lane.shift vls_top.func vls_top.shift vls_top.integration derates, \
+	constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
+	constraints/vls_lane.views.sdc=$(ROUTED_LANE_DIR)/views.sdc constraints/vls_top.views.sdc=$(BACKEND_TOP_DIR)/views.sdc
+HANDOFF_VIEWS := $(foreach corner,$(CORNERS), \
+	vls_lane/vls_lane_$(corner).lib=constraints/vls_lane.views.sdc,vls_lane/vls_lane_$(corner).spef \
+	vls_top/vls_top_$(corner).lib=constraints/vls_top.views.sdc,vls_top/vls_top_$(corner).spef)
+HANDOFF_SOURCES := $(foreach pair,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF),$(lastword $(subst =, ,$(pair))))
+SCAN_HANDOFF := vls_lane/vls_lane.scan_chains.csv vls_lane/vls_lane.scan_order.csv vls_top/vls_top.scan_chains.csv \
+	vls_top/vls_top.scan_order.csv
+
+# The chains go out only once their shift check has passed on the final netlists, and the integration SDC
+# only once it equals the modes' own
+handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TOP_DIR)/scan_shift_final.log \
+		$(INTEGRATION_CHECK_DIR)/equal
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/vls_lane $(HANDOFF_DIR)/vls_top
+	python3 scripts/scan_chains.py $(ROUTED_LANE_DIR)/scan_chains_final.txt --clock clk --hold scan_en=1 \
+		--chains $(HANDOFF_DIR)/vls_lane/vls_lane.scan_chains.csv --order $(HANDOFF_DIR)/vls_lane/vls_lane.scan_order.csv
+	python3 scripts/scan_chains.py $(BACKEND_TOP_DIR)/scan_chains_final.txt --clock scan_clk --hold scan_mode=1 \
+		--hold scan_en=1 --chains $(HANDOFF_DIR)/vls_top/vls_top.scan_chains.csv \
+		--order $(HANDOFF_DIR)/vls_top/vls_top.scan_order.csv
+	python3 scripts/handoff.py --dir $(HANDOFF_DIR) $(addprefix --copy ,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF)) \
+		$(foreach file,$(filter vls_lane/%,$(SCAN_HANDOFF)),--made $(file)=$(ROUTED_LANE_DIR)/scan_chains_final.txt) \
+		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
+		$(addprefix --view ,$(HANDOFF_VIEWS)) \
+		--signoff vls_lane=build/signoff/vls_lane/report.json \
+		--signoff vls_top=build/signoff/vls_top/report.json,$(SIGNOFF_TOP_OUT)/report.json \
+		--check abstract=$(TOP_VIEWS)/check_abstract.log,vls_top/vls_top.lef,vls_top/vls_top_SS.lib,vls_top/vls_top_TT.lib,vls_top/vls_top_FF.lib
