@@ -10,7 +10,7 @@ SIGNOFF_TOP_OUT ?= $(BACKEND_TOP_DIR)/signoff
 SIGNOFF_TOP_ARGS ?=
 
 .PHONY: routed-pictures check-scan-final-top synth-top-backend place-top-backend scan-top cts-top route-top finish-top test-scan-shift-top \
-	flat-timing-top test-flat-timing-top worst-paths test-worst-paths signoff-top
+	flat-timing-top test-flat-timing-top worst-paths test-worst-paths signoff-top clock-insertion
 
 # SYNTHESIS AND PLACEMENT
 $(BACKEND_TOP_DIR)/synth.vars: FORCE
@@ -115,6 +115,19 @@ $(BACKEND_TOP_DIR)/flat_%.log: $(FLAT_TIMING_INPUTS)
 	grep '^FLAT' $@
 
 flat-timing-top: $(foreach run,func_SS func_FF shift_SS shift_FF,$(BACKEND_TOP_DIR)/flat_$(run).log)
+
+# CLOCK INSERTION
+# Early and late arrival at every clock pin of both levels, one mode and corner a session
+CLOCK_INSERTION_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+$(BACKEND_TOP_DIR)/clock_%.log: $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v scripts/clock_insertion.tcl \
+		$(foreach corner,$(CORNERS),$(BACKEND_TOP_DIR)/final_$(corner).spef $(ROUTED_LANE_DIR)/final_$(corner).spef)
+	mode_corner=$*; env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_DIR=$(ROUTED_LANE_DIR) \
+		MODE=$${mode_corner%_*} CORNER=$${mode_corner#*_} sta -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/clock_insertion.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep '^CLOCK' $@
+
+clock-insertion: $(foreach run,$(CLOCK_INSERTION_RUNS),$(BACKEND_TOP_DIR)/clock_$(run).log)
 
 # The check must fail when the functional clock is 10% faster than the sign-off period
 test-flat-timing-top: $(FLAT_TIMING_INPUTS)
