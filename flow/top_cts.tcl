@@ -13,6 +13,20 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform prices clock wires at 51 ohm/um, while the tree runs on M4 to M7 and M5 has 19
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every port keeps the buffer between it and the logic. Setup repair otherwise rebuilds one into the logic
+# behind it (store_ready into a NAND2 in run 017), which the sign-off's electrical check fails.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set cell [get_cells [[$iterm getInst] getName]]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            set_dont_touch $cell
+        }
+    }
+}
+
 # MEMORY CLOCK PINS
 # The tree builder would clock the permute memories ahead of the flops around them, so their pins are
 # taken off the clock now and hung on the register tree once it stands.
