@@ -444,7 +444,7 @@ estimate (about 27,000 against 17,000), mostly because the four sequencers, the 
 of 8 beats a lane cost more than planned. Neither count is padded or cut.
 
 The first synthesis met the estimate, but the finished block also holds the cells that layout adds for timing, the
-clock tree, the ports and scan, 17.5% more than synthesis gives. We therefore plan the size as the placed count of
+clock tree, the ports and scan, 20.0% more than synthesis gives in run 017. We therefore plan the size as the placed count of
 each finished level, and ``LANE_QUEUE_DEPTH`` stays at 24.
 
 .. list-table:: Planned size
@@ -453,17 +453,17 @@ each finished level, and ``LANE_QUEUE_DEPTH`` stays at 24.
    * - Level
      - Placed cells
    * - ``vls_lane``
-     - 26,777
+     - 27,296
    * - ``vls_top``
-     - 38,390
+     - 40,120
    * - block (4 lanes and top)
-     - 145,498
+     - 149,304
 
 Each lane, the top and the block must stay within 10% of these figures. Placed cells are the standard cells of the
 final netlist without fill, decap and tap cells. ``make check-size`` holds the final netlists to the table, whose
 figures are the defaults of ``scripts/check_size.py``.
 
-The figures below come from the levels of run 014, rebuilt at commit 698d211 with the same placed counts, and from
+The figures below come from the levels of run 017 (commit 283078d), with the keep sequence in the RTL, and from
 ``make size-report``, which writes them to ``build/size/report.txt`` as the tables that follow.
 
 Synthesized cells by unit
@@ -483,12 +483,12 @@ drops a register that nothing reads, and the report fails if the flat netlist ho
      - Named cells alone / flat
    * - ``u_collector``
      - ``vls_lane_collector``
-     - 6,779
+     - 6,916
      - 1,777 / 1,777
    * - ``u_execute``
      - ``vls_lane_execute``
-     - 9,463
-     - 855 / 855
+     - 9,866
+     - 888 / 888
    * - ``u_load_buffer``
      - ``vls_lane_buffer``
      - 935
@@ -523,23 +523,24 @@ drops a register that nothing reads, and the report fails if the flat netlist ho
      - 346 / 327
    * - sum of the above
      -
-     - 26,899
+     - 27,439
      -
    * - synthesized flat
      -
-     - 23,815
-     - 7,002
+     - 23,739
+     - 7,035
    * - flat less the sum
      -
-     - -3,084 (-11.5%)
+     - -3,700 (-13.5%)
      -
 
-The flat lane is 3,084 cells (11.5%) smaller than the sum of its parts. We take this to be cross-boundary
+The flat lane is 3,700 cells (13.5%) smaller than the sum of its parts. We take this to be cross-boundary
 optimization. Alone, a unit must build every output and serve any input, while the flat build drops the logic behind
 outputs that the lane never reads and behind inputs that it holds constant. The 19 registers of ``read_uop`` that
 drive nothing in the flat lane are one trace of it. The port budget of a unit alone (a fifth of the period at each
-port) counts for less. Synthesized for area without a clock, in one-off runs with the same settings,
-``u_execute`` comes to 9,082 cells (4% fewer), ``u_queue`` to 6,856 and ``u_collector`` to 6,718.
+port) counts for less. Synthesized for area without a clock, in one-off runs with the same settings on the RTL
+before the keep sequence, ``u_execute`` came to 9,082 cells (4% fewer), ``u_queue`` to 6,856 and ``u_collector`` to
+6,718.
 
 .. list-table:: Synthesized cells of ``vls_top`` by unit
    :header-rows: 1
@@ -554,8 +555,8 @@ port) counts for less. Synthesized for area without a clock, in one-off runs wit
      - 2 / 2
    * - ``u_dispatch``
      - ``vls_dispatch``
-     - 12,483
-     - 2,911 / 2,909
+     - 12,983
+     - 2,949 / 2,947
    * - ``u_load_shuffle``
      - ``vls_load_shuffle``
      - 2,094
@@ -586,18 +587,18 @@ port) counts for less. Synthesized for area without a clock, in one-off runs wit
      - 0 / 0
    * - sum of the above
      -
-     - 28,521
+     - 29,021
      -
    * - synthesized flat
      -
-     - 28,618
-     - 8,352
+     - 29,445
+     - 8,390
    * - flat less the sum
      -
-     - +97 (+0.3%)
+     - +424 (+1.5%)
      -
 
-The top's units share little, and its flat build is within 0.3% of the sum.
+The top's units share little, and its flat build is within 1.5% of the sum.
 
 Placed cells by class
 ~~~~~~~~~~~~~~~~~~~~~
@@ -632,24 +633,24 @@ none does.
      - Block (4 lanes and top)
    * - synthesized logic and registers
      -
-     - 23,419
-     - 28,037
-     - 121,713
+     - 23,603
+     - 29,063
+     - 123,475
    * - setup repair
      - ``rebuffer*``, ``remap*``
-     - 1,611
-     - 2,311
-     - 8,755
+     - 1,494
+     - 2,648
+     - 8,624
    * - hold repair
      - ``hold*``
-     - 719
-     - 2,482
-     - 5,358
+     - 1,005
+     - 2,949
+     - 6,969
    * - slew, capacitance and wire-length repair
      - ``load_slew*``, ``max_length*``
-     - 40
-     - 4,065
-     - 4,225
+     - 73
+     - 3,881
+     - 4,173
    * - tie cells added by repair
      -
      - 0
@@ -657,29 +658,29 @@ none does.
      - 16
    * - clock tree
      - ``clk_memory*``, ``clkbuf*``
-     - 286
-     - 368
-     - 1,512
+     - 580
+     - 421
+     - 2,741
    * - port buffers
      - ``input*``, ``output*``
      - 416
-     - 817
-     - 2,481
+     - 820
+     - 2,484
    * - scan-enable tree and chain-end inverters
      - ``scan_en_branch*``, ``scan_en_leaf*``, ``scan_en_root*``, ``scan_out_invert*``
-     - 286
-     - 294
-     - 1,438
+     - 125
+     - 322
+     - 822
    * - placed in all
      -
-     - 26,777
-     - 38,390
-     - 145,498
+     - 27,296
+     - 40,120
+     - 149,304
 
-Of the 23,815 cells that synthesis gives a lane, 23,419 keep their names to the end, and the repairs of placement and
-the tree stage removed or rebuilt the rest. At the top 28,037 of 28,618 stay. Layout thus brings the lane from 23,815
-to 26,777 cells (+12.4%), the top from 28,618 to 38,390 (+34.1%) and the block from 123,878 to 145,498 (+17.5%). The
-top's largest share is its 4,065 slew buffers, most of them from the repair at global route of nets into and over
+Of the 23,739 cells that synthesis gives a lane, 23,603 keep their names to the end, and the repairs of placement and
+the tree stage removed or rebuilt the rest. At the top 29,063 of 29,445 stay. Layout thus brings the lane from 23,739
+to 27,296 cells (+15.0%), the top from 29,445 to 40,120 (+36.3%) and the block from 124,401 to 149,304 (+20.0%). The
+top's largest share is its 3,881 slew buffers, most of them from the repair at global route of nets into and over
 the lanes, which no sign-off limit asks for (runs/013).
 
 Floorplan
