@@ -64,10 +64,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
 
+# The finished top is built in its own folder on the routed lane
 [files]
-synth = "build/flow-top/1_synth.v"
-def = "build/flow-top/final.def"
-gds = "build/flow-top/final.gds"
+synth = "build/backend-top/1_synth.v"
+def = "build/backend-top/final.def"
+gds = "build/backend-top/final.gds"
 
 # UNREAD INPUTS
 [[allow]]
