@@ -7,9 +7,9 @@ stand in two columns east of lane 3, and a strip 34.56 um tall along the south e
 logic and no memory. Every signal pin is on the south or the east edge, and the supplies are M9 straps over the whole
 block. The block runs at 850 MHz at the SS corner from one functional clock.
 
-Measured figures come from the sign-off of run 014 (``runs/014-final-signoff.rst``) unless their row names another
-source. A closing run after the next RTL change will replace them, so each stands in a table with its run. Figures
-marked "baseline" were measured on the baseline build at commit 698d211 with the command given beside them.
+Measured figures come from run 017 (``runs/017-keep-closure.rst``), the build of release 1.0, unless their row names
+another source. Figures marked "baseline" were measured on the build of commit 698d211 (the layout of run 014) with
+the command given beside them.
 
 Outline and orientation
 -----------------------
@@ -33,8 +33,8 @@ Pins
 Each signal pin is a 24 x 84 nm rectangle that touches the die edge. The south edge carries the load-store unit's
 bytes in its order, byte 0 at the west corner, and for each byte its eight ``load_data`` bits, its ``load_strb`` bit,
 its eight ``store_data`` bits and its ``store_strb`` bit. The handshakes and the instruction and result ports follow
-to the east, each bus in bit order. Positions are those of the routed top in the baseline build
-(``build/backend-top/final.def`` and ``pin_order.txt``).
+to the east, each bus in bit order. Positions are those of the routed top of run 017
+(``build/backend-top/final.def`` and ``pin_order.txt``), equal to those of the baseline build.
 
 =========== ============================================= ===== ========= ====================== =============
 Group       Pins                                          Count Edge      Span (um)              Pitch
@@ -100,33 +100,25 @@ further reason to switch ``scan_mode`` only with both clocks stopped. The memori
 are clocked with the flops that feed them.
 
 The chip's clock tree must be balanced against the insertion delay below, from the clock pin to the clock pins of all
-35,947 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
+36,116 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
 early arrivals the hold view, both with the 5% derates of ``constraints/derates.sdc`` and the SDC's
-``BUFx4_ASAP7_75t_L`` on the clock pin.
+``BUFx4_ASAP7_75t_L`` on the clock pin. ``make clock-insertion`` gives them, one mode and corner a session
+(``scripts/clock_insertion.tcl``), in run 017.
 
-================= ============================ ============================ ==============================
-Clock, corner     Late (ps)                    Early (ps)                   Source
-================= ============================ ============================ ==============================
-``clk``, SS       345.3 to 383.1, mean 360.8   293.2 to 327.1, mean 305.3   late run 014, early baseline
-``clk``, TT       258.4 to 287.8, mean 273.0   221.0 to 247.5, mean 232.3   baseline
-``clk``, FF       209.9 to 237.9, mean 224.5   179.9 to 204.3, mean 191.6   late baseline, early run 014
-``scan_clk``, SS  522.7 to 560.4, mean 538.1   453.4 to 487.3, mean 465.5   late run 014, early baseline
-``scan_clk``, TT  367.2 to 396.6, mean 381.8   319.6 to 346.0, mean 330.8   baseline
-``scan_clk``, FF  280.7 to 308.6, mean 295.3   244.6 to 268.9, mean 256.2   late baseline, early run 014
-================= ============================ ============================ ==============================
+================= ============================ ============================
+Clock, corner     Late (ps)                    Early (ps)
+================= ============================ ============================
+``clk``, SS       364.6 to 437.5, mean 384.2   309.9 to 377.5, mean 327.0
+``clk``, TT       273.2 to 323.0, mean 288.6   233.7 to 279.5, mean 246.7
+``clk``, FF       218.4 to 258.5, mean 235.3   187.6 to 224.3, mean 201.8
+``scan_clk``, SS  552.1 to 625.0, mean 571.7   478.5 to 546.1, mean 495.6
+``scan_clk``, TT  386.9 to 436.7, mean 402.3   336.5 to 382.3, mean 349.5
+``scan_clk``, FF  292.2 to 332.3, mean 309.1   254.6 to 291.3, mean 268.9
+================= ============================ ============================
 
-The 20 memories' clock pins see 336.2 to 396.5 ps late at SS (run 014). Run 014's figures come from
-``make flat-timing-top``. The baseline figures come from a timing session (``sta -threads 4``, one mode and corner a
-session) that loads the design as ``scripts/flat_timing.tcl`` does (both levels' final netlists and SPEF at the
-corner, the mode's SDC, propagated clocks) and then reads every flop's arrival::
-
-    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
-        set pin [get_pins [get_full_name $flop]/CLK]
-        lappend late [get_property $pin arrival_max_rise]
-        lappend early [get_property $pin arrival_min_rise]
-    }
-
-On the baseline build this session gives every figure of run 014 again, to 0.1 ps.
+The 20 memories' clock pins see 355.5 to 449.3 ps late at SS. The top's own flops are clocked about 25 ps later than
+the lanes' on average (mean 404.0 ps late at SS against 373.3 to 383.9 ps in the lanes). The sign-off's port and
+clock checks of run 017 pass with this spread, and flat timing holds +10.8 ps at FF.
 
 Reset
 -----
@@ -161,18 +153,18 @@ Test
 Every flop is a scan flop. ``scan_mode`` switches every register to ``scan_clk`` through the clock mux, and
 ``scan_en`` is the shift enable of every flop and the test enable of every clock gate. Shift runs with both high, at
 up to 100 MHz. Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and starts and ends at a register beside its
-pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of the baseline build, as one
-plus the highest position of each chain. The file also gives each chain's order and the polarity of every stage.
+pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of run 017, as one plus the
+highest position of each chain. The file also gives each chain's order and the polarity of every stage.
 
 ===================== ========================================== ================================================
 Chains                Through                                    Flops
 ===================== ========================================== ================================================
-0 to 3                the top's own flops                        1,799, 1,799, 1,799 and 1,798
-4 + 4l to 7 + 4l      a chain of lane l, then the top's flops    1,797 each, 1,729 or 1,730 of them in the lane
+0 to 3                the top's own flops                        1,809 each
+4 + 4l to 7 + 4l      a chain of lane l, then the top's flops    1,805 each, 1,737 or 1,738 of them in the lane
                       nearest that lane's output
 ===================== ========================================== ================================================
 
-Run 014 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
+Run 017 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
 operation are signed off. Capture at ``scan_clk`` (``scan_mode`` = 1, ``scan_en`` = 0) is timed by
 ``make flat-timing-top`` alone, whose shift mode releases ``scan_en``.
 
@@ -193,10 +185,10 @@ the block in another way must repeat the drop analysis.
 =============================================== ======= ================================ =======
 Figure                                          Budget  Measured                         Run
 =============================================== ======= ================================ =======
-power of the whole block on the workload, TT            105.16 mW                        014
-power of each lane, memories included                   21.16 mW (14.55 mW memories)     014
-static drop in a lane, from ideal pins          1.0%    0.23%                            014
-static drop at the top, bumps to lanes          2.0%    1.30% (9.1 mV)                   014
+power of the whole block on the workload, TT            105.65 mW                        017
+power of each lane, memories included                   21.25 mW (14.55 mW memories)     017
+static drop in a lane, from ideal pins          1.0%    0.23%                            017
+static drop at the top, bumps to lanes          2.0%    1.30% (9.1 mV)                   017
 =============================================== ======= ================================ =======
 
 The two shares make up the 3% budget, and the two measured drops add up to 1.53%. Each level's analysis adds 1.2 mW

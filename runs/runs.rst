@@ -202,4 +202,7 @@ Records:
 * ``014-final-signoff.rst``: both levels through ``make signoff`` with the chains in leaf order, both recorded.
 * ``015-worst-paths.rst``: the ten worst setup and hold paths of each level and of flat timing, against flat
   timing and the sign-off.
-* ``016-handoff.rst``: the hand-off folder of both levels, the top's own abstract and its check, and the same views from OpenROAD's writer, on the build of 698d211.
+* ``016-handoff.rst``: the hand-off folder of both levels, the top's own abstract and its check, and the same views
+  from OpenROAD's writer, on the build of 698d211.
+* ``017-keep-closure.rst``: the keep sequence for legal overlaps, the top's five layouts, and both levels through
+  ``make signoff`` on a clean clone, both recorded, with the worst paths.
