@@ -757,11 +757,13 @@ read rate.
 
 At the top each lane is a hardened block, and the sign-off's drop analysis draws each ``vls_lane`` instance's power
 at its supply pins. That power is the lane's own sign-off figure on the same workload, which already holds its four
-memories: 21.16 mW a lane in run 014, of which 14.55 mW are the memories' (their power from the workload, above the
-4 x 1.2 mW floor). The top's analysis therefore carries about 85 mW of lane current besides its own 20 mW (105.16 mW
-in all, run 014, where the drop reads 1.30%), and its 2.0% share covers the path from the bumps to the lane pins
-under that load. A lane's own
-1.0% is judged from ideal pins in its own run, and the two shares add up to the 3% budget. Between M6 and M7 and between M8 and M9 the via arrays use a wider cut pitch than the grid generator's
+memories: 21.25 mW a lane in run 017, of which 14.55 mW are the memories' (their power from the workload, above the
+4 x 1.2 mW floor). The top's analysis therefore carries about 85 mW of lane current besides its own 20 mW (105.65 mW
+in all, run 017, where the drop reads 1.30%), and its 2.0% share covers the path from the bumps to the lane pins
+under that load. A lane's own 1.0% is judged from ideal pins in its own run, and the two shares add up to the 3%
+budget.
+
+Between M6 and M7 and between M8 and M9 the via arrays use a wider cut pitch than the grid generator's
 default, because the default breaks the kit's via spacing rules.
 
 RTL freeze
