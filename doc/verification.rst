@@ -261,6 +261,10 @@ zero. The bench compared store data under the strobes only, and such a beat has 
 flags a failed store's beats, whose data the bench compares in full; a copy of the module with the multiplexer taken
 out fails the ``memory`` run at store beat 1035.
 
+The keep sequence for legal overlaps (cc84414) changed the draw once more. Run 017's whole sign-off left the same
+survivors as before at both levels, 29 of 30 and 18 of 20 caught at the top, 29 of 30 and 19 of 20 at the lane, and
+the top's lines and branches reached 99.77% and 99.40%.
+
 Three survivors of the top's draw remain. The first holds the ``alloc`` term of the chaining scoreboard's allocation
 strobe high for one entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``), so that the entry
 reloads its wait flags whenever the tail points at it. The tail points at a valid entry only when the queue is full,
