@@ -152,4 +152,6 @@ Not run
 -------
 
 The shift-mode worst paths and TT were not tabled. The allocation-strobe survivor was neither reached nor proved
-(``doc/verification.rst``). The top's Liberty views fail the project's abstract check on 8 hold arcs (run 016).
+(``doc/verification.rst``). On this build the top's Liberty views fail the project's abstract check on 5 setup arcs
+(up to 9.8 ps, ``store_ready`` at SS) and 4 hold arcs (up to 8.0 ps, ``instr_valid`` at SS), all asking more than the
+timing run; the LEF part of the check passes (``make check-abstract-top``, run 016 for the method).
