@@ -780,6 +780,11 @@ Changes after freeze:
   sends the store's with every strobe low). Reason: the memory kernel ``failed_access`` and the backpressure kernel
   ``failed_access_throttled`` failed on the RTL of d677f32, since the next load took a failed load's beat as its own
   (design review R15). The lane is unchanged.
+- cc84414 and 502602e, the top and the lane: the keep sequence for legal overlaps of two EEWs. Reason: four legal
+  programs of section 5.2 of the standard (``overlap_widen``, ``overlap_narrow``, ``overlap_compare`` and
+  ``overlap_wreduce``) failed in the model check on the RTL of run 014, which left the undisturbed bytes in the
+  source layout (design review R14). 502602e takes out room checks that the first coverage run of the change showed
+  can never wait, and size comparisons that each class already implies. Both levels were closed again in run 017.
 
 At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
 and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are:
