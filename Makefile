@@ -381,3 +381,4 @@ FORCE:
 -include flow/backend.mk
 -include flow/backend_top.mk
 -include flow/handoff.mk
+-include flow/release.mk

@@ -82,6 +82,8 @@ and a four-state run through reset. Other targets:
 | `make signoff` | every level from this checkout to GDS, the sign-off command at each level and the project's own checks |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC and scan chains of both levels, with a manifest |
+| `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
+| `make compare-release-1.0` | the rebuilt hand-off files against the 1.0 manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` names a copy of the 1.0 hand-off folder to diff against |
 | `make top-abstract`, `make check-abstract-top` | the top's LEF and Liberty views, and their check against the routed top |
 | `make check-integration-sdc` | holds the top's integration SDC to each mode's own SDC |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of flat timing |
