@@ -183,6 +183,16 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (global route)
      - 0 (router and deck)
      - 26,777 and 38,390 cells
+   * - 018
+     - both
+     - release 1.0 (7054631) rebuilt in its own worktree and build folder
+     - GDS and hand-off folder, no sign-off; 30 files equal to 1.0, the 3 GDS equal but for their dates
+     - lane +54.2, top +28.2 (route stage)
+     - 0
+     - lane +9.5, top +10.8 ps (route stage, FF)
+     - not read
+     - 0 (router)
+     - 27,296 and 40,120 cells
 
 Records:
 
@@ -206,3 +216,5 @@ Records:
   from OpenROAD's writer, on the build of 698d211.
 * ``017-keep-closure.rst``: the keep sequence for legal overlaps, the top's five layouts, and both levels through
   ``make signoff`` on a clean clone, both recorded, with the worst paths.
+* ``018-release-1.0-rebuild.rst``: release 1.0 rebuilt from its commit in a worktree of its own, and its hand-off
+  files compared with the 1.0 manifest.
