@@ -21,6 +21,9 @@ run_synth_unit = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_PARAMETER
 layout_command = env DESIGN=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(3) BLOCK_VIEWS="$(4)" \
 	$(if $(5),CORNER=$(5)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1)
 
+# Settings of the layout tool for the top's timing views
+VIEW_SETTINGS := tools/view_settings.tcl
+
 # $(call run_layout,SCRIPT,DESIGN,FLOW_DIR,LOG,BLOCK_VIEWS[,CORNER])
 run_layout = $(call layout_command,$(1),$(2),$(3),$(5),$(6)) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
