@@ -89,4 +89,9 @@ read_sdc $flow_dir/views.sdc
 source $rc_script
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/final_$corner.spef
+
+# The layout tool's own view settings, which time each input of a gate alone as the sign-off timer does
+if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+    source $::env(VIEW_SETTINGS)
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
