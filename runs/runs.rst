@@ -206,3 +206,5 @@ Records:
   from OpenROAD's writer, on the build of 698d211.
 * ``017-keep-closure.rst``: the keep sequence for legal overlaps, the top's five layouts, and both levels through
   ``make signoff`` on a clean clone, both recorded, with the worst paths.
+* ``018-top-views.rst``: the top's timing views on the release 1.0 build with each gate input timed alone, and the
+  abstract check passing at all three corners.
