@@ -218,3 +218,5 @@ Records:
   ``make signoff`` on a clean clone, both recorded, with the worst paths.
 * ``018-release-1.0-rebuild.rst``: release 1.0 rebuilt from its commit in a worktree of its own, and its hand-off
   files compared with the 1.0 manifest.
+* ``019-top-views.rst``: the top's timing views on the release 1.0 build with each gate input timed alone, and the
+  abstract check passing at all three corners.
