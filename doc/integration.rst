@@ -81,7 +81,7 @@ The block's own timing at each pin and corner is in the top's Liberty views ``bu
 ``vls_top_TT.lib`` and ``vls_top_FF.lib``, written by ``make handoff`` from the routed top. Chip timing should read
 those views and hold its own side to the budgets above. The views of release 1.0 ask up to 9.8 ps more setup and
 8.0 ps more hold than the routed top on a few valid and ready inputs. Written as the flow now writes them, with each
-input of a gate timed alone, they agree with it within 2 ps at every corner (run 018).
+input of a gate timed alone, they agree with it within 2 ps at every corner (run 019).
 
 ``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so no path from these pins is timed at
 sign-off. The chip must treat both as static and change them only while ``clk`` and ``scan_clk`` are stopped.

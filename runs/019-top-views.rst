@@ -1,4 +1,4 @@
-018: the top's timing views with each gate input timed alone
+019: the top's timing views with each gate input timed alone
 =============================================================
 
 The finished build of release 1.0 (run 017) was copied into a build folder of its own, with its content hashes,

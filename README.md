@@ -53,7 +53,7 @@ Open, each with its reason in the document named:
 - The top's own Liberty views in the release 1.0 hand-off ask more than a timing run of the routed top on 9 arcs of
   valid and ready inputs over the three corners (5 setup arcs up to 9.8 ps, 4 hold arcs up to 8.0 ps), always on the
   safe side (runs/016 and 017). Written with each input of a gate timed alone, the views of the same build pass
-  `make check-abstract-top` at all three corners (runs/018), but the hand-off has not been made again with them.
+  `make check-abstract-top` at all three corners (runs/019), but the hand-off has not been made again with them.
 - A masked reduction into v0, which the standard allows, is dropped with `STATUS.ILLEGAL` (`doc/interface.rst`).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - The permute buffer's spill register, used only when lanes run at unequal credit limits, is not reached by any
