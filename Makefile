@@ -17,8 +17,13 @@ CORNERS := SS TT FF
 include tools/tools.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# The lane is release 1.0's. The top is built from the copy of the sources with the patches of eco/ applied.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/vls_top.json
 LANE_RTL ?= $(call design_files,vls_lane)
-TOP_RTL ?= $(call design_files,vls_top)
+TOP_RTL ?= $(addprefix $(ECO_SRC)/,$(call design_files,vls_top))
 
 .PHONY: model model-check test-model-overlaps bench four-state signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
@@ -290,15 +295,15 @@ four-state: build/bench/files.f
 	@echo "four-state: reset run passes with no unknown control output"
 
 # SIGN-OFF OF THE FUNCTION
-signoff-function:
+signoff-function: $(ECO_DESIGN)
 	signoff run signoff/vls_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
 
 # WHOLE SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
+SIGNOFF_STEPS := release-1.0 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
-	check-size four-state check-floorplan
+	check-size eco-four-state check-floorplan
 
 signoff-lane-whole: finish-lane
 	signoff run signoff/vls_lane.toml $(SIGNOFF_LANE_ARGS)
@@ -375,10 +380,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
-ci: model-check test-model-overlaps ci-flow signoff-function four-state
+ci: model-check test-model-overlaps eco-model-check test-eco-source ci-flow signoff-function eco-four-state
 
 FORCE:
 -include flow/backend.mk
 -include flow/backend_top.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include flow/release.mk

@@ -1,5 +1,5 @@
 include = "signoff/vls_top.limits.toml"
-design = "designs/vls_top.json"
+design = "build/eco/vls_top.json"
 
 # The lane views come from the routed lane; the early check of the placed top takes the placed lane's views
 [vars]
@@ -63,6 +63,13 @@ hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
+
+# RELEASE 1.0
+# Release 1.1 is built again from synthesis on release 1.0's floorplan and pin scripts, which the chip integrates
+[frozen]
+start = "build/release-1.0/build/backend-top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip integrates release 1.0's abstract, so release 1.1 keeps its ports, pin shapes, pin order and outline"
 
 # The finished top is built in its own folder on the routed lane
 [files]

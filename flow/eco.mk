@@ -1,0 +1,67 @@
+# ECO
+# Release 1.0's sources stay as released. Each change after it is a patch in eco/ of the RTL and its tests,
+# applied to a copy of the tree, from which the top is built again on release 1.0's floorplan and pin scripts.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+ECO_COPIED := Makefile $(shell git ls-files tools flow scripts constraints signoff rtl model tests tb sim designs)
+
+.PHONY: eco-source eco-check eco-model-check eco-bench eco-four-state test-eco-source
+
+# PATCHED COPY
+# One hash over the patches and every copied file, rewritten only when one of them moves. The copy's cases are
+# generated again from its kernel sources, so that the patches carry sources only.
+$(ECO_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_COPIED) > $(ECO_DIR)/copied.txt
+	@sha256sum $(ECO_PATCHES) $(ECO_COPIED) | cmp -s - $@ || sha256sum $(ECO_PATCHES) $(ECO_COPIED) > $@
+
+# $(call apply_eco,PATCHES,COPY)
+apply_eco = rm -rf $(2) && mkdir -p $(2) && tar -cf - -T $(ECO_DIR)/copied.txt | tar -xf - -C $(2) && \
+	for patch in $(1); do \
+		patch -d $(2) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(2).patch.log 2>&1 \
+			|| { cat $(2).patch.log; echo "eco: $$patch does not apply" >&2; exit 1; }; \
+	done && \
+	(cd $(2) && python3 model/gen.py > gen.log 2>&1) || { tail -20 $(2)/gen.log; exit 1; }
+
+$(ECO_SRC)/.applied: $(ECO_DIR)/inputs.sha256
+	$(call apply_eco,$(ECO_PATCHES),$(ECO_SRC))
+	touch $@
+
+# The sign-off reads the design from the copy, and runs the bench from the project's root on the copy's cases
+$(ECO_DESIGN): $(ECO_SRC)/.applied
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+		design["files"] = [prefix + name for name in design["files"]]; \
+		design["inc"] = [prefix + name for name in design["inc"]]; \
+		bench = design["bench"]; \
+		bench.update({key: [prefix + name for name in bench[key]] for key in ("files", "inc", "data")}); \
+		bench["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in bench["plusargs"]]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/designs/vls_top.json $(ECO_SRC) $@
+
+$(addprefix $(ECO_SRC)/,$(call design_files,vls_top)): $(ECO_SRC)/.applied ;
+
+eco-source: $(ECO_DESIGN)
+
+# CHECKS OF THE PATCHED COPY
+# The model check, the generator's refusals, every bench run and the four-state run, on the patched RTL
+eco-model-check: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) model-check test-model-overlaps
+
+eco-bench: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) bench
+
+eco-four-state: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) four-state
+
+eco-check: eco-model-check eco-bench eco-four-state
+
+# The copy must fail on a patch that does not apply: the first patch with its first removed line altered
+BAD_ECO_DIR := $(ECO_DIR)/bad
+test-eco-source: $(ECO_DIR)/inputs.sha256
+	rm -rf $(BAD_ECO_DIR) && mkdir -p $(BAD_ECO_DIR)
+	test -n "$(ECO_PATCHES)"
+	awk '!done && /^-[^-]/ { sub(/^-/, "-altered "); done = 1 } { print }' $(firstword $(ECO_PATCHES)) \
+		> $(BAD_ECO_DIR)/altered.patch
+	if ( $(call apply_eco,$(BAD_ECO_DIR)/altered.patch,$(BAD_ECO_DIR)/src) ) > $(BAD_ECO_DIR)/altered.log 2>&1; then \
+		echo "test-eco-source: an altered patch was applied" >&2; exit 1; fi
+	grep 'does not apply' $(BAD_ECO_DIR)/altered.log
