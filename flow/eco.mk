@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 ECO_COPIED := Makefile $(shell git ls-files tools flow scripts constraints signoff rtl model tests tb sim designs)
 
-.PHONY: eco-source eco-check eco-model-check eco-bench eco-four-state test-eco-source
+.PHONY: eco-source eco-check eco-model-check eco-bench eco-four-state test-eco-source eco-size test-eco-size
 
 # PATCHED COPY
 # One hash over the patches and every copied file, rewritten only when one of them moves. The copy's cases are
@@ -65,3 +65,26 @@ test-eco-source: $(ECO_DIR)/inputs.sha256
 	if ( $(call apply_eco,$(BAD_ECO_DIR)/altered.patch,$(BAD_ECO_DIR)/src) ) > $(BAD_ECO_DIR)/altered.log 2>&1; then \
 		echo "test-eco-source: an altered patch was applied" >&2; exit 1; fi
 	grep 'does not apply' $(BAD_ECO_DIR)/altered.log
+
+# CHANGE SIZE
+# The top's synthesis from the patched copy against release 1.0's synthesis, and a trial patch of release 1.0's
+# routed top, both by simulation
+RELEASE_1_0_TOP := build/release-1.0/build/backend-top
+ECO_SIZE_LIBERTY := $(foreach vt,RVT LVT SLVT,--liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*')
+
+# $(call eco_size,NEW,REPORT)
+eco_size = python3 scripts/eco_size.py --synthesis $(RELEASE_1_0_TOP)/1_synth.v --routed $(RELEASE_1_0_TOP)/final.v \
+	--new $(1) $(ECO_SIZE_LIBERTY) --block vls_lane=$(ROUTED_LANE_DIR)/final.v \
+	--block fakeram7_256x32=sim/fakeram7_256x32.sv --hold scan_en=0 --hold scan_mode=0 --report $(2)
+
+eco-size: release-1.0 $(BACKEND_TOP_DIR)/1_synth.v $(ROUTED_LANE_DIR)/final.v
+	$(call eco_size,$(BACKEND_TOP_DIR)/1_synth.v,$(ECO_DIR)/size.txt)
+
+# The report must fail on a new netlist that has lost a register
+test-eco-size: release-1.0 $(BACKEND_TOP_DIR)/1_synth.v $(ROUTED_LANE_DIR)/final.v
+	mkdir -p $(BAD_ECO_DIR)
+	awk '/^ *DFFHQN/ && !done { skip = 1; done = 1 } skip { if (/;$$/) skip = 0; next } { print }' \
+		$(BACKEND_TOP_DIR)/1_synth.v > $(BAD_ECO_DIR)/lost_register.v
+	if $(call eco_size,$(BAD_ECO_DIR)/lost_register.v,$(BAD_ECO_DIR)/lost_register.txt) > $(BAD_ECO_DIR)/lost_register.log 2>&1; then \
+		echo "test-eco-size: a netlist without one of its registers passed" >&2; exit 1; fi
+	grep 'missing in the other netlist' $(BAD_ECO_DIR)/lost_register.log
