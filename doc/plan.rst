@@ -238,7 +238,13 @@ Cross-lane sequence
      lane ``PERM_OUT`` of the source group, and the second phase is pushed in the next cycle. Each word that arrives
      on ``perm_out_`` in cycle *y* is written into the buffer in cycle y+1, word *k* of lane *l* at bank (k + l) mod 2,
      address 64 l + k div 2. Lanes that run out of step (unequal credit limits) can deliver two words for one bank in a
-     cycle. The word that loses waits in its lane's spill register and takes the bank before any newer word. The second phase starts in cycle *z*, the first at whose start every word of the first
+     cycle. The word that loses waits in its lane's spill register and takes the bank before any newer word. Each bank
+     takes one word a cycle, a waiting word before one that has just arrived, and the lower lane's first among words
+     of the same kind. A word that arrives while its lane's spill register is full does not ask for a bank, and takes
+     the register in the cycle in which the waiting word is written. The register holds one word and orders waiting
+     words by lane, not by age. That suffices because every lane starts the first phase idle, so no lane ever has a
+     second word to hold and two waiting words that want one bank always lost it in the same cycle
+     (``doc/verification.rst``). The second phase starts in cycle *z*, the first at whose start every word of the first
      phase is written, and produces destination words in the order lane 0 to 3 for word 0, then for word 1 and so on:
 
      - a reshuffle reads word *k* of lanes 0 and 1 in cycle z + 2k and of lanes 2 and 3 in z + 2k + 1, and sends word
