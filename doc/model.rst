@@ -63,9 +63,10 @@ The unit checks such a register only at its first position, so the other positio
 the data would not match the standard. A destination that overlaps a source of another EEW is let through only
 where section 5.2 of the standard allows it (a widening reduction's vd may lie anywhere in vs2) and the keep
 sequence carries that register, which leaves widening multiply-adds out. ``make test-model-overlaps`` feeds the
-generator seven overlaps that must be refused, one at a time, and passes only when each is. A permute write to a
-bank that is already written in the same cycle, or a scalar result that finds the result queue full, stops the
-model.
+generator seven overlaps that must be refused, one at a time, and passes only when each is. A scalar result that
+finds the result queue full stops the model, and so does a permute buffer write that the plan gives no room for (a
+lane's second word to hold while its spill register is full, or a waiting word that would be written after a newer
+one).
 
 Readings of the cycle rules
 ---------------------------
@@ -123,6 +124,10 @@ Cross-lane operations:
   then l, skipping lanes that have no word w. For ``vrgather.vv`` an index word is held from the cycle after it is on
   ``perm_out_``, and the destination word is sent in the second cycle after its last element read, because the
   buffer data leaves the macro in the cycle after the read and the lane port is driven from a register.
+- A first-phase word on ``perm_out_`` in cycle y asks for its bank in y+1. A word that loses is in its lane's spill
+  register from y+2 and asks in every cycle until it is written, and z is the cycle after the last write. The
+  generator prints, for every kernel with any, the number of words that went through a spill register, counted for
+  the cross-lane operation whose packet was at the head of the queue.
 - A word counts against its lane's 8-word permute input buffer from the end of the first cycle of its step (the
   cycle in which a reshuffle reads lanes 0 and 1, a slide or a gather by scalar reads its source words, or
   ``vrgather.vv`` reads its first element) until the end of the cycle in which the lane's ``credit_return`` for its ``PERM_WRITE`` is high. A step
@@ -169,7 +174,7 @@ What the model leaves out
 -------------------------
 
 - Scan, clock gating and clock selection, and the SRAM macros themselves. The permute buffer and the slices are
-  plain storage in which only the bank of each permute write is checked.
+  plain storage, and only the permute buffer's first-phase writes are arbitrated by bank.
 - The values on the lane ports. ``python3 model/gen.py --trace DIR`` writes the dispatched micro-ops with their
   96-bit encoding and the issue cycle of each, which helps to compare a lane or the dispatcher against the model,
   but the testbench only sees the top ports.

@@ -424,12 +424,20 @@ def build(run, depth, write, trace_dir=None):
     model.run()
     check_against_isa(run, model)
     kernels, figure, meta = summarize(run, model)
+    spills = kernel_spills(run, model)
     if write:
         write_case(run, model, meta, os.path.join(CASES, run.name))
     if trace_dir:
         dump_trace(model, os.path.join(trace_dir, run.name + '.trace'))
     sizes = (len(run.packets), len(model.loads), len(model.results), len(model.stores))
-    return run.name, model.end_cycle, sizes, kernels, figure
+    return run.name, model.end_cycle, sizes, kernels, figure, spills
+
+
+def kernel_spills(run, model):
+    """Words that went through a permute buffer spill register, counted for the kernel whose packet
+    was at the head of the queue. Kernel windows overlap, so cycles cannot tell them apart."""
+    return [sum(1 for *_, packet in model.spills if first <= packet <= last)
+            for _, first, last in run.kernels]
 
 
 def dump_trace(model, path):
@@ -487,11 +495,12 @@ def main():
                 print(f'FAIL {os.path.basename(arguments[0])}: {outcome}')
                 failed = True
                 continue
-            for name, cycles, sizes, kernels, figure in outcome:
+            for name, cycles, sizes, kernels, figure, spills in outcome:
                 print(f'RUN {name} cycles {cycles} instr {sizes[0]} load {sizes[1]} '
                       f'result {sizes[2]} store {sizes[3]}')
-                for kernel, _, _, count in kernels:
-                    print(f'  KERNEL {kernel} cycles {count}')
+                for (kernel, _, _, count), spilled in zip(kernels, spills):
+                    extra = f' spills {spilled}' if spilled else ''
+                    print(f'  KERNEL {kernel} cycles {count}{extra}')
                 if figure is not None:
                     print(f'  FIGURE sustained_pct {figure:.1f} at depth {options.depth}')
     return 1 if failed else 0

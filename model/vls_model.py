@@ -45,6 +45,9 @@ class Sequence:
         self.first_words = 0                                # first-phase words per lane
         self.words = {}                                     # permute buffer, (lane, word)
         self.arrived = [0] * LANES
+        self.inputs = [None] * LANES                        # word of each lane's input register
+        self.spills = [None] * LANES                        # word of each lane's spill register
+        self.lost = [None] * LANES                          # cycle in which that word lost its bank
         self.indices = [deque() for _ in range(LANES)]      # vrgather.vv index words
         self.z = None                                       # first cycle of the second phase
         self.steps = None                                   # second-phase steps left
@@ -168,6 +171,7 @@ class Model:
         self.stores = []
         self.store_full = []   # per store beat: its data is checked in full, not under its strobes only
         self.loads = []
+        self.spills = []   # (cycle, lane, word, packet) of each word that enters a spill register
 
         # RESET PIPELINE
         self.first_reg = 1
@@ -789,7 +793,7 @@ class Model:
             self.second_phase(seq)
 
         # first-phase words into the buffer, index words for vrgather.vv
-        banks = []
+        self.buffer_writes(t, seq)
         retired = [0] * LANES
         for l in range(LANES):
             for _, kind, payload in events[l]:
@@ -800,15 +804,13 @@ class Model:
                 if seq.arrived[l] < seq.first_words:
                     k = seq.arrived[l]
                     seq.words[(l, k)] = payload
-                    banks.append((k + l) % 2)
+                    seq.inputs[l] = k
                     seq.arrived[l] += 1
-                    seq.last_arrival = t
                 else:
                     seq.indices[l].append((t + 1, payload))
-        if len(banks) != len(set(banks)):
-            raise RuntimeError(f'permute buffer bank conflict at cycle {t + 1}')
-        if seq.z is None and all(n == seq.first_words for n in seq.arrived):
-            seq.z = seq.last_arrival + 2
+        waiting = any(k is not None for k in seq.inputs + seq.spills)
+        if seq.z is None and all(n == seq.first_words for n in seq.arrived) and not waiting:
+            seq.z = t + 1
             self.plan_second_phase(seq)
 
         if seq.steps and t >= seq.z:
@@ -831,6 +833,39 @@ class Model:
                     self.layouts[register] = L.of_bytes(seq.sew)
                 self.sequence = None
                 self.pop_instruction()
+
+    def buffer_writes(self, t, seq):
+        """One write a bank in cycle t: waiting words first, then the words that arrived in t - 1,
+        each in lane order. A word that finds its bank taken, or its lane's spill register full,
+        goes into that spill register."""
+        granted = set()
+        for bank in (0, 1):
+            spilled = [l for l in range(LANES)
+                       if seq.spills[l] is not None and (seq.spills[l] + l) % 2 == bank]
+            fresh = [l for l in range(LANES) if seq.inputs[l] is not None
+                     and seq.spills[l] is None and (seq.inputs[l] + l) % 2 == bank]
+            if spilled:
+                # lane order could put a newer waiting word first, which the plan does not allow
+                older = [l for l in spilled if seq.lost[l] < seq.lost[spilled[0]]]
+                if older:
+                    raise RuntimeError(f'cycle {t}: lane {spilled[0]} would write a newer waiting '
+                                       f'word before lane {older[0]}')
+                granted.add(('spill', spilled[0]))
+            elif fresh:
+                granted.add(('input', fresh[0]))
+        for l in range(LANES):
+            if ('spill', l) in granted:
+                seq.spills[l] = None
+            k = seq.inputs[l]
+            if k is None or ('input', l) in granted:
+                continue
+            if seq.spills[l] is not None:
+                raise RuntimeError(f'cycle {t}: word {k} of lane {l} must wait, but the spill '
+                                   f'register still holds word {seq.spills[l]}')
+            seq.spills[l] = k
+            seq.lost[l] = t
+            self.spills.append((t, l, k, seq.packet))
+        seq.inputs = [None] * LANES
 
     def second_phase(self, seq):
         for l in range(LANES):
