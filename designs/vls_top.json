@@ -73,6 +73,7 @@
       "+test=mask",
       "+test=reduce",
       "+test=permute",
+      "+test=credits",
       "+test=memory",
       "+test=config",
       "+test=backpressure",
