@@ -20,7 +20,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
-.PHONY: model model-check test-model-overlaps bench four-state signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
+.PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
@@ -288,6 +288,41 @@ bench: build/bench/files.f
 four-state: build/bench/files.f
 	$(call run_bench,build/bench/files.f,+test=reset,build/bench/four-state.log)
 	@echo "four-state: reset run passes with no unknown control output"
+
+# The sign-off runs the bench in Verilator as well, so every run is kept passing there. A second build with line
+# coverage annotates the sources with the counts of every run in BENCH_RUNS.
+VERILATOR_FLAGS := --binary --timing --top-module vls_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY
+VERILATOR_DIR := build/verilator
+COVERAGE_DIR ?= build/coverage
+BENCH_SOURCES = build/bench/files.f $(TOP_RTL) sim/fakeram7_256x32.sv tb/vls_tb.sv
+
+# $(call verilate,DIR,FLAGS)
+verilate = mkdir -p $(1) && verilator $(VERILATOR_FLAGS) $(2) -j $(THREADS) -f build/bench/files.f --Mdir $(1) \
+	-o vls_tb > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+
+# $(call bench_runs,BINARY,LOG_DIR,EXTRA_PLUSARGS): every run of BENCH_RUNS, each passing only on BENCH PASS
+bench_runs = for run in $(BENCH_RUNS); do \
+		plusargs="+test=$${run%%+*}"; case $$run in *+seed=*) plusargs="$$plusargs +seed=$${run\#\#*=}";; esac; \
+		log=$(2)/$$run.log; \
+		$(1) $$plusargs +period_ns=1.176 $(3) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep '^BENCH' $$log | tail -1 | grep -q '^BENCH PASS' || { grep -E '^BENCH|FAIL' $$log | tail -5; exit 1; }; \
+		echo "$@: $$run $$(grep -E '^(FIGURE|BENCH)' $$log | tail -2 | tr '\n' ' ')"; \
+	done
+
+$(VERILATOR_DIR)/plain/vls_tb: $(BENCH_SOURCES)
+	$(call verilate,$(VERILATOR_DIR)/plain,)
+
+$(VERILATOR_DIR)/coverage/vls_tb: $(BENCH_SOURCES)
+	$(call verilate,$(VERILATOR_DIR)/coverage,--coverage-line)
+
+bench-verilator: $(VERILATOR_DIR)/plain/vls_tb
+	@$(call bench_runs,$<,$(VERILATOR_DIR),)
+
+coverage: $(VERILATOR_DIR)/coverage/vls_tb
+	@rm -rf $(COVERAGE_DIR) && mkdir -p $(COVERAGE_DIR)
+	@$(call bench_runs,$<,$(COVERAGE_DIR),+verilator+coverage+file+$(COVERAGE_DIR)/$$run.dat)
+	verilator_coverage --write $(COVERAGE_DIR)/all.dat $(foreach run,$(BENCH_RUNS),$(COVERAGE_DIR)/$(run).dat)
+	verilator_coverage --annotate-points --annotate $(COVERAGE_DIR)/annotate $(COVERAGE_DIR)/all.dat
 
 # SIGN-OFF OF THE FUNCTION
 signoff-function:
