@@ -169,9 +169,11 @@ in the plan and the test or run that covers it.
        5 reach the permute buffer in one cycle and both want bank 0.
      - moderate
      - The RTL keeps the losing word in its lane's spill register, which takes the bank before any newer word. The
-       plan now states it.
-     - not covered: the cycle model stops on such a conflict instead of modelling the spill register, so no
-       generated case reaches it. Listed in ``doc/verification.rst``.
+       plan now states it, with the order in which the banks take waiting and new words. The model follows it.
+     - credits kernels ``spill_reshuffle``, ``spill_slide``, ``spill_gather`` and ``spill_keep`` (lane 0 at 2,
+       lane 1 at 24), ``spill_four_limits`` and ``spill_limit_change``, 836 words through spill registers, the first
+       of them this case. No fault was found. The two cases the RTL does not carry as the plan states are never
+       reached (``doc/verification.rst``).
    * - R22
      - ``vnsrl.wi v4, v4, 3`` with v4 held at EEW 16: "the destination layout is that of vd" could be read as the
        layout table's entry for v4 (EEW 16), a reshuffle from 16 to 16.

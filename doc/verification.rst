@@ -9,7 +9,9 @@ run is one folder of hex files in ``tests/cases/``, written by the model, and th
 
 The bench instantiates the design once as ``dut``, with its default parameters, and never looks inside it. It runs in
 Verilator (``--binary --timing``), which the sign-off uses, and in the four-state simulator of ``tools/``, which adds
-the checks for unknown values. The commands are in ``tools/README.rst`` and the Makefile.
+the checks for unknown values. The commands are in ``tools/README.rst`` and the Makefile: ``make bench`` runs every
+run in the four-state simulator, ``make bench-verilator`` in Verilator, and ``make coverage`` annotates the sources
+with Verilator's line coverage of every run (``build/coverage/annotate``).
 
 Running the bench
 -----------------
@@ -34,7 +36,7 @@ Running the bench
 Runs
 ----
 
-We keep eleven runs, one per kernel source in ``tests/cases/`` (``random.vk`` gives two seeds). The instructions
+We keep twelve runs, one per kernel source in ``tests/cases/`` (``random.vk`` gives two seeds). The instructions
 that each one covers are listed in ``tests/cases/README.rst``. Seen from the ports, they differ as follows.
 
 .. list-table::
@@ -47,7 +49,7 @@ that each one covers are listed in ``tests/cases/README.rst``. Seen from the por
    * - ``+test=workload``
      - none
      - sustained throughput, ``FIGURE sustained_pct`` and its kernel cycles
-   * - ``+test=arith``, ``mask``, ``reduce``, ``permute``, ``memory``, ``config``
+   * - ``+test=arith``, ``mask``, ``reduce``, ``permute``, ``credits``, ``memory``, ``config``
      - none
      - results, store beats and kernel cycles of each instruction class with the ports never holding back
    * - ``+test=backpressure``
@@ -92,6 +94,13 @@ A few kernels aim at control paths that ordinary traffic seldom reaches:
   the keep sequence (design review R14). The ten ``overlap_*`` kernels after them take the same cases masked, at
   vl 2 with idle lanes, at LMUL 1/4 to 8 and with a credit limit of 1. Each case is followed by a store of the
   whole destination group.
+- ``spill_reshuffle``, ``spill_slide``, ``spill_gather`` and ``spill_keep`` (``credits``) run reshuffles, every
+  slide, every gather and the four keeps with lane 0 at a credit limit of 2 and lane 1 at 24, ``spill_four_limits``
+  runs one of each kind with the limits 2, 7, 24 and 4, and ``spill_limit_change`` changes limits between two
+  instructions (design review R21). The model puts 836 words of the run through spill registers (29, 141, 135, 68,
+  336 and 127 by kernel). 34 of them waited behind their own lane's waiting word, and 36 waiting words were held a
+  second cycle by a lower lane's. A scratch copy of the RTL that drops every waiting word passes the eleven other
+  runs and fails ``credits`` at store beat 5.
 
 A run prints one line per kernel, the figure where the run has one, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason. The reason of a mismatch gives the time *t*, the port, the expected and the received
@@ -242,9 +251,14 @@ What the bench does not check
   cases.
 - The bench runs without delays. Timing is left to static timing analysis.
 - The 90% bar on the figure is a sign-off goal and is not checked by the bench.
-- The permute buffer's spill register is never used. Lanes whose credit limits differ can deliver two first-phase
-  words for one bank in a cycle, and the RTL holds the loser back a cycle, but the cycle model stops on such a
-  conflict, so no generated case reaches it (design review R21).
+- Two cases of the permute buffer's spill register are never reached. A lane with a second word to hold while its
+  spill register is full would overwrite the waiting word in the RTL, and of two waiting words of different ages
+  for one bank the RTL would write the lower lane's first, even if it is the newer. The plan rules both out and the
+  model stops on either. Since every lane starts the first phase idle, its timing depends only on the four credit
+  limits, and limits of 5 and more all run at full rate. A one-off sweep of the model over every set of limits
+  from 1, 2, 3, 4, 5 and 24, with the first phase starting in even and in odd cycles, a 128-word slide and a 64-word
+  keep in each (7,776 runs, 475,287 words through spill registers, each run checked against the interpreter),
+  reached neither. A word waited at most two cycles after it lost its bank.
 
 Mutants
 -------

@@ -44,7 +44,7 @@ the runs are described in `runs/`.
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R24), the reference model, the RTL at both levels, the self-checking bench (11 runs, passing in both simulators and
+R24), the reference model, the RTL at both levels, the self-checking bench (12 runs, passing in both simulators and
 from random start states), constraints for both modes at both levels, both levels from synthesis to GDS by
 `make signoff`, their whole sign-off, flat timing and scan shift checks, and the hand-off views (`make handoff`).
 
@@ -55,8 +55,6 @@ Open, each with its reason in the document named:
   `make check-abstract-top` fails (runs/016 and 017).
 - A masked reduction into v0, which the standard allows, is dropped with `STATUS.ILLEGAL` (`doc/interface.rst`).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
-- The permute buffer's spill register, used only when lanes run at unequal credit limits, is not reached by any
-  generated case (design review R21).
 
 ## Using it
 
@@ -75,6 +73,7 @@ and a four-state run through reset. Other targets:
 | `make model-check` | checks the model against the interpreter on every run |
 | `make test-model-overlaps` | feeds the generator overlaps of two EEWs that the standard reserves, and passes only when each is refused |
 | `make bench` | all bench runs in the four-state simulator |
+| `make bench-verilator`, `make coverage` | all bench runs in Verilator, and the sources annotated with their line coverage |
 | `make place-lane`, `make place-top` | synthesis to global placement of a level |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both placed levels |
