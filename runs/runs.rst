@@ -206,3 +206,5 @@ Records:
   from OpenROAD's writer, on the build of 698d211.
 * ``017-keep-closure.rst``: the keep sequence for legal overlaps, the top's five layouts, and both levels through
   ``make signoff`` on a clean clone, both recorded, with the worst paths.
+* ``018-spill-register.rst``: the permute buffer's spill register under unequal credit limits, reached by the
+  ``credits`` run in both simulators, with its line coverage.
