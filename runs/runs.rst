@@ -220,3 +220,5 @@ Records:
   files compared with the 1.0 manifest.
 * ``019-top-views.rst``: the top's timing views on the release 1.0 build with each gate input timed alone, and the
   abstract check passing at all three corners.
+* ``020-spill-register.rst``: the permute buffer's spill register under unequal credit limits, reached by the
+  ``credits`` run in both simulators, with its line coverage.
