@@ -264,7 +264,8 @@ are those of the RISC-V "V" Vector Extension, version 1.0, sections 7 and 10 to 
 Tail and inactive elements are always left undisturbed, which the standard allows for any vta and vma. Floating point,
 fixed point, SEW 64, indexed and segment accesses, whole-register moves and every other encoding change no state and
 set ``STATUS.ILLEGAL``. Register groups must be aligned to their EMUL, and a masked instruction may not write v0
-unless its destination is a mask; both faults drop the instruction and set ``STATUS.ILLEGAL``. For a masked
+unless its destination is a mask or it is a reduction, whose scalar result may go into v0 (RISC-V vector
+specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. For a masked
 reduction into v0, which the standard allows (section 14), this is a known departure. Other overlaps that the
 standard reserves are not detected and leave the destination unspecified.
 
@@ -273,7 +274,9 @@ reductions): a widening instruction whose narrow source is the highest-numbered 
 narrowing instruction or a compare whose destination is the lowest-numbered part of a source group, and a widening
 reduction whose destination is one of its sources. These run as the standard defines them, with every element that
 the instruction does not write left undisturbed, at the cost of a barrier and a pass of the overlapping registers
-through the permute buffer (``doc/plan.rst``, keep sequence).
+through the permute buffer (``doc/plan.rst``, keep sequence). A masked reduction into v0 reads v0 as its mask and
+then passes it through the permute buffer in the same way, so that every bit of v0 other than element 0 keeps its
+value and v0 is left at the result's width.
 
 vstart is always 0. With vl = 0 an instruction changes no vector register.
 

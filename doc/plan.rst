@@ -53,11 +53,13 @@ in the wrong lanes, so the dispatcher keeps the layout of each register (unknown
 register through the permute path before such a read.
 
 The standard lets a destination overlap a source of another EEW in a few places (section 5.2 of the RISC-V vector
-specification, and section 14 for reductions). Such a register is read in the source layout and written in the
-destination layout by the same instruction, and the elements that the instruction leaves undisturbed must end up in
-the destination layout as well. The dispatcher copies the register into the permute buffer before the instruction,
-and after it writes back from the buffer, in the new layout, exactly the elements that the instruction did not write
-(the keep sequence below).
+specification, and section 14 for reductions), and lets a masked reduction write its scalar result into v0, its own
+mask (section 5.3). Such a register is read in the source layout and written in the destination layout by the same
+instruction, and the elements that the instruction leaves undisturbed must end up in the destination layout as well.
+The dispatcher copies the register into the permute buffer before the instruction, and after it writes back from the
+buffer, in the new layout, exactly the elements that the instruction did not write (the keep sequence below). A
+reduction writes only element 0, so its register is reshuffled whole after the reduction and element 0 is written
+last.
 
 Top
 ---
@@ -90,8 +92,8 @@ effect at its end.
   named in two operand positions at different layouts is checked only in the first, so that no instruction
   reshuffles the same register back and forth.
 - An instruction with an overlap group (below) whose registers all hold the layout they are read in: the keep
-  sequence below. A widening reduction with an overlap group runs as a cross-lane instruction and keeps the group
-  at its end.
+  sequence below. A reduction with an overlap group runs as a cross-lane instruction and keeps the group at its
+  end.
 - A cross-lane instruction (reductions, ``vmv.x.s``, ``vcpop.m``, ``vfirst.m``, slides, gathers) and a reshuffle run
   the sequence below. Decode does nothing else meanwhile. One that returns a result starts only when the result queue
   has room, so the result can always enter it at the end of the sequence.
@@ -100,7 +102,8 @@ Every vector register that an instruction writes is also checked as a source, be
 old value. The layout read for each operand is: SEW for vs1 and vs2, 2 SEW for the vs2 of narrowing shifts, the vd
 of widening instructions and the vs1 and vd of widening reductions, EEW for loads and stores, and mask for v0 when vm
 is 0, for compare destinations, for mask logic, ``vcpop.m``, ``vfirst.m``, ``vlm.v`` and ``vsm.v``. An unknown
-layout matches everything.
+layout matches everything. A masked reduction into v0 names v0 as its mask and as vd. The mask comes first, so v0 is
+checked, and reshuffled if need be, in the mask layout only.
 
 The overlap group is found from the register numbers alone, whatever the layout table holds. Groups are aligned, so
 two groups that share a register lie one inside the other.
@@ -110,10 +113,15 @@ two groups that share a register lie one inside the other.
 - A narrowing instruction whose vd group lies inside its vs2 group: the vd group.
 - A compare whose vd lies inside its vs2 group or, for the .vv form, its vs1 group: vd.
 - A widening reduction whose vd lies inside its vs2 group: vd.
+- A masked reduction whose vd is v0 and whose vs2 group does not hold v0: v0.
+
+A masked reduction whose vs2 group holds v0 reads v0 at two EEWs, which the standard reserves (section 5.2). Decode
+then checks v0 at SEW, since vs2 comes first, and only the widening form has a group, by the vs2 rule.
 
 The group has k = 1, 2 or 4 registers and starts p registers above vd. Its source layout is SEW (2 SEW for a narrowing
-instruction). Its destination layout is the one the instruction writes: 2 SEW for a widening instruction or
-reduction, SEW for a narrowing instruction and the mask layout for a compare. Overlaps that the standard reserves, such as a widening
+instruction, the mask layout for v0 under a masked reduction). Its destination layout is the one the instruction
+writes: 2 SEW for a widening instruction or reduction, SEW for a narrowing instruction or a single-width reduction
+and the mask layout for a compare. Overlaps that the standard reserves, such as a widening
 multiply-add whose narrow source lies in vd, are not singled out. Some of them are also found this way, which costs
 cycles and leaves the destination as unspecified as before.
 
@@ -233,7 +241,8 @@ Cross-lane sequence
      holds each value in a register per lane (and the vs1 element from lane 0's first transfer). Let *y* be the first
      cycle at whose start all are held. The tree registers its first level at the end of *y*, its second at the end
      of y+1 and the combination with the vs1 element at the end of y+2. At the end of y+3 the result enters the result
-     queue, or, for a reduction with vl > 0, a ``WRITE_ELEM`` enters lane 0's FIFO, and the instruction is popped.
+     queue, or, for a reduction with vl > 0, a ``WRITE_ELEM`` enters lane 0's FIFO, and the instruction is popped. A
+     reduction with an overlap group holds its result instead (keep sequence below).
    - Slides, gathers and reshuffles go through the permute buffer in two phases. The first phase pushes into each
      lane ``PERM_OUT`` of the source group, and the second phase is pushed in the next cycle. Each word that arrives
      on ``perm_out_`` in cycle *y* is written into the buffer in cycle y+1, word *k* of lane *l* at bank (k + l) mod 2,
@@ -276,13 +285,41 @@ micro-op of the instruction. The group's rows are read by ``PERM_OUT`` before th
 by the keep writes after it, and the chaining scoreboard orders each keep write's read of its row after the
 instruction's write.
 
-A widening reduction with an overlap group runs the reduction sequence, but at the end of y+3 its result goes into a
-holding register and the instruction stays at the head. In the next cycle in which all four lane FIFOs and sequencers
-are empty, decode pushes ``PERM_OUT`` of vd and starts a reshuffle of vd from SEW to 2 SEW, and pushes its
-``PERM_WRITE`` in the cycle after, as for a layout change. In the cycle after the one in which the permute unit sends
-its last word, the ``WRITE_ELEM`` of the held result enters lane 0's FIFO, which is empty then, vd takes the 2 SEW
-layout and the instruction is popped. The reshuffle leaves
-every element of vd in the new layout, and the ``WRITE_ELEM`` then replaces element 0.
+A reduction with an overlap group runs the reduction sequence, but at the end of y+3 its result goes into a holding
+register and the instruction stays at the head. In the next cycle in which all four lane FIFOs and sequencers are
+empty, decode pushes ``PERM_OUT`` of vd and starts a reshuffle of vd from the group's source layout to the layout of
+the result's width (SEW, or 2 SEW for a widening reduction), and pushes its ``PERM_WRITE`` in the cycle after, as for
+a layout change. In the cycle after the one in which the permute unit sends its last word, the ``WRITE_ELEM`` of the
+held result enters lane 0's FIFO, which is empty then, vd takes the layout of the result's width and the instruction
+is popped. The reshuffle leaves every element of vd in the new layout, and the ``WRITE_ELEM`` then replaces element
+0.
+
+For a masked reduction into v0 the group is v0, read in the mask layout. The source layout is the mask layout also
+when the table holds v0 as unknown, because then no data survives in it (only a reset makes a layout unknown). Each
+lane takes its micro-ops in this order:
+
+- the barrier
+- in lane 0, the ``READ_ELEM`` of vs1
+- the ``REDUCE`` micro-ops, which read v0 as the mask
+- 16 ``PERM_OUT`` of v0, then 16 ``PERM_WRITE`` of v0 in the layout of the result's width
+- in lane 0, the ``WRITE_ELEM`` of element 0 at the result's width
+
+In-order issue puts the copy of v0 after the mask reads, and the chaining scoreboard holds the ``WRITE_ELEM``'s read
+of its row until lane 0's ``PERM_WRITE`` of that row has written it. So v0 ends in the layout of the result's width
+with element 0 replaced and every other bit unchanged. With no active element the lanes return neutral partials and
+element 0 takes element 0 of vs1. At vl = 0 the instruction is popped before any layout check, so v0 keeps its bits
+and its layout.
+
+A later instruction that uses v0 waits for these writes as any reader does:
+
+- One that reads v0 as a mask finds it in the wrong layout, so decode first reshuffles it to the mask layout. That
+  reshuffle waits for empty lane FIFOs and sequencers, and its barrier retires only after every older micro-op,
+  the ``WRITE_ELEM`` included, so its ``PERM_OUT`` reads the final v0.
+- A lane-local one that reads v0 as data at the result's width is pushed behind the ``PERM_WRITE`` micro-ops and,
+  in lane 0, the ``WRITE_ELEM``. In-order issue and the chaining scoreboard hold each of its reads of a v0 row until
+  the older writers of that row have left the lane queue.
+- A cross-lane one (``vmv.x.s``, or a reduction that reads v0 as vs1) and one that reads v0 at another width both
+  start with a barrier, which waits for the same writes.
 
 Load and store paths
 ~~~~~~~~~~~~~~~~~~~~
