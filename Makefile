@@ -249,10 +249,11 @@ model-check:
 
 # The generator must refuse each of these overlaps of two EEWs, which the standard reserves or the unit does
 # not carry over: a narrow source in the lower half or at fractional LMUL, a widening multiply-add, a narrow
-# destination in the upper half, a mask in the second register of its source, and sources at two EEWs
+# destination in the upper half, a mask in the second register of its source, and sources at two EEWs (the
+# last one v0 as both mask and vs2 of a reduction into v0)
 REFUSED_OVERLAPS := 'e8 m1|vwadd.vv v4, v4, v8' 'e8 mf2|vwadd.vv v4, v4, v8' 'e8 m1|vwmacc.vv v4, v8, v5' \
 	'e8 m1|vnsrl.wi v5, v4, 3' 'e16 m2|vmseq.vi v7, v6, 0' 'e8 m1|vwredsum.vs v7, v7, v7' \
-	'e32 m1|vadd.vv v1, v0, v2, v0.t'
+	'e32 m1|vadd.vv v1, v0, v2, v0.t' 'e8 m1|vredsum.vs v0, v0, v4, v0.t'
 
 test-model-overlaps:
 	@rm -rf build/overlap-test && mkdir -p build/overlap-test

@@ -61,11 +61,11 @@ Results and store beats delivered before a reset must be a prefix of what the in
 The generator also refuses an instruction that reads one register at two EEWs (``vadd.vv v1, v0, v2, v0.t``).
 The unit checks such a register only at its first position, so the other position reads it in the wrong layout and
 the data would not match the standard. A destination that overlaps a source of another EEW is let through only
-where section 5.2 of the standard allows it (a widening reduction's vd may lie anywhere in vs2) and the keep
-sequence carries that register, which leaves widening multiply-adds out. ``make test-model-overlaps`` feeds the
-generator seven overlaps that must be refused, one at a time, and passes only when each is. A permute write to a
-bank that is already written in the same cycle, or a scalar result that finds the result queue full, stops the
-model.
+where section 5.2 of the standard allows it (a widening reduction's vd may lie anywhere in vs2), or section 5.3 for
+a masked reduction into v0, and the keep sequence carries that register, which leaves widening multiply-adds out.
+``make test-model-overlaps`` feeds the generator eight overlaps that must be refused, one at a time, and passes only
+when each is. A permute write to a bank that is already written in the same cycle, or a scalar result that finds the
+result queue full, stops the model.
 
 Readings of the cycle rules
 ---------------------------
@@ -87,8 +87,8 @@ Decode and counters:
 - An entry leaves the load information FIFO at the end of the cycle in which the last beat of its load is shuffled
   (x+1), and the store information FIFO at the end of the cycle in which the last beat of its store enters the pin
   register.
-- A masked reduction, ``vmerge``, slide, gather or load with vd = v0 is illegal. Only compares may write v0 while
-  masked.
+- A masked ``vmerge``, slide, gather or load with vd = v0 is illegal. Only compares and reductions may write v0
+  while masked.
 - A failed access of a form that the LSU serves, with vl above 0, waits for room in its information FIFO (4
   entries) like a legal one and is then popped. A failed load's discard entry takes its beats from the LSU in
   order and drops them in the shuffle cycle, in which every lane's load count falls again. A failed store's entry,
@@ -150,11 +150,12 @@ Keep sequence:
   ``vs1_word`` and ``scalar`` at 0, and ``rd_vd`` on the first micro-op of each row. Like any ``PERM_WRITE``, it
   has two micro-ops a row. Its body is the byte body of a ``PERM_WRITE`` at the destination width, or in the mask
   layout the number of body bits from bit 64 j.
-- A widening reduction with an overlap group holds its 32-bit result from the end of y+3. From the next cycle, the
-  first cycle in which all four lane FIFOs and sequencers are empty pushes ``PERM_OUT`` of vd and starts the
-  reshuffle to 2 SEW, and the cycle after pushes its ``PERM_WRITE``. From the cycle after the last ``perm_in``
-  word, the first cycle in which lane 0's FIFO holds fewer than two entries pushes the ``WRITE_ELEM``, pops the
-  instruction and gives vd the 2 SEW layout.
+- A reduction with an overlap group holds its 32-bit result from the end of y+3. From the next cycle, the first
+  cycle in which all four lane FIFOs and sequencers are empty pushes ``PERM_OUT`` of vd and starts the reshuffle
+  from the group's source layout (SEW, or the mask layout for v0 under a masked reduction) to the result's width,
+  and the cycle after pushes its ``PERM_WRITE``. From the cycle after the last ``perm_in`` word, the first cycle in
+  which lane 0's FIFO holds fewer than two entries pushes the ``WRITE_ELEM``, pops the instruction and gives vd the
+  layout of the result's width.
 
 Memory and reset:
 
