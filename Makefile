@@ -266,7 +266,7 @@ test-model-overlaps:
 	done
 	@echo "test-model-overlaps: the generator refuses every reserved overlap"
 
-BENCH_RUNS := workload arith mask reduce permute memory config backpressure reset random+seed=1 random+seed=2
+BENCH_RUNS := workload arith mask reduce reduce_v0 permute memory config backpressure reset random+seed=1 random+seed=2
 KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 

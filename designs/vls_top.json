@@ -72,6 +72,7 @@
       "+test=arith",
       "+test=mask",
       "+test=reduce",
+      "+test=reduce_v0",
       "+test=permute",
       "+test=memory",
       "+test=config",

@@ -34,7 +34,7 @@ Running the bench
 Runs
 ----
 
-We keep eleven runs, one per kernel source in ``tests/cases/`` (``random.vk`` gives two seeds). The instructions
+We keep twelve runs, one per kernel source in ``tests/cases/`` (``random.vk`` gives two seeds). The instructions
 that each one covers are listed in ``tests/cases/README.rst``. Seen from the ports, they differ as follows.
 
 .. list-table::
@@ -47,7 +47,7 @@ that each one covers are listed in ``tests/cases/README.rst``. Seen from the por
    * - ``+test=workload``
      - none
      - sustained throughput, ``FIGURE sustained_pct`` and its kernel cycles
-   * - ``+test=arith``, ``mask``, ``reduce``, ``permute``, ``memory``, ``config``
+   * - ``+test=arith``, ``mask``, ``reduce``, ``reduce_v0``, ``permute``, ``memory``, ``config``
      - none
      - results, store beats and kernel cycles of each instruction class with the ports never holding back
    * - ``+test=backpressure``
