@@ -265,8 +265,7 @@ Tail and inactive elements are always left undisturbed, which the standard allow
 fixed point, SEW 64, indexed and segment accesses, whole-register moves and every other encoding change no state and
 set ``STATUS.ILLEGAL``. Register groups must be aligned to their EMUL, and a masked instruction may not write v0
 unless its destination is a mask or it is a reduction, whose scalar result may go into v0 (RISC-V vector
-specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. For a masked
-reduction into v0, which the standard allows (section 14), this is a known departure. Other overlaps that the
+specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. Other overlaps that the
 standard reserves are not detected and leave the destination unspecified.
 
 The standard allows a destination to overlap a source of another EEW in these cases (section 5.2, and section 14 for
@@ -435,7 +434,10 @@ sampled high.
   cycle m+6. ``load_ready`` stays low until a load has left the instruction queue.
 - Reset empties every queue and buffer, drops every instruction, beat and result in flight or not yet delivered, sets
   the configuration registers to their reset values and marks every vector register's layout unknown. The contents of
-  the vector registers are kept.
+  the vector registers are kept, but with its layout unknown a register has no single value across EEWs. Until an
+  instruction writes it, each instruction reads the slice in the layout of its own EEW. The first one that writes it
+  keeps its other bits as its first operand naming that register reads them, with the operands taken in the order
+  vs2, vs1, v0, vd. A masked reduction into v0, for example, keeps v0 as read as a mask.
 - No transfer is accepted while the logic behind the port is in reset.
 
 Lane ports

@@ -295,8 +295,9 @@ is popped. The reshuffle leaves every element of vd in the new layout, and the `
 0.
 
 For a masked reduction into v0 the group is v0, read in the mask layout. The source layout is the mask layout also
-when the table holds v0 as unknown, because then no data survives in it (only a reset makes a layout unknown). Each
-lane takes its micro-ops in this order:
+when the table holds v0 as unknown, which only a reset leaves. The slice then has no single value across EEWs
+(``doc/interface.rst``, Reset), and the copy takes v0 as the reduction reads its mask, so the bits kept are those of
+v0 read as a mask. Each lane takes its micro-ops in this order:
 
 - the barrier
 - in lane 0, the ``READ_ELEM`` of vs1
