@@ -215,16 +215,16 @@ Known departures
 This section follows ``doc/interface.rst`` and must change with it. The legal overlaps of two EEWs in section 5.2 of
 the standard (a widening instruction's narrow source in its destination group, a narrowing instruction or compare
 writing the lowest register of a source group, a widening reduction writing one of its sources) run as the standard
-defines them, at the cost of a barrier and a pass of the overlapping registers through the permute buffer.
+defines them, at the cost of a barrier and a pass of the overlapping registers through the permute buffer. So does a
+masked reduction that writes its result into v0, which section 5.3 allows and the unit takes since release 1.1.
 
 The subset that ``doc/interface.rst`` states (Supported instructions) matters to the core and the load-store unit:
 
 - strided loads and stores are taken as unit-stride, because the load-store unit delivers data in element order
 - floating point, fixed point, SEW 64, indexed and segment accesses and whole-register moves change no state and set
   ``STATUS.ILLEGAL``
-- a masked instruction may not write v0 unless its destination is a mask, and is dropped with ``STATUS.ILLEGAL``.
-  For a reduction this is a departure, since the standard (section 14) lets a masked reduction write its result into
-  v0
+- a masked instruction may not write v0 unless its destination is a mask or it is a reduction, and is dropped with
+  ``STATUS.ILLEGAL``
 - other overlaps that the standard reserves are not detected and leave the destination unspecified
 - vstart is always 0
 

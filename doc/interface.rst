@@ -264,8 +264,8 @@ are those of the RISC-V "V" Vector Extension, version 1.0, sections 7 and 10 to 
 Tail and inactive elements are always left undisturbed, which the standard allows for any vta and vma. Floating point,
 fixed point, SEW 64, indexed and segment accesses, whole-register moves and every other encoding change no state and
 set ``STATUS.ILLEGAL``. Register groups must be aligned to their EMUL, and a masked instruction may not write v0
-unless its destination is a mask or it is a reduction, whose scalar result may go into v0 (RISC-V vector
-specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. Other overlaps that the
+unless its destination is a mask or it is a reduction, whose scalar result may go into v0 since release 1.1
+(RISC-V vector specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. Other overlaps that the
 standard reserves are not detected and leave the destination unspecified.
 
 The standard allows a destination to overlap a source of another EEW in these cases (section 5.2, and section 14 for

@@ -823,6 +823,10 @@ Changes after freeze:
   ``overlap_wreduce``) failed in the model check on the RTL of run 014, which left the undisturbed bytes in the
   source layout (design review R14). 502602e takes out room checks that the first coverage run of the change showed
   can never wait, and size comparisons that each class already implies. Both levels were closed again in run 017.
+- c43d556, the top only: decode takes a masked reduction into v0 and keeps v0 through the held-result path of the
+  widening reduction. Reason: the standard allows it (section 5.3), and release 1.0 dropped it as a known
+  departure. The new run ``reduce_v0`` passes in both simulators and every other run keeps its cycle counts.
+  Neither level has been synthesized or laid out again on this change.
 
 At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
 and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are:

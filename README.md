@@ -44,7 +44,7 @@ the runs are described in `runs/`.
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R24), the reference model, the RTL at both levels, the self-checking bench (11 runs, passing in both simulators and
+R24), the reference model, the RTL at both levels, the self-checking bench (12 runs, passing in both simulators and
 from random start states), constraints for both modes at both levels, both levels from synthesis to GDS by
 `make signoff`, their whole sign-off, flat timing and scan shift checks, and the hand-off views (`make handoff`).
 
@@ -53,7 +53,6 @@ Open, each with its reason in the document named:
 - The top's own Liberty views ask more than a timing run of the routed top on 9 arcs of valid and ready inputs over
   the three corners (5 setup arcs up to 9.8 ps, 4 hold arcs up to 8.0 ps), always on the safe side, so
   `make check-abstract-top` fails (runs/016 and 017).
-- A masked reduction into v0, which the standard allows, is dropped with `STATUS.ILLEGAL` (`doc/interface.rst`).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - The permute buffer's spill register, used only when lanes run at unequal credit limits, is not reached by any
   generated case (design review R21).
