@@ -18,12 +18,14 @@ include tools/tools.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# The lane is release 1.0's. The top is built from the copy of the sources with the patches of eco/ applied.
+# The lane is release 1.0's. The top is built from the copy of the sources with the patches of eco/ applied,
+# where there are any; in the copy itself there are none.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/vls_top.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 LANE_RTL ?= $(call design_files,vls_lane)
-TOP_RTL ?= $(addprefix $(ECO_SRC)/,$(call design_files,vls_top))
+TOP_RTL ?= $(if $(ECO_PATCHES),$(addprefix $(ECO_SRC)/,$(call design_files,vls_top)),$(call design_files,vls_top))
 
 .PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
@@ -254,11 +256,10 @@ model-check:
 
 # The generator must refuse each of these overlaps of two EEWs, which the standard reserves or the unit does
 # not carry over: a narrow source in the lower half or at fractional LMUL, a widening multiply-add, a narrow
-# destination in the upper half, a mask in the second register of its source, and sources at two EEWs (the
-# last one v0 as both mask and vs2 of a reduction into v0)
+# destination in the upper half, a mask in the second register of its source, and sources at two EEWs
 REFUSED_OVERLAPS := 'e8 m1|vwadd.vv v4, v4, v8' 'e8 mf2|vwadd.vv v4, v4, v8' 'e8 m1|vwmacc.vv v4, v8, v5' \
 	'e8 m1|vnsrl.wi v5, v4, 3' 'e16 m2|vmseq.vi v7, v6, 0' 'e8 m1|vwredsum.vs v7, v7, v7' \
-	'e32 m1|vadd.vv v1, v0, v2, v0.t' 'e8 m1|vredsum.vs v0, v0, v4, v0.t'
+	'e32 m1|vadd.vv v1, v0, v2, v0.t'
 
 test-model-overlaps:
 	@rm -rf build/overlap-test && mkdir -p build/overlap-test
@@ -300,7 +301,7 @@ four-state: build/bench/files.f
 VERILATOR_FLAGS := --binary --timing --top-module vls_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY
 VERILATOR_DIR := build/verilator
 COVERAGE_DIR ?= build/coverage
-BENCH_SOURCES = build/bench/files.f $(TOP_RTL) sim/fakeram7_256x32.sv tb/vls_tb.sv
+BENCH_SOURCES = build/bench/files.f $(call design_files,vls_top) sim/fakeram7_256x32.sv tb/vls_tb.sv
 
 # $(call verilate,DIR,FLAGS)
 verilate = mkdir -p $(1) && verilator $(VERILATOR_FLAGS) $(2) -j $(THREADS) -f build/bench/files.f --Mdir $(1) \

@@ -1,11 +1,10 @@
 # ECO
 # Release 1.0's sources stay as released. Each change after it is a patch in eco/ of the RTL and its tests,
 # applied to a copy of the tree, from which the top is built again on release 1.0's floorplan and pin scripts.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-ECO_COPIED := Makefile $(shell git ls-files tools flow scripts constraints signoff rtl model tests tb sim designs)
+ECO_COPIED := Makefile $(shell git ls-files tools flow scripts constraints signoff rtl model tests tb sim designs 2>/dev/null)
 
-.PHONY: eco-source eco-check eco-model-check eco-bench eco-four-state test-eco-source eco-size test-eco-size
+.PHONY: eco-source eco-check eco-model-check eco-bench eco-bench-verilator eco-four-state test-eco-source eco-size test-eco-size
 
 # PATCHED COPY
 # One hash over the patches and every copied file, rewritten only when one of them moves. The copy's cases are
@@ -43,17 +42,21 @@ $(addprefix $(ECO_SRC)/,$(call design_files,vls_top)): $(ECO_SRC)/.applied ;
 eco-source: $(ECO_DESIGN)
 
 # CHECKS OF THE PATCHED COPY
-# The model check, the generator's refusals, every bench run and the four-state run, on the patched RTL
+# The model check, the generator's refusals, every bench run in both simulators and the four-state run, on the
+# patched RTL
 eco-model-check: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) model-check test-model-overlaps
 
 eco-bench: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) bench
 
+eco-bench-verilator: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) THREADS=$(THREADS) bench-verilator
+
 eco-four-state: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) four-state
 
-eco-check: eco-model-check eco-bench eco-four-state
+eco-check: eco-model-check eco-bench eco-bench-verilator eco-four-state
 
 # The copy must fail on a patch that does not apply: the first patch with its first removed line altered
 BAD_ECO_DIR := $(ECO_DIR)/bad
