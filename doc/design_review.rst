@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began (R1 to R13), and read again later against
-the design as built (R14 to R17) and once more on the keep sequence for legal overlaps (R18 to R24), by working concrete cases through it:
+the design as built (R14 to R17), on the keep sequence for legal overlaps (R18 to R24) and on the masked reduction
+into v0 of release 1.1 (R25 and R26), by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
 in the plan and the test or run that covers it.
@@ -196,3 +197,19 @@ in the plan and the test or run that covers it.
        phase for the phase bit.
      - every ``overlap_*`` kernel ends with a configuration read; ``overlap_single_credit`` runs the keep at a
        credit limit of 1 in every lane
+   * - R25
+     - ``vredsum.vs v0, v8, v9, v0.t`` at SEW 8, LMUL 1, vl 10: the interface made the instruction legal in one
+       sentence and kept it as a known departure, dropped with ``STATUS.ILLEGAL``, in the next, so a testbench
+       written from it could expect either outcome.
+     - moderate (text)
+     - The departure sentence is gone. The instruction writes v0[SEW-1:0] and keeps every other bit of v0.
+     - reduce kernels ``v0_e8``, ``v0_e16``, ``v0_e32`` and ``v0_widening``
+   * - R26
+     - ``vle8.v v0`` with byte 4 = 0x02, a reset, then ``vredsum.vs v0, v8, v9, v0.t`` at SEW 8 and ``vse8.v v0``:
+       reset leaves v0's layout unknown but its contents in place, and the plan's reason that no data survives in
+       such a register was wrong. The copy from the mask layout moves the bit, and byte 4 is stored as 0x10.
+     - minor (text)
+     - The plan gives the right reason, and the interface states that a register of unknown layout has no single
+       value across EEWs and that a masked reduction into v0 takes v0 at its mask reading. The standard gives no
+       reset value, so the design does not change.
+     - reduce kernel ``v0_unknown_layout`` (cycle count and status; its never-written data is not compared)
