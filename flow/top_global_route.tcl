@@ -13,6 +13,17 @@ report_corners "global route"
 global_route -start_incremental
 repair_design
 
+# PORT HOLD
+# Flat timing refers the port budgets to the mean clock arrival over every clock pin, the lanes' own flops
+# included. At FF that mean lay 9 ps (run 017) and 17 ps (run 021) before the mean that the top alone sees, so
+# the input paths repaired here came out up to 17 ps short in flat timing. The repair sees the data inputs of
+# the instruction and load interfaces 20 ps earlier; the extracted repair of the route stage, on the sign-off
+# SDC, does not take their buffers back. These inputs only load registers. The valid and ready inputs are left
+# out, because their hold buffers would sit on setup paths that end in the same counters.
+set port_hold_extra 20
+set inputs [get_ports {instr_data* load_data* load_strb*}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_extra}] $inputs
+
 # Setup and hold are repaired in one call. Repaired apart, the setup repair was taken back whenever it cost
 # hold slack (RSZ-9930), and the hold buffers that followed left setup 175 ps short.
 repair_timing -setup_margin 5 -hold_margin 10
