@@ -4,7 +4,7 @@ HANDOFF_DIR ?= build/handoff
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc \
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc compare-views-1.0 test-compare-views-1.0 \
 	test-check-integration-sdc
 
 # TOP ABSTRACT
@@ -165,3 +165,24 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 		--signoff vls_lane=build/signoff/vls_lane/report.json \
 		--signoff vls_top=build/signoff/vls_top/report.json,$(SIGNOFF_TOP_OUT)/report.json \
 		--check abstract=$(TOP_VIEWS)/check_abstract.log,vls_top/vls_top.lef,vls_top/vls_top_SS.lib,vls_top/vls_top_TT.lib,vls_top/vls_top_FF.lib
+
+# VIEWS AGAINST RELEASE 1.0
+# Each corner's view of the top against release 1.0's, read at zero slew and load
+RELEASE_1_0_VIEWS := build/release-1.0/build/backend-top/abstract
+compare_views = python3 scripts/compare_views.py $(foreach corner,$(CORNERS),--corner $(corner)=$(1)/vls_top_$(corner).lib,$(2)/vls_top_$(corner).lib)
+
+compare-views-1.0: release-1.0 top-abstract
+	$(call compare_views,$(RELEASE_1_0_VIEWS),$(TOP_VIEWS)) | tee $(TOP_VIEWS)/compare_1.0.txt
+
+# The comparison must fail on a missing view and on a view cut off in its middle
+test-compare-views-1.0: release-1.0 top-abstract
+	rm -rf $(CHECKS_DIR)/views && mkdir -p $(CHECKS_DIR)/views
+	for corner in $(CORNERS); do cp $(TOP_VIEWS)/vls_top_$$corner.lib $(CHECKS_DIR)/views/; done
+	rm $(CHECKS_DIR)/views/vls_top_TT.lib
+	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/missing.log; then \
+		echo "test-compare-views-1.0: the comparison passed a missing view" >&2; exit 1; fi
+	grep '^FAIL TT: missing' $(CHECKS_DIR)/views/missing.log
+	head -c 200000 $(TOP_VIEWS)/vls_top_TT.lib > $(CHECKS_DIR)/views/vls_top_TT.lib
+	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/cut.log; then \
+		echo "test-compare-views-1.0: the comparison passed a view cut off" >&2; exit 1; fi
+	grep '^FAIL' $(CHECKS_DIR)/views/cut.log
