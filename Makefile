@@ -168,7 +168,7 @@ early: early-lane early-top
 early-lane: $(LANE_DIR)/7_place.def
 	$(call early_signoff,signoff/vls_lane.toml,$(LANE_DIR)/7_place.def,$(LANE_DIR)/early.log)
 
-early-top: $(TOP_DIR)/7_place.def lane-abstract
+early-top: $(TOP_DIR)/7_place.def lane-abstract $(ECO_DESIGN)
 	$(call early_signoff,signoff/vls_top.toml -D lane_views=$(ABSTRACT_DIR),$(TOP_DIR)/7_place.def,$(TOP_DIR)/early.log)
 
 # EQUIVALENCE
