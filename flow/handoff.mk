@@ -4,7 +4,7 @@ HANDOFF_DIR ?= build/handoff
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc compare-views-1.0 test-compare-views-1.0 \
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc compare-views-1.0 test-compare-views-1.0 compare-lane-1.0 \
 	test-check-integration-sdc
 
 # TOP ABSTRACT
@@ -186,3 +186,14 @@ test-compare-views-1.0: release-1.0 top-abstract
 	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/cut.log; then \
 		echo "test-compare-views-1.0: the comparison passed a view cut off" >&2; exit 1; fi
 	grep '^FAIL' $(CHECKS_DIR)/views/cut.log
+
+# LANE AGAINST RELEASE 1.0
+# The lane's hand-off files of this build against the 1.0 manifest. A GDS is told equal apart from its write
+# dates only against a copy of the 1.0 hand-off folder (RELEASE_1_0_REFERENCE).
+LANE_HANDOFF_FILES := $(addprefix vls_lane/vls_lane,.gds .lef .scan_chains.csv .scan_order.csv .v _pg.v \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
+	$(addprefix constraints/,derates.sdc vls_lane.func.sdc vls_lane.shift.sdc vls_lane.views.sdc)
+
+compare-lane-1.0: handoff
+	python3 scripts/compare_release.py doc/releases.rst --release 1.0 --tree . $(addprefix --only ,$(LANE_HANDOFF_FILES)) \
+		$(if $(RELEASE_1_0_REFERENCE),--reference $(RELEASE_1_0_REFERENCE)) | tee $(HANDOFF_DIR)/compare_lane_1.0.txt
