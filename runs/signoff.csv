@@ -13,15 +13,15 @@ vls_lane,synth_cells,23739
 vls_lane,timed_endpoints,28662
 vls_lane,wire_length_um,209782
 vls_top,bench_sustained_pct,92.5
-vls_top,cell_area_um2,6130.03
+vls_top,cell_area_um2,6198.77
 vls_top,core_area_um2,58549.3
 vls_top,die_area_um2,59296
 vls_top,excepted_endpoints,0
 vls_top,exceptions,4
-vls_top,hold_slack_ns,0.010588
+vls_top,hold_slack_ns,0.01186
 vls_top,period_ns,1.176
-vls_top,power_mw,105.652
-vls_top,setup_slack_ns,0.039586
-vls_top,synth_cells,29445
+vls_top,power_mw,105.838
+vls_top,setup_slack_ns,0.053489
+vls_top,synth_cells,28964
 vls_top,timed_endpoints,36390
-vls_top,wire_length_um,488365
+vls_top,wire_length_um,495632
