@@ -193,6 +193,16 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - not read
      - 0 (router)
      - 27,296 and 40,120 cells
+   * - 021
+     - both
+     - release 1.1 (ae1e35e), the top from the patched copy's synthesis, on a clean clone
+     - ``make signoff``, SIGNOFF PASS at both levels, recorded; release runs and hand-off at bec87ac
+     - lane +54.2, top +53.5 (sign-off, SS); flat +48.7
+     - 0
+     - lane +9.1, top +11.9 ps (sign-off, FF); flat +10.9
+     - 0 (global route)
+     - 0 (router and deck)
+     - 27,296 and 40,988 cells
 
 Records:
 
@@ -222,3 +232,5 @@ Records:
   abstract check passing at all three corners.
 * ``020-spill-register.rst``: the permute buffer's spill register under unequal credit limits, reached by the
   ``credits`` run in both simulators, with its line coverage.
+* ``021-release-1.1.rst``: the masked reduction into v0 as an ECO, its size, the top's three layouts from synthesis
+  and ``make signoff`` of release 1.1 on a clean clone, recorded, with its release runs and hand-off.
