@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is the block of run 021 (``runs/021-release-1.1.rst``): release 1.0 with a masked reduction into v0
+taken as the standard allows, built as an ECO on release 1.0's outline and pins. The change is
+``eco/v0-reduction.patch``, applied by ``make eco-source`` to a copy of the sources, and the top was laid out again
+from the copy's synthesis on release 1.0's floorplan and pin scripts; the lane is release 1.0's. ``make signoff`` ran
+on a clean clone of commit ae1e35e with an empty build folder and gave SIGNOFF PASS at both levels, with both levels'
+figures recorded. The commits from ae1e35e to bec87ac change documents, run records, report targets, the tool notes
+and CI's order of the early check, none of them an input of the layout flow. On the same clone and build, brought to
+bec87ac, the release runs of the sign-off command gave (``runs/excerpts/021_release.txt``):
+
+.. code-block:: text
+
+   $ signoff run signoff/vls_lane.toml --release
+   SIGNOFF PASS vls_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   $ signoff run signoff/vls_top.toml --release
+   SIGNOFF PASS vls_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's release run includes ``frozen``, which finds 0 changes in the ports, pin shapes, pin order and outline
+against release 1.0's routed top as ``make release-1.0`` rebuilds it. ``make handoff`` then ran on the same build at
+bec87ac and wrote the manifest (SHA-256 f608de465407a0e8ebf2776df736b2bdcfe47adfc3b551191d40e606cb44e183), which
+names that commit, both sign-off reports of run 021 with their verdicts, and the failing abstract check.
+
+Against the 1.0 manifest, 21 of the 33 files are equal: every constraint file, every lane file but its GDS, the
+top's LEF and the top's list of scan chains. The lane's GDS is equal apart from its write dates
+(``make compare-lane-1.0``, ``runs/excerpts/021_views.txt``). The other 11 files are the top's two GDS, its two
+netlists, its three Liberty views, its three SPEF files and its scan order, which differ because the top was laid
+out again from synthesis. The manifest's listing:
+
+.. code-block:: text
+
+   Files (bytes, SHA-256, file, source)
+           420 34357a5e5dfc1061a6c906d52bf1c49e276d127bc0aee9c027777933ae1b6318 constraints/derates.sdc constraints/derates.sdc
+          1249 d6f60a3db100447a3d1a18000e9968fe78fced7db97c28ecc798d8a0cfae1745 constraints/vls_lane.func.sdc constraints/vls_lane.func.sdc
+           822 2692ad46d5a518a4c4e398385029942e2102035ecb997a0e7d8a567679416274 constraints/vls_lane.shift.sdc constraints/vls_lane.shift.sdc
+          1184 911a232445a123144650cd2722675eec2a751745ba608781235a6a70dfbcecd9 constraints/vls_lane.views.sdc build/backend-lane/views.sdc
+          1733 c2fbddc0daa9d8d99b3b643abe7d554ebb9f28733bcb84bb0ef6d7f46323ffde constraints/vls_top.func.sdc constraints/vls_top.func.sdc
+          2937 8af13d353d9c1eae188b8c0754ecb68d19ffb31d78d5154611db5a3f1d650ed1 constraints/vls_top.integration.sdc constraints/vls_top.integration.sdc
+           802 2e0c09c7e4688fadb6fbebc562e1dff08500a238900d516fd9d77f33fe7b89fd constraints/vls_top.shift.sdc constraints/vls_top.shift.sdc
+          1668 bc43695a42413578a780e75f57556887cee2e30aa2c1ed3bd3585459fb6c8406 constraints/vls_top.views.sdc build/backend-top/views.sdc
+      46631486 b1f2bd3cd9cce950ad312d161bc4f29240cbe057ca4bdfd75d0e9c01a6df8c95 vls_lane/vls_lane.gds build/backend-lane/final.gds
+         68050 6cb08f7ca6879d7ebb0f8c7653b7e90218bdbfc6f53d15bdeffd9f22df38cd93 vls_lane/vls_lane.lef build/backend-lane/abstract/vls_lane.lef
+           222 68efe202af9331b69f01be87d2b71d2f7757d1315c4aaf7dfee20a24d4092a36 vls_lane/vls_lane.scan_chains.csv build/backend-lane/scan_chains_final.txt
+        379856 6e08fbed9b249eb13a9e2e2b8d96cda3e34a2c58adc3015436826b263b510530 vls_lane/vls_lane.scan_order.csv build/backend-lane/scan_chains_final.txt
+       7245062 a006109fc5c4d66b30630d4c6f1c5bb65686dfba51b0f12a734487f4e754086c vls_lane/vls_lane.v build/backend-lane/final.v
+       1243991 06d26aeba5434d7446df64dec5f69a183d3579b6fd20c05e8d4a946175819c99 vls_lane/vls_lane_FF.lib build/backend-lane/abstract/vls_lane_FF.lib
+      38156085 cfd34536faa5a998053a70a532f3c5c369967eaa2d0572e75f7bc8c6b3350704 vls_lane/vls_lane_FF.spef build/backend-lane/final_FF.spef
+       1191169 fb807f43621eabd2bed793cbc769068688e9381ae23e9f30915470e1d93f8ca9 vls_lane/vls_lane_SS.lib build/backend-lane/abstract/vls_lane_SS.lib
+      38156026 fecec94c4524a2d6c2cf0ed91ee5c43c5e1afcbf779586c94c0a207bb8369e1b vls_lane/vls_lane_SS.spef build/backend-lane/final_SS.spef
+       1242794 8d9f7f5ae55fdc5d8b09bfd2645a559803d0ffd322b1fe673d812a1da381dea2 vls_lane/vls_lane_TT.lib build/backend-lane/abstract/vls_lane_TT.lib
+      38156039 3224ebcd3236648e15c0ea509ddaa6c208f28b11d979926ae184220b2a8334c9 vls_lane/vls_lane_TT.spef build/backend-lane/final_TT.spef
+      10239968 9c1ed67721d30301e546d4c4d8c182113c3469cde3346c464abd23843f8cd3bf vls_lane/vls_lane_pg.v build/backend-lane/final_pg.v
+     133279262 3e68a0a5511e00e9da1b979fa7685acda448839a54b93ed68fb2ab285adcc3c2 vls_top/vls_top.gds build/backend-top/final.gds
+        131176 88ea0f01777ba4ad502a552dd5f9d6b44b6d7a37a584103eb81027b0f312fa07 vls_top/vls_top.lef build/backend-top/abstract/vls_top.lef
+          1312 18f2a9d8fa5d8d56ee0b71c97117f80ac30b36e7c61daacaa48b1feca18caa82 vls_top/vls_top.scan_chains.csv build/backend-top/scan_chains_final.txt
+       2286031 23e8d5c98a6d47fdb0dcec416c1d191614934c6ad6e2e04f484d4f10f1cb7cf7 vls_top/vls_top.scan_order.csv build/backend-top/scan_chains_final.txt
+      15973203 99d3efc3c49950fe1b626db73e6fa05e699f6142dd125d076389c117dc85dbaa vls_top/vls_top.v build/backend-top/final.v
+       2173524 b8429ce8452ba3980e9053223a17a273c500444e6d2109303cd3f73a850e6313 vls_top/vls_top_FF.lib build/backend-top/abstract/vls_top_FF.lib
+      80001518 25c2f68aaacc68316a97ebadbcd812239e5a9f9981a8afccf35fcbb0a9f7e617 vls_top/vls_top_FF.spef build/backend-top/final_FF.spef
+       2225554 6bed1a87b1ad7aadef19b18121ba9c98fca60f0e7b7e565444f48eb33a2fa33b vls_top/vls_top_SS.lib build/backend-top/abstract/vls_top_SS.lib
+      80001515 b35afaef01e7c62c6a62ad8ad751507d840384200447214739144270686242ec vls_top/vls_top_SS.spef build/backend-top/final_SS.spef
+       2199851 a1984ee8d9f8aef6015dc3703e68c33dfe55f67e6ac1fea08602fb89a4529c63 vls_top/vls_top_TT.lib build/backend-top/abstract/vls_top_TT.lib
+      80001518 9de88d89dfbdd20378d8620dbbf733b8ebd80647d765788bfbfae9092d3d4ba8 vls_top/vls_top_TT.spef build/backend-top/final_TT.spef
+      88349958 ecc686ddcf5d7d9b9982881adbbc44082efdad244c53a4b17b512dcae393e5f7 vls_top/vls_top_lane_ref.gds build/backend-top/final_lane_ref.gds
+      23773797 0002c483249ef92a3720611f546950a4bd54d3d7b4350ba5f73d00f4670802cf vls_top/vls_top_pg.v build/backend-top/final_pg.v
+
+Open at this release, each with its reason:
+
+- ``make check-abstract-top`` fails. The top's views ask less setup than a timing run of the routed top on
+  ``result_ready`` (8.7 ps at SS, 4.9 ps at TT, 3.0 ps at FF) and ``instr_valid`` (2.8 ps at FF); hold and every
+  clock-to-output arc agree within 2 ps. The paths run through a full adder's arc from carry output to sum output,
+  which the writer does not follow. Three attempts are on record: the layout tool's writer and OpenROAD's writer
+  (run 016), and the inputs of a gate timed one at a time (run 019), which passed on release 1.0's build.
+  ``doc/integration.rst`` gives the chip the margin to add.
+- Two mutants at the lane and three at the top survive, the same as in release 1.0 (``doc/verification.rst``).
+- Two cases of the permute buffer's spill register in which the RTL departs from the plan (a second word to hold,
+  and the order of two waiting words) were never reached in 7,776 runs of the cycle model over every set of credit
+  limits (run 020); nothing proves them unreachable.
+- The change went in by synthesis and layout of the whole top, not as a patch of the routed top: the new synthesis
+  differs from release 1.0's in about 1,600 cells, and a trial patch would have added 624 cells and removed 380
+  without a proof (run 021).
+
 Release 1.0
 -----------
 
