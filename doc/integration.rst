@@ -7,9 +7,52 @@ stand in two columns east of lane 3, and a strip 34.56 um tall along the south e
 logic and no memory. Every signal pin is on the south or the east edge, and the supplies are M9 straps over the whole
 block. The block runs at 850 MHz at the SS corner from one functional clock.
 
-Measured figures come from run 017 (``runs/017-keep-closure.rst``), the build of release 1.0, unless their row names
+Measured figures come from run 021 (``runs/021-release-1.1.rst``), the build of release 1.1, unless their row names
 another source. Figures marked "baseline" were measured on the build of commit 698d211 (the layout of run 014) with
 the command given beside them.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes one function of the top and keeps release 1.0's outline, pins and lane.
+
+- A masked reduction whose destination is v0, single-width or widening, now writes its result into element 0 of v0
+  at its width and keeps every other bit, as section 5.3 of the RISC-V vector specification allows. Release 1.0
+  dropped it and set ``STATUS.ILLEGAL``. It runs as a barrier, the reduction, a copy of v0 from the mask layout to
+  the result's width through the permute buffer and the element write, so it takes longer than a reduction into
+  another register. No other instruction changes in function or in cycles.
+- The sign-off's frozen check compares the finished top with release 1.0's routed DEF, rebuilt from its commit by
+  ``make release-1.0`` (run 018), and finds 0 changes in the port list, the pin shapes, the pin order and the
+  outline. The top's LEF is byte for byte release 1.0's (SHA-256 88ea0f01...).
+- The lane is release 1.0's. ``make compare-lane-1.0`` finds each of its hand-off files equal to the 1.0 manifest,
+  the GDS apart from its write dates.
+- The top was laid out again from synthesis, so every arc of its timing views moved. ``make compare-views-1.0``
+  reads each arc of both releases at zero slew and load; the largest moves, in ps, are below. Each stays inside the
+  port budgets, which the sign-off holds as before.
+
+  ====== ==================================== ==================================== ============================
+  Corner Setup, largest rise and fall          Hold, largest rise and fall          Clock to output, late, early
+  ====== ==================================== ==================================== ============================
+  SS     +166.2 (``instr_data``), -75.3        +68.0 (``load_data``), -144.0         +83.8 / -26.3, +84.6 / -118.9
+         (``load_data``)                       (``instr_data``)
+  TT     +97.8 (``instr_data``), -46.7         +41.6 (``load_data``), -85.4          +65.1 / -11.3, +61.0 / -81.7
+         (``store_ready``)                     (``instr_data``)
+  FF     +62.1 (``instr_data``), -43.7         +36.1 (``instr_data``), -50.8         +55.4 / -2.8, +49.1 / -61.2
+         (``store_ready``)                     (``instr_data``)
+  ====== ==================================== ==================================== ============================
+
+  The largest setup rises are on ``instr_data``, whose inputs now take hold buffers so that flat timing keeps 10 ps
+  of hold on them (run 021); the largest clock-to-output rises are on ``instr_ready``.
+
+- The clock insertion moved with the new tree: the mean late insertion of ``clk`` at SS is 370.8 ps (384.2 ps in
+  release 1.0) and that of ``scan_clk`` 611.4 ps (571.7 ps). The chip's tree must be balanced against the table in
+  Clocks below.
+- The views are now written with the inputs of a gate timed one at a time (run 019). ``make check-abstract-top``
+  still fails on release 1.1, and now on the optimistic side: the view of ``result_ready`` asks up to 8.7 ps less
+  setup than a timing run of the routed top (4.9 ps at TT, 3.0 ps at FF), and that of ``instr_valid`` 2.8 ps less
+  at FF. The paths run through a full adder's arc from its carry output to its sum output, which the sign-off
+  times and the writer does not follow (run 019 found that disabling the arc there leaves the view unchanged). The
+  chip should read the setup of those two inputs 9 ps longer at SS than the views say.
 
 Outline and orientation
 -----------------------
@@ -34,7 +77,8 @@ Each signal pin is a 24 x 84 nm rectangle that touches the die edge. The south e
 bytes in its order, byte 0 at the west corner, and for each byte its eight ``load_data`` bits, its ``load_strb`` bit,
 its eight ``store_data`` bits and its ``store_strb`` bit. The handshakes and the instruction and result ports follow
 to the east, each bus in bit order. Positions are those of the routed top of run 017
-(``build/backend-top/final.def`` and ``pin_order.txt``), equal to those of the baseline build.
+(``build/backend-top/final.def`` and ``pin_order.txt``), equal to those of the baseline build and, by the frozen
+check, of release 1.1 (run 021).
 
 =========== ============================================= ===== ========= ====================== =============
 Group       Pins                                          Count Edge      Span (um)              Pitch
@@ -105,22 +149,23 @@ The chip's clock tree must be balanced against the insertion delay below, from t
 36,116 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
 early arrivals the hold view, both with the 5% derates of ``constraints/derates.sdc`` and the SDC's
 ``BUFx4_ASAP7_75t_L`` on the clock pin. ``make clock-insertion`` gives them, one mode and corner a session
-(``scripts/clock_insertion.tcl``), in run 017.
+(``scripts/clock_insertion.tcl``), in run 021.
 
 ================= ============================ ============================
 Clock, corner     Late (ps)                    Early (ps)
 ================= ============================ ============================
-``clk``, SS       364.6 to 437.5, mean 384.2   309.9 to 377.5, mean 327.0
-``clk``, TT       273.2 to 323.0, mean 288.6   233.7 to 279.5, mean 246.7
-``clk``, FF       218.4 to 258.5, mean 235.3   187.6 to 224.3, mean 201.8
-``scan_clk``, SS  552.1 to 625.0, mean 571.7   478.5 to 546.1, mean 495.6
-``scan_clk``, TT  386.9 to 436.7, mean 402.3   336.5 to 382.3, mean 349.5
-``scan_clk``, FF  292.2 to 332.3, mean 309.1   254.6 to 291.3, mean 268.9
+``clk``, SS       350.0 to 423.0, mean 370.8   296.6 to 362.7, mean 314.3
+``clk``, TT       265.6 to 328.4, mean 284.2   226.5 to 282.6, mean 241.9
+``clk``, FF       217.8 to 276.0, mean 236.4   186.4 to 238.2, mean 202.0
+``scan_clk``, SS  590.5 to 663.5, mean 611.4   512.8 to 578.9, mean 530.5
+``scan_clk``, TT  412.4 to 475.1, mean 430.9   359.0 to 415.1, mean 374.5
+``scan_clk``, FF  311.7 to 369.9, mean 330.3   271.8 to 323.5, mean 287.3
 ================= ============================ ============================
 
-The 20 memories' clock pins see 355.5 to 449.3 ps late at SS. The top's own flops are clocked about 25 ps later than
-the lanes' on average (mean 404.0 ps late at SS against 373.3 to 383.9 ps in the lanes). The sign-off's port and
-clock checks of run 017 pass with this spread, and flat timing holds +10.8 ps at FF.
+The 20 memories' clock pins see 340.9 to 443.8 ps late at SS. The top's own flops are clocked about 35 ps later than
+the lanes' on average (mean 398.5 ps late at SS against 358.7 to 366.5 ps in the lanes). The sign-off's port and
+clock checks of run 021 pass with this spread, and flat timing holds +10.9 ps at FF. Against release 1.0 the mean
+late insertion of ``clk`` fell by 13.4 ps at SS and that of ``scan_clk`` rose by 39.7 ps.
 
 Reset
 -----
@@ -155,8 +200,8 @@ Test
 Every flop is a scan flop. ``scan_mode`` switches every register to ``scan_clk`` through the clock mux, and
 ``scan_en`` is the shift enable of every flop and the test enable of every clock gate. Shift runs with both high, at
 up to 100 MHz. Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and starts and ends at a register beside its
-pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of run 017, as one plus the
-highest position of each chain. The file also gives each chain's order and the polarity of every stage.
+pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of runs 017 and 021, which give
+the same, as one plus the highest position of each chain. The file also gives each chain's order and the polarity of every stage.
 
 ===================== ========================================== ================================================
 Chains                Through                                    Flops
@@ -166,7 +211,7 @@ Chains                Through                                    Flops
                       nearest that lane's output
 ===================== ========================================== ================================================
 
-Run 017 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
+Runs 017 and 021 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
 operation are signed off. Capture at ``scan_clk`` (``scan_mode`` = 1, ``scan_en`` = 0) is timed by
 ``make flat-timing-top`` alone, whose shift mode releases ``scan_en``.
 
@@ -187,10 +232,10 @@ the block in another way must repeat the drop analysis.
 =============================================== ======= ================================ =======
 Figure                                          Budget  Measured                         Run
 =============================================== ======= ================================ =======
-power of the whole block on the workload, TT            105.65 mW                        017
-power of each lane, memories included                   21.25 mW (14.55 mW memories)     017
-static drop in a lane, from ideal pins          1.0%    0.23%                            017
-static drop at the top, bumps to lanes          2.0%    1.30% (9.1 mV)                   017
+power of the whole block on the workload, TT            105.84 mW                        021
+power of each lane, memories included                   21.25 mW (14.55 mW memories)     021
+static drop in a lane, from ideal pins          1.0%    0.23%                            021
+static drop at the top, bumps to lanes          2.0%    1.30% (9.1 mV)                   021
 =============================================== ======= ================================ =======
 
 The two shares make up the 3% budget, and the two measured drops add up to 1.53%. Each level's analysis adds 1.2 mW
