@@ -8,53 +8,62 @@ corner, with 20 macros, as a top (`vls_top`) with four instances of one hardened
 
 ![Routed top: four lanes drawn as frames along the north edge with the M7 straps over them, the permute buffer east of lane 3, the strip below](doc/images/vls_top_routed.png)
 
-Both levels are signed off. Run 017 (`make signoff` on a clean clone of commit 283078d) gives SIGNOFF PASS for
-`vls_lane` and SIGNOFF PASS for `vls_top`, and every project check in `make signoff` passes. Release 1.0 is recorded
-in `doc/releases.rst`, with the hand-off views that `make handoff` builds.
+Both levels are signed off. Run 021 (`make signoff` on a clean clone of commit ae1e35e) gives SIGNOFF PASS for
+`vls_lane` and SIGNOFF PASS for `vls_top`, and every project check in `make signoff` passes. Release 1.1, recorded in
+`doc/releases.rst` with the hand-off views that `make handoff` builds, takes a masked reduction into v0 as an ECO on
+release 1.0's outline and pins: the change is a patch in `eco/`, and the top's sign-off holds its ports, pins and
+outline to release 1.0's routed top, which `make release-1.0` rebuilds from its commit.
 
 ## Targets and results
 
-The RTL was frozen at commit d677f32. Two changes followed, each from a failing case: the drain of failed loads and
-stores (66ab1eb, review case R15) and the keep sequence for legal overlaps of two EEWs (cc84414 and 502602e, review
-case R14 and the four cases that failed on it). Figures come from run 017 unless the last column names another run;
-the runs are described in `runs/`.
+The RTL in `rtl/` is release 1.0's, frozen at commit d677f32 with two changes that followed from failing cases: the
+drain of failed loads and stores (66ab1eb, review case R15) and the keep sequence for legal overlaps of two EEWs
+(cc84414 and 502602e, review case R14). Release 1.1 adds `eco/v0-reduction.patch` (decode, review cases R25 and
+R26), which `make eco-source` applies to a copy of the sources. Figures come from run 021 unless the last column
+names another run; the runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, with extracted parasitics and 5% OCV | 1176 ps | lane +54.2 ps, top +39.6 ps setup slack | runs/017 |
-| Flat timing across both levels | setup at SS, hold at FF, both modes | func +28.3 ps setup, +10.8 ps hold; shift +10.8 ps hold | runs/017, `make flat-timing-top` |
-| Hold at FF | 8 ps uncertainty | lane +9.1 ps, top +10.6 ps | runs/017 |
-| Clock tree | both levels | insertion 364.6 to 437.5 ps at SS over all 36,116 clock pins (72.9 ps spread) | runs/017, `make flat-timing-top` |
+| Core clock, SS, with extracted parasitics and 5% OCV | 1176 ps | lane +54.2 ps, top +53.5 ps setup slack | runs/021 |
+| Flat timing across both levels | setup at SS, hold at FF, both modes | func +48.7 ps setup, +10.9 ps hold; shift +10.9 ps hold | runs/021, `make flat-timing-top` |
+| Hold at FF | 8 ps uncertainty | lane +9.1 ps, top +11.9 ps | runs/021 |
+| Clock tree | both levels | insertion 350.0 to 423.0 ps at SS over all 36,116 clock pins (73.0 ps spread) | runs/021, `make clock-insertion` |
 | Sustained workload | 90% of peak | 92.5% | sign-off bench run `workload` |
-| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | 149,304 (4 x 27,296 + 40,120); synthesis 4 x 23,739 + 29,445 | runs/017, `make size-report`, `make check-size` |
+| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | 150,172 (4 x 27,296 + 40,988); synthesis 4 x 23,739 + 28,964 | runs/021, `make check-size` |
 | `LANE_QUEUE_DEPTH` | 8 to 24, nearest the size | 24 | doc/plan.rst "Size" |
-| SLVT share | at most 35% a level | lane 5.0%, top 4.8% | runs/017, `scripts/check_size.py` |
-| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um) | runs/017 |
-| Lane utilization at freeze | 54% | 54.1% at synthesis, 68.9% routed | floorplan check, runs/017 |
+| SLVT share | at most 35% a level | lane 5.0%, top 4.8% | runs/021, `scripts/check_size.py` |
+| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); ports, pins and outline equal to release 1.0's | runs/021, sign-off `frozen` |
+| Lane utilization at freeze | 54% | 54.1% at synthesis, 68.9% routed | floorplan check, runs/021 |
 | Channels between lanes | at most 12 um | 9.94 um | floorplan check |
 | Top aspect | about 1.6:1 | 1.604:1 | floorplan check |
-| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing`, runs/017 |
-| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/017 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.23%; top 1.30%, with each lane drawing its own 21.25 mW | runs/017 |
-| Power on the workload | reported | lane 21.25 mW, block 105.65 mW | runs/017 |
-| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.77% and 99.40% | runs/017 |
-| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/017, doc/verification.rst |
-| Scan | full scan, 20 chains within 10% | every flop a scan flop, chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/017 |
+| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing`, runs/021 |
+| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/021 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.23%; top 1.30%, with each lane drawing its own 21.25 mW | runs/021 |
+| Power on the workload | reported | lane 21.25 mW, block 105.84 mW | runs/021 |
+| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/021 |
+| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/021, doc/verification.rst |
+| Scan | full scan, 20 chains within 10% | every flop a scan flop, chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/021 |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R24), the reference model, the RTL at both levels, the self-checking bench (12 runs, passing in both simulators and
-from random start states), constraints for both modes at both levels, both levels from synthesis to GDS by
-`make signoff`, their whole sign-off, flat timing and scan shift checks, and the hand-off views (`make handoff`).
+R26), the reference model, the RTL at both levels and the ECO of release 1.1, the self-checking bench (12 runs,
+passing in both simulators and from random start states, on the sources and on the patched copy), constraints for
+both modes at both levels, both levels from synthesis to GDS by `make signoff`, their whole sign-off, flat timing and
+scan shift checks, the hand-off views (`make handoff`), and release 1.0 rebuilt from its commit
+(`make release-1.0`, equal to its manifest but for GDS write dates, runs/018).
 
 Open, each with its reason in the document named:
 
-- The top's own Liberty views in the release 1.0 hand-off ask more than a timing run of the routed top on 9 arcs of
-  valid and ready inputs over the three corners (5 setup arcs up to 9.8 ps, 4 hold arcs up to 8.0 ps), always on the
-  safe side (runs/016 and 017). Written with each input of a gate timed alone, the views of the same build pass
-  `make check-abstract-top` at all three corners (runs/019), but the hand-off has not been made again with them.
+- `make check-abstract-top` fails on release 1.1: the top's views ask less setup than a timing run of the routed top
+  on `result_ready` (8.7 ps at SS, 4.9 ps at TT, 3.0 ps at FF) and `instr_valid` (2.8 ps at FF), through a full
+  adder's carry-to-sum arc that the layout tool's writer does not follow. Three attempts are on record (runs/016,
+  019 and 021); `doc/integration.rst` gives the chip the margin to add.
+- The ECO went in by synthesis and layout of the whole top rather than as a patch of the routed top, because the
+  change's size after synthesis was beyond a few hundred cells (runs/021).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
+- Two cases of the permute buffer's spill register in which the RTL departs from the plan were never reached in the
+  cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`).
 
 ## Using it
 
@@ -63,9 +72,10 @@ equivalence and simulation tools listed in `tools/README.rst`, OpenROAD and KLay
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; `make setup` builds the restricted copy without the
 withdrawn `fakeram_256x64` under `build/platform`, and every step reads that copy.
 
-The test command is `make ci`: the model check and the test of the generator's overlap refusals, the flow of the lane through placement with its equivalence check,
-the early sign-off of both levels, the floorplan checks, the sign-off command's bench, mutant and coverage checks,
-and a four-state run through reset. Other targets:
+The test command is `make ci`: the model check and the test of the generator's overlap refusals, in the tree and in
+the patched copy of `eco/`, the test of that copy's patching, the flow of the lane through placement with its
+equivalence check, the early sign-off of both levels, the floorplan checks, the sign-off command's bench, mutant and
+coverage checks on the patched RTL, and a four-state run through reset on it. Other targets:
 
 | Target | Does |
 |---|---|
@@ -78,9 +88,12 @@ and a four-state run through reset. Other targets:
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both placed levels |
 | `make finish-lane`, `make finish-top` | each level to GDS, with its views |
-| `make signoff` | every level from this checkout to GDS, the sign-off command at each level and the project's own checks |
+| `make signoff` | release 1.0 rebuilt for the frozen check, every level from this checkout to GDS (the top from the patched copy), the sign-off command at each level and the project's own checks |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC and scan chains of both levels, with a manifest |
+| `make eco-source`, `make eco-check` | the copy of the sources with `eco/*.patch` applied, and its model check, bench runs in both simulators and four-state run |
+| `make eco-size` | the top's synthesis from the patched copy against release 1.0's, and a trial patch of release 1.0's routed top, by simulation |
+| `make compare-views-1.0`, `make compare-lane-1.0` | the top's timing views against release 1.0's, corner by corner, and the lane's hand-off files against the 1.0 manifest |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
 | `make compare-release-1.0` | the rebuilt hand-off files against the 1.0 manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` names a copy of the 1.0 hand-off folder to diff against |
 | `make top-abstract`, `make check-abstract-top` | the top's LEF and Liberty views, and their check against the routed top |
