@@ -157,6 +157,10 @@ pin order and outline. Its figures show a top built again: 4,350 cells added, 3,
 moved and 44,197 nets rerouted. ``equiv`` proves the final netlist equal to the synthesis of the patched RTL (8,312
 registers, 357 outputs, 1,148 macro inputs), and ``rtl`` proves it equal to the patched RTL.
 
+``make worst-paths`` (``runs/excerpts/021_worst_paths.txt``) still finds the reduction tree at the head of the top's
+setup paths (+48.7 ps alone and flat, from ``u_reduce.pair_high[0]`` into ``u_reduce.total[31]``), and the flat hold
+paths are now the lanes' scan links (+10.9 ps), no longer the port paths of the first layout.
+
 Views and hand-off
 ------------------
 
