@@ -265,8 +265,8 @@ Tail and inactive elements are always left undisturbed, which the standard allow
 fixed point, SEW 64, indexed and segment accesses, whole-register moves and every other encoding change no state and
 set ``STATUS.ILLEGAL``. Register groups must be aligned to their EMUL, and a masked instruction may not write v0
 unless its destination is a mask or it is a reduction, whose scalar result may go into v0 since release 1.1
-(RISC-V vector specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. Other overlaps that the
-standard reserves are not detected and leave the destination unspecified.
+(RISC-V vector specification, section 5.3); both faults drop the instruction and set ``STATUS.ILLEGAL``. Other
+overlaps that the standard reserves are not detected and leave the destination unspecified.
 
 The standard allows a destination to overlap a source of another EEW in these cases (section 5.2, and section 14 for
 reductions): a widening instruction whose narrow source is the highest-numbered part of its destination group, a
