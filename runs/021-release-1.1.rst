@@ -47,8 +47,9 @@ instruction queue (``runs/excerpts/021_eco_size.txt``).
      - 1,591
      - 1,858
 
-The flat synthesis maps the whole top again for a change in one module, so the two netlists share little beyond their
-registers. The trial patch copies the new netlist's logic behind every register input, clock-gate enable and macro
+Synthesized unit by unit (``make size-report`` on the same build), the dispatcher, which holds decode, goes from
+12,983 to 12,815 cells and every other unit of both levels keeps its count. The flat synthesis, however, maps the
+whole top again for a change in one module, so the two flat netlists share little beyond their registers. The trial patch copies the new netlist's logic behind every register input, clock-gate enable and macro
 input whose values changed into the routed top, reusing every routed net that carries the same values:
 179 of 9,989 points changed, 624 cells would be added and 380 removed, and the patched netlist
 still differed from the new one at 4 points when simulated from other values, so simulation had not even
@@ -181,6 +182,5 @@ Not run or not checked
   at SS runs through the full adder ``_49036_`` from its carry output to its sum output (28.42 ps), an arc that sta
   and the sign-off follow and the layout tool's writer does not (run 019). The gate inputs timed alone, which passed
   on release 1.0's build, are the third attempt on record; the check stays open (``runs/excerpts/021_views.txt``).
-- The size report (``make size-report``) was not run again; ``make check-size`` passes with the planned figures of
-  run 017.
+- ``doc/plan.rst`` "Size" keeps the figures of run 017; ``make check-size`` passes against them.
 
