@@ -28,7 +28,7 @@ Size
 ----
 
 ``make eco-size`` sets the top's new synthesis against release 1.0's and tries a patch of release 1.0's routed top,
-both by simulation of 16,384 random states, half of them steered to a masked reduction into v0 at the head of the
+both by simulation of 16,384 random states, about half of them steered to a masked reduction into v0 at the head of the
 instruction queue (``runs/excerpts/021_eco_size.txt``).
 
 .. list-table::
@@ -39,9 +39,9 @@ instruction queue (``runs/excerpts/021_eco_size.txt``).
      - New cells whose values no 1.0 net carries
      - 1.0 cells whose values no new net carries
    * - lane
-     - 23,739 to 23,739 (RTL unchanged, same netlist)
-     - 0
-     - 0
+     - 23,739 to 23,739 (RTL unchanged, the same netlist)
+     - none (not simulated)
+     - none (not simulated)
    * - top
      - 29,445 to 28,964
      - 1,591
@@ -49,12 +49,14 @@ instruction queue (``runs/excerpts/021_eco_size.txt``).
 
 Synthesized unit by unit (``make size-report`` on the same build), the dispatcher, which holds decode, goes from
 12,983 to 12,815 cells and every other unit of both levels keeps its count. The flat synthesis, however, maps the
-whole top again for a change in one module, so the two flat netlists share little beyond their registers. The trial patch copies the new netlist's logic behind every register input, clock-gate enable and macro
-input whose values changed into the routed top, reusing every routed net that carries the same values:
-179 of 9,989 points changed, 624 cells would be added and 380 removed, and the patched netlist
-still differed from the new one at 4 points when simulated from other values, so simulation had not even
-found every changed point. That is more than a few hundred cells, with no proof behind the patch, and no tool here
-computes a minimal functional patch. The top was therefore built again from synthesis on release 1.0's floorplan
+whole top again for a change in one module, so the two flat netlists share little beyond their registers. The
+lane's synthesized and final netlists are byte for byte those of the release 1.0 rebuild.
+
+The trial patch copies the new netlist's logic behind every register input, clock-gate enable and macro input whose
+values changed into the routed top, reusing every routed net that carries the same values: 179 of 9,989 points
+changed, 624 cells would be added and 380 removed, and the patched netlist still differed from the new one at 4
+points when simulated from other values, so simulation had not even found every changed point. That is more than a
+few hundred cells, with no proof behind the patch, and no tool here computes a minimal functional patch. The top was therefore built again from synthesis on release 1.0's floorplan
 and pin scripts, and ``[frozen]`` in ``signoff/vls_top.toml`` holds its ports, pin shapes, pin order and outline to
 release 1.0's routed top (``build/release-1.0/build/backend-top/final.def``, from ``make release-1.0``, run 018).
 The lane is release 1.0's.
