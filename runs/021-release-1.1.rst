@@ -56,10 +56,10 @@ The trial patch copies the new netlist's logic behind every register input, cloc
 values changed into the routed top, reusing every routed net that carries the same values: 179 of 9,989 points
 changed, 624 cells would be added and 380 removed, and the patched netlist still differed from the new one at 4
 points when simulated from other values, so simulation had not even found every changed point. That is more than a
-few hundred cells, with no proof behind the patch, and no tool here computes a minimal functional patch. The top was therefore built again from synthesis on release 1.0's floorplan
-and pin scripts, and ``[frozen]`` in ``signoff/vls_top.toml`` holds its ports, pin shapes, pin order and outline to
-release 1.0's routed top (``build/release-1.0/build/backend-top/final.def``, from ``make release-1.0``, run 018).
-The lane is release 1.0's.
+few hundred cells, with no proof behind the patch, and no tool here computes a minimal functional patch. The top was
+therefore built again from synthesis on release 1.0's floorplan and pin scripts, and ``[frozen]`` in
+``signoff/vls_top.toml`` holds its ports, pin shapes, pin order and outline to release 1.0's routed top
+(``build/release-1.0/build/backend-top/final.def``, from ``make release-1.0``, run 018). The lane is release 1.0's.
 
 The top's layouts
 -----------------
