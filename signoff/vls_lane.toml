@@ -1,5 +1,4 @@
-include = "signoff/vls_lane.limits.toml"
-design = "designs/vls_lane.json"
+include = ["signoff/vls_lane.limits.toml", "signoff/vls_lane.common.toml"]
 
 # MODES
 [[mode]]
@@ -35,51 +34,3 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# CORNERS
-# Liberty comes from the run-time copy of the platform, which lacks the withdrawn memory
-[[corner]]
-name = "SS"
-role = "slow"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*"]
-
-[[corner]]
-name = "TT"
-role = "typical"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*"]
-
-[[corner]]
-name = "FF"
-role = "fast"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*_*VT_FF_nldm_2*.lib*"]
-
-# MACROS
-[[macro]]
-name = "fakeram7_256x32"
-lef = "build/platform/asap7/lef/fakeram7_256x32.lef"
-lib = { typical = "build/platform/asap7/lib/NLDM/fakeram7_256x32.lib" }
-model = ["sim/fakeram7_256x32.sv"]
-
-[platform]
-lef = [
-    "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
-    "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-    "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-    "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-]
-gds = [
-    "build/platform/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
-    "build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
-    "build/platform/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
-]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
-
-[files]
-synth = "build/flow-lane/1_synth.v"
-def = "build/backend-lane/final.def"
-gds = "build/backend-lane/final.gds"
