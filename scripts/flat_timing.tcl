@@ -24,7 +24,12 @@ foreach lane $lanes {
 # CONSTRAINTS
 # The sign-off SDC of the mode, read over the built tree. A period scale other than 1 reads a copy whose
 # clocks are that much faster, to show that the check fails.
+# The 1 GHz grade has a functional SDC of its own and shares the shift SDC.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set sdc constraints/vls_top.$mode.sdc
+if {$grade ne "" && $mode eq "func"} {
+    set sdc constraints/vls_top_$grade.$mode.sdc
+}
 if {$scale != 1.0} {
     set file [open $sdc]
     set text [read $file]
@@ -104,6 +109,6 @@ report_clock_skew -$check
 
 # VERDICT
 set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
-puts [format "FLAT %s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints, period scale %s: %s" \
-    $mode $corner $check $worst $total $failing $scale $verdict]
+puts [format "FLAT %s%s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints, period scale %s: %s" \
+    $mode [expr {$grade ne "" ? " $grade" : ""}] $corner $check $worst $total $failing $scale $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

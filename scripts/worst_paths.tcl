@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 set count $::env(PATHS)
 set table $::env(TABLE)
+set grade [expr {[info exists ::env(GRADE)] ? "_$::env(GRADE)" : ""}]
 source flow/settings/asap7.tcl
 set check [dict get {SS setup FF hold} $corner]
 set path_delay [dict get {setup max hold min} $check]
@@ -20,14 +21,14 @@ switch $level {
         read_verilog $lane_dir/final.v
         link_design vls_lane
         read_spef $lane_dir/final_$corner.spef
-        set sdc constraints/vls_lane.func.sdc
+        set sdc constraints/vls_lane$grade.func.sdc
     }
     top {
         read_liberty $lane_dir/abstract/vls_lane_$corner.lib
         read_verilog $top_dir/final.v
         link_design vls_top
         read_spef $top_dir/final_$corner.spef
-        set sdc constraints/vls_top.func.sdc
+        set sdc constraints/vls_top$grade.func.sdc
     }
     flat {
         read_verilog $lane_dir/final.v
@@ -37,7 +38,7 @@ switch $level {
         foreach lane [get_cells -filter "ref_name == vls_lane" *] {
             read_spef -path [get_full_name $lane] $lane_dir/final_$corner.spef
         }
-        set sdc constraints/vls_top.func.sdc
+        set sdc constraints/vls_top$grade.func.sdc
     }
     default {
         error "worst_paths: LEVEL is lane, top or flat, not $level"
