@@ -16,6 +16,10 @@ CORNERS := SS TT FF
 
 include tools/tools.mk
 
+# The layout of both grades is built to the constraints of the faster one
+LANE_SDC := constraints/vls_lane_1ghz.func.sdc
+TOP_SDC := constraints/vls_top_1ghz.func.sdc
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # The lane is release 1.0's. The top is built from the copy of the sources with the patches of eco/ applied,
@@ -60,13 +64,13 @@ check-withdrawn: $(call hashed,$(PLATFORM_STAMP) scripts/check_withdrawn.tcl tes
 
 # SYNTHESIS
 $(LANE_DIR)/1_synth.v: $(call hashed,$(PLATFORM_STAMP) $(LANE_DIR)/synth.vars) \
-		$(call hashed,$(LANE_RTL) tools/synth.tcl constraints/vls_lane.func.sdc constraints/derates.sdc)
-	$(call run_synth,vls_lane,$(LANE_RTL),constraints/vls_lane.func.sdc,$(LANE_DIR),,)
+		$(call hashed,$(LANE_RTL) tools/synth.tcl $(LANE_SDC) constraints/derates.sdc)
+	$(call run_synth,vls_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_DIR),,)
 	cp $(LANE_DIR)/synth.v $@
 
 $(TOP_DIR)/1_synth.v: $(call hashed,$(PLATFORM_STAMP) $(TOP_DIR)/synth.vars) $(call hashed,$(ABSTRACT_DIR)/vls_lane_SS.lib) \
-		$(call hashed,$(TOP_RTL) tools/synth.tcl constraints/vls_top.func.sdc constraints/derates.sdc)
-	$(call run_synth,vls_top,$(TOP_RTL),constraints/vls_top.func.sdc,$(TOP_DIR),vls_lane,$(ABSTRACT_DIR)/vls_lane_SS.lib)
+		$(call hashed,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) constraints/derates.sdc)
+	$(call run_synth,vls_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR),vls_lane,$(ABSTRACT_DIR)/vls_lane_SS.lib)
 	cp $(TOP_DIR)/synth.v $@
 
 synth-lane: $(LANE_DIR)/1_synth.v
@@ -97,8 +101,8 @@ place-top: $(TOP_DIR)/7_place.def
 
 # LANE ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session.
-$(LANE_DIR)/abstract.sdc: $(call hashed,constraints/vls_lane.func.sdc)
-	grep -v '^[[:space:]]*set_driving_cell' constraints/vls_lane.func.sdc > $@
+$(LANE_DIR)/abstract.sdc: $(call hashed,$(LANE_SDC))
+	grep -v '^[[:space:]]*set_driving_cell' $(LANE_SDC) > $@
 
 # The placed lane's chains are stitched before its views are written, because the top's tail registers time
 # the lanes' scan outputs in both modes.
@@ -173,9 +177,9 @@ early-top: $(TOP_DIR)/7_place.def lane-abstract $(ECO_DESIGN)
 
 # EQUIVALENCE
 # The placed lane, after the scan swap, against its RTL in functional mode
-$(LANE_DIR)/equiv.passed: $(call hashed,$(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v constraints/vls_lane.func.sdc) \
+$(LANE_DIR)/equiv.passed: $(call hashed,$(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v $(LANE_SDC)) \
 		$(call hashed,$(LANE_RTL) tools/synth.tcl tools/equiv.sh tools/equiv.py tools/equiv_stages.tcl)
-	$(call run_equiv,vls_lane,$(LANE_DIR),$(LANE_DIR)/7_place.v,constraints/vls_lane.func.sdc,$(LANE_RTL))
+	$(call run_equiv,vls_lane,$(LANE_DIR),$(LANE_DIR)/7_place.v,$(LANE_SDC),$(LANE_RTL))
 	touch $@
 
 equiv-lane: $(LANE_DIR)/equiv.passed
@@ -188,7 +192,7 @@ test-equiv: $(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v
 	cp $(LANE_DIR)/1_synth.v $(EQUIV_CHECK_DIR)/
 	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(EQUIV_CHECK_DIR)/7_place.v
 	! cmp -s $< $(EQUIV_CHECK_DIR)/7_place.v
-	if $(call run_equiv,vls_lane,$(EQUIV_CHECK_DIR),$(EQUIV_CHECK_DIR)/7_place.v,constraints/vls_lane.func.sdc,$(LANE_RTL)) \
+	if $(call run_equiv,vls_lane,$(EQUIV_CHECK_DIR),$(EQUIV_CHECK_DIR)/7_place.v,$(LANE_SDC),$(LANE_RTL)) \
 		> $(EQUIV_CHECK_DIR)/equiv.log 2>&1; then \
 		echo "test-equiv: the check passed a netlist with a changed gate" >&2; exit 1; fi
 	grep -m1 'differs from its RTL' $(EQUIV_CHECK_DIR)/equiv.log
@@ -208,8 +212,8 @@ test-flow-checks: $(LANE_DIR)/6_scan.odb
 	mkdir -p $(addprefix $(CHECKS_DIR)/,$(FLOW_FAULTS))
 	cp $< $(CHECKS_DIR)/sdc_misspelled/
 	cp $< $(CHECKS_DIR)/sdc_unconstrained/
-	sed 's/get_ports scan_en]/get_ports scan_enable]/' constraints/vls_lane.func.sdc > $(CHECKS_DIR)/misspelled.sdc
-	grep -v '^set_output_delay' constraints/vls_lane.func.sdc > $(CHECKS_DIR)/unconstrained.sdc
+	sed 's/get_ports scan_en]/get_ports scan_enable]/' $(LANE_SDC) > $(CHECKS_DIR)/misspelled.sdc
+	grep -v '^set_output_delay' $(LANE_SDC) > $(CHECKS_DIR)/unconstrained.sdc
 	FAULT=macro_outside FROM_DIR=$(LANE_DIR) $(call layout_command,flow/break.tcl,vls_lane,$(CHECKS_DIR)/macro_outside,) \
 		> $(CHECKS_DIR)/macro_outside/break.log 2>&1
 	FAULT=supply_open FROM_DIR=$(LANE_DIR) $(call layout_command,flow/break.tcl,vls_lane,$(CHECKS_DIR)/supply_open,) \

@@ -54,8 +54,8 @@ route-lane: $(BACKEND_LANE_DIR)/10_route.odb
 
 # FINISHED LANE
 # Timing views come from an SDC without driving cells, one corner a session
-$(BACKEND_LANE_DIR)/views.sdc: $(call hashed,constraints/vls_lane.func.sdc)
-	grep -v '^[[:space:]]*set_driving_cell' constraints/vls_lane.func.sdc > $@
+$(BACKEND_LANE_DIR)/views.sdc: $(call hashed,$(LANE_SDC))
+	grep -v '^[[:space:]]*set_driving_cell' $(LANE_SDC) > $@
 
 FINISH_INPUTS := $(call hashed,$(BACKEND_LANE_DIR)/10_route.odb $(BACKEND_LANE_DIR)/views.sdc flow/finish.tcl $(BACKEND_COMMON))
 FINISH_VIEWS := $(BACKEND_LANE_DIR)/abstract

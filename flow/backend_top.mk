@@ -19,8 +19,8 @@ $(BACKEND_TOP_DIR)/synth.vars: FORCE
 
 $(BACKEND_TOP_DIR)/1_synth.v: $(call hashed,$(PLATFORM_STAMP) $(BACKEND_TOP_DIR)/synth.vars) \
 		$(call hashed,$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib) \
-		$(call hashed,$(TOP_RTL) tools/synth.tcl constraints/vls_top.func.sdc constraints/derates.sdc)
-	$(call run_synth,vls_top,$(TOP_RTL),constraints/vls_top.func.sdc,$(BACKEND_TOP_DIR),vls_lane,$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib)
+		$(call hashed,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) constraints/derates.sdc)
+	$(call run_synth,vls_top,$(TOP_RTL),$(TOP_SDC),$(BACKEND_TOP_DIR),vls_lane,$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib)
 	cp $(BACKEND_TOP_DIR)/synth.v $@
 
 $(eval $(call layout_stages,$(BACKEND_TOP_DIR),vls_top,$(ROUTED_LANE_VIEWS),$(TOP_VIEW_HASHES)))
@@ -142,7 +142,7 @@ WORST_PATHS_DIR := $(BACKEND_TOP_DIR)/worst_paths
 WORST_PATHS_COUNT ?= 10
 WORST_PATHS_TABLES := $(foreach level,lane top flat,$(WORST_PATHS_DIR)/$(level)_setup_SS.txt $(WORST_PATHS_DIR)/$(level)_hold_FF.txt)
 WORST_PATHS_INPUTS := $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v scripts/worst_paths.tcl \
-	constraints/vls_lane.func.sdc constraints/vls_top.func.sdc constraints/derates.sdc \
+	$(LANE_SDC) $(TOP_SDC) constraints/derates.sdc \
 	$(foreach corner,SS FF,$(BACKEND_TOP_DIR)/final_$(corner).spef $(ROUTED_LANE_DIR)/final_$(corner).spef \
 		$(ROUTED_LANE_VIEWS)/vls_lane_$(corner).lib)
 # $(call worst_paths,LEVEL,CORNER,TABLE,LOG[,PATHS,LANE_DIR])

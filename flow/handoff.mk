@@ -11,8 +11,8 @@ TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
 # finished top wrote for that corner. The layout tool's view settings time each input of a gate alone, as
 # the check's timing run does.
-$(BACKEND_TOP_DIR)/views.sdc: $(call hashed,constraints/vls_top.func.sdc)
-	grep -v '^[[:space:]]*set_driving_cell' constraints/vls_top.func.sdc > $@
+$(BACKEND_TOP_DIR)/views.sdc: $(call hashed,$(TOP_SDC))
+	grep -v '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $@
 
 TOP_ABSTRACT_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb $(BACKEND_TOP_DIR)/views.sdc flow/top_abstract.tcl \
 	$(VIEW_SETTINGS) $(TOP_VIEW_COMMON)) $(TOP_VIEW_HASHES)

@@ -1,5 +1,6 @@
 # TIMING
-set sdc_file constraints/vls_lane.func.sdc
+# The layout is built to the 1 GHz grade, which is the tighter of the two at every path
+set sdc_file constraints/vls_lane_1ghz.func.sdc
 set ::flow_scan_free 0
 
 # FLOORPLAN
