@@ -28,8 +28,9 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
 
 # CELL CHOICE
-# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan. The full adder is
+# left out because the top's timing views lose its carry-to-sum arc, and it is slow at its one drive.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # REGISTERS AND HIERARCHY
@@ -41,7 +42,8 @@ set keep_min [env_or SYNTH_KEEP_MIN 0]
 if {$keep_min > 0} {
     set_keep_hierarchy -all -min_size $keep_min -across
 }
-set_layout_estimate -figures [list leak_price [env_or SYNTH_LEAK_PRICE 0.04]]
+# LVT is taken before SLVT: the leakiest twin of a cell counts as 15% larger.
+set_layout_estimate -figures [list leak_price [env_or SYNTH_LEAK_PRICE 0.15]]
 
 # DESIGN
 set blackboxes [env_or SYNTH_BLACKBOX {}]
@@ -52,7 +54,7 @@ foreach module $blackboxes {
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+synthesize -effort [env_or SYNTH_EFFORT high]
 report_results
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
