@@ -279,7 +279,7 @@ KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7
 build/bench/files.f: designs/vls_top.json FORCE
 	@mkdir -p $(@D)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/vls_top.json"))["files"]))'; \
-		echo sim/fakeram7_256x32.sv; for model in $(KIT_MODELS); do echo "-v $$model"; done; \
+		echo sim/fakeram7_256x32.sv; echo sim/vls_permute_checks.sv; for model in $(KIT_MODELS); do echo "-v $$model"; done; \
 		echo tb/vls_tb.sv; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -301,7 +301,7 @@ four-state: build/bench/files.f
 VERILATOR_FLAGS := --binary --timing --top-module vls_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY
 VERILATOR_DIR := build/verilator
 COVERAGE_DIR ?= build/coverage
-BENCH_SOURCES = build/bench/files.f $(call design_files,vls_top) sim/fakeram7_256x32.sv tb/vls_tb.sv
+BENCH_SOURCES = build/bench/files.f $(call design_files,vls_top) sim/fakeram7_256x32.sv sim/vls_permute_checks.sv tb/vls_tb.sv
 
 # $(call verilate,DIR,FLAGS)
 verilate = mkdir -p $(1) && verilator $(VERILATOR_FLAGS) $(2) -j $(THREADS) -f build/bench/files.f --Mdir $(1) \

@@ -60,6 +60,7 @@
   "bench": {
     "top": "vls_tb",
     "files": [
+      "sim/vls_permute_checks.sv",
       "tb/vls_tb.sv"
     ],
     "inc": [],
