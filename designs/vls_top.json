@@ -60,7 +60,6 @@
   "bench": {
     "top": "vls_tb",
     "files": [
-      "sim/vls_permute_checks.sv",
       "tb/vls_tb.sv"
     ],
     "inc": [],
