@@ -36,6 +36,10 @@ run_equiv = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_KEEP_MIN=$
 run_bench = $(POPPY) sim -f $(1) --top vls_tb $(2) +period_ns=1.176 > $(3) 2>&1 || { tail -5 $(3); exit 1; }; \
 	grep '^BENCH' $(3) | tail -1 | grep -q '^BENCH PASS' || { grep -E '^BENCH|FAIL' $(3) | tail -5; exit 1; }
 
+# $(call run_sim,FILE_LIST,TOP): the command of one run in the four-state simulator, to which the caller adds
+# plusargs and judges the log
+run_sim = $(POPPY) sim -f $(1) --top $(2)
+
 # Scan shift check: the four-state simulator on a netlist with the kit's cell models, without timing checks
 SCAN_SIMULATOR = $(POPPY) sim -nospecify
 export SCAN_SIMULATOR
