@@ -27,7 +27,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(if $(ECO_PATCHES),$(addprefix $(ECO_SRC)/,$(call design_files,vls_top)),$(call design_files,vls_top))
 
-.PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
+.PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
@@ -332,6 +332,47 @@ coverage: $(VERILATOR_DIR)/coverage/vls_tb
 	@$(call bench_runs,$<,$(COVERAGE_DIR),+verilator+coverage+file+$(COVERAGE_DIR)/$$run.dat)
 	verilator_coverage --write $(COVERAGE_DIR)/all.dat $(foreach run,$(BENCH_RUNS),$(COVERAGE_DIR)/$(run).dat)
 	verilator_coverage --annotate-points --annotate $(COVERAGE_DIR)/annotate $(COVERAGE_DIR)/all.dat
+
+# SPILL REGISTER CHECKS
+# vls_permute alone, driven by a directed bench into each case that the checks forbid and into a legal spill. Each
+# forced case must stop with its own message and without the other one, in both simulators, and the legal spill
+# must run to its end with waiting words seen.
+SPILL_TEST_DIR := build/spill-checks
+SPILL_TEST_RTL := rtl/vls_pkg.sv rtl/vls_clock_gate.sv rtl/vls_sram_256x64.sv rtl/vls_shuffle.sv rtl/vls_unshuffle.sv \
+	rtl/vls_permute.sv sim/fakeram7_256x32.sv sim/vls_permute_checks.sv
+SPILL_TEST_BENCH := tests/cases/permute_spill_tb.sv
+SPILL_VERILATOR := $(SPILL_TEST_DIR)/verilator/permute_spill_tb
+SPILL_OVERWRITE := spill overwrite: lane 3 put word 1 over its waiting word 0
+SPILL_ORDER := spill order: bank 1 took lane 2
+
+$(SPILL_TEST_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(SPILL_TEST_RTL); for model in $(KIT_MODELS); do echo "-v $$model"; done; \
+		echo $(SPILL_TEST_BENCH); } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SPILL_VERILATOR): $(SPILL_TEST_DIR)/files.f $(SPILL_TEST_RTL) $(SPILL_TEST_BENCH)
+	mkdir -p $(@D) && verilator --binary --timing --top-module permute_spill_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -j $(THREADS) -f $< --Mdir $(@D) -o $(@F) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+# $(call spill_forced,RUN,LOG,MESSAGE,OTHER)
+spill_forced = if $(1) > $(2) 2>&1; then echo "test-spill-assertions: $(2): the forced case passed" >&2; exit 1; fi; \
+	grep -F -m1 "$(3)" $(2) || { tail -5 $(2); echo "test-spill-assertions: $(2): the forced case was not reported" >&2; exit 1; }; \
+	if grep -F "$(4)" $(2); then echo "test-spill-assertions: $(2): the other check fired too" >&2; exit 1; fi
+
+# $(call spill_legal,RUN,LOG)
+spill_legal = $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }; \
+	if grep -E 'spill (overwrite|order):' $(2); then echo "test-spill-assertions: $(2): a check fired" >&2; exit 1; fi; \
+	grep -E '^SPILL CASE legal done, [1-9][0-9]* cycles' $(2)
+
+test-spill-assertions: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=overwrite,$(SPILL_TEST_DIR)/overwrite.log,$(SPILL_OVERWRITE),spill order:)
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=order,$(SPILL_TEST_DIR)/order.log,$(SPILL_ORDER),spill overwrite:)
+	@$(call spill_legal,$(call run_sim,$<,permute_spill_tb) +case=legal,$(SPILL_TEST_DIR)/legal.log)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=overwrite,$(SPILL_TEST_DIR)/verilator-overwrite.log,$(SPILL_OVERWRITE),spill order:)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=order,$(SPILL_TEST_DIR)/verilator-order.log,$(SPILL_ORDER),spill overwrite:)
+	@$(call spill_legal,$(SPILL_VERILATOR) +case=legal,$(SPILL_TEST_DIR)/verilator-legal.log)
+	@echo "test-spill-assertions: both checks stop their forced case in both simulators and pass the legal spill"
 
 # SIGN-OFF OF THE FUNCTION
 signoff-function: $(ECO_DESIGN)
