@@ -174,7 +174,9 @@ in the plan and the test or run that covers it.
      - credits kernels ``spill_reshuffle``, ``spill_slide``, ``spill_gather`` and ``spill_keep`` (lane 0 at 2,
        lane 1 at 24), ``spill_four_limits`` and ``spill_limit_change``, 836 words through spill registers, the first
        of them this case. No fault was found. The two cases the RTL does not carry as the plan states are never
-       reached (``doc/verification.rst``).
+       reached, and not proved unreachable. The assertions ``a_spill_overwrite`` and ``a_spill_order``
+       (``sim/vls_permute_checks.sv``) fail any run of the project's benches that reaches one, and
+       ``make test-spill-assertions`` forces each (``doc/verification.rst``).
    * - R22
      - ``vnsrl.wi v4, v4, 3`` with v4 held at EEW 16: "the destination layout is that of vd" could be read as the
        layout table's entry for v4 (EEW 16), a reshuffle from 16 to 16.

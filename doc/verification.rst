@@ -11,7 +11,8 @@ The bench instantiates the design once as ``dut``, with its default parameters, 
 Verilator (``--binary --timing``), which the sign-off uses, and in the four-state simulator of ``tools/``, which adds
 the checks for unknown values. The commands are in ``tools/README.rst`` and the Makefile: ``make bench`` runs every
 run in the four-state simulator, ``make bench-verilator`` in Verilator, and ``make coverage`` annotates the sources
-with Verilator's line coverage of every run (``build/coverage/annotate``).
+with Verilator's line coverage of every run (``build/coverage/annotate``). These targets also bind the spill register
+checks into the design (see below), which the sign-off's run of the bench does without.
 
 Running the bench
 -----------------
@@ -265,7 +266,98 @@ What the bench does not check
   limits, and limits of 5 and more all run at full rate. A one-off sweep of the model over every set of limits
   from 1, 2, 3, 4, 5 and 24, with the first phase starting in even and in odd cycles, a 128-word slide and a 64-word
   keep in each (7,776 runs, 475,287 words through spill registers, each run checked against the interpreter),
-  reached neither. A word waited at most two cycles after it lost its bank.
+  reached neither. A word waited at most two cycles after it lost its bank. Neither case is proved unreachable, and
+  the project's benches fail a run that reaches one (see the next section).
+
+Spill register checks
+---------------------
+
+``sim/vls_permute_checks.sv`` binds a checker into every ``vls_permute``. It holds two assertions on the first-phase
+write arbiter, one for each case in which the RTL departs from the plan's rule that a waiting word takes its bank
+before any newer word. Both are off while ``rst`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Assertion
+     - Fails in a cycle in which
+     - Message, as in the forced case below
+   * - ``a_spill_overwrite``
+     - a lane's arrived word gets no bank (``in_valid`` without ``grant_fresh``) while the lane's waiting word is not
+       written either (``spill_valid`` without ``grant_spill``), so that the spill register is loaded over it
+     - ``spill overwrite: lane 3 put word 1 over its waiting word 0``
+   * - ``a_spill_order``
+     - a bank takes lane l's waiting word while lane m's waiting word wants the same bank and lost its bank in an
+       earlier cycle
+     - ``spill order: bank 1 took lane 2's word 1, waiting since cycle 9, before lane 3's word 0, waiting since
+       cycle 8``
+
+The RTL keeps no age for a waiting word, so the checker counts cycles and records for each lane the cycle in which
+its spill register was last loaded, which is the cycle in which the word lost its bank. Words that lost their bank in
+the same cycle may be written in lane order, as the plan allows.
+
+The checker is in the file lists of ``make bench``, ``make four-state``, ``make bench-verilator`` and ``make
+coverage``, in the tree and in the patched copy, and in no synthesis list, so the netlists are unchanged. Its lines
+count in the line coverage of ``make coverage``. The sign-off's bench runs without it. With the file in the bench
+section of ``designs/vls_top.json``, the sign-off's design check failed (``bench/inside``: the bind reaches inside
+the design), and without it that check and the bench pass.
+
+``make test-spill-assertions`` shows that each assertion fires. It runs ``tests/cases/permute_spill_tb.sv``, a
+directed bench of ``vls_permute`` alone, in both simulators. The bench sends the lanes' words in the shortest
+patterns that reach each case, found with a scratch script that follows the arbiter cycle by cycle, and in a legal
+one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Lanes sending, cycle by cycle
+     - What happens
+   * - ``overwrite``
+     - 0; 0, 1 and 3; 3
+     - lanes 1 and 3 lose bank 1 to lane 0, lane 3's word 0 then waits behind lane 1's, and lane 3's word 1 arrives
+   * - ``order``
+     - 0; all four; 2
+     - lanes 1 and 3 lose bank 1 to lane 0, lane 2's word 1 loses bank 1 to lane 1's waiting word a cycle later,
+       and bank 1 then takes lane 2's word before lane 3's older one
+   * - ``legal``
+     - 0 and 2, eight times
+     - lane 2 loses bank 0 once, and each later word of lane 2 takes the spill register as the one before it is
+       written
+
+The target passes only if each forced case fails with its own message and without the other one, and the legal case
+ends with no message after eight cycles of waiting words. With both assertions muted in a scratch copy, the target
+failed at the first forced case in each simulator, and with the simulator missing it failed for want of the message.
+
+We ran at 5378baa, on four cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``make test-spill-assertions``
+     - both forced cases fail with their own message in both simulators, the legal case passes
+   * - ``make bench``
+     - all 12 runs ``BENCH PASS``, no assertion failed, 23 s
+   * - ``make bench-verilator``
+     - all 12 runs ``BENCH PASS``, no assertion failed
+   * - ``make eco-bench eco-bench-verilator eco-four-state``
+     - all 24 runs ``BENCH PASS`` and the four-state run passes, in the patched copy
+   * - ``signoff run signoff/vls_top.toml --only design,bench``
+     - ``design`` and ``bench`` pass, without the checker
+
+To see that the bound checker follows the top's spill registers, two scratch copies with a stricter rule ran
+``credits`` in the four-state simulator. One also failed on a word that takes the spill register as its lane's
+waiting word is written, the other also on two waiting words of equal age. They failed 34 and 36 times, the model's
+counts of words that waited behind their own lane's waiting word and of waiting words held a second cycle by a lower
+lane's.
+
+Both cases stay listed as not proved unreachable. The checks show only that none of the twelve runs reaches either,
+in the tree or in the patched copy, and they fail any later run that does.
 
 Mutants
 -------

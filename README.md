@@ -63,7 +63,8 @@ Open, each with its reason in the document named:
   change's size after synthesis was beyond a few hundred cells (runs/021).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - Two cases of the permute buffer's spill register in which the RTL departs from the plan were never reached in the
-  cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`).
+  cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`). Every run of
+  the project's benches now fails if it reaches one.
 
 ## Using it
 
@@ -84,6 +85,7 @@ coverage checks on the patched RTL, and a four-state run through reset on it. Ot
 | `make test-model-overlaps` | feeds the generator overlaps of two EEWs that the standard reserves, and passes only when each is refused |
 | `make bench` | all bench runs in the four-state simulator |
 | `make bench-verilator`, `make coverage` | all bench runs in Verilator, and the sources annotated with their line coverage |
+| `make test-spill-assertions` | forces each spill register case that the bench's assertions forbid, and passes only when each is reported |
 | `make place-lane`, `make place-top` | synthesis to global placement of a level |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both placed levels |
@@ -113,7 +115,7 @@ Notes for chip integration:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/` | the behavioural model of `fakeram7_256x32` used by every simulation |
+| `sim/` | the behavioural model of `fakeram7_256x32` used by every simulation, and the spill register checks bound into the project's benches |
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | kernel sources and the generated cases |
