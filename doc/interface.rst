@@ -25,7 +25,7 @@ Top ports
    * - ``clk``
      - in
      - 1
-     - core clock, 850 MHz (1176 ps)
+     - core clock, 850 MHz (1176 ps) or 1 GHz (1000 ps) by speed grade
    * - ``scan_clk``
      - in
      - 1
@@ -439,6 +439,28 @@ sampled high.
   keeps its other bits as its first operand naming that register reads them, with the operands taken in the order
   vs2, vs1, v0, vd. A masked reduction into v0, for example, keeps v0 as read as a mask.
 - No transfer is accepted while the logic behind the port is in reset.
+
+Speed grades
+------------
+
+From release 2.0 the block ships in two speed grades. Both come from one layout of each level, with the same
+outline, pins and pin order as release 1.1, and the same cycle counts, so either grade is a drop-in for release 1.1.
+Only the clock and the port budgets differ. The budgets of the 1 GHz grade take the same share of the cycle as those
+of the 850 MHz grade, rounded up. Scan shift, uncertainties, derates and corners are those of both grades.
+
+========= ============ ============================= ============================= =====================================
+Grade     ``clk``      ``instr_*``, ``result_*``      ``load_*``, ``store_*``       Constraints
+                       input / output                 input / output
+========= ============ ============================= ============================= =====================================
+850 MHz   1176 ps      640 ps / 590 ps               530 ps / 470 ps               ``constraints/vls_top.func.sdc``
+1 GHz     1000 ps      545 ps / 502 ps               451 ps / 400 ps               ``constraints/vls_top_1ghz.func.sdc``
+========= ============ ============================= ============================= =====================================
+
+Budgets count from the mean clock arrival at the block's registers, as in ``doc/integration.rst``. ``rst_n`` and the
+scan pins take the budgets of ``instr_*`` in functional mode, and shift mode (``constraints/vls_top.shift.sdc``) is
+the same at both grades. The hand-off carries the SDC of each grade, and one set of Liberty views serves both, since
+the views hold the block's arcs and not its budgets. Inside the block the lane keeps the same 296 ps of each boundary
+path at both grades (``constraints/vls_lane.func.sdc`` and ``vls_lane_1ghz.func.sdc``).
 
 Lane ports
 ----------

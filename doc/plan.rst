@@ -790,6 +790,120 @@ SDC has input and output delays of 880 ps (0 ps minimum), counted from the mean 
 the period (input delay 590 ps). In shift mode every lane port gets 5 ns on each side. On the first placement the
 lane used 115 ps on its worst input and 149 ps on its worst output.
 
+Speed grades
+------------
+
+From release 2.0 one layout of each level serves two grades: 850 MHz (1176 ps) and 1 GHz (1000 ps) at SS, with the
+port budgets of ``doc/interface.rst``. Every cycle count of the reference model stays as it is, so the faster grade
+has to come from shorter logic, a faster threshold voltage and the clock tree, never from another pipeline stage.
+The layout is built to the 1 GHz constraints, which are the tighter ones on every path, and signed off against both.
+
+Release 1.1 at 1 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed layout of run 021 at 1000 ps with the 1 GHz constraints (run 022). The block misses by 127 ps:
+
+============================== ========= ========= ========= ====================================
+Timing at 1 GHz, run 021        Setup SS  Failing   Hold FF   Note
+============================== ========= ========= ========= ====================================
+lane alone                      -119 ps   221       as 850    sign-off reads -112 ps
+top with the lanes' views       -127 ps   960       as 850    ``min_period`` of the lane view fails
+flat across both levels         -127 ps   1,819     +10.9 ps  TNS -100.8 ns
+============================== ========= ========= ========= ====================================
+
+The failing endpoints fall into a few classes. Depth is the median count of cells on a class's paths. Cells take
+98 to 99% of the data path's delay in every class inside a level, and about 93% on the paths across the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 9 7 36
+
+   * - Class (flat, run 021 layout at 1 GHz)
+     - Ends
+     - Worst
+     - Depth
+     - Cause
+   * - dispatcher: queue head to counters, records, sequencers and the load and store information queues
+     - about 700
+     - -124 ps
+     - 30-34
+     - the 8-to-1 head multiplexer after ``read_pointer``, then decode
+   * - top reduction tree (``u_reduce``, pairs to ``total``)
+     - 72
+     - -127 ps
+     - 23
+     - a 32-bit sum after the pair registers, built of full adders
+   * - lane reduction (``ex_kind`` to ``u_reduce.partial_q``)
+     - 35 a lane
+     - -119 ps
+     - 33
+     - operation select, then the partial sum in one stage
+   * - lane multiply (``ex_op2`` to ``u_mac.row0_q``)
+     - 75 a lane
+     - -105 ps
+     - 14
+     - the first partial-product rows, mostly RVT
+   * - lane execute and accumulate (``ex_op`` to ``ex2_data``, ``u_mac.row1_q`` to ``wb_data``)
+     - 51 a lane
+     - -101 ps
+     - 24-25
+     - operation select into the result multiplexer
+   * - lane queue to the slice memories' address
+     - 10 a bank
+     - -91 ps
+     - 24
+     - the pending-entry search feeds the address directly
+   * - dispatcher configuration and event counters (from ``state``, ``credit_limit`` and a lane's ``credit_return``)
+     - about 50
+     - -117 ps
+     - 14-25
+     - a 32-bit increment after a late enable
+   * - handshake inputs (``load_valid``, ``store_ready``, ``instr_valid``, ``instr_data``)
+     - about 40
+     - -40 ps
+     - 7-18
+     - an adder or a clock gate behind the pin, and hold buffers on the path
+
+``result_ready`` was not among the top's 960 failing endpoints (at least +2 ps), but it sits in the same class as the
+other handshake inputs and its view was 8.7 ps optimistic. The worst path into a lane had +2 ps (``u_permute``'s
+``sent_data`` to ``perm_in_q``), and the worst out of a lane -80 ps (a lane's ``credit_return`` into a 32-bit event
+counter of the dispatcher).
+
+At SS the top's flops are clocked 398.5 ps after the clock pin on the mean, the lanes' flops 358.7 to 366.5 ps, so the
+top is 32 to 40 ps late against the lanes, and the 20 memories spread over 103 ps (340.9 to 443.8 ps). Run 021 has
+80.5% RVT, 14.5% LVT and 5.0% SLVT in the lane and 86.2%, 9.0% and 4.8% in the top.
+
+Fixes
+~~~~~
+
+- Logic depth. Synthesis is given the 1 GHz constraints and keeps the full adder out (its carry-to-sum arc is also the
+  one the top's views lose). Synthesis then picks the adder structures of the reduction trees and the dispatcher's
+  counters for the shorter period, inside their present stages. Where a class still fails after that, its logic is restructured in the RTL within the
+  same stage: the queue head is read through a one-hot pointer kept beside the binary one, and a counter's next value
+  is computed ahead of its late enable.
+- Handshake inputs into counters (``result_ready``, ``instr_valid``, ``load_valid``, ``store_ready``). The late input
+  only selects between counts computed ahead from registers, with no adder after the pin. Hold at FF is met by the
+  clock tree's arrival at those flops and by delay on the input's own wire before the select, never by a buffer on
+  the count's setup path.
+- Partition budgets. The lane keeps 296 ps of each boundary path at both grades, so the 1 GHz SDC of the lane has 704 ps
+  of input and output delay and the 850 MHz grade is not made tighter. With the top's flops about 35 ps late, a path
+  from a top register into a lane has about 669 ps on the top's side and a path out of a lane about 739 ps.
+- Threshold voltage. Failing cones go from RVT to LVT first, which gains about 19% a gate at SS against the 15% needed.
+  Synthesis counts an SLVT cell as 15% larger than its RVT twin, so SLVT comes only where LVT is not enough, and no
+  level may pass 35% SLVT.
+- Hold. Flat hold at FF is +10.9 ps in both modes today, on QN-to-SI scan links with no cell between. An SLVT flop
+  launching such a link, or an SLVT lane input cell, can lose that margin (design review R28), so the flow repairs
+  hold at FF with the scan enable free, which times the shift paths too, and flat hold is checked in both modes at
+  sign-off. Hold cells count against the lane's placed density.
+- Clock tree. The top's tree is balanced against the lanes' views as now. The 35 ps offset helps paths out of the
+  lanes and costs paths into them, which have the margin above.
+- Floorplan. No unit's paths are bound by wire, so the floorplan
+  and pin scripts of release 1.1 stay, which also keeps the outline, pins and pin order.
+
+At 1 GHz the dynamic power rises by the clock ratio, 1.18 times, and the macros draw 1.42 mW each at full read rate.
+From run 021's 105.84 mW the top's static drop of 1.30% would reach about 1.5%, inside its 2.0%, and the lane's 0.23%
+about 0.27%, inside its 1.0%.
+
 Power grid and IR drop
 ----------------------
 

@@ -204,6 +204,17 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (router and deck)
      - 27,296 and 40,988 cells
 
+   * - 022
+     - both
+     - release 1.1's routed layout (run 021) timed at 1 GHz
+     - timing only, no layout change
+     - lane -112.3, top -118.2 (sign-off, SS); flat -127.3
+     - flat -100,841
+     - flat +10.9 (FF)
+     - as run 021
+     - as run 021
+     - as run 021
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -234,3 +245,5 @@ Records:
   ``credits`` run in both simulators, with its line coverage.
 * ``021-release-1.1.rst``: the masked reduction into v0 as an ECO, its size, the top's three layouts from synthesis
   and ``make signoff`` of release 1.1 on a clean clone, recorded, with its release runs and hand-off.
+* ``022-release-1.1-at-1ghz.rst``: release 1.1's layout timed at 1 GHz, the failing endpoints by class, before any
+  change for the grade.
