@@ -389,12 +389,16 @@ SIGNOFF_STEPS := release-1.0 finish-lane check-scan-final signoff-lane-whole fin
 	signoff-top-whole \
 	check-size eco-four-state check-floorplan
 
+# Both grades are judged on the one build of each level; the second runs even if the first fails
 signoff-lane-whole: finish-lane
-	signoff run signoff/vls_lane.toml $(SIGNOFF_LANE_ARGS)
+	status=0; for config in vls_lane vls_lane_1ghz; do \
+		signoff run signoff/$$config.toml $(SIGNOFF_LANE_ARGS) || status=1; \
+	done; exit $$status
 
 signoff-top-whole: finish-top
-	$(MAKE) --no-print-directory SIGNOFF_LANE_REPORT=build/signoff/vls_lane/report.json \
-		SIGNOFF_TOP_OUT=build/signoff/vls_top signoff-top
+	status=0; for config in vls_top vls_top_1ghz; do \
+		$(MAKE) --no-print-directory SIGNOFF_TOP_CONFIG=$$config SIGNOFF_TOP_OUT=build/signoff/$$config signoff-top || status=1; \
+	done; exit $$status
 
 check-size: build/backend-lane/final.v build/backend-top/final.v
 	python3 scripts/check_size.py --lane build/backend-lane/final.v --top build/backend-top/final.v

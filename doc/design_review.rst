@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began (R1 to R13), and read again later against
 the design as built (R14 to R17), on the keep sequence for legal overlaps (R18 to R24) and on the masked reduction
-into v0 of release 1.1 (R25 and R26), by working concrete cases through it:
+into v0 of release 1.1 (R25 and R26), and on the 1 GHz speed grade of release 2.0 (R27 to R29 from the plan's own
+review, and a fresh reading from R30), by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
 in the plan and the test or run that covers it.
@@ -215,3 +216,32 @@ in the plan and the test or run that covers it.
        value across EEWs and that a masked reduction into v0 takes v0 at its mask reading. The standard gives no
        reset value, so the design does not change.
      - reduce kernel ``v0_unknown_layout`` (cycle count and status; its never-written data is not compared)
+   * - R27
+     - ``result_ready`` at 1 GHz: the 545 ps budget takes only 81 ps more of the window than at 850 MHz (536 to
+       455 ps), not 176 ps. The pin needs 56.1 ps of setup at SS into the result count, the top's flops are clocked
+       371 to 391 ps late, and its hold buffer sat on the count's worst setup path, so the slack could reach -7 to
+       -28 ps. Its view was also 8.7 ps optimistic.
+     - serious (plan)
+     - The handshake inputs into counters (``result_ready``, ``instr_valid``, ``load_valid``, ``store_ready``) are
+       a class of their own: the late input only selects between counts computed ahead, with no adder after the pin,
+       and hold is met without buffers on the count's setup path. The optimistic view belongs to the same class.
+     - the 1 GHz sign-off's port budgets, flat hold at FF and ``make check-abstract-top``
+   * - R28
+     - SLVT first would break hold: run 021's worst flat hold is +10.9 ps on QN-to-SI links with no cell between.
+       ASAP7's SDFHx1 at FF goes from 34.3 ps clock to QN on LVT to 29.6 ps on SLVT, and its SI hold from -3.8 to
+       -1.0 ps, so two SLVT flops leave -7.1 ps. The lane input ``uop_data[56]`` (+9.5 ps through one cell) reaches
+       -1.7 ps on SLVT.
+     - serious (plan)
+     - Failing cones go from RVT to LVT first (unrestricted), and SLVT only where LVT is not enough. A flop that
+       launches a scan link, or a lane input cell, goes SLVT only with its hold repaired at FF in both modes, and the
+       hold cells count against the lane's placed density.
+     - flat hold at FF in both modes and the shift simulation of the final netlists
+   * - R29
+     - After three well-founded attempts that end short of 1 GHz, the grade may stay pending and the release go on,
+       yet the release also asked for SIGNOFF PASS of the 1 GHz configurations, so neither the release nor the
+       850 MHz grade on the same layout could land.
+     - serious (plan)
+     - Release 2.0 requires SIGNOFF PASS for ``vls_lane`` and ``vls_top``. The 1 GHz configurations pass, or after
+       three attempts stand in ``signoff/pending`` with their best figure and limiting paths, and the README and
+       the release notes say that the 1 GHz grade is not signed off.
+     - the release runs of all four configurations

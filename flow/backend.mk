@@ -80,9 +80,15 @@ finish-lane: $(BACKEND_LANE_DIR)/final.gds $(FINISH_VIEWS)/vls_lane.lef \
 	$(foreach corner,$(CORNERS),$(FINISH_VIEWS)/vls_lane_$(corner).lib)
 
 # SIGN-OFF
-# A copy of the configuration whose files point into this folder
-$(BACKEND_LANE_DIR)/vls_lane.toml: $(call hashed,signoff/vls_lane.toml)
-	sed 's|"$(LANE_DIR)/|"$(BACKEND_LANE_DIR)/|' signoff/vls_lane.toml > $@
+# Copies of the configurations whose files point into this folder
+SIGNOFF_LANE_CONFIG ?= vls_lane
 
-signoff-lane: $(BACKEND_LANE_DIR)/vls_lane.toml $(BACKEND_LANE_DIR)/final.gds $(BACKEND_LANE_DIR)/final.v
+$(BACKEND_LANE_DIR)/vls_lane.common.toml: $(call hashed,signoff/vls_lane.common.toml)
+	sed 's|"$(LANE_DIR)/|"$(BACKEND_LANE_DIR)/|' signoff/vls_lane.common.toml > $@
+
+$(BACKEND_LANE_DIR)/vls_lane.toml $(BACKEND_LANE_DIR)/vls_lane_1ghz.toml: $(BACKEND_LANE_DIR)/%.toml: $(call hashed,signoff/%.toml) \
+		$(BACKEND_LANE_DIR)/vls_lane.common.toml
+	sed 's|"signoff/vls_lane.common.toml"|"$(BACKEND_LANE_DIR)/vls_lane.common.toml"|' signoff/$*.toml > $@
+
+signoff-lane: $(BACKEND_LANE_DIR)/$(SIGNOFF_LANE_CONFIG).toml $(BACKEND_LANE_DIR)/final.gds $(BACKEND_LANE_DIR)/final.v
 	signoff run $< $(if $(SIGNOFF_LANE_OUT),--out $(SIGNOFF_LANE_OUT)) $(SIGNOFF_LANE_ARGS)

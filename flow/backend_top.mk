@@ -105,16 +105,22 @@ finish-top: $(BACKEND_TOP_DIR)/final.gds $(foreach corner,$(CORNERS),$(BACKEND_T
 # The top's routed netlist with the lane's under each lane instance, one mode and corner a session
 FLAT_TIMING_INPUTS := $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v scripts/flat_timing.tcl \
 	$(foreach corner,SS FF,$(BACKEND_TOP_DIR)/final_$(corner).spef $(ROUTED_LANE_DIR)/final_$(corner).spef)
-# $(call flat_timing,MODE,CORNER,LOG[,PERIOD_SCALE])
+# $(call flat_timing,MODE,CORNER,LOG[,PERIOD_SCALE[,GRADE]])
 flat_timing = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_DIR=$(ROUTED_LANE_DIR) MODE=$(1) CORNER=$(2) \
-	$(if $(4),PERIOD_SCALE=$(4)) sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(3) 2>&1
+	$(if $(4),PERIOD_SCALE=$(4)) $(if $(5),GRADE=$(5)) sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(3) 2>&1
 
 $(BACKEND_TOP_DIR)/flat_%.log: $(FLAT_TIMING_INPUTS)
 	mode_corner=$*; $(call flat_timing,$${mode_corner%_*},$${mode_corner#*_},$@.part) || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep '^FLAT' $@
 
-flat-timing-top: $(foreach run,func_SS func_FF shift_SS shift_FF,$(BACKEND_TOP_DIR)/flat_$(run).log)
+# The 1 GHz grade has its own functional SDC; shift mode is the same at both grades
+$(BACKEND_TOP_DIR)/flat_1ghz_%.log: $(FLAT_TIMING_INPUTS) constraints/vls_top_1ghz.func.sdc
+	mode_corner=$*; $(call flat_timing,$${mode_corner%_*},$${mode_corner#*_},$@.part,,1ghz) || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep '^FLAT' $@
+
+flat-timing-top: $(foreach run,func_SS func_FF shift_SS shift_FF 1ghz_func_SS 1ghz_func_FF,$(BACKEND_TOP_DIR)/flat_$(run).log)
 
 # CLOCK INSERTION
 # Early and late arrival at every clock pin of both levels, one mode and corner a session
@@ -186,16 +192,22 @@ test-worst-paths: $(WORST_PATHS_DIR)/lane_setup_SS.txt $(WORST_PATHS_DIR)/lane_h
 	done
 
 # SIGN-OFF
-# A copy of the configuration whose files and lane point into the build folders. Until the configuration
+# Copies of the configurations whose files and lane point into the build folders. Until the configuration
 # states the bumps, the copy takes those that the finished top wrote.
-$(BACKEND_TOP_DIR)/vls_top.toml: $(call hashed,signoff/vls_top.toml $(BACKEND_TOP_DIR)/power_sources.toml) FORCE
+SIGNOFF_TOP_CONFIG ?= vls_top
+
+$(BACKEND_TOP_DIR)/vls_top.common.toml: $(call hashed,signoff/vls_top.common.toml $(BACKEND_TOP_DIR)/power_sources.toml) FORCE
 	sed -e 's|"$(TOP_DIR)/|"$(BACKEND_TOP_DIR)/|' -e 's|^lane_views = .*|lane_views = "$(ROUTED_LANE_VIEWS)"|' \
 		-e '/^name = "vls_lane"$$/,/^lib = /s|^gds = .*|gds = "$(ROUTED_LANE_DIR)/final.gds"|' \
-		signoff/vls_top.toml > $@.part
+		signoff/vls_top.common.toml > $@.part
 	grep -q '^sources\.' $@.part || { printf '\n[power]\n'; cat $(BACKEND_TOP_DIR)/power_sources.toml; } >> $@.part
 	mv $@.part $@
 
-signoff-top: $(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v $(ECO_DESIGN)
+$(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/vls_top_1ghz.toml: $(BACKEND_TOP_DIR)/%.toml: $(call hashed,signoff/%.toml) \
+		$(BACKEND_TOP_DIR)/vls_top.common.toml FORCE
+	sed 's|"signoff/vls_top.common.toml"|"$(BACKEND_TOP_DIR)/vls_top.common.toml"|' signoff/$*.toml > $@
+
+signoff-top: $(BACKEND_TOP_DIR)/$(SIGNOFF_TOP_CONFIG).toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v $(ECO_DESIGN)
 	signoff run $< --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_TOP_ARGS)
 
 # PICTURES
