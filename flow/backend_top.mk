@@ -198,14 +198,14 @@ SIGNOFF_TOP_CONFIG ?= vls_top
 
 $(BACKEND_TOP_DIR)/vls_top.common.toml: $(call hashed,signoff/vls_top.common.toml $(BACKEND_TOP_DIR)/power_sources.toml) FORCE
 	sed -e 's|"$(TOP_DIR)/|"$(BACKEND_TOP_DIR)/|' -e 's|^lane_views = .*|lane_views = "$(ROUTED_LANE_VIEWS)"|' \
-		-e '/^name = "vls_lane"$$/,/^lib = /s|^gds = .*|gds = "$(ROUTED_LANE_DIR)/final.gds"|' \
 		signoff/vls_top.common.toml > $@.part
 	grep -q '^sources\.' $@.part || { printf '\n[power]\n'; cat $(BACKEND_TOP_DIR)/power_sources.toml; } >> $@.part
 	mv $@.part $@
 
 $(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/vls_top_1ghz.toml: $(BACKEND_TOP_DIR)/%.toml: $(call hashed,signoff/%.toml) \
 		$(BACKEND_TOP_DIR)/vls_top.common.toml FORCE
-	sed 's|"signoff/vls_top.common.toml"|"$(BACKEND_TOP_DIR)/vls_top.common.toml"|' signoff/$*.toml > $@
+	sed -e 's|"signoff/vls_top.common.toml"|"$(BACKEND_TOP_DIR)/vls_top.common.toml"|' \
+		-e '/^name = "vls_lane"$$/,/^lib = /s|^gds = .*|gds = "$(ROUTED_LANE_DIR)/final.gds"|' signoff/$*.toml > $@
 
 signoff-top: $(BACKEND_TOP_DIR)/$(SIGNOFF_TOP_CONFIG).toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v $(ECO_DESIGN)
 	signoff run $< --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_TOP_ARGS)

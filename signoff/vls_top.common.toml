@@ -28,12 +28,6 @@ lef = "build/platform/asap7/lef/fakeram7_256x32.lef"
 lib = { typical = "build/platform/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["sim/fakeram7_256x32.sv"]
 
-[[macro]]
-name = "vls_lane"
-lef = "$lane_views/vls_lane.lef"
-gds = "build/backend-lane/final.gds"
-lib = { slow = "$lane_views/vls_lane_SS.lib", typical = "$lane_views/vls_lane_TT.lib", fast = "$lane_views/vls_lane_FF.lib" }
-
 [platform]
 lef = [
     "build/platform/asap7/lef/asap7_tech_1x_201209.lef",

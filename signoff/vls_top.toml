@@ -9,3 +9,11 @@ sdc = ["constraints/vls_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/vls_top.shift.sdc"]
 
+# LANE
+# Each grade takes the lane's sign-off run of the same grade, for its power and its verdict
+[[macro]]
+name = "vls_lane"
+lef = "$lane_views/vls_lane.lef"
+gds = "build/backend-lane/final.gds"
+lib = { slow = "$lane_views/vls_lane_SS.lib", typical = "$lane_views/vls_lane_TT.lib", fast = "$lane_views/vls_lane_FF.lib" }
+report = "build/signoff/vls_lane/report.json"
