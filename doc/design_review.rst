@@ -245,3 +245,80 @@ in the plan and the test or run that covers it.
        three attempts stand in ``signoff/pending`` with their best figure and limiting paths, and the README and
        the release notes say that the 1 GHz grade is not signed off.
      - the release runs of all four configurations
+   * - R30
+     - Into a lane at 1 GHz the top's side has 1000 - 296 - 35 = 669 ps, and run 022's worst flat path into a lane
+       had +2 ps, not the margin the plan claimed. A hold cell added at a lane input passes both levels' sign-off yet
+       takes the flat path below zero, since the sign-off does not judge whether the levels' budgets match.
+     - serious (plan)
+     - The plan gives the measured margin. Every boundary path is judged whole by flat timing at both grades, which
+       reports the worst paths into and out of the lanes apart.
+     - flat timing at 850 MHz and 1 GHz in ``make signoff`` (``flat_func_SS.log``, ``flat_1ghz_func_SS.log``)
+   * - R31
+     - The lane's ``[[macro]]`` entry sat in the shared top configuration, so ``vls_top_1ghz`` would have counted the
+       lanes at their 850 MHz power (85 mW against about 100 mW) and passed on the 850 MHz lane verdict.
+     - moderate (configuration)
+     - Each top configuration has its own lane entry, whose ``report`` names the lane run of the same grade.
+     - ``vls_top_1ghz`` power against ``vls_top`` and its levels check in run 023
+   * - R32
+     - Counts computed ahead or a one-hot pointer kept as new registers could fall out of step on a configuration
+       write, a reset or an increment in the same cycle, and move a cycle count.
+     - moderate (plan)
+     - No register is added for the grade: values computed ahead are logic on existing registers, the register policy
+       keeps every register, and synthesis does no retiming.
+     - every kernel's cycle count in the model check and both simulators, the reset run, equivalence of the final
+       netlists to the RTL
+   * - R33
+     - The lane queue's search into the memories' address (-91 ps) has no named fix, and registering the search a
+       cycle early would add a cycle to a read and to the credit loop.
+     - moderate (plan)
+     - That class is met by synthesis at 1 GHz and the threshold voltage alone, without a change of stage; no lane
+       RTL changes.
+     - lane timing at 1 GHz in run 023, lane cycle counts unchanged
+   * - R34
+     - The claim that LVT alone gains enough was not measured: a path already partly LVT gains less, and paths into
+       the memories end at a typical-only view with 10% derate.
+     - moderate (plan)
+     - The plan states the gain measured in run 023 at each level and marks memory paths as estimates.
+     - run 023 (synthesis, placement, global route and sign-off at 1 GHz)
+   * - R35
+     - The sign-off holds port registers within 5% of the period or 30 ps of the mean clock arrival, 50 ps at 1 GHz
+       against 58.8 ps at 850 MHz, and the plan meets hold at handshake flops partly by their clock arrival.
+     - moderate (plan)
+     - The plan states the 50 ps window, and no clock arrival is moved at port registers.
+     - the clock and port skew items of ``vls_top_1ghz`` and ``vls_lane_1ghz``
+   * - R36
+     - Delay added on a handshake input's own wire for hold lies on that input's setup path: 420 ps are left after
+       uncertainty for ``result_ready`` and ``instr_valid`` at 1 GHz, 514 ps for ``load_valid`` and ``store_ready``.
+     - minor (plan)
+     - The pin-to-select path is budgeted at SS with any hold delay included, and the late input only selects.
+     - setup and hold of the four pins in ``vls_top_1ghz`` and ``make check-abstract-top``
+   * - R37
+     - The interface, integration notes and plan still describe one grade in places: the plan's opening and lane
+       budgets, the integration notes' budgets and clocks.
+     - moderate (text)
+     - Those sections give both grades, and the lane's 1 GHz budgets (704 ps, ``scan_en`` 500 ps).
+     - none beyond the text
+   * - R38
+     - Release 2.0 changes the RTL after freeze without an entry or a stated build route.
+     - moderate (plan)
+     - The plan's freeze list gains the entry with run 022 as its reason; both levels are built again from synthesis
+       on release 1.1's floorplan and pin scripts, and ``[frozen]`` holds release 1.1's pins, pin order and outline.
+     - the frozen check of both levels at sign-off
+   * - R39
+     - The plan's figures did not all match run 022 (lane -119 against the sign-off's -112.3 ps, 221 against 200
+       listed), and about 230 of 1,819 flat failing endpoints were in no class.
+     - minor (text)
+     - The plan quotes run 022's sign-off and flat figures, and names the remainder as not classified.
+     - run 022's excerpts
+   * - R40
+     - The 1 GHz grade is tighter or equal, not tighter on every path: the lane's side of a boundary path, every hold
+       check, shift mode and the skew floor are the same at both grades.
+     - minor (text)
+     - The text says tighter or equal.
+     - both grades' sign-off
+   * - R41
+     - The power estimate scales dynamic power by the clock alone and leaves out the leakage of cells moved to LVT or
+       SLVT and of added hold and repair cells.
+     - minor (plan)
+     - The plan names leakage; the figure comes from the 1 GHz sign-off's power on the workload.
+     - power and drop of ``vls_top_1ghz`` and ``vls_lane_1ghz`` in run 023

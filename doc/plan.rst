@@ -5,7 +5,7 @@ Alderney-VLS is the sequencer and register file of a four-lane RISC-V vector uni
 instructions from its core, expands each into micro-ops for four identical lanes and moves vector data to and from the
 load-store unit. Each lane holds a quarter of every vector register and executes on its own, so a lane can run ahead
 of the others until a cross-lane instruction needs them together. The block is closed on ASAP7 at 850 MHz (1176 ps) at
-the SS corner, with the register slices and the permute buffer built from ``fakeram7_256x32``.
+the SS corner, and from release 2.0 the same layout is also judged at 1 GHz (1000 ps), with the register slices and the permute buffer built from ``fakeram7_256x32``.
 
 The ports, packets, micro-ops and configuration registers are in ``doc/interface.rst``. This plan fixes the cycle
 rules behind them, which the reference model in ``model/`` follows exactly, and then the memories, clocking,
@@ -782,12 +782,13 @@ Lane port budgets
 
 Every lane input is registered next to its pin and every lane output leaves straight from a register. The top
 registers its own side of each signal too, so a boundary path is the top's flop, the top's logic, the wire to the lane
-and then only a buffer inside the lane. We give the lane a quarter of the period, 296 ps, of which the setup
+and then only a buffer inside the lane. We give the lane a quarter of the 850 MHz period, 296 ps, of which the setup
 uncertainty takes 35 ps: the port buffer, a short wire and the flop's setup on an input, and clock-to-output, the
 inverter behind ASAP7's QN-only scan flop and the port buffer on an output. The top's side is the rest, so the lane's
 SDC has input and output delays of 880 ps (0 ps minimum), counted from the mean clock arrival at the lane's registers.
 ``scan_en`` is not registered, since it reaches every flop and clock gate through a buffer tree, and keeps half of
-the period (input delay 590 ps). In shift mode every lane port gets 5 ns on each side. On the first placement the
+the period (input delay 590 ps). The lane keeps the same 296 ps at 1 GHz, where its SDC has input and output delays of 704 ps and ``scan_en`` 500 ps.
+In shift mode every lane port gets 5 ns on each side. On the first placement the
 lane used 115 ps on its worst input and 149 ps on its worst output.
 
 Speed grades
@@ -796,23 +797,27 @@ Speed grades
 From release 2.0 one layout of each level serves two grades: 850 MHz (1176 ps) and 1 GHz (1000 ps) at SS, with the
 port budgets of ``doc/interface.rst``. Every cycle count of the reference model stays as it is, so the faster grade
 has to come from shorter logic, a faster threshold voltage and the clock tree, never from another pipeline stage.
-The layout is built to the 1 GHz constraints, which are the tighter ones on every path, and signed off against both.
+The layout is built to the 1 GHz constraints, which are tighter than or equal to the 850 MHz ones on every path, and
+is signed off against both. No register is added for the grade: values computed ahead are logic on existing
+registers, synthesis keeps every register and does no retiming, and reset and configuration writes act on the
+same registers in the same cycles as before.
 
 Release 1.1 at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~
 
 We timed the routed layout of run 021 at 1000 ps with the 1 GHz constraints (run 022). The block misses by 127 ps:
 
-============================== ========= ========= ========= ====================================
-Timing at 1 GHz, run 021        Setup SS  Failing   Hold FF   Note
-============================== ========= ========= ========= ====================================
-lane alone                      -119 ps   221       as 850    sign-off reads -112 ps
-top with the lanes' views       -127 ps   960       as 850    ``min_period`` of the lane view fails
-flat across both levels         -127 ps   1,819     +10.9 ps  TNS -100.8 ns
-============================== ========= ========= ========= ====================================
+============================== ========== ============= ========= ===========================================
+Timing at 1 GHz, run 021        Setup SS   Failing       Hold FF   Note
+============================== ========== ============= ========= ===========================================
+lane, sign-off                  -112.3 ps  200 listed    as 850    own worst-path table: -119.2 ps, 221 ends
+top on the lanes' views         -118.2 ps  876           as 850    ``min_period`` of the lane view fails
+flat across both levels         -127.3 ps  1,819         +10.9 ps  TNS -100.8 ns, func mode
+============================== ========== ============= ========= ===========================================
 
 The failing endpoints fall into a few classes. Depth is the median count of cells on a class's paths. Cells take
 98 to 99% of the data path's delay in every class inside a level, and about 93% on the paths across the boundary.
+The classes cover the worst 1,500 flat endpoints; the remaining 319, within 60 ps of passing, were not classified.
 
 .. list-table::
    :header-rows: 1
@@ -865,8 +870,8 @@ The failing endpoints fall into a few classes. Depth is the median count of cell
      - an adder or a clock gate behind the pin, and hold buffers on the path
 
 ``result_ready`` was not among the top's 960 failing endpoints (at least +2 ps), but it sits in the same class as the
-other handshake inputs and its view was 8.7 ps optimistic. The worst path into a lane had +2 ps (``u_permute``'s
-``sent_data`` to ``perm_in_q``), and the worst out of a lane -80 ps (a lane's ``credit_return`` into a 32-bit event
+other handshake inputs and its view was 8.7 ps optimistic. The worst path into a lane had only +2 ps (``u_permute``'s
+``sent_data`` to ``perm_in_q``), with the top's side at about 669 ps, and the worst out of a lane -80 ps (a lane's ``credit_return`` into a 32-bit event
 counter of the dispatcher).
 
 At SS the top's flops are clocked 398.5 ps after the clock pin on the mean, the lanes' flops 358.7 to 366.5 ps, so the
@@ -882,25 +887,32 @@ Fixes
   same stage: the queue head is read through a one-hot pointer kept beside the binary one, and a counter's next value
   is computed ahead of its late enable.
 - Handshake inputs into counters (``result_ready``, ``instr_valid``, ``load_valid``, ``store_ready``). The late input
-  only selects between counts computed ahead from registers, with no adder after the pin. Hold at FF is met by the
-  clock tree's arrival at those flops and by delay on the input's own wire before the select, never by a buffer on
-  the count's setup path.
+  only selects between counts computed ahead from registers, with no adder after the pin. Any hold delay on the
+  input's own wire lies on its setup path too, so the pin-to-select path is budgeted at SS with it included: after
+  uncertainty 420 ps remain for ``result_ready`` and ``instr_valid`` and 514 ps for ``load_valid`` and
+  ``store_ready``. No buffer goes on the count's own setup path.
 - Partition budgets. The lane keeps 296 ps of each boundary path at both grades, so the 1 GHz SDC of the lane has 704 ps
   of input and output delay and the 850 MHz grade is not made tighter. With the top's flops about 35 ps late, a path
   from a top register into a lane has about 669 ps on the top's side and a path out of a lane about 739 ps.
-- Threshold voltage. Failing cones go from RVT to LVT first, which gains about 19% a gate at SS against the 15% needed.
-  Synthesis counts an SLVT cell as 15% larger than its RVT twin, so SLVT comes only where LVT is not enough, and no
-  level may pass 35% SLVT.
+- Threshold voltage. Failing cones go from RVT to LVT first, which gains about 19% a gate at SS against the 15% needed
+  on an all-RVT path; a path that is already partly LVT gains less, and paths that end at a memory are estimates,
+  since its view is typical only. Synthesis counts an SLVT cell as 15% larger than its RVT twin, so SLVT comes only
+  where LVT is not enough, and no level may pass 35% SLVT. The lane queue's search into the memories' address is
+  left to synthesis and the threshold voltage, since registering it a cycle early would add a cycle to every read.
 - Hold. Flat hold at FF is +10.9 ps in both modes today, on QN-to-SI scan links with no cell between. An SLVT flop
   launching such a link, or an SLVT lane input cell, can lose that margin (design review R28), so the flow repairs
   hold at FF with the scan enable free, which times the shift paths too, and flat hold is checked in both modes at
   sign-off. Hold cells count against the lane's placed density.
 - Clock tree. The top's tree is balanced against the lanes' views as now. The 35 ps offset helps paths out of the
-  lanes and costs paths into them, which have the margin above.
+  lanes and costs paths into them, which have only the +2 ps above. The sign-off does not judge whether the two
+  levels' budgets match, so every boundary path is judged whole by flat timing at both grades. No clock arrival is
+  moved at a port register, since the sign-off holds those within 50 ps of the mean at 1 GHz (58.8 ps at 850 MHz).
 - Floorplan. No unit's paths are bound by wire, so the floorplan
   and pin scripts of release 1.1 stay, which also keeps the outline, pins and pin order.
 
-At 1 GHz the dynamic power rises by the clock ratio, 1.18 times, and the macros draw 1.42 mW each at full read rate.
+At 1 GHz the dynamic power rises by the clock ratio, 1.18 times, the macros draw 1.42 mW each at full read rate, and
+cells moved to LVT or SLVT and added hold cells leak more; the sign-off's power on the workload at each clock gives
+the figure.
 From run 021's 105.84 mW the top's static drop of 1.30% would reach about 1.5%, inside its 2.0%, and the lane's 0.23%
 about 0.27%, inside its 1.0%.
 
