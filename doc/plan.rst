@@ -817,7 +817,7 @@ flat across both levels         -127.3 ps  1,819         +10.9 ps  TNS -100.8 ns
 
 The failing endpoints fall into a few classes. Depth is the median count of cells on a class's paths. Cells take
 98 to 99% of the data path's delay in every class inside a level, and about 93% on the paths across the boundary.
-The classes cover the worst 1,500 flat endpoints; the remaining 319, within 60 ps of passing, were not classified.
+The classes cover the worst 1,500 flat endpoints; the remaining 319, each within 26 ps of passing, were not classified.
 
 .. list-table::
    :header-rows: 1
