@@ -18,14 +18,8 @@ include tools/tools.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# The lane is release 1.0's. The top is built from the copy of the sources with the patches of eco/ applied,
-# where there are any; in the copy itself there are none.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/vls_top.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 LANE_RTL ?= $(call design_files,vls_lane)
-TOP_RTL ?= $(if $(ECO_PATCHES),$(addprefix $(ECO_SRC)/,$(call design_files,vls_top)),$(call design_files,vls_top))
+TOP_RTL ?= $(call design_files,vls_top)
 
 .PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
@@ -168,7 +162,7 @@ early: early-lane early-top
 early-lane: $(LANE_DIR)/7_place.def
 	$(call early_signoff,signoff/vls_lane.toml,$(LANE_DIR)/7_place.def,$(LANE_DIR)/early.log)
 
-early-top: $(TOP_DIR)/7_place.def lane-abstract $(ECO_DESIGN)
+early-top: $(TOP_DIR)/7_place.def lane-abstract
 	$(call early_signoff,signoff/vls_top.toml -D lane_views=$(ABSTRACT_DIR),$(TOP_DIR)/7_place.def,$(TOP_DIR)/early.log)
 
 # EQUIVALENCE
@@ -256,10 +250,11 @@ model-check:
 
 # The generator must refuse each of these overlaps of two EEWs, which the standard reserves or the unit does
 # not carry over: a narrow source in the lower half or at fractional LMUL, a widening multiply-add, a narrow
-# destination in the upper half, a mask in the second register of its source, and sources at two EEWs
+# destination in the upper half, a mask in the second register of its source, and sources at two EEWs (the
+# last one v0 as both mask and vs2 of a reduction into v0)
 REFUSED_OVERLAPS := 'e8 m1|vwadd.vv v4, v4, v8' 'e8 mf2|vwadd.vv v4, v4, v8' 'e8 m1|vwmacc.vv v4, v8, v5' \
 	'e8 m1|vnsrl.wi v5, v4, 3' 'e16 m2|vmseq.vi v7, v6, 0' 'e8 m1|vwredsum.vs v7, v7, v7' \
-	'e32 m1|vadd.vv v1, v0, v2, v0.t'
+	'e32 m1|vadd.vv v1, v0, v2, v0.t' 'e8 m1|vredsum.vs v0, v0, v4, v0.t'
 
 test-model-overlaps:
 	@rm -rf build/overlap-test && mkdir -p build/overlap-test
@@ -332,7 +327,7 @@ coverage: $(VERILATOR_DIR)/coverage/vls_tb
 	verilator_coverage --annotate-points --annotate $(COVERAGE_DIR)/annotate $(COVERAGE_DIR)/all.dat
 
 # SIGN-OFF OF THE FUNCTION
-signoff-function: $(ECO_DESIGN)
+signoff-function:
 	signoff run signoff/vls_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
 
 # WHOLE SIGN-OFF
@@ -340,7 +335,7 @@ signoff-function: $(ECO_DESIGN)
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
 SIGNOFF_STEPS := release-1.0 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
-	check-size eco-four-state check-floorplan
+	check-size four-state check-floorplan
 
 signoff-lane-whole: finish-lane
 	signoff run signoff/vls_lane.toml $(SIGNOFF_LANE_ARGS)
@@ -417,11 +412,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
-ci: model-check test-model-overlaps eco-model-check test-eco-source ci-flow signoff-function eco-four-state
+ci: model-check test-model-overlaps ci-flow signoff-function four-state
 
 FORCE:
 -include flow/backend.mk
 -include flow/backend_top.mk
 -include flow/handoff.mk
--include flow/eco.mk
 -include flow/release.mk

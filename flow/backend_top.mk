@@ -195,7 +195,7 @@ $(BACKEND_TOP_DIR)/vls_top.toml: $(call hashed,signoff/vls_top.toml $(BACKEND_TO
 	grep -q '^sources\.' $@.part || { printf '\n[power]\n'; cat $(BACKEND_TOP_DIR)/power_sources.toml; } >> $@.part
 	mv $@.part $@
 
-signoff-top: $(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v $(ECO_DESIGN)
+signoff-top: $(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v
 	signoff run $< --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_TOP_ARGS)
 
 # PICTURES

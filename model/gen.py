@@ -207,7 +207,8 @@ def reserved_overlap(ins, sew, lmul):
 
 def standard_overlap(ins, lmul):
     """Every source group that shares a register with the destination does so as section 5.2
-    allows (section 14 for a widening reduction, whose vd may lie anywhere in vs2)."""
+    allows (section 14 for a widening reduction, whose vd may lie anywhere in vs2, and section 5.3
+    for a masked reduction, whose vd may be v0)."""
     size = max(1, int(lmul))
     wide = max(1, int(2 * lmul))
     vector = ins.form == 'V'
@@ -223,7 +224,7 @@ def standard_overlap(ins, lmul):
             if ins.vd // size == source // size and ins.vd != source:
                 return False
         return True
-    return ins.cls == 'wreduce'
+    return ins.cls in ('reduce', 'wreduce')
 
 
 def expand_repeats(lines):

@@ -278,7 +278,8 @@ def check(ins, vtype, vl):
     for reg, emul in groups:
         if not _aligned(reg, emul):
             return 'illegal'
-    if ins.vm == 0 and ins.vd == 0 and writes_vector(ins) and cls != 'compare':
+    # a masked instruction may write v0 with a mask or with a reduction's scalar result
+    if ins.vm == 0 and ins.vd == 0 and writes_vector(ins) and cls not in ('compare', 'reduce', 'wreduce'):
         return 'illegal'
     return 'ok'
 

@@ -29,10 +29,10 @@ class Sequence:
         self.sew = self.lmul = self.vl = None
         self.register = self.source = self.target = None    # registers to reshuffle, layouts
         self.count = 1
-        self.group = None                                   # overlap group of a widening reduction
+        self.group = None                                   # overlap group of a reduction
         self.written = ()
         self.pushed = 0                                     # keep sequence: instruction, keep write
-        self.held = None                                    # widening reduction result held back
+        self.held = None                                    # reduction result held back
         self.stage = 'drain'
         self.started = None                                 # cycle the first phase is pushed
         self.timer = 0
@@ -141,9 +141,13 @@ def overlap_group(ins, sew, lmul):
         for source in (ins.vs2, ins.vs1) if vector else (ins.vs2,):
             if inside(ins.vd, 1, source, size):
                 return ins.vd, 1, L.of_bytes(sew)
-    elif ins.cls == 'wreduce':
-        if inside(ins.vd, 1, ins.vs2, size):
+    elif ins.cls in ('reduce', 'wreduce'):
+        in_vs2 = inside(ins.vd, 1, ins.vs2, size)
+        if ins.cls == 'wreduce' and in_vs2:
             return ins.vd, 1, L.of_bytes(sew)
+        # a masked reduction into v0, its own mask
+        if ins.vm == 0 and ins.vd == 0 and not in_vs2:
+            return 0, 1, L.MASK
     return None
 
 
@@ -708,7 +712,7 @@ class Model:
         packet = self.packets[seq.packet]
         ins = seq.ins
         if seq.kind in ('reduce', 'wreduce'):
-            width = seq.sew * (2 if seq.kind == 'wreduce' else 1)
+            width = self.result_width(seq)
             value = self.tree(ins, seq, width)
             if seq.group is not None:
                 seq.held = value
@@ -731,6 +735,9 @@ class Model:
         self.sequence = None
         self.pop_instruction()
 
+    def result_width(self, seq):
+        return seq.sew * (2 if seq.kind == 'wreduce' else 1)
+
     def tree(self, ins, seq, width):
         kind = U.REDUCE_KINDS[ins.name]
         bits = 8 * width
@@ -741,15 +748,14 @@ class Model:
         level2 = isa.reduce_step(name, level1[0], level1[1], bits)
         return isa.reduce_step(name, level2, seq.values[0][0], bits)
 
-    # WIDENING REDUCTION OVER ITS OWN SOURCE
+    # REDUCTION WITH AN OVERLAP GROUP
     def held_reshuffle(self, t, s, seq):
         if any(s.fifo_len) or not all(s.seq_empty):
             return
-        vd = seq.ins.vd
         for l in range(LANES):
-            self.fifos[l].append(U.perm_out_uops(vd, 1))
-        seq.register, seq.count = vd, 1
-        seq.source, seq.target = L.of_bytes(seq.sew), L.of_bytes(2 * seq.sew)
+            self.fifos[l].append(U.perm_out_uops(seq.ins.vd, 1))
+        seq.register, seq.count, seq.source = seq.group
+        seq.target = L.of_bytes(self.result_width(seq))
         seq.first_words = 16
         seq.last_arrival = -1
         seq.finish = None
@@ -759,7 +765,7 @@ class Model:
     def held_write(self, s, seq):
         if s.fifo_len[0] >= LANE_FIFO:
             return
-        width = 2 * seq.sew
+        width = self.result_width(seq)
         self.fifos[0].append(U.write_elem_uops(seq.ins.vd, width, seq.held))
         self.layouts[seq.ins.vd] = L.of_bytes(width)
         self.sequence = None

@@ -592,7 +592,7 @@ module vls_decode
   assign misaligned = (vs2_used && ((vs2_reg & ((5'd1 << vs2_size) - 5'd1)) != 5'd0))
       || (vs1_used && ((vs1_reg & ((5'd1 << vs1_size) - 5'd1)) != 5'd0))
       || (vd_used && ((vd_reg & ((5'd1 << vd_size) - 5'd1)) != 5'd0));
-  assign writes_v0 = !vm && vd_written && !mask_dest && (vd == 5'd0);
+  assign writes_v0 = !vm && vd_written && !mask_dest && !reduction && (vd == 5'd0);
 
   assign fail = !supported || !vtype_ok || !vl_ok || reserved_width || misaligned || writes_v0
       || ((class_code == CL_READ_ELEM) && !vm);
@@ -782,6 +782,12 @@ module vls_decode
   assign vd_in_vs2 = group_within(vd, vs2, vs2_size);
   assign vd_in_vs1 = vector_form && group_within(vd, vs1, vs1_size);
 
+  // A masked reduction into v0 keeps v0, read as its mask. With v0 also in vs2, which the standard
+  // reserves, decode holds v0 at SEW and a single-width reduction needs no copy.
+  logic reduce_into_v0;
+
+  assign reduce_into_v0 = !vm && (vd == 5'd0) && !vd_in_vs2;
+
   always_comb begin
     keep = 1'b0;
     keep_reg = vd;
@@ -798,7 +804,14 @@ module vls_decode
         keep_from = double_layout;
       end
       CL_COMPARE: keep = vd_in_vs2 || vd_in_vs1;
-      CL_WIDE_REDUCE: keep = vd_in_vs2;
+      CL_REDUCE: begin
+        keep = reduce_into_v0;
+        keep_from = LAYOUT_MASK;
+      end
+      CL_WIDE_REDUCE: begin
+        keep = vd_in_vs2 || reduce_into_v0;
+        keep_from = reduce_into_v0 ? LAYOUT_MASK : single_layout;
+      end
       default: ;
     endcase
   end

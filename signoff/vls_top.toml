@@ -1,5 +1,5 @@
 include = "signoff/vls_top.limits.toml"
-design = "build/eco/vls_top.json"
+design = "designs/vls_top.json"
 
 # The lane views come from the routed lane; the early check of the placed top takes the placed lane's views
 [vars]
