@@ -1,40 +1,47 @@
+# RELEASE BUILDS
+# Each release is built from its own commit, in a detached worktree with a build folder of its own. The comparison
+# of the last build is removed first, because a manifest records a worktree with any untracked file as dirty.
+# Variables given to this make are not passed on, so that none of them can move a folder of the release's
+# Makefile; only THREADS is.
+RELEASE_CHECKS_DIR := build/release-checks
+
+# $(call release_build,COMMIT,DIR)
+define release_build
+commit=$$(git rev-parse --verify $(1)^{commit}); \
+if [ ! -e $(2) ]; then \
+	git worktree add --detach $(2) $$commit; \
+elif [ "$$(git -C $(2) rev-parse --show-toplevel 2>/dev/null)" != "$$(cd $(2) && pwd -P)" ] \
+	|| [ "$$(git -C $(2) rev-parse HEAD)" != "$$commit" ]; then \
+	echo "$@: $(2) exists but is not a worktree at $(1)" >&2; exit 1; \
+fi
+rm -f $(2)/compare.txt
+if [ -n "$$(git -C $(2) status --porcelain)" ]; then \
+	echo "$@: the worktree $(2) has changes of its own:" >&2; \
+	git -C $(2) status --short >&2; exit 1; fi
+env MAKEFLAGS="$${MAKEFLAGS%%-- *}" $(MAKE) --no-print-directory -C $(2) \
+	-f Makefile -f $(CURDIR)/flow/release_handoff.mk THREADS=$(THREADS) release-handoff
+endef
+
+# $(call compare_release,RELEASE,RELEASES,TREE,OPTIONS)
+compare_release = python3 scripts/compare_release.py $(2) --release $(1) --tree $(3) $(4)
+
 # RELEASE 1.0
-# Both levels of release 1.0 from its own commit, in a detached worktree with a build folder of its own. The next
-# release starts from this build's routed top (build/release-1.0/build/backend-top/11_route.odb).
+# The next release starts from this build's routed top (build/release-1.0/build/backend-top/11_route.odb)
 RELEASE_1_0_COMMIT := 7054631
 RELEASE_1_0_DIR := build/release-1.0
-RELEASE_CHECKS_DIR := build/release-checks
 
 .PHONY: release-1.0 compare-release-1.0 test-compare-release-1.0
 
-# The comparison of the last build is removed first, because the 1.0 manifest records a worktree with any
-# untracked file as dirty. Variables given to this make are not passed on, so that none of them can move a
-# folder of the 1.0 Makefile; only THREADS is.
 release-1.0:
-	commit=$$(git rev-parse --verify $(RELEASE_1_0_COMMIT)^{commit}); \
-	if [ ! -e $(RELEASE_1_0_DIR) ]; then \
-		git worktree add --detach $(RELEASE_1_0_DIR) $$commit; \
-	elif [ "$$(git -C $(RELEASE_1_0_DIR) rev-parse --show-toplevel 2>/dev/null)" != "$$(cd $(RELEASE_1_0_DIR) && pwd -P)" ] \
-		|| [ "$$(git -C $(RELEASE_1_0_DIR) rev-parse HEAD)" != "$$commit" ]; then \
-		echo "release-1.0: $(RELEASE_1_0_DIR) exists but is not a worktree at $(RELEASE_1_0_COMMIT)" >&2; exit 1; \
-	fi
-	rm -f $(RELEASE_1_0_DIR)/compare.txt
-	if [ -n "$$(git -C $(RELEASE_1_0_DIR) status --porcelain)" ]; then \
-		echo "release-1.0: the worktree $(RELEASE_1_0_DIR) has changes of its own:" >&2; \
-		git -C $(RELEASE_1_0_DIR) status --short >&2; exit 1; fi
-	env MAKEFLAGS="$${MAKEFLAGS%%-- *}" $(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) \
-		-f Makefile -f $(CURDIR)/flow/release_handoff.mk THREADS=$(THREADS) release-handoff
+	$(call release_build,$(RELEASE_1_0_COMMIT),$(RELEASE_1_0_DIR))
 
 # COMPARISON WITH THE 1.0 MANIFEST
 # Without a copy of the 1.0 hand-off folder, a file that differs only in its write dates cannot be told from one
 # that differs in content
 RELEASE_1_0_REFERENCE ?=
 
-# $(call compare_release,RELEASES,TREE,OPTIONS)
-compare_release = python3 scripts/compare_release.py $(1) --release 1.0 --tree $(2) $(3)
-
 compare-release-1.0: release-1.0
-	$(call compare_release,doc/releases.rst,$(RELEASE_1_0_DIR),$(if $(RELEASE_1_0_REFERENCE),--reference $(RELEASE_1_0_REFERENCE))) \
+	$(call compare_release,1.0,doc/releases.rst,$(RELEASE_1_0_DIR),$(if $(RELEASE_1_0_REFERENCE),--reference $(RELEASE_1_0_REFERENCE))) \
 		| tee $(RELEASE_1_0_DIR)/compare.txt
 
 # The comparison must pass three 1.0 constraint files as checked out, and fail with one of them changed in one byte,
@@ -43,14 +50,14 @@ compare-release-1.0: release-1.0
 RELEASE_SMALL_FILES := $(addprefix --only constraints/,derates.sdc vls_lane.shift.sdc vls_top.func.sdc)
 
 # $(call compare_must_fail,CASE,RELEASES,TREE,OPTIONS)
-compare_must_fail = if $(call compare_release,$(2),$(3),$(4)) > $(RELEASE_CHECKS_DIR)/$(1).txt 2>&1; then \
+compare_must_fail = if $(call compare_release,1.0,$(2),$(3),$(4)) > $(RELEASE_CHECKS_DIR)/$(1).txt 2>&1; then \
 		echo "test-compare-release-1.0: the comparison passed $(1)" >&2; exit 1; fi
 
 test-compare-release-1.0:
 	rm -rf $(RELEASE_CHECKS_DIR)
 	mkdir -p $(RELEASE_CHECKS_DIR)/good
 	git archive $(RELEASE_1_0_COMMIT) constraints | tar -x -C $(RELEASE_CHECKS_DIR)/good
-	$(call compare_release,doc/releases.rst,$(RELEASE_CHECKS_DIR)/good,$(RELEASE_SMALL_FILES)) > $(RELEASE_CHECKS_DIR)/good.txt \
+	$(call compare_release,1.0,doc/releases.rst,$(RELEASE_CHECKS_DIR)/good,$(RELEASE_SMALL_FILES)) > $(RELEASE_CHECKS_DIR)/good.txt \
 		|| { cat $(RELEASE_CHECKS_DIR)/good.txt; exit 1; }
 	test $$(grep -c '^MATCH constraints/' $(RELEASE_CHECKS_DIR)/good.txt) -eq 3
 	cp -r $(RELEASE_CHECKS_DIR)/good $(RELEASE_CHECKS_DIR)/changed_byte
@@ -72,3 +79,49 @@ test-compare-release-1.0:
 	grep '^MATCH APART FROM DATES cases/dated.gds .*: BGNLIB time stamps, BGNSTR time stamps$$' $(RELEASE_CHECKS_DIR)/dates.txt
 	grep '^MATCH APART FROM DATES cases/dated.spef .*: \*DATE line$$' $(RELEASE_CHECKS_DIR)/dates.txt
 	grep '^DIFFER cases/moved.gds .*in structure SQUARE: 1.0 XY' $(RELEASE_CHECKS_DIR)/dates.txt
+
+# RELEASE 1.1
+# The 1.1 manifest names bec87ac, where its hand-off was written. Its sources and layout flow are those of the
+# signed-off ae1e35e, since the commits between them change documents, tool notes, a comparison target and the
+# order of the early check. The 1.1 Makefile builds the top from its own patched copy of the sources.
+RELEASE_1_1_COMMIT := bec87ac
+RELEASE_1_1_DIR := build/release-1.1
+RELEASE_1_1_REFERENCE ?=
+
+.PHONY: release-1.1 compare-release-1.1 test-compare-release-1.1
+
+release-1.1:
+	$(call release_build,$(RELEASE_1_1_COMMIT),$(RELEASE_1_1_DIR))
+
+compare-release-1.1: release-1.1
+	$(call compare_release,1.1,doc/releases.rst,$(RELEASE_1_1_DIR),$(if $(RELEASE_1_1_REFERENCE),--reference $(RELEASE_1_1_REFERENCE))) \
+		| tee $(RELEASE_1_1_DIR)/compare.txt
+
+# The comparison must pass three constraint files of the 1.1 commit under the 1.1 listing, fail with one of them
+# changed in one byte and name release 1.1 in the difference, and read the 1.1 listing alone: with the 1.0
+# listing's hash of one file cut short, release 1.1 still passes and release 1.0 fails
+RELEASE_1_1_CHECKS_DIR := build/release-checks-1.1
+
+test-compare-release-1.1:
+	rm -rf $(RELEASE_1_1_CHECKS_DIR)
+	mkdir -p $(RELEASE_1_1_CHECKS_DIR)/good
+	git archive $(RELEASE_1_1_COMMIT) constraints | tar -x -C $(RELEASE_1_1_CHECKS_DIR)/good
+	$(call compare_release,1.1,doc/releases.rst,$(RELEASE_1_1_CHECKS_DIR)/good,$(RELEASE_SMALL_FILES)) \
+		> $(RELEASE_1_1_CHECKS_DIR)/good.txt || { cat $(RELEASE_1_1_CHECKS_DIR)/good.txt; exit 1; }
+	test $$(grep -c '^MATCH constraints/' $(RELEASE_1_1_CHECKS_DIR)/good.txt) -eq 3
+	cp -r $(RELEASE_1_1_CHECKS_DIR)/good $(RELEASE_1_1_CHECKS_DIR)/changed_byte
+	printf 7 | dd of=$(RELEASE_1_1_CHECKS_DIR)/changed_byte/constraints/vls_top.func.sdc bs=1 seek=100 conv=notrunc status=none
+	! cmp -s $(RELEASE_1_1_CHECKS_DIR)/good/constraints/vls_top.func.sdc $(RELEASE_1_1_CHECKS_DIR)/changed_byte/constraints/vls_top.func.sdc
+	if $(call compare_release,1.1,doc/releases.rst,$(RELEASE_1_1_CHECKS_DIR)/changed_byte,$(RELEASE_SMALL_FILES) \
+		--reference $(RELEASE_1_1_CHECKS_DIR)/good) > $(RELEASE_1_1_CHECKS_DIR)/changed_byte.txt 2>&1; then \
+		echo "test-compare-release-1.1: the comparison passed a changed byte" >&2; exit 1; fi
+	grep "^DIFFER constraints/vls_top.func.sdc .*: line [0-9]*: 1.1 '" $(RELEASE_1_1_CHECKS_DIR)/changed_byte.txt
+	sed '/^Release 1.0$$/,$$ { / constraints\/derates.sdc constraints\/derates.sdc$$/s/\([0-9a-f]\{63\}\)[0-9a-f] /\1 / }' \
+		doc/releases.rst > $(RELEASE_1_1_CHECKS_DIR)/short_hash.rst
+	! cmp -s doc/releases.rst $(RELEASE_1_1_CHECKS_DIR)/short_hash.rst
+	$(call compare_release,1.1,$(RELEASE_1_1_CHECKS_DIR)/short_hash.rst,$(RELEASE_1_1_CHECKS_DIR)/good,$(RELEASE_SMALL_FILES)) \
+		> $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.1.txt || { cat $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.1.txt; exit 1; }
+	if $(call compare_release,1.0,$(RELEASE_1_1_CHECKS_DIR)/short_hash.rst,$(RELEASE_1_1_CHECKS_DIR)/good,$(RELEASE_SMALL_FILES)) \
+		> $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.0.txt 2>&1; then \
+		echo "test-compare-release-1.1: release 1.0 passed with a hash cut short" >&2; exit 1; fi
+	grep 'cannot read the manifest of release 1.0' $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.0.txt

@@ -93,12 +93,12 @@ def gds_records(path):
             return
 
 
-def compare_gds(old, new):
+def compare_gds(old, new, release):
     dated = set()
     structure = None
     for index, (old_record, new_record) in enumerate(zip_longest(gds_records(old), gds_records(new))):
         if old_record is None or new_record is None:
-            side = "rebuilt file" if old_record is None else "1.0 file"
+            side = "rebuilt file" if old_record is None else f"{release} file"
             return None, f"record {index + 1}: the {side} goes on after the other ends"
         (old_offset, old_kind, old_body), (_, new_kind, new_body) = old_record, new_record
         if old_kind == 0x06:
@@ -110,13 +110,13 @@ def compare_gds(old, new):
             continue
         name = GDS_RECORDS.get(old_kind, f"type 0x{old_kind:02x}")
         where = f" in structure {structure}" if structure else ""
-        return None, (f"record {index + 1} at byte {old_offset}{where}: 1.0 {name} {old_body[4:28].hex()}, "
+        return None, (f"record {index + 1} at byte {old_offset}{where}: {release} {name} {old_body[4:28].hex()}, "
                       f"rebuilt {GDS_RECORDS.get(new_kind, f'type 0x{new_kind:02x}')} {new_body[4:28].hex()}")
     return sorted(dated), None
 
 
 # TEXT
-def compare_text(old, new, suffix):
+def compare_text(old, new, suffix, release):
     fields = TEXT_DATES.get(suffix, [])
     dated = set()
     with open(old, "rb") as old_handle, open(new, "rb") as new_handle:
@@ -124,14 +124,14 @@ def compare_text(old, new, suffix):
             if old_line == new_line:
                 continue
             if old_line is None or new_line is None:
-                side = "rebuilt file" if old_line is None else "1.0 file"
+                side = "rebuilt file" if old_line is None else f"{release} file"
                 return None, f"line {number}: the {side} goes on after the other ends"
             field = next((label for pattern, label in fields
                           if pattern.match(old_line) and pattern.match(new_line)), None)
             if field:
                 dated.add(field)
                 continue
-            return None, f"line {number}: 1.0 {shorten(old_line)} | rebuilt {shorten(new_line)}"
+            return None, f"line {number}: {release} {shorten(old_line)} | rebuilt {shorten(new_line)}"
     return sorted(dated), None
 
 
@@ -185,14 +185,14 @@ def main():
 
         reference = Path(args.reference) / name if args.reference else None
         if reference is None or not reference.is_file():
-            verdict, detail = "DIFFER", "SHA-256 differs, and there is no copy of the 1.0 file to diff against"
+            verdict, detail = "DIFFER", f"SHA-256 differs, and there is no copy of the {args.release} file to diff against"
         elif reference.stat().st_size != size or sha256(reference) != digest:
-            verdict, detail = "DIFFER", f"SHA-256 differs, and {reference} is not the 1.0 file either"
+            verdict, detail = "DIFFER", f"SHA-256 differs, and {reference} is not the {args.release} file either"
         else:
             if path.suffix == ".gds":
-                dated, difference = compare_gds(reference, path)
+                dated, difference = compare_gds(reference, path, args.release)
             else:
-                dated, difference = compare_text(reference, path, path.suffix)
+                dated, difference = compare_text(reference, path, path.suffix, args.release)
             if difference:
                 verdict, detail = "DIFFER", difference
             elif dated:
