@@ -203,6 +203,17 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (global route)
      - 0 (router and deck)
      - 27,296 and 40,988 cells
+   * - 023
+     - both
+     - release 1.1 (bec87ac) rebuilt in its own worktree and build folder; the tree with release 1.1's sources
+       synthesized, each netlist equal to run 021's
+     - GDS and hand-off folder, no sign-off; 30 files equal to 1.1, the 3 GDS equal but for their dates
+     - lane +54.2, top +48.1 (route stage)
+     - 0
+     - lane +9.5, top +11.8 ps (route stage, FF)
+     - not read
+     - 0 (router)
+     - 27,296 and 40,988 cells
 
 Records:
 
@@ -234,3 +245,5 @@ Records:
   ``credits`` run in both simulators, with its line coverage.
 * ``021-release-1.1.rst``: the masked reduction into v0 as an ECO, its size, the top's three layouts from synthesis
   and ``make signoff`` of release 1.1 on a clean clone, recorded, with its release runs and hand-off.
+* ``023-release-1.1-sources.rst``: release 1.1's change in the sources, both levels synthesized from them as in
+  run 021, and release 1.1 rebuilt from its commit and compared with its manifest.
