@@ -829,10 +829,11 @@ Changes after freeze:
   ``overlap_wreduce``) failed in the model check on the RTL of run 014, which left the undisturbed bytes in the
   source layout (design review R14). 502602e takes out room checks that the first coverage run of the change showed
   can never wait, and size comparisons that each class already implies. Both levels were closed again in run 017.
-- Release 1.1, the top only, as an ECO (``eco/v0-reduction.patch``): decode takes a masked reduction into v0 and
-  keeps v0 through the held-result path of the widening reduction. Reason: the standard allows it (section 5.3),
-  and release 1.0 dropped it as a known departure. The ``v0_*`` kernels of the reduce run pass in both simulators
-  and every other kernel keeps its cycle count.
+- Release 1.1, the top only, as an ECO: decode takes a masked reduction into v0 and keeps v0 through the
+  held-result path of the widening reduction. Reason: the standard allows it (section 5.3), and release 1.0 dropped
+  it as a known departure. The ``v0_*`` kernels of the reduce run pass in both simulators and every other kernel
+  keeps its cycle count. Release 1.1 built the top from a patched copy of the sources (run 021), and ``rtl/`` has
+  held the change since run 023.
 
 At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
 and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are:

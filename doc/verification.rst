@@ -101,13 +101,12 @@ A few kernels aim at control paths that ordinary traffic seldom reaches:
   336 and 127 by kernel). 34 of them waited behind their own lane's waiting word, and 36 waiting words were held a
   second cycle by a lower lane's. A scratch copy of the RTL that drops every waiting word passes the eleven other
   runs and fails ``credits`` at store beat 5.
-- The twelve ``v0_*`` kernels (``reduce``, in the copy patched by ``eco/v0-reduction.patch``) run masked reductions
-  into v0, release 1.1's change: single-width ones at SEW 8, 16 and 32 and LMUL 1 to 8 below VLMAX, every element
-  inactive, vl = 0, v0 of unknown layout, widening ones, the next mask and data reads of the new v0, a credit limit
-  of 1, unequal limits, and lane 0 at 2 with lane 1 at 24, whose copy of v0 puts 27 words through spill registers
-  (design review R25 and R26). Release 1.0's RTL fails them at the first status read, which shows ``ILLEGAL``. The
-  copy's bench passes in both simulators (``make eco-check``), and every other kernel keeps its cycle count
-  (``runs/excerpts/021_kernel_cycles.txt``).
+- The twelve ``v0_*`` kernels (``reduce``) run masked reductions into v0, release 1.1's change: single-width ones at
+  SEW 8, 16 and 32 and LMUL 1 to 8 below VLMAX, every element inactive, vl = 0, v0 of unknown layout, widening ones,
+  the next mask and data reads of the new v0, a credit limit of 1, unequal limits, and lane 0 at 2 with lane 1 at
+  24, whose copy of v0 puts 27 words through spill registers (design review R25 and R26). Release 1.0's RTL fails
+  them at the first status read, which shows ``ILLEGAL``. With the change, every kernel that release 1.0 had keeps
+  its cycle count (``runs/excerpts/021_kernel_cycles.txt``).
 
 A run prints one line per kernel, the figure where the run has one, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason. The reason of a mismatch gives the time *t*, the port, the expected and the received

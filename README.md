@@ -11,16 +11,17 @@ corner, with 20 macros, as a top (`vls_top`) with four instances of one hardened
 Both levels are signed off. Run 021 (`make signoff` on a clean clone of commit ae1e35e) gives SIGNOFF PASS for
 `vls_lane` and SIGNOFF PASS for `vls_top`, and every project check in `make signoff` passes. Release 1.1, recorded in
 `doc/releases.rst` with the hand-off views that `make handoff` builds, takes a masked reduction into v0 as an ECO on
-release 1.0's outline and pins: the change is a patch in `eco/`, and the top's sign-off holds its ports, pins and
-outline to release 1.0's routed top, which `make release-1.0` rebuilds from its commit.
+release 1.0's outline and pins. The top's sign-off holds its ports, pins and outline to release 1.0's routed top,
+which `make release-1.0` rebuilds from its commit.
 
 ## Targets and results
 
-The RTL in `rtl/` is release 1.0's, frozen at commit d677f32 with two changes that followed from failing cases: the
-drain of failed loads and stores (66ab1eb, review case R15) and the keep sequence for legal overlaps of two EEWs
-(cc84414 and 502602e, review case R14). Release 1.1 adds `eco/v0-reduction.patch` (decode, review cases R25 and
-R26), which `make eco-source` applies to a copy of the sources. Figures come from run 021 unless the last column
-names another run; the runs are described in `runs/`.
+The RTL in `rtl/` is release 1.1's. It was frozen at commit d677f32 and has had three changes since. Two followed
+from failing cases: the drain of failed loads and stores (66ab1eb, review case R15) and the keep sequence for legal
+overlaps of two EEWs (cc84414 and 502602e, review case R14). The third is release 1.1's masked reduction into v0 in
+decode (review cases R25 and R26), whose top was built from a patched copy of the sources. The sources now hold the
+change, and both levels synthesize from them byte for byte as in run 021 (run 023). Figures come from run 021 unless
+the last column names another run; the runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,11 +48,11 @@ names another run; the runs are described in `runs/`.
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R26), the reference model, the RTL at both levels and the ECO of release 1.1, the self-checking bench (12 runs,
-passing in both simulators and from random start states, on the sources and on the patched copy), constraints for
-both modes at both levels, both levels from synthesis to GDS by `make signoff`, their whole sign-off, flat timing and
-scan shift checks, the hand-off views (`make handoff`), and release 1.0 rebuilt from its commit
-(`make release-1.0`, equal to its manifest but for GDS write dates, runs/018).
+R26), the reference model, the RTL at both levels with the change of release 1.1, the self-checking bench (12 runs,
+passing in both simulators and from random start states), constraints for both modes at both levels, both levels
+from synthesis to GDS by `make signoff`, their whole sign-off, flat timing and scan shift checks, the hand-off views
+(`make handoff`), and releases 1.0 and 1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`),
+each equal to its manifest but for GDS write dates (runs/018 and runs/023).
 
 Open, each with its reason in the document named:
 
@@ -59,8 +60,8 @@ Open, each with its reason in the document named:
   on `result_ready` (8.7 ps at SS, 4.9 ps at TT, 3.0 ps at FF) and `instr_valid` (2.8 ps at FF), through a full
   adder's carry-to-sum arc that the layout tool's writer does not follow. Three attempts are on record (runs/016,
   019 and 021); `doc/integration.rst` gives the chip the margin to add.
-- The ECO went in by synthesis and layout of the whole top rather than as a patch of the routed top, because the
-  change's size after synthesis was beyond a few hundred cells (runs/021).
+- Release 1.1's change went in by synthesis and layout of the whole top rather than as a patch of the routed top,
+  because the change's size after synthesis was beyond a few hundred cells (runs/021).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - Two cases of the permute buffer's spill register in which the RTL departs from the plan were never reached in the
   cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`).
@@ -72,10 +73,9 @@ equivalence and simulation tools listed in `tools/README.rst`, OpenROAD and KLay
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; `make setup` builds the restricted copy without the
 withdrawn `fakeram_256x64` under `build/platform`, and every step reads that copy.
 
-The test command is `make ci`: the model check and the test of the generator's overlap refusals, in the tree and in
-the patched copy of `eco/`, the test of that copy's patching, the flow of the lane through placement with its
-equivalence check, the early sign-off of both levels, the floorplan checks, the sign-off command's bench, mutant and
-coverage checks on the patched RTL, and a four-state run through reset on it. Other targets:
+The test command is `make ci`: the model check and the test of the generator's overlap refusals, the flow of the
+lane through placement with its equivalence check, the early sign-off of both levels, the floorplan checks, the
+sign-off command's bench, mutant and coverage checks, and a four-state run through reset. Other targets:
 
 | Target | Does |
 |---|---|
@@ -88,14 +88,13 @@ coverage checks on the patched RTL, and a four-state run through reset on it. Ot
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both placed levels |
 | `make finish-lane`, `make finish-top` | each level to GDS, with its views |
-| `make signoff` | release 1.0 rebuilt for the frozen check, every level from this checkout to GDS (the top from the patched copy), the sign-off command at each level and the project's own checks |
+| `make signoff` | release 1.0 rebuilt for the frozen check, every level from this checkout to GDS, the sign-off command at each level and the project's own checks |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC and scan chains of both levels, with a manifest |
-| `make eco-source`, `make eco-check` | the copy of the sources with `eco/*.patch` applied, and its model check, bench runs in both simulators and four-state run |
-| `make eco-size` | the top's synthesis from the patched copy against release 1.0's, and a trial patch of release 1.0's routed top, by simulation |
 | `make compare-views-1.0`, `make compare-lane-1.0` | the top's timing views against release 1.0's, corner by corner, and the lane's hand-off files against the 1.0 manifest |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
-| `make compare-release-1.0` | the rebuilt hand-off files against the 1.0 manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` names a copy of the 1.0 hand-off folder to diff against |
+| `make release-1.1` | both levels of release 1.1 from commit bec87ac, which its manifest names, in the worktree `build/release-1.1` with its own build folder; that commit's Makefile builds the top from its own patched copy |
+| `make compare-release-1.0`, `make compare-release-1.1` | the rebuilt hand-off files against the release's manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` or `RELEASE_1_1_REFERENCE` names a copy of that release's hand-off folder to diff against |
 | `make top-abstract`, `make check-abstract-top` | the top's LEF and Liberty views, and their check against the routed top |
 | `make check-integration-sdc` | holds the top's integration SDC to each mode's own SDC |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of flat timing |
