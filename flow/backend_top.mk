@@ -207,7 +207,7 @@ $(BACKEND_TOP_DIR)/vls_top.toml $(BACKEND_TOP_DIR)/vls_top_1ghz.toml: $(BACKEND_
 	sed -e 's|"signoff/vls_top.common.toml"|"$(BACKEND_TOP_DIR)/vls_top.common.toml"|' \
 		-e '/^name = "vls_lane"$$/,/^lib = /s|^gds = .*|gds = "$(ROUTED_LANE_DIR)/final.gds"|' signoff/$*.toml > $@
 
-signoff-top: $(BACKEND_TOP_DIR)/$(SIGNOFF_TOP_CONFIG).toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v $(ECO_DESIGN)
+signoff-top: $(BACKEND_TOP_DIR)/$(SIGNOFF_TOP_CONFIG).toml $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/final.v
 	signoff run $< --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_TOP_ARGS)
 
 # PICTURES
