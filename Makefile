@@ -380,7 +380,7 @@ signoff-function:
 # WHOLE SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := release-1.0 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
+SIGNOFF_STEPS := release-1.1 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
 	check-size four-state check-floorplan
 
@@ -463,7 +463,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
-ci: model-check test-model-overlaps ci-flow signoff-function four-state
+ci: model-check test-model-overlaps ci-flow signoff-function four-state test-spill-assertions
 
 FORCE:
 -include flow/backend.mk

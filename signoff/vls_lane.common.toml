@@ -44,6 +44,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
 
+# RELEASE 1.1
+# The lane of release 2.0 is built again from synthesis on release 1.1's floorplan and pin scripts
+[frozen]
+start = "build/release-1.1/build/backend-lane/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top of either grade places release 1.1's lane abstract outline and pins, so the lane keeps them"
+
 [files]
 synth = "build/flow-lane/1_synth.v"
 def = "build/backend-lane/final.def"

@@ -48,12 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
 
-# RELEASE 1.0
-# Release 1.1 is built again from synthesis on release 1.0's floorplan and pin scripts, which the chip integrates
+# RELEASE 1.1
+# Release 2.0 is built again from synthesis on release 1.1's floorplan and pin scripts, which the chip integrates
 [frozen]
-start = "build/release-1.0/build/backend-top/final.def"
+start = "build/release-1.1/build/backend-top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip integrates release 1.0's abstract, so release 1.1 keeps its ports, pin shapes, pin order and outline"
+reason = "either grade of release 2.0 is a drop-in for release 1.1, so both keep its ports, pin shapes, pin order and outline"
 
 # The finished top is built in its own folder on the routed lane
 [files]
