@@ -258,7 +258,7 @@ in the plan and the test or run that covers it.
        lanes at their 850 MHz power (85 mW against about 100 mW) and passed on the 850 MHz lane verdict.
      - moderate (configuration)
      - Each top configuration has its own lane entry, whose ``report`` names the lane run of the same grade.
-     - ``vls_top_1ghz`` power against ``vls_top`` and its levels check in run 023
+     - ``vls_top_1ghz`` power against ``vls_top`` and its levels check in run 024
    * - R32
      - Counts computed ahead or a one-hot pointer kept as new registers could fall out of step on a configuration
        write, a reset or an increment in the same cycle, and move a cycle count.
@@ -273,13 +273,13 @@ in the plan and the test or run that covers it.
      - moderate (plan)
      - That class is met by synthesis at 1 GHz and the threshold voltage alone, without a change of stage; no lane
        RTL changes.
-     - lane timing at 1 GHz in run 023, lane cycle counts unchanged
+     - lane timing at 1 GHz in run 024, lane cycle counts unchanged
    * - R34
      - The claim that LVT alone gains enough was not measured: a path already partly LVT gains less, and paths into
        the memories end at a typical-only view with 10% derate.
      - moderate (plan)
-     - The plan states the gain measured in run 023 at each level and marks memory paths as estimates.
-     - run 023 (synthesis, placement, global route and sign-off at 1 GHz)
+     - The plan states the gain measured in run 024 at each level and marks memory paths as estimates.
+     - run 024 (synthesis, placement, global route and sign-off at 1 GHz)
    * - R35
      - The sign-off holds port registers within 5% of the period or 30 ps of the mean clock arrival, 50 ps at 1 GHz
        against 58.8 ps at 850 MHz, and the plan meets hold at handshake flops partly by their clock arrival.
@@ -321,4 +321,4 @@ in the plan and the test or run that covers it.
        SLVT and of added hold and repair cells.
      - minor (plan)
      - The plan names leakage; the figure comes from the 1 GHz sign-off's power on the workload.
-     - power and drop of ``vls_top_1ghz`` and ``vls_lane_1ghz`` in run 023
+     - power and drop of ``vls_top_1ghz`` and ``vls_lane_1ghz`` in run 024
