@@ -72,9 +72,9 @@ test-check-abstract-top: top-abstract $(TOP_VIEWS)/timing_SS.csv
 	grep -F '  scan_en rise: view' $(ABSTRACT_CHECK_DIR)/longer_arc.log
 
 # INTEGRATION CONSTRAINTS
-# Written back by the timer, the integration SDC in each mode must equal that mode's own SDC but for
-# the derates, which the chip sets for itself
-INTEGRATION_SDC := constraints/vls_top.integration.sdc
+# Written back by the timer, each grade's integration SDC in each mode must equal that grade's own SDC of the
+# mode but for the derates, which the chip sets for itself. Both grades share the shift SDC.
+INTEGRATION_GRADES := vls_top vls_top_1ghz
 INTEGRATION_CHECK_DIR := $(BACKEND_TOP_DIR)/integration
 
 # $(call write_constraints,SDC,OUT[,MODE])
@@ -82,33 +82,47 @@ write_constraints = env PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(ROUTED_LANE_VI
 	SDC=$(1) OUT=$(2) $(if $(3),MODE=$(3)) sta -no_init -no_splash -exit scripts/write_constraints.tcl > $(2).log 2>&1 \
 	|| { tail -5 $(2).log; exit 1; }
 
-# $(call compare_constraints,INTEGRATION_SDC,DIR,MODE)
-compare_constraints = $(call write_constraints,constraints/vls_top.$(3).sdc,$(2)/$(3).sdc) \
+# $(call compare_constraints,INTEGRATION_SDC,DIR,MODE,SDC)
+compare_constraints = $(call write_constraints,$(4),$(2)/$(3).sdc) \
 	&& $(call write_constraints,$(1),$(2)/integration_$(3).sdc,$(3)) \
 	&& grep -q '^create_clock' $(2)/$(3).sdc && grep -q '^create_clock' $(2)/integration_$(3).sdc \
 	&& diff <(grep -v -e '^\#' -e '^set_timing_derate' $(2)/$(3).sdc) <(grep -v '^\#' $(2)/integration_$(3).sdc) \
-	> $(2)/$(3).diff && echo "integration SDC: $(3) mode equal to constraints/vls_top.$(3).sdc"
+	> $(2)/$(3).diff && echo "integration SDC: $(1) in $(3) mode equal to $(4)"
 
-INTEGRATION_INPUTS := $(call hashed,$(INTEGRATION_SDC) constraints/vls_top.func.sdc constraints/vls_top.shift.sdc \
-	constraints/derates.sdc scripts/write_constraints.tcl) $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_VIEWS)/vls_lane_SS.lib
-$(INTEGRATION_CHECK_DIR)/equal: $(INTEGRATION_INPUTS)
+INTEGRATION_COMMON := $(call hashed,constraints/vls_top.shift.sdc constraints/derates.sdc scripts/write_constraints.tcl) \
+	$(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_VIEWS)/vls_lane_SS.lib
+INTEGRATION_EQUAL := $(foreach grade,$(INTEGRATION_GRADES),$(INTEGRATION_CHECK_DIR)/$(grade)/equal)
+
+$(INTEGRATION_EQUAL): $(INTEGRATION_CHECK_DIR)/%/equal: $(call hashed,constraints/%.integration.sdc constraints/%.func.sdc) \
+		$(INTEGRATION_COMMON)
 	mkdir -p $(@D)
-	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),func)
-	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),shift)
+	$(call compare_constraints,constraints/$*.integration.sdc,$(@D),func,constraints/$*.func.sdc)
+	$(call compare_constraints,constraints/$*.integration.sdc,$(@D),shift,constraints/vls_top.shift.sdc)
+	touch $@
+
+# One stamp for both grades, which the hand-off of a release build (flow/release_handoff.mk) waits for
+$(INTEGRATION_CHECK_DIR)/equal: $(INTEGRATION_EQUAL)
 	touch $@
 
 check-integration-sdc: $(INTEGRATION_CHECK_DIR)/equal
 
-# The check must fail on a copy whose load and store inputs have 600 ps outside in place of 530
+# The check must fail on a copy of each grade's file whose load and store inputs have a wider budget: 600 ps in
+# place of 530 at 850 MHz, and at 1 GHz the 530 ps of the slower grade in place of 451
 INTEGRATION_BAD_DIR := $(CHECKS_DIR)/integration
-test-check-integration-sdc: $(INTEGRATION_INPUTS)
+
+# $(call integration_must_fail,GRADE,BUDGET,WIDER)
+integration_must_fail = mkdir -p $(INTEGRATION_BAD_DIR)/$(1) \
+	&& sed 's/-max $(2) /-max $(3) /' constraints/$(1).integration.sdc > $(INTEGRATION_BAD_DIR)/$(1)/wider.sdc \
+	&& ! cmp -s constraints/$(1).integration.sdc $(INTEGRATION_BAD_DIR)/$(1)/wider.sdc \
+	&& if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/$(1)/wider.sdc,$(INTEGRATION_BAD_DIR)/$(1),func,constraints/$(1).func.sdc); then \
+		echo "test-check-integration-sdc: the check passed a wider input budget in $(1)" >&2; exit 1; fi \
+	&& grep -m1 '^> set_input_delay $(3)' $(INTEGRATION_BAD_DIR)/$(1)/func.diff
+
+test-check-integration-sdc: $(call hashed,$(foreach grade,$(INTEGRATION_GRADES),constraints/$(grade).integration.sdc \
+		constraints/$(grade).func.sdc)) $(INTEGRATION_COMMON)
 	rm -rf $(INTEGRATION_BAD_DIR)
-	mkdir -p $(INTEGRATION_BAD_DIR)
-	sed 's/-max 530 /-max 600 /' $(INTEGRATION_SDC) > $(INTEGRATION_BAD_DIR)/wider.sdc
-	! cmp -s $(INTEGRATION_SDC) $(INTEGRATION_BAD_DIR)/wider.sdc
-	if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/wider.sdc,$(INTEGRATION_BAD_DIR),func); then \
-		echo "test-check-integration-sdc: the check passed a wider input budget" >&2; exit 1; fi
-	grep -m1 '^> set_input_delay 600' $(INTEGRATION_BAD_DIR)/func.diff
+	$(call integration_must_fail,vls_top,530,600)
+	$(call integration_must_fail,vls_top_1ghz,451,530)
 
 # NETLISTS WITH SUPPLY PINS
 $(ROUTED_LANE_DIR)/final_pg.v: $(call hashed,$(ROUTED_LANE_DIR)/10_route.odb flow/supply_netlist.tcl $(FLOW_COMMON) \
