@@ -151,8 +151,8 @@ TOP_HANDOFF := $(foreach corner,$(CORNERS),vls_top/vls_top_$(corner).lib=$(TOP_V
 	vls_top/vls_top.gds=$(BACKEND_TOP_DIR)/final.gds vls_top/vls_top_lane_ref.gds=$(BACKEND_TOP_DIR)/final_lane_ref.gds \
 	vls_top/vls_top.lef=$(TOP_VIEWS)/vls_top.lef \
 	vls_top/vls_top.v=$(BACKEND_TOP_DIR)/final.v vls_top/vls_top_pg.v=$(BACKEND_TOP_DIR)/final_pg.v
-CONSTRAINT_HANDOFF := $(foreach sdc,vls_lane.func vls_lane.shift vls_top.func vls_top.shift vls_top.integration derates, \
-	constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
+CONSTRAINT_HANDOFF := $(foreach sdc,vls_lane.func vls_lane_1ghz.func vls_lane.shift vls_top.func vls_top_1ghz.func \
+	vls_top.shift vls_top.integration vls_top_1ghz.integration derates,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
 	constraints/vls_lane.views.sdc=$(ROUTED_LANE_DIR)/views.sdc constraints/vls_top.views.sdc=$(BACKEND_TOP_DIR)/views.sdc
 HANDOFF_VIEWS := $(foreach corner,$(CORNERS), \
 	vls_lane/vls_lane_$(corner).lib=constraints/vls_lane.views.sdc,vls_lane/vls_lane_$(corner).spef \
@@ -161,8 +161,10 @@ HANDOFF_SOURCES := $(foreach pair,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HA
 SCAN_HANDOFF := vls_lane/vls_lane.scan_chains.csv vls_lane/vls_lane.scan_order.csv vls_top/vls_top.scan_chains.csv \
 	vls_top/vls_top.scan_order.csv
 
-# The chains go out only once their shift check has passed on the final netlists, and the integration SDC
-# only once it equals the modes' own
+# The chains go out only once their shift check has passed on the final netlists, and the integration SDC of
+# each grade only once it equals that grade's own. make signoff leaves the report of each configuration in
+# build/signoff, while make signoff-top on its own writes either top grade to SIGNOFF_TOP_OUT, so a report found
+# there counts only for the configuration that it names.
 handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TOP_DIR)/scan_shift_final.log \
 		$(INTEGRATION_CHECK_DIR)/equal
 	rm -rf $(HANDOFF_DIR)
@@ -177,7 +179,9 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
 		$(addprefix --view ,$(HANDOFF_VIEWS)) \
 		--signoff vls_lane=build/signoff/vls_lane/report.json \
+		--signoff vls_lane_1ghz=build/signoff/vls_lane_1ghz/report.json \
 		--signoff vls_top=build/signoff/vls_top/report.json,$(SIGNOFF_TOP_OUT)/report.json \
+		--signoff vls_top_1ghz=build/signoff/vls_top_1ghz/report.json,$(SIGNOFF_TOP_OUT)/report.json \
 		--check abstract=$(TOP_VIEWS)/check_abstract.log,vls_top/vls_top.lef,vls_top/vls_top_SS.lib,vls_top/vls_top_TT.lib,vls_top/vls_top_FF.lib
 
 # VIEWS AGAINST RELEASE 1.0

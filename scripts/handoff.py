@@ -36,9 +36,10 @@ def commit():
     return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
 
 
-# The run that make signoff leaves for a level: its verdict, when it was written, and whether the files
+# The run that make signoff leaves for a configuration: its verdict, when it was written, and whether the files
 # that it hashed are the ones handed off
-def signoff_line(level, candidates, sources, hashes):
+def signoff_line(config, candidates, sources, hashes):
+    others = []
     for candidate in candidates:
         path = Path(candidate)
         if not path.exists():
@@ -49,6 +50,13 @@ def signoff_line(level, candidates, sources, hashes):
             inputs = report["inputs"]
         except (ValueError, KeyError) as error:
             sys.exit(f"handoff: cannot read {path}: {error}")
+
+        # Both top grades may write the same folder, so a report of the other grade is passed over
+        named = report.get("name", config)
+        if named != config:
+            others.append(f"{path} is of {named}")
+            continue
+
         written = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
         shared = [name for name, source in sources.items() if source in inputs]
         differ = [name for name in shared if inputs[sources[name]] != hashes[name]]
@@ -58,9 +66,10 @@ def signoff_line(level, candidates, sources, hashes):
             files = f"{len(differ)} of the {len(shared)} files handed off that it hashed differ: {', '.join(differ)}"
         else:
             files = f"the {len(shared)} files handed off that it hashed are equal"
-        return (f"{level}: {path}, SIGNOFF {verdict} (signoff {report.get('version', '?')}), "
+        return (f"{config}: {path}, SIGNOFF {verdict} (signoff {report.get('version', '?')}), "
                 f"written {written:%Y-%m-%d %H:%M} UTC; {files}")
-    return f"{level}: no sign-off report in this build (looked for {', '.join(candidates)})"
+    looked = ", ".join(candidates) + "".join(f"; {other}" for other in others)
+    return f"{config}: no sign-off report in this build (looked for {looked})"
 
 
 # The verdict of a project check over handed-off files, unless those files are newer than its log
@@ -88,8 +97,9 @@ def main():
                         help="file that another step wrote into the folder, and what it was made from")
     parser.add_argument("--view", action="append", default=[], metavar="FILE=SDC,SPEF",
                         help="timing view and the SDC and parasitics of its session")
-    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT[,REPORT]",
-                        help="where a sign-off report of the level may stand, the first found counts")
+    parser.add_argument("--signoff", action="append", default=[], metavar="CONFIG=REPORT[,REPORT]",
+                        help="where the sign-off report of a configuration may stand; the first one that names "
+                             "the configuration counts")
     parser.add_argument("--check", action="append", default=[], metavar="NAME=LOG,FILE[,FILE]",
                         help="log of a project check and the handed-off files that it judges")
     parser.add_argument("--manifest", default="MANIFEST")
@@ -131,8 +141,8 @@ def main():
         "",
         "Sign-off",
     ]
-    for level, candidates in reports.items():
-        lines.append(signoff_line(level, candidates.split(","), copies, hashes))
+    for config, candidates in reports.items():
+        lines.append(signoff_line(config, candidates.split(","), copies, hashes))
     lines += ["", "Project checks"]
     for name, entry in checks.items():
         if any(file not in copies for file in entry.split(",")[1:]):
