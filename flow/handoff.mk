@@ -4,8 +4,8 @@ HANDOFF_DIR ?= build/handoff
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc compare-views-1.0 test-compare-views-1.0 compare-lane-1.0 \
-	test-check-integration-sdc
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc \
+	compare-views-1.0 compare-views-1.1 test-compare-views-1.0 test-compare-views-1.1 compare-lane-1.0 compare-lane-1.1
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -184,34 +184,37 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 		--signoff vls_top_1ghz=build/signoff/vls_top_1ghz/report.json,$(SIGNOFF_TOP_OUT)/report.json \
 		--check abstract=$(TOP_VIEWS)/check_abstract.log,vls_top/vls_top.lef,vls_top/vls_top_SS.lib,vls_top/vls_top_TT.lib,vls_top/vls_top_FF.lib
 
-# VIEWS AGAINST RELEASE 1.0
-# Each corner's view of the top against release 1.0's, read at zero slew and load
-RELEASE_1_0_VIEWS := build/release-1.0/build/backend-top/abstract
+# VIEWS AGAINST EARLIER RELEASES
+# Each corner's view of the top against that of a release's own build, read at zero slew and load
+COMPARED_RELEASES := 1.0 1.1
+release_views = $(RELEASE_$(subst .,_,$(1))_DIR)/build/backend-top/abstract
 compare_views = python3 scripts/compare_views.py $(foreach corner,$(CORNERS),--corner $(corner)=$(1)/vls_top_$(corner).lib,$(2)/vls_top_$(corner).lib)
 
-compare-views-1.0: release-1.0 top-abstract
-	$(call compare_views,$(RELEASE_1_0_VIEWS),$(TOP_VIEWS)) | tee $(TOP_VIEWS)/compare_1.0.txt
+$(addprefix compare-views-,$(COMPARED_RELEASES)): compare-views-%: release-% top-abstract
+	$(call compare_views,$(call release_views,$*),$(TOP_VIEWS)) | tee $(TOP_VIEWS)/compare_$*.txt
 
 # The comparison must fail on a missing view and on a view cut off in its middle
-test-compare-views-1.0: release-1.0 top-abstract
-	rm -rf $(CHECKS_DIR)/views && mkdir -p $(CHECKS_DIR)/views
-	for corner in $(CORNERS); do cp $(TOP_VIEWS)/vls_top_$$corner.lib $(CHECKS_DIR)/views/; done
-	rm $(CHECKS_DIR)/views/vls_top_TT.lib
-	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/missing.log; then \
-		echo "test-compare-views-1.0: the comparison passed a missing view" >&2; exit 1; fi
-	grep '^FAIL TT: missing' $(CHECKS_DIR)/views/missing.log
-	head -c 200000 $(TOP_VIEWS)/vls_top_TT.lib > $(CHECKS_DIR)/views/vls_top_TT.lib
-	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/cut.log; then \
-		echo "test-compare-views-1.0: the comparison passed a view cut off" >&2; exit 1; fi
-	grep '^FAIL' $(CHECKS_DIR)/views/cut.log
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views-$*
+$(addprefix test-compare-views-,$(COMPARED_RELEASES)): test-compare-views-%: release-% top-abstract
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in $(CORNERS); do cp $(TOP_VIEWS)/vls_top_$$corner.lib $(VIEWS_CHECK_DIR)/; done
+	rm $(VIEWS_CHECK_DIR)/vls_top_TT.lib
+	if $(call compare_views,$(call release_views,$*),$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/missing.log; then \
+		echo "$@: the comparison passed a missing view" >&2; exit 1; fi
+	grep '^FAIL TT: missing' $(VIEWS_CHECK_DIR)/missing.log
+	head -c 200000 $(TOP_VIEWS)/vls_top_TT.lib > $(VIEWS_CHECK_DIR)/vls_top_TT.lib
+	if $(call compare_views,$(call release_views,$*),$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/cut.log; then \
+		echo "$@: the comparison passed a view cut off" >&2; exit 1; fi
+	grep '^FAIL' $(VIEWS_CHECK_DIR)/cut.log
 
-# LANE AGAINST RELEASE 1.0
-# The lane's hand-off files of this build against the 1.0 manifest. A GDS is told equal apart from its write
-# dates only against a copy of the 1.0 hand-off folder (RELEASE_1_0_REFERENCE).
+# LANE AGAINST EARLIER RELEASES
+# The lane's hand-off files of this build against a release's manifest. A GDS is told equal apart from its write
+# dates only against a copy of that release's hand-off folder (RELEASE_1_0_REFERENCE or RELEASE_1_1_REFERENCE).
 LANE_HANDOFF_FILES := $(addprefix vls_lane/vls_lane,.gds .lef .scan_chains.csv .scan_order.csv .v _pg.v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
 	$(addprefix constraints/,derates.sdc vls_lane.func.sdc vls_lane.shift.sdc vls_lane.views.sdc)
+release_reference = $(RELEASE_$(subst .,_,$(1))_REFERENCE)
 
-compare-lane-1.0: handoff
-	python3 scripts/compare_release.py doc/releases.rst --release 1.0 --tree . $(addprefix --only ,$(LANE_HANDOFF_FILES)) \
-		$(if $(RELEASE_1_0_REFERENCE),--reference $(RELEASE_1_0_REFERENCE)) | tee $(HANDOFF_DIR)/compare_lane_1.0.txt
+$(addprefix compare-lane-,$(COMPARED_RELEASES)): compare-lane-%: handoff
+	$(call compare_release,$*,doc/releases.rst,.,$(addprefix --only ,$(LANE_HANDOFF_FILES)) \
+		$(if $(call release_reference,$*),--reference $(call release_reference,$*))) | tee $(HANDOFF_DIR)/compare_lane_$*.txt
