@@ -92,13 +92,13 @@ sign-off command's bench, mutant and coverage checks, and a four-state run throu
 | `make finish-lane`, `make finish-top` | each level to GDS, with its views |
 | `make signoff` | release 1.0 rebuilt for the frozen check, every level from this checkout to GDS, the sign-off command at each level and the project's own checks |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
-| `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC and scan chains of both levels, with a manifest |
-| `make compare-views-1.0`, `make compare-lane-1.0` | the top's timing views against release 1.0's, corner by corner, and the lane's hand-off files against the 1.0 manifest |
+| `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC of both speed grades and scan chains of both levels, with a manifest |
+| `make compare-views-1.0`, `make compare-views-1.1`, `make compare-lane-1.0`, `make compare-lane-1.1` | the top's timing views against those of release 1.0 or 1.1, corner by corner, and the lane's hand-off files against that release's manifest |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
 | `make release-1.1` | both levels of release 1.1 from commit bec87ac, which its manifest names, in the worktree `build/release-1.1` with its own build folder; that commit's Makefile builds the top from its own patched copy |
 | `make compare-release-1.0`, `make compare-release-1.1` | the rebuilt hand-off files against the release's manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` or `RELEASE_1_1_REFERENCE` names a copy of that release's hand-off folder to diff against |
 | `make top-abstract`, `make check-abstract-top` | the top's LEF and Liberty views, and their check against the routed top |
-| `make check-integration-sdc` | holds the top's integration SDC to each mode's own SDC |
+| `make check-integration-sdc` | holds the top's integration SDC of each speed grade to that grade's own SDC in each mode |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of flat timing |
 | `make clock-insertion` | insertion delay at every clock pin of both levels, a mode and corner a session |
 | `make size-report`, `make check-size` | cells by unit and by buffer class, and the placed counts against the plan |
