@@ -5,11 +5,12 @@ Alderney-VLS chip integration
 stand in a row along its north edge, all at R0, with lane 0 at the west corner. The permute buffer's four memories
 stand in two columns east of lane 3, and a strip 34.56 um tall along the south edge holds the rest of the top's
 logic and no memory. Every signal pin is on the south or the east edge, and the supplies are M9 straps over the whole
-block. The block runs at 850 MHz at the SS corner from one functional clock.
+block. It runs from one functional clock, and from release 2.0 one layout ships in two speed grades, 850 MHz and
+1 GHz at the SS corner, which differ only in the clock period and the port budgets.
 
-Measured figures come from run 021 (``runs/021-release-1.1.rst``), the build of release 1.1, unless their row names
-another source. Figures marked "baseline" were measured on the build of commit 698d211 (the layout of run 014) with
-the command given beside them.
+Measured figures come from run 021 (``runs/021-release-1.1.rst``), the build of release 1.1, and are those of the
+850 MHz grade, unless their row names another source. Figures marked "baseline" were measured on the build of commit
+698d211 (the layout of run 014) with the command given beside them.
 
 Changes from release 1.0
 ------------------------
@@ -108,24 +109,39 @@ Budgets count from the mean clock arrival at the block's registers, not from the
 time that the chip's launching register and wire may take after that arrival, and an output budget the time that the
 chip's side needs before the next edge. Every minimum is 0 ps, so the chip must hold each input until that arrival,
 and no output changes before it. The budgets assume ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each
-output. They are set in ``constraints/vls_top.func.sdc`` and ``vls_top.shift.sdc`` and held as limits in
-``signoff/vls_top.limits.toml``.
+output. Only the functional budgets differ between the grades.
 
-====== ===================================================================== ========= =========
-Mode   Ports                                                                 Input     Output
-====== ===================================================================== ========= =========
-func   ``instr_*``, ``result_*``                                             640 ps    590 ps
-func   ``load_*``, ``store_*``                                               530 ps    470 ps
-func   ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,     640 ps    590 ps
-       ``scan_out``
-shift  every port                                                            5 ns      5 ns
-====== ===================================================================== ========= =========
+====== ===================================================== ================= =================
+Mode   Ports                                                 850 MHz           1 GHz
+                                                             input / output    input / output
+====== ===================================================== ================= =================
+func   ``instr_*``, ``result_*``                             640 ps / 590 ps   545 ps / 502 ps
+func   ``load_*``, ``store_*``                               530 ps / 470 ps   451 ps / 400 ps
+func   ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,  640 ps / 590 ps   545 ps / 502 ps
+       ``scan_in``, ``scan_out``
+shift  every port                                            5 ns / 5 ns       5 ns / 5 ns
+====== ===================================================== ================= =================
 
-The block's own timing at each pin and corner is in the top's Liberty views ``build/handoff/vls_top_SS.lib``,
-``vls_top_TT.lib`` and ``vls_top_FF.lib``, written by ``make handoff`` from the routed top. Chip timing should read
-those views and hold its own side to the budgets above. The views of release 1.0 ask up to 9.8 ps more setup and
-8.0 ps more hold than the routed top on a few valid and ready inputs. Written as the flow now writes them, with each
-input of a gate timed alone, they agree with it within 2 ps at every corner (run 019).
+Each grade has its own SDC in ``constraints/`` and its own limits in ``signoff/``, and both share the shift
+SDC ``constraints/vls_top.shift.sdc``:
+
+======= ========================= ================================ ============================
+Grade   Block SDC, func           Integration SDC, func and shift  Sign-off limits
+======= ========================= ================================ ============================
+850 MHz ``vls_top.func.sdc``      ``vls_top.integration.sdc``      ``vls_top.limits.toml``
+1 GHz   ``vls_top_1ghz.func.sdc`` ``vls_top_1ghz.integration.sdc`` ``vls_top_1ghz.limits.toml``
+======= ========================= ================================ ============================
+
+The chip reads the integration SDC of its grade once a mode, with ``vls_top_mode`` set to ``func`` or ``shift``. It
+holds the block's clock, case analysis, budgets, drivers and loads without the derates, which the chip sets for
+itself, and ``make check-integration-sdc`` holds it to the block's SDC of the same grade in each mode.
+
+The block's own timing at each pin and corner is in the top's Liberty views ``build/handoff/vls_top/vls_top_SS.lib``,
+``vls_top_TT.lib`` and ``vls_top_FF.lib``, written by ``make handoff`` from the routed top. One set of views serves
+both grades, since they hold the block's arcs and not its budgets. Chip timing should read those views and hold its
+own side to the budgets of its grade. The views of release 1.0 ask up to 9.8 ps more setup and 8.0 ps more hold than
+the routed top on a few valid and ready inputs. Written as the flow now writes them, with each input of a gate timed
+alone, they agree with it within 2 ps at every corner (run 019).
 
 ``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so no path from these pins is timed at
 sign-off. The chip must treat both as static and change them only while ``clk`` and ``scan_clk`` are stopped.
@@ -133,12 +149,13 @@ sign-off. The chip must treat both as static and change them only while ``clk`` 
 Clocks
 ------
 
-============ ================== ============================================ ======================
-Clock        Period             Mode                                         Uncertainty
-============ ================== ============================================ ======================
-``clk``      1176 ps (850 MHz)  func (``scan_mode`` = 0, ``scan_en`` = 0)    35 ps setup, 8 ps hold
-``scan_clk`` 10 ns (100 MHz)    shift (``scan_mode`` = 1, ``scan_en`` = 1)   35 ps setup, 8 ps hold
-============ ================== ============================================ ======================
+============ ========== ================== ============================================ ======================
+Clock        Grade      Period             Mode                                         Uncertainty
+============ ========== ================== ============================================ ======================
+``clk``      850 MHz    1176 ps            func (``scan_mode`` = 0, ``scan_en`` = 0)    35 ps setup, 8 ps hold
+``clk``      1 GHz      1000 ps            func (``scan_mode`` = 0, ``scan_en`` = 0)    35 ps setup, 8 ps hold
+``scan_clk`` both       10 ns (100 MHz)    shift (``scan_mode`` = 1, ``scan_en`` = 1)   35 ps setup, 8 ps hold
+============ ========== ================== ============================================ ======================
 
 Both clocks meet in ``vls_clock_mux`` (``rtl/vls_clock_mux.sv``), an AO22 cell with ``scan_mode`` and its inverse as
 selects, which drives the top's tree and the four lanes' ``clk`` pins. It is not a glitch-free mux, which is a
@@ -149,7 +166,7 @@ The chip's clock tree must be balanced against the insertion delay below, from t
 36,116 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
 early arrivals the hold view, both with the 5% derates of ``constraints/derates.sdc`` and the SDC's
 ``BUFx4_ASAP7_75t_L`` on the clock pin. ``make clock-insertion`` gives them, one mode and corner a session
-(``scripts/clock_insertion.tcl``), in run 021.
+(``scripts/clock_insertion.tcl``), in run 021 at the 850 MHz grade.
 
 ================= ============================ ============================
 Clock, corner     Late (ps)                    Early (ps)
@@ -163,9 +180,9 @@ Clock, corner     Late (ps)                    Early (ps)
 ================= ============================ ============================
 
 The 20 memories' clock pins see 340.9 to 443.8 ps late at SS. The top's own flops are clocked about 35 ps later than
-the lanes' on average (mean 398.5 ps late at SS against 358.7 to 366.5 ps in the lanes). The sign-off's port and
-clock checks of run 021 pass with this spread, and flat timing holds +10.9 ps at FF. Against release 1.0 the mean
-late insertion of ``clk`` fell by 13.4 ps at SS and that of ``scan_clk`` rose by 39.7 ps.
+the lanes' on average (mean 398.5 ps late at SS against 358.7 to 366.5 ps in the lanes). The 850 MHz sign-off's
+port and clock checks of run 021 pass with this spread, and flat timing holds +10.9 ps at FF. Against release 1.0
+the mean late insertion of ``clk`` fell by 13.4 ps at SS and that of ``scan_clk`` rose by 39.7 ps.
 
 Reset
 -----
