@@ -4,8 +4,8 @@ HANDOFF_DIR ?= build/handoff
 TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
-.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc compare-views-1.0 test-compare-views-1.0 compare-lane-1.0 \
-	test-check-integration-sdc
+.PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc \
+	compare-views-1.0 compare-views-1.1 test-compare-views-1.0 test-compare-views-1.1 compare-lane-1.0 compare-lane-1.1
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -72,9 +72,9 @@ test-check-abstract-top: top-abstract $(TOP_VIEWS)/timing_SS.csv
 	grep -F '  scan_en rise: view' $(ABSTRACT_CHECK_DIR)/longer_arc.log
 
 # INTEGRATION CONSTRAINTS
-# Written back by the timer, the integration SDC in each mode must equal that mode's own SDC but for
-# the derates, which the chip sets for itself
-INTEGRATION_SDC := constraints/vls_top.integration.sdc
+# Written back by the timer, each grade's integration SDC in each mode must equal that grade's own SDC of the
+# mode but for the derates, which the chip sets for itself. Both grades share the shift SDC.
+INTEGRATION_GRADES := vls_top vls_top_1ghz
 INTEGRATION_CHECK_DIR := $(BACKEND_TOP_DIR)/integration
 
 # $(call write_constraints,SDC,OUT[,MODE])
@@ -82,33 +82,47 @@ write_constraints = env PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(ROUTED_LANE_VI
 	SDC=$(1) OUT=$(2) $(if $(3),MODE=$(3)) sta -no_init -no_splash -exit scripts/write_constraints.tcl > $(2).log 2>&1 \
 	|| { tail -5 $(2).log; exit 1; }
 
-# $(call compare_constraints,INTEGRATION_SDC,DIR,MODE)
-compare_constraints = $(call write_constraints,constraints/vls_top.$(3).sdc,$(2)/$(3).sdc) \
+# $(call compare_constraints,INTEGRATION_SDC,DIR,MODE,SDC)
+compare_constraints = $(call write_constraints,$(4),$(2)/$(3).sdc) \
 	&& $(call write_constraints,$(1),$(2)/integration_$(3).sdc,$(3)) \
 	&& grep -q '^create_clock' $(2)/$(3).sdc && grep -q '^create_clock' $(2)/integration_$(3).sdc \
 	&& diff <(grep -v -e '^\#' -e '^set_timing_derate' $(2)/$(3).sdc) <(grep -v '^\#' $(2)/integration_$(3).sdc) \
-	> $(2)/$(3).diff && echo "integration SDC: $(3) mode equal to constraints/vls_top.$(3).sdc"
+	> $(2)/$(3).diff && echo "integration SDC: $(1) in $(3) mode equal to $(4)"
 
-INTEGRATION_INPUTS := $(call hashed,$(INTEGRATION_SDC) constraints/vls_top.func.sdc constraints/vls_top.shift.sdc \
-	constraints/derates.sdc scripts/write_constraints.tcl) $(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_VIEWS)/vls_lane_SS.lib
-$(INTEGRATION_CHECK_DIR)/equal: $(INTEGRATION_INPUTS)
+INTEGRATION_COMMON := $(call hashed,constraints/vls_top.shift.sdc constraints/derates.sdc scripts/write_constraints.tcl) \
+	$(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_VIEWS)/vls_lane_SS.lib
+INTEGRATION_EQUAL := $(foreach grade,$(INTEGRATION_GRADES),$(INTEGRATION_CHECK_DIR)/$(grade)/equal)
+
+$(INTEGRATION_EQUAL): $(INTEGRATION_CHECK_DIR)/%/equal: $(call hashed,constraints/%.integration.sdc constraints/%.func.sdc) \
+		$(INTEGRATION_COMMON)
 	mkdir -p $(@D)
-	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),func)
-	$(call compare_constraints,$(INTEGRATION_SDC),$(@D),shift)
+	$(call compare_constraints,constraints/$*.integration.sdc,$(@D),func,constraints/$*.func.sdc)
+	$(call compare_constraints,constraints/$*.integration.sdc,$(@D),shift,constraints/vls_top.shift.sdc)
+	touch $@
+
+# One stamp for both grades, which the hand-off of a release build (flow/release_handoff.mk) waits for
+$(INTEGRATION_CHECK_DIR)/equal: $(INTEGRATION_EQUAL)
 	touch $@
 
 check-integration-sdc: $(INTEGRATION_CHECK_DIR)/equal
 
-# The check must fail on a copy whose load and store inputs have 600 ps outside in place of 530
+# The check must fail on a copy of each grade's file whose load and store inputs have a wider budget: 600 ps in
+# place of 530 at 850 MHz, and at 1 GHz the 530 ps of the slower grade in place of 451
 INTEGRATION_BAD_DIR := $(CHECKS_DIR)/integration
-test-check-integration-sdc: $(INTEGRATION_INPUTS)
+
+# $(call integration_must_fail,GRADE,BUDGET,WIDER)
+integration_must_fail = mkdir -p $(INTEGRATION_BAD_DIR)/$(1) \
+	&& sed 's/-max $(2) /-max $(3) /' constraints/$(1).integration.sdc > $(INTEGRATION_BAD_DIR)/$(1)/wider.sdc \
+	&& ! cmp -s constraints/$(1).integration.sdc $(INTEGRATION_BAD_DIR)/$(1)/wider.sdc \
+	&& if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/$(1)/wider.sdc,$(INTEGRATION_BAD_DIR)/$(1),func,constraints/$(1).func.sdc); then \
+		echo "test-check-integration-sdc: the check passed a wider input budget in $(1)" >&2; exit 1; fi \
+	&& grep -m1 '^> set_input_delay $(3)' $(INTEGRATION_BAD_DIR)/$(1)/func.diff
+
+test-check-integration-sdc: $(call hashed,$(foreach grade,$(INTEGRATION_GRADES),constraints/$(grade).integration.sdc \
+		constraints/$(grade).func.sdc)) $(INTEGRATION_COMMON)
 	rm -rf $(INTEGRATION_BAD_DIR)
-	mkdir -p $(INTEGRATION_BAD_DIR)
-	sed 's/-max 530 /-max 600 /' $(INTEGRATION_SDC) > $(INTEGRATION_BAD_DIR)/wider.sdc
-	! cmp -s $(INTEGRATION_SDC) $(INTEGRATION_BAD_DIR)/wider.sdc
-	if $(call compare_constraints,$(INTEGRATION_BAD_DIR)/wider.sdc,$(INTEGRATION_BAD_DIR),func); then \
-		echo "test-check-integration-sdc: the check passed a wider input budget" >&2; exit 1; fi
-	grep -m1 '^> set_input_delay 600' $(INTEGRATION_BAD_DIR)/func.diff
+	$(call integration_must_fail,vls_top,530,600)
+	$(call integration_must_fail,vls_top_1ghz,451,530)
 
 # NETLISTS WITH SUPPLY PINS
 $(ROUTED_LANE_DIR)/final_pg.v: $(call hashed,$(ROUTED_LANE_DIR)/10_route.odb flow/supply_netlist.tcl $(FLOW_COMMON) \
@@ -137,8 +151,8 @@ TOP_HANDOFF := $(foreach corner,$(CORNERS),vls_top/vls_top_$(corner).lib=$(TOP_V
 	vls_top/vls_top.gds=$(BACKEND_TOP_DIR)/final.gds vls_top/vls_top_lane_ref.gds=$(BACKEND_TOP_DIR)/final_lane_ref.gds \
 	vls_top/vls_top.lef=$(TOP_VIEWS)/vls_top.lef \
 	vls_top/vls_top.v=$(BACKEND_TOP_DIR)/final.v vls_top/vls_top_pg.v=$(BACKEND_TOP_DIR)/final_pg.v
-CONSTRAINT_HANDOFF := $(foreach sdc,vls_lane.func vls_lane.shift vls_top.func vls_top.shift vls_top.integration derates, \
-	constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
+CONSTRAINT_HANDOFF := $(foreach sdc,vls_lane.func vls_lane_1ghz.func vls_lane.shift vls_top.func vls_top_1ghz.func \
+	vls_top.shift vls_top.integration vls_top_1ghz.integration derates,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
 	constraints/vls_lane.views.sdc=$(ROUTED_LANE_DIR)/views.sdc constraints/vls_top.views.sdc=$(BACKEND_TOP_DIR)/views.sdc
 HANDOFF_VIEWS := $(foreach corner,$(CORNERS), \
 	vls_lane/vls_lane_$(corner).lib=constraints/vls_lane.views.sdc,vls_lane/vls_lane_$(corner).spef \
@@ -147,8 +161,10 @@ HANDOFF_SOURCES := $(foreach pair,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HA
 SCAN_HANDOFF := vls_lane/vls_lane.scan_chains.csv vls_lane/vls_lane.scan_order.csv vls_top/vls_top.scan_chains.csv \
 	vls_top/vls_top.scan_order.csv
 
-# The chains go out only once their shift check has passed on the final netlists, and the integration SDC
-# only once it equals the modes' own
+# The chains go out only once their shift check has passed on the final netlists, and the integration SDC of
+# each grade only once it equals that grade's own. make signoff leaves the report of each configuration in
+# build/signoff, while make signoff-top on its own writes either top grade to SIGNOFF_TOP_OUT, so a report found
+# there counts only for the configuration that it names.
 handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TOP_DIR)/scan_shift_final.log \
 		$(INTEGRATION_CHECK_DIR)/equal
 	rm -rf $(HANDOFF_DIR)
@@ -163,37 +179,42 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
 		$(addprefix --view ,$(HANDOFF_VIEWS)) \
 		--signoff vls_lane=build/signoff/vls_lane/report.json \
+		--signoff vls_lane_1ghz=build/signoff/vls_lane_1ghz/report.json \
 		--signoff vls_top=build/signoff/vls_top/report.json,$(SIGNOFF_TOP_OUT)/report.json \
+		--signoff vls_top_1ghz=build/signoff/vls_top_1ghz/report.json,$(SIGNOFF_TOP_OUT)/report.json \
 		--check abstract=$(TOP_VIEWS)/check_abstract.log,vls_top/vls_top.lef,vls_top/vls_top_SS.lib,vls_top/vls_top_TT.lib,vls_top/vls_top_FF.lib
 
-# VIEWS AGAINST RELEASE 1.0
-# Each corner's view of the top against release 1.0's, read at zero slew and load
-RELEASE_1_0_VIEWS := build/release-1.0/build/backend-top/abstract
+# VIEWS AGAINST EARLIER RELEASES
+# Each corner's view of the top against that of a release's own build, read at zero slew and load
+COMPARED_RELEASES := 1.0 1.1
+release_views = $(RELEASE_$(subst .,_,$(1))_DIR)/build/backend-top/abstract
 compare_views = python3 scripts/compare_views.py $(foreach corner,$(CORNERS),--corner $(corner)=$(1)/vls_top_$(corner).lib,$(2)/vls_top_$(corner).lib)
 
-compare-views-1.0: release-1.0 top-abstract
-	$(call compare_views,$(RELEASE_1_0_VIEWS),$(TOP_VIEWS)) | tee $(TOP_VIEWS)/compare_1.0.txt
+$(addprefix compare-views-,$(COMPARED_RELEASES)): compare-views-%: release-% top-abstract
+	$(call compare_views,$(call release_views,$*),$(TOP_VIEWS)) | tee $(TOP_VIEWS)/compare_$*.txt
 
 # The comparison must fail on a missing view and on a view cut off in its middle
-test-compare-views-1.0: release-1.0 top-abstract
-	rm -rf $(CHECKS_DIR)/views && mkdir -p $(CHECKS_DIR)/views
-	for corner in $(CORNERS); do cp $(TOP_VIEWS)/vls_top_$$corner.lib $(CHECKS_DIR)/views/; done
-	rm $(CHECKS_DIR)/views/vls_top_TT.lib
-	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/missing.log; then \
-		echo "test-compare-views-1.0: the comparison passed a missing view" >&2; exit 1; fi
-	grep '^FAIL TT: missing' $(CHECKS_DIR)/views/missing.log
-	head -c 200000 $(TOP_VIEWS)/vls_top_TT.lib > $(CHECKS_DIR)/views/vls_top_TT.lib
-	if $(call compare_views,$(RELEASE_1_0_VIEWS),$(CHECKS_DIR)/views) > $(CHECKS_DIR)/views/cut.log; then \
-		echo "test-compare-views-1.0: the comparison passed a view cut off" >&2; exit 1; fi
-	grep '^FAIL' $(CHECKS_DIR)/views/cut.log
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views-$*
+$(addprefix test-compare-views-,$(COMPARED_RELEASES)): test-compare-views-%: release-% top-abstract
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in $(CORNERS); do cp $(TOP_VIEWS)/vls_top_$$corner.lib $(VIEWS_CHECK_DIR)/; done
+	rm $(VIEWS_CHECK_DIR)/vls_top_TT.lib
+	if $(call compare_views,$(call release_views,$*),$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/missing.log; then \
+		echo "$@: the comparison passed a missing view" >&2; exit 1; fi
+	grep '^FAIL TT: missing' $(VIEWS_CHECK_DIR)/missing.log
+	head -c 200000 $(TOP_VIEWS)/vls_top_TT.lib > $(VIEWS_CHECK_DIR)/vls_top_TT.lib
+	if $(call compare_views,$(call release_views,$*),$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/cut.log; then \
+		echo "$@: the comparison passed a view cut off" >&2; exit 1; fi
+	grep '^FAIL' $(VIEWS_CHECK_DIR)/cut.log
 
-# LANE AGAINST RELEASE 1.0
-# The lane's hand-off files of this build against the 1.0 manifest. A GDS is told equal apart from its write
-# dates only against a copy of the 1.0 hand-off folder (RELEASE_1_0_REFERENCE).
+# LANE AGAINST EARLIER RELEASES
+# The lane's hand-off files of this build against a release's manifest. A GDS is told equal apart from its write
+# dates only against a copy of that release's hand-off folder (RELEASE_1_0_REFERENCE or RELEASE_1_1_REFERENCE).
 LANE_HANDOFF_FILES := $(addprefix vls_lane/vls_lane,.gds .lef .scan_chains.csv .scan_order.csv .v _pg.v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
 	$(addprefix constraints/,derates.sdc vls_lane.func.sdc vls_lane.shift.sdc vls_lane.views.sdc)
+release_reference = $(RELEASE_$(subst .,_,$(1))_REFERENCE)
 
-compare-lane-1.0: handoff
-	python3 scripts/compare_release.py doc/releases.rst --release 1.0 --tree . $(addprefix --only ,$(LANE_HANDOFF_FILES)) \
-		$(if $(RELEASE_1_0_REFERENCE),--reference $(RELEASE_1_0_REFERENCE)) | tee $(HANDOFF_DIR)/compare_lane_1.0.txt
+$(addprefix compare-lane-,$(COMPARED_RELEASES)): compare-lane-%: handoff
+	$(call compare_release,$*,doc/releases.rst,.,$(addprefix --only ,$(LANE_HANDOFF_FILES)) \
+		$(if $(call release_reference,$*),--reference $(call release_reference,$*))) | tee $(HANDOFF_DIR)/compare_lane_$*.txt
