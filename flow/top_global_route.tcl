@@ -10,8 +10,11 @@ global_route -congestion_report_file $flow_dir/10_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# Extraction reads slews up to 3% above the global route's estimate, so 10% is kept in hand. The nets held
+# constant by case analysis (scan_mode and its inverse at the clock mux) are repaired too, since they reach
+# across the strip.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -case_ports
 
 # PORT HOLD
 # Flat timing refers the port budgets to the mean clock arrival over every clock pin, the lanes' own flops

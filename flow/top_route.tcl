@@ -23,6 +23,7 @@ proc read_extracted {} {
 read_extracted
 report_corners "extracted route"
 global_route -start_incremental
+repair_design -case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
