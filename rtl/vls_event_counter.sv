@@ -26,13 +26,21 @@ module vls_event_counter #(
   end
 
   // COUNT
+  // Carry select: the late increment is added to the low four bits alone, and their carry picks the upper bits
+  // or the upper bits plus one, which come from the register.
+  logic [4:0]  low_sum;
+  logic [27:0] high_step;
+
+  assign low_sum = {1'b0, value[3:0]} + {1'b0, increment};
+  assign high_step = value[31:4] + 28'd1;
+
   always_ff @(posedge counter_clk) begin
     if (rst) begin
       value <= 32'd0;
     end else if (load) begin
       value <= load_value;
     end else begin
-      value <= value + {28'd0, increment};
+      value <= {low_sum[4] ? high_step : value[31:4], low_sum[3:0]};
     end
   end
 
