@@ -18,11 +18,19 @@ module vls_fifo #(
   logic [WIDTH-1:0] entries [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [POINTER_WIDTH-1:0] next_read;
   logic [POINTER_WIDTH:0] count;
+  (* keep *) logic [1:0][POINTER_WIDTH-1:0] next_read_if;
+  (* keep *) logic [1:0][POINTER_WIDTH:0] count_if;
 
   // POINTERS
-  assign next_read = pop ? read_pointer + 1'b1 : read_pointer;
+  // The store path pops on its port's late ready input, so the read side is found without a pop (index 0) and
+  // with one (index 1), and pop only picks. The kept nets stop synthesis from folding pop back into the sums.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      next_read_if[p] = read_pointer + POINTER_WIDTH'(p);
+      count_if[p] = count + {{POINTER_WIDTH{1'b0}}, push} - (POINTER_WIDTH + 1)'(p);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -33,8 +41,8 @@ module vls_fifo #(
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      read_pointer <= next_read;
-      count <= count + {{POINTER_WIDTH{1'b0}}, push} - {{POINTER_WIDTH{1'b0}}, pop};
+      read_pointer <= next_read_if[pop];
+      count <= count_if[pop];
     end
   end
 
@@ -47,13 +55,19 @@ module vls_fifo #(
 
   // HEAD REGISTER
   // The head is copied out ahead of time, so that the wide multiplexers it steers start from a flop.
+  (* keep *) logic [1:0][WIDTH-1:0] head_if;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      head_if[p] = (push && (write_pointer == next_read_if[p])) ? push_data : entries[next_read_if[p]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-    end else if (push && (write_pointer == next_read)) begin
-      head <= push_data;
     end else begin
-      head <= entries[next_read];
+      head <= head_if[pop];
     end
   end
 

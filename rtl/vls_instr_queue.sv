@@ -25,29 +25,40 @@ module vls_instr_queue (
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
-  logic push;
   logic [ENTRY_WIDTH-1:0] packed_entry;
   logic [ENTRY_WIDTH-1:0] entries [DEPTH];
   logic [ENTRY_WIDTH-1:0] head;
 
   // HANDSHAKE
   assign instr_ready = !rst && !out_block && !count[3];
-  assign push = instr_valid && instr_ready;
 
   // POINTERS
+  // The write pointer and count are found without a packet (index 0) and with one (index 1), and instr_valid
+  // only picks one, so that the pin meets no adder. The kept nets stop synthesis from folding the pin back into
+  // the sums.
+  logic [1:0]                 push_if;
+  (* keep *) logic [1:0][2:0] write_pointer_if;
+  (* keep *) logic [1:0][3:0] count_if;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      push_if[v] = instr_ready && (v == 1);
+      write_pointer_if[v] = write_pointer + {2'd0, push_if[v]};
+      count_if[v] = count + {3'd0, push_if[v]} - {3'd0, pop};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
+      write_pointer <= write_pointer_if[instr_valid];
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      count <= count_if[instr_valid];
     end
   end
 
@@ -63,13 +74,17 @@ module vls_instr_queue (
     instr_data[31:0]
   };
 
+  // instr_valid meets an entry's gate in a two-input AND with a select from registers alone.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
+    logic entry_selected;
     logic [ENTRY_WIDTH-1:0] entry;
+
+    assign entry_selected = instr_ready && (write_pointer == 3'(i));
 
     vls_clock_gate u_gate (
       .clk(clk),
-      .enable(push && (write_pointer == 3'(i))),
+      .enable(instr_valid && entry_selected),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

@@ -30,7 +30,6 @@ module vls_load_shuffle (
   localparam int BEAT_WIDTH = 12;      // 128 beats a load, 2,048 for a failed EEW 64 access at vl 8191
   localparam int EXPECTED_WIDTH = 14;  // four such accesses
 
-  logic accept;
   logic [EXPECTED_WIDTH-1:0] expected;
   logic [3:0][3:0] lane_count;
   logic [3:0] lane_full;
@@ -42,16 +41,31 @@ module vls_load_shuffle (
 
   assign expecting = (expected != '0);
   assign load_ready = !out_block && expecting && (lane_full == 4'd0);
-  assign accept = load_valid && load_ready;
+
+  // ACCEPTANCE
+  // The counts below are found without a beat (index 0) and with one (index 1), and load_valid only picks one,
+  // so that the pin meets no adder. The kept nets stop synthesis from folding the pin back into the sums.
+  logic [1:0] accept_if;
+
+  assign accept_if = {load_ready, 1'b0};
 
   // EXPECTED BEATS
+  (* keep *) logic [1:0][EXPECTED_WIDTH-1:0] expected_if;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      expected_if[v] = expected - EXPECTED_WIDTH'(accept_if[v]);
+      if (info_push) begin
+        expected_if[v] = expected_if[v] + EXPECTED_WIDTH'(info_beats);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       expected <= '0;
-    end else if (info_push) begin
-      expected <= expected + EXPECTED_WIDTH'(info_beats) - EXPECTED_WIDTH'(accept);
     end else begin
-      expected <= expected - EXPECTED_WIDTH'(accept);
+      expected <= expected_if[load_valid];
     end
   end
 
@@ -60,11 +74,19 @@ module vls_load_shuffle (
   logic dropped;
 
   for (genvar l = 0; l < LANES; l++) begin : g_count
+    (* keep *) logic [1:0][3:0] count_if;
+
+    always_comb begin
+      for (int v = 0; v < 2; v++) begin
+        count_if[v] = lane_count[l] + 4'(accept_if[v]) - 4'(retire[l]) - 4'(dropped);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_count[l] <= 4'd0;
       end else begin
-        lane_count[l] <= lane_count[l] + 4'(accept) - 4'(retire[l]) - 4'(dropped);
+        lane_count[l] <= count_if[load_valid];
       end
     end
   end
@@ -78,7 +100,7 @@ module vls_load_shuffle (
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      beat_valid <= accept_if[load_valid];
     end
   end
 

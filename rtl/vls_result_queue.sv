@@ -21,14 +21,27 @@ module vls_result_queue (
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] count;
-  logic       pop;
 
   // HANDSHAKE
   assign result_valid = !rst && !out_block && (count != 3'd0);
-  assign pop = result_valid && result_ready;
   assign room = (count != 3'(DEPTH));
 
   // POINTERS
+  // The read pointer and count are found for a stalled port (index 0) and a ready one (index 1), and
+  // result_ready only picks one, so that the pin meets no adder. The kept nets stop synthesis from folding the
+  // pin back into the sums.
+  logic [1:0]                 pop_if;
+  (* keep *) logic [1:0][1:0] read_pointer_if;
+  (* keep *) logic [1:0][2:0] count_if;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      pop_if[r] = result_valid && (r == 1);
+      read_pointer_if[r] = read_pointer + {1'b0, pop_if[r]};
+      count_if[r] = count + {2'd0, push} - {2'd0, pop_if[r]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -38,10 +51,8 @@ module vls_result_queue (
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      count <= count + {2'd0, push} - {2'd0, pop};
+      read_pointer <= read_pointer_if[result_ready];
+      count <= count_if[result_ready];
     end
   end
 

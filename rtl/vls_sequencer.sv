@@ -456,13 +456,24 @@ module vls_sequencer
   end
 
   // CREDIT COUNTERS
+  // A store credit comes back on the store port's late ready input, so the count is found without a credit
+  // (index 0) and with one (index 1), and the return only picks. The kept net stops synthesis from folding the
+  // return back into the sum.
+  (* keep *) logic [1:0][3:0] store_credits_if;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      store_credits_if[c] = store_credits + 4'(c) - {3'd0, dispatch && is_store};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding_q <= 5'd0;
       store_credits <= 4'(STORE_BUFFER_DEPTH);
     end else begin
       outstanding_q <= outstanding_q + {4'd0, dispatch} - {4'd0, credit_return} - {4'd0, credit_barrier};
-      store_credits <= store_credits + {3'd0, store_credit_return} - {3'd0, dispatch && is_store};
+      store_credits <= store_credits_if[store_credit_return];
     end
   end
 

@@ -35,6 +35,12 @@ module vls_store_shuffle (
   logic take;       // move the lanes' heads into the pin register
   logic pin_valid;
 
+  // store_ready only selects. The values that depend on it are found for a stalled port (index 0) and a ready
+  // one (index 1), from registers and the lanes' valid bits, and the pin picks one at each register. The kept
+  // nets stop synthesis from folding the pin back into the sums.
+  (* keep *) logic [1:0] move_if;
+  (* keep *) logic [1:0] take_if;
+
   // STORE BUFFERS
   // Each lane keeps the oldest share in a head register and up to seven more in a ring, so the unshuffle
   // starts from flops. Every entry sits on its own gated clock and needs no hold multiplexer.
@@ -49,9 +55,14 @@ module vls_store_shuffle (
     logic [2:0] read_pointer;
     logic [2:0] ring_count;
     logic ring_empty;
-    logic refill;
-    logic to_head;
-    logic to_ring;
+    logic [1:0] to_head_if;
+    logic [1:0] refill_if;
+    (* keep *) logic [1:0] to_ring_if;
+    (* keep *) logic [1:0] head_load_if;
+    (* keep *) logic [1:0][2:0] write_pointer_if;
+    (* keep *) logic [1:0][2:0] read_pointer_if;
+    (* keep *) logic [1:0][2:0] ring_count_if;
+    (* keep *) logic [1:0] holding_if;
     logic head_clk;
     logic [63:0] kept_data;
     logic [7:0] kept_strb;
@@ -59,11 +70,27 @@ module vls_store_shuffle (
     logic [RING_DEPTH-1:0][7:0] ring_strb;
 
     assign ring_empty = (ring_count == 3'd0);
-    assign refill = take && !ring_empty;
-    assign to_head = lane_valid[l] && (!holding[l] || (take && ring_empty));
-    assign to_ring = lane_valid[l] && !to_head;
 
     // POINTERS
+    always_comb begin
+      for (int r = 0; r < 2; r++) begin
+        refill_if[r] = take_if[r] && !ring_empty;
+        to_head_if[r] = lane_valid[l] && (!holding[l] || (take_if[r] && ring_empty));
+        to_ring_if[r] = lane_valid[l] && !to_head_if[r];
+        head_load_if[r] = to_head_if[r] || refill_if[r];
+        write_pointer_if[r] = write_pointer;
+        if (to_ring_if[r]) begin
+          write_pointer_if[r] = (write_pointer == 3'(RING_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        end
+        read_pointer_if[r] = read_pointer;
+        if (refill_if[r]) begin
+          read_pointer_if[r] = (read_pointer == 3'(RING_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        end
+        ring_count_if[r] = ring_count + 3'(to_ring_if[r]) - 3'(refill_if[r]);
+        holding_if[r] = head_load_if[r] || (holding[l] && !take_if[r]);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer <= 3'd0;
@@ -71,14 +98,10 @@ module vls_store_shuffle (
         ring_count <= 3'd0;
         holding[l] <= 1'b0;
       end else begin
-        if (to_ring) begin
-          write_pointer <= (write_pointer == 3'(RING_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-        end
-        if (refill) begin
-          read_pointer <= (read_pointer == 3'(RING_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-        end
-        ring_count <= ring_count + 3'(to_ring) - 3'(refill);
-        holding[l] <= to_head || refill || (holding[l] && !take);
+        write_pointer <= write_pointer_if[store_ready];
+        read_pointer <= read_pointer_if[store_ready];
+        ring_count <= ring_count_if[store_ready];
+        holding[l] <= holding_if[store_ready];
       end
     end
 
@@ -90,7 +113,7 @@ module vls_store_shuffle (
 
       vls_clock_gate u_gate (
         .clk(clk),
-        .enable(to_ring && (write_pointer == 3'(e))),
+        .enable(to_ring_if[store_ready] && (write_pointer == 3'(e))),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -107,7 +130,7 @@ module vls_store_shuffle (
     // HEAD
     vls_clock_gate u_head_gate (
       .clk(clk),
-      .enable(to_head || refill),
+      .enable(head_load_if[store_ready]),
       .test_enable(scan_en),
       .gated_clk(head_clk)
     );
@@ -136,13 +159,28 @@ module vls_store_shuffle (
   logic [BEAT_WIDTH-1:0] head_beats;
   logic [12:0] head_vl;
   logic [BEAT_WIDTH-1:0] moved;
+  logic moved_last;
   logic last_beat;
+  (* keep *) logic [1:0] last_beat_if;
+  (* keep *) logic [1:0][BEAT_WIDTH-1:0] moved_if;
 
   assign head_discard = info_valid && info_head[BEAT_WIDTH+15];
   assign head_mode = info_head[BEAT_WIDTH+14:BEAT_WIDTH+13];
   assign head_beats = info_head[BEAT_WIDTH+12:13];
   assign head_vl = info_head[12:0];
-  assign last_beat = move && (moved + 1'b1 == head_beats);
+  assign moved_last = (moved + 1'b1 == head_beats);
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      last_beat_if[r] = move_if[r] && moved_last;
+      moved_if[r] = moved;
+      if (move_if[r]) begin
+        moved_if[r] = moved_last ? '0 : moved + 1'b1;
+      end
+    end
+  end
+
+  assign last_beat = last_beat_if[store_ready];
 
   vls_fifo #(
     .WIDTH(BEAT_WIDTH + 16),
@@ -159,10 +197,10 @@ module vls_store_shuffle (
   );
 
   always_ff @(posedge clk) begin
-    if (rst || last_beat) begin
+    if (rst) begin
       moved <= '0;
-    end else if (move) begin
-      moved <= moved + 1'b1;
+    end else begin
+      moved <= moved_if[store_ready];
     end
   end
 
@@ -203,18 +241,26 @@ module vls_store_shuffle (
   logic pin_clk;
 
   // A failed store at the head fills the pin register without taking the lanes' heads.
-  assign move = ((holding == 4'hF) || head_discard) && (!pin_valid || (store_valid && store_ready));
-  assign take = move && !head_discard;
+  (* keep *) logic [1:0] pin_valid_if;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      move_if[r] = ((holding == 4'hF) || head_discard) && (!pin_valid || (store_valid && (r == 1)));
+      take_if[r] = move_if[r] && !head_discard;
+      pin_valid_if[r] = move_if[r] || (pin_valid && !(store_valid && (r == 1)));
+    end
+  end
+
+  assign move = move_if[store_ready];
+  assign take = take_if[store_ready];
   assign credit_return = {4{take}};
   assign busy = (holding != 4'd0) || pin_valid || head_discard;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
-    end else if (move) begin
-      pin_valid <= 1'b1;
-    end else if (store_valid && store_ready) begin
-      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= pin_valid_if[store_ready];
     end
   end
 
