@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--ignore-cell", action="append", default=[])
     parser.add_argument("--golden-x", default="free")
+    parser.add_argument("--crossings", help="refused or best_effort")
+    parser.add_argument("--control-rule", help="on or off")
     parser.add_argument("--hints", help="folder of synthesis stages")
     parser.add_argument("--budget", type=int, default=900)
     parser.add_argument("--threads", type=int, default=8)
@@ -67,6 +69,8 @@ def main():
         f"constants: {{{holds}}}",
         *(["hints: ['in/stages']"] if args.hints else []),
         f"ignored_cells: {listed(args.ignore_cell)}",
+        *([f"crossings: {args.crossings}"] if args.crossings else []),
+        *([f"control_rule: {args.control_rule}"] if args.control_rule else []),
         "report_json: report.json",
         "log_file: equiv.log",
         f"threads: {args.threads}",

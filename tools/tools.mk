@@ -31,6 +31,25 @@ run_layout = $(call layout_command,$(1),$(2),$(3),$(5),$(6)) > $(4) 2>&1 || { ta
 run_equiv = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN) \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call run_synth_stages,TOP,FILES,SDC,OUT_DIR,BLACKBOXES,BLOCK_LIBS): run_synth again with its inner stages
+# written to OUT_DIR/stages as hints for eqcheck; the caller holds OUT_DIR/synth.v to the netlist it checks
+run_synth_stages = mkdir -p $(4) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_FILES="$(2)" \
+	SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(6)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_KEEP_MIN=$(SYNTH_KEEP_MIN) SYNTH_STAGES=$$(realpath -m $(4))/stages \
+	$(GATESYN) tools/equiv_stages.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+
+# $(call run_equiv_change,TOP,NETLIST,FOLDER,REFERENCE_FILES): a netlist against the RTL from before a change, with
+# the EQUIV_ variables of the environment (tools/README.rst)
+run_equiv_change = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+	tools/equiv_change.sh $(1) $(2) $(3) $(4)
+
+# $(call run_synth_paths,TOP,NETLIST,SDC,BLOCK_LIBS,PORTS,PINS,REPORT): the worst paths of a synthesized netlist
+# from each port and through each pin, timed as after synthesis
+run_synth_paths = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_NETLIST=$(2) SYNTH_SDC=$(3) \
+	SYNTH_MACRO_LIBS="$(4)" SYNTH_FROM="$(5)" SYNTH_THROUGH="$(6)" SYNTH_OUT=$(dir $(7)) SYNTH_REPORT=$(7) \
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth_paths.tcl < /dev/null > $(7:.txt=.log) 2>&1 \
+	|| { tail -20 $(7:.txt=.log); exit 1; }
+
 # $(call run_bench,FILE_LIST,PLUSARGS,LOG): one bench run in the four-state simulator; the simulator's exit code
 # does not tell a failing bench, so the last BENCH line decides
 run_bench = $(POPPY) sim -f $(1) --top vls_tb $(2) +period_ns=1.176 > $(3) 2>&1 || { tail -5 $(3); exit 1; }; \
