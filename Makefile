@@ -35,7 +35,8 @@ TOP_RTL ?= $(if $(ECO_PATCHES),$(addprefix $(ECO_SRC)/,$(call design_files,vls_t
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
-	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE
+	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE \
+	synth-paths-top equiv-handshake test-equiv-handshake
 all: place-lane lane-abstract place-top
 
 # CONTENT HASHES
@@ -75,6 +76,13 @@ $(TOP_DIR)/1_synth.v: $(call hashed,$(PLATFORM_STAMP) $(TOP_DIR)/synth.vars) $(c
 
 synth-lane: $(LANE_DIR)/1_synth.v
 synth-top: $(TOP_DIR)/1_synth.v
+
+# The top's worst paths after synthesis from the handshake inputs and through the lanes' credit returns
+HANDSHAKE_PORTS := instr_valid result_ready load_valid store_ready
+$(TOP_DIR)/synth_handshake.txt: $(TOP_DIR)/1_synth.v $(call hashed,tools/synth_paths.tcl)
+	$(call run_synth_paths,vls_top,$<,$(TOP_SDC),$(ABSTRACT_DIR)/vls_lane_SS.lib,$(HANDSHAKE_PORTS),u_lane*/credit_return,$@)
+
+synth-paths-top: $(TOP_DIR)/synth_handshake.txt
 
 # LAYOUT TO GLOBAL PLACEMENT
 # $(call layout_stages,DIR,DESIGN,BLOCK_VIEWS,BLOCK_VIEW_HASHES)
@@ -196,6 +204,60 @@ test-equiv: $(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v
 		> $(EQUIV_CHECK_DIR)/equiv.log 2>&1; then \
 		echo "test-equiv: the check passed a netlist with a changed gate" >&2; exit 1; fi
 	grep -m1 'differs from its RTL' $(EQUIV_CHECK_DIR)/equiv.log
+
+# EQUIVALENCE OF THE HANDSHAKE CHANGE
+# The top's synthesis from the patched copy, and each unit that the change touched synthesized alone, against the
+# patched copy of the commit before the change. The top is checked in functional mode; a unit's inputs are all free.
+HANDSHAKE_BASE := 95ca0f6
+HANDSHAKE_DIR := build/equiv-handshake
+HANDSHAKE_BASE_RTL = $(addprefix $(HANDSHAKE_DIR)/base/,$(call design_files,vls_top))
+HANDSHAKE_UNITS := result_queue instr_queue load_shuffle store_shuffle config sequencer0 sequencer1 sequencer2 sequencer3
+handshake_module = vls_$(patsubst sequencer%,sequencer,$(1))
+handshake_parameters = $(if $(filter sequencer%,$(1)),LANE=$(patsubst sequencer%,%,$(1)))
+
+$(HANDSHAKE_DIR)/base/.applied:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(HANDSHAKE_BASE) | tar -xf - -C $(@D)
+	for patch in $(@D)/eco/*.patch; do \
+		patch -d $(@D) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(@D).patch.log 2>&1 \
+			|| { cat $(@D).patch.log; exit 1; }; \
+	done
+	touch $@
+
+$(HANDSHAKE_DIR)/units/%.v: $(TOP_RTL) $(PLATFORM_STAMP)
+	mkdir -p $(@D)
+	$(call run_synth_unit,$(call handshake_module,$*),$(call handshake_parameters,$*),,$(TOP_RTL),$(UNIT_PERIOD_PS),$(@D),$*)
+
+# The store buffers read their seven-entry rings at a three-bit pointer, which the reference gives as x past the end
+$(HANDSHAKE_DIR)/%.passed: $(HANDSHAKE_DIR)/units/%.v $(HANDSHAKE_DIR)/base/.applied
+	EQUIV_PARAMETERS="$(call handshake_parameters,$*)" EQUIV_GOLDEN_X=$(if $(filter store_shuffle,$*),dont_care,free) \
+		$(call run_equiv_change,$(call handshake_module,$*),$<,$(HANDSHAKE_DIR)/proofs/$*,$(HANDSHAKE_BASE_RTL))
+	touch $@
+
+# The top's reads past the end of its arrays are x in the reference as well
+$(HANDSHAKE_DIR)/vls_top.passed: $(TOP_DIR)/1_synth.v $(HANDSHAKE_DIR)/base/.applied
+	$(call run_synth_stages,vls_top,$(TOP_RTL),$(TOP_SDC),$(HANDSHAKE_DIR)/top,vls_lane,$(ABSTRACT_DIR)/vls_lane_SS.lib)
+	cmp $(HANDSHAKE_DIR)/top/synth.v $<
+	EQUIV_BLOCK_LIBS=$(ABSTRACT_DIR)/vls_lane_SS.lib EQUIV_HOLD="scan_en=0 scan_mode=0" EQUIV_GOLDEN_X=dont_care \
+		EQUIV_TOP_CLOCKS=1 EQUIV_HINTS=$(HANDSHAKE_DIR)/top/stages \
+		$(call run_equiv_change,vls_top,$<,$(HANDSHAKE_DIR)/proofs/vls_top,$(HANDSHAKE_BASE_RTL))
+	touch $@
+
+equiv-handshake: $(addprefix $(HANDSHAKE_DIR)/,$(addsuffix .passed,$(HANDSHAKE_UNITS) vls_top))
+
+# The check must fail on the result queue with the two arms of its count select swapped
+HANDSHAKE_SWAPPED := $(HANDSHAKE_DIR)/swapped
+test-equiv-handshake: $(HANDSHAKE_DIR)/base/.applied $(TOP_RTL) $(PLATFORM_STAMP)
+	rm -rf $(HANDSHAKE_SWAPPED) && mkdir -p $(HANDSHAKE_SWAPPED)
+	sed 's/count <= count_if\[result_ready\];/count <= count_if[!result_ready];/' $(ECO_SRC)/rtl/vls_result_queue.sv \
+		> $(HANDSHAKE_SWAPPED)/vls_result_queue.sv
+	! cmp -s $(ECO_SRC)/rtl/vls_result_queue.sv $(HANDSHAKE_SWAPPED)/vls_result_queue.sv
+	$(call run_synth_unit,vls_result_queue,,,$(filter-out %/vls_result_queue.sv,$(TOP_RTL)) \
+		$(HANDSHAKE_SWAPPED)/vls_result_queue.sv,$(UNIT_PERIOD_PS),$(HANDSHAKE_SWAPPED),result_queue)
+	if $(call run_equiv_change,vls_result_queue,$(HANDSHAKE_SWAPPED)/result_queue.v,$(HANDSHAKE_SWAPPED)/proof,$(HANDSHAKE_BASE_RTL)) \
+		> $(HANDSHAKE_SWAPPED)/equiv.log 2>&1; then \
+		echo "test-equiv-handshake: the check passed a swapped select" >&2; exit 1; fi
+	grep -m1 'differs from its reference' $(HANDSHAKE_SWAPPED)/equiv.log
 
 # FLOW CHECKS
 # The placement run must stop at each fault below, each put into a copy of the lane's good stage
