@@ -161,26 +161,13 @@ module vls_store_shuffle (
   logic [BEAT_WIDTH-1:0] moved;
   logic moved_last;
   logic last_beat;
-  (* keep *) logic [1:0] last_beat_if;
-  (* keep *) logic [1:0][BEAT_WIDTH-1:0] moved_if;
 
   assign head_discard = info_valid && info_head[BEAT_WIDTH+15];
   assign head_mode = info_head[BEAT_WIDTH+14:BEAT_WIDTH+13];
   assign head_beats = info_head[BEAT_WIDTH+12:13];
   assign head_vl = info_head[12:0];
   assign moved_last = (moved + 1'b1 == head_beats);
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      last_beat_if[r] = move_if[r] && moved_last;
-      moved_if[r] = moved;
-      if (move_if[r]) begin
-        moved_if[r] = moved_last ? '0 : moved + 1'b1;
-      end
-    end
-  end
-
-  assign last_beat = last_beat_if[store_ready];
+  assign last_beat = move && moved_last;
 
   vls_fifo #(
     .WIDTH(BEAT_WIDTH + 16),
@@ -199,8 +186,8 @@ module vls_store_shuffle (
   always_ff @(posedge clk) begin
     if (rst) begin
       moved <= '0;
-    end else begin
-      moved <= moved_if[store_ready];
+    end else if (move) begin
+      moved <= moved_last ? '0 : moved + 1'b1;
     end
   end
 
