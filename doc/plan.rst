@@ -947,6 +947,16 @@ Changes after freeze:
   keeps v0 through the held-result path of the widening reduction. Reason: the standard allows it (section 5.3),
   and release 1.0 dropped it as a known departure. The ``v0_*`` kernels of the reduce run pass in both simulators
   and every other kernel keeps its cycle count.
+- a18f2df, a2a18a7 and f96b8a9, the top only: the four handshake inputs (``result_ready``, ``instr_valid``,
+  ``load_valid`` and ``store_ready``) only select between next values that registers give ahead of them, with no adder
+  between the pin and a register, and the dispatcher's event counters add a late increment to their low four bits and
+  pick the upper bits by its carry. Registers, their names and every cycle count stay as they were, and the
+  synthesized top and each changed unit are proved equal to the RTL before the change (``make equiv-handshake``, run
+  023). Reason: the handshake class of the 1 GHz grade (design review R27). On release 1.1's layout at 1 GHz (run 022)
+  ``load_valid`` missed ``u_load_shuffle.expected[13]`` by 39.6 ps through 18 cells and also missed the lane load
+  counts, ``store_ready`` missed a store buffer's ``ring_count[2]`` by 11 ps and a sequencer's ``store_credits[3]`` by
+  6.5 ps, ``instr_valid`` missed the clock gate of an instruction queue entry by 10.9 ps, and a lane's
+  ``credit_return`` missed a 32-bit event counter by 80 ps.
 
 At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
 and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are:

@@ -214,6 +214,16 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - as run 021
      - as run 021
      - as run 021
+   * - 023
+     - top
+     - f96b8a9, the handshake inputs as selects and carry select event counters, from the patched copy
+     - synthesis at 1 GHz and equivalence only, not laid out
+     - synthesis -74.7 (ideal clocks), 25 ps short by its layout estimate
+     - synthesis -5,022
+     - not timed
+     - not placed
+     - not routed
+     - 28,857 cells at synthesis
 
 Records:
 
@@ -247,3 +257,5 @@ Records:
   and ``make signoff`` of release 1.1 on a clean clone, recorded, with its release runs and hand-off.
 * ``022-release-1.1-at-1ghz.rst``: release 1.1's layout timed at 1 GHz, the failing endpoints by class, before any
   change for the grade.
+* ``023-handshake-selects.rst``: the handshake inputs only select between counts worked out ahead, the event
+  counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.

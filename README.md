@@ -19,8 +19,10 @@ outline to release 1.0's routed top, which `make release-1.0` rebuilds from its 
 The RTL in `rtl/` is release 1.0's, frozen at commit d677f32 with two changes that followed from failing cases: the
 drain of failed loads and stores (66ab1eb, review case R15) and the keep sequence for legal overlaps of two EEWs
 (cc84414 and 502602e, review case R14). Release 1.1 adds `eco/v0-reduction.patch` (decode, review cases R25 and
-R26), which `make eco-source` applies to a copy of the sources. Figures come from run 021 unless the last column
-names another run; the runs are described in `runs/`.
+R26), which `make eco-source` applies to a copy of the sources. Since release 1.1 the top's handshake inputs only
+select between counts worked out ahead, and its event counters are carry select, for the 1 GHz grade (a18f2df,
+a2a18a7 and f96b8a9, review case R27, run 023); registers and cycle counts are unchanged and the lane is not touched.
+Figures come from run 021 unless the last column names another run; the runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -95,6 +97,8 @@ coverage checks on the patched RTL, and a four-state run through reset on it. Ot
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC and scan chains of both levels, with a manifest |
 | `make eco-source`, `make eco-check` | the copy of the sources with `eco/*.patch` applied, and its model check, bench runs in both simulators and four-state run |
 | `make eco-size` | the top's synthesis from the patched copy against release 1.0's, and a trial patch of release 1.0's routed top, by simulation |
+| `make synth-paths-top` | the top's worst paths after synthesis from the four handshake inputs and through the lanes' credit returns |
+| `make equiv-handshake`, `make test-equiv-handshake` | the top's synthesis and each unit of the handshake change proved against the RTL before it, and the check failing on a swapped select |
 | `make compare-views-1.0`, `make compare-lane-1.0` | the top's timing views against release 1.0's, corner by corner, and the lane's hand-off files against the 1.0 manifest |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
 | `make compare-release-1.0` | the rebuilt hand-off files against the 1.0 manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` names a copy of the 1.0 hand-off folder to diff against |
