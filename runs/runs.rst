@@ -224,6 +224,26 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - not read
      - 0 (router)
      - 27,296 and 40,988 cells
+   * - 024
+     - both
+     - e543bba, release 1.1's RTL laid out to the 1 GHz constraints: synthesis without the full adder, LVT first
+     - GDS at both levels; lane sign-off timing at 1 GHz; flat timing at both grades
+     - lane +24.8 (sign-off, 1 GHz); flat +19.3 at 1 GHz, +132.8 at 850 MHz
+     - 0
+     - lane +9.6 (sign-off, FF); flat +9.5, func and shift
+     - 0 (global route)
+     - top: one slew over its limit at sign-off
+     - 28,769 and 39,239 cells
+   * - 025
+     - top
+     - f96b8a9, the handshake inputs as selects and carry select event counters, from the patched copy
+     - synthesis at 1 GHz and equivalence only, not laid out
+     - synthesis -74.7 (ideal clocks), 25 ps short by its layout estimate
+     - synthesis -5,022
+     - not timed
+     - not placed
+     - not routed
+     - 28,857 cells at synthesis
 
 Records:
 
@@ -259,3 +279,5 @@ Records:
   change for the grade.
 * ``023-release-1.1-sources.rst``: release 1.1's change in the sources, both levels synthesized from them as in
   run 021, and release 1.1 rebuilt from its commit and compared with its manifest.
+* ``025-handshake-selects.rst``: the handshake inputs only select between counts worked out ahead, the event
+  counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.

@@ -20,8 +20,10 @@ The RTL in `rtl/` is release 1.1's. It was frozen at commit d677f32 and has had 
 from failing cases: the drain of failed loads and stores (66ab1eb, review case R15) and the keep sequence for legal
 overlaps of two EEWs (cc84414 and 502602e, review case R14). The third is release 1.1's masked reduction into v0 in
 decode (review cases R25 and R26), whose top was built from a patched copy of the sources. The sources now hold the
-change, and both levels synthesize from them byte for byte as in run 021 (run 023). Figures come from run 021 unless
-the last column names another run; the runs are described in `runs/`.
+change, and both levels synthesize from them byte for byte as in run 021 (run 023). Since release 1.1 the top's handshake inputs only select
+between counts worked out ahead, and its event counters are carry select, for the 1 GHz grade (a18f2df, a2a18a7 and
+f96b8a9, review case R27, run 025); registers and cycle counts are unchanged and the lane is not touched. Figures
+come from run 021 unless the last column names another run; the runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -94,6 +96,9 @@ sign-off command's bench, mutant and coverage checks, and a four-state run throu
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC of both speed grades and scan chains of both levels, with a manifest |
 | `make compare-views-1.0`, `make compare-views-1.1`, `make compare-lane-1.0`, `make compare-lane-1.1` | the top's timing views against those of release 1.0 or 1.1, corner by corner, and the lane's hand-off files against that release's manifest |
+| `make synth-paths-top` | the top's worst paths after synthesis from the four handshake inputs and through the lanes' credit returns |
+| `make equiv-handshake`, `make test-equiv-handshake` | the top's synthesis and each unit of the handshake change proved against the RTL before it, and the check failing on a swapped select |
+| `make compare-views-1.0`, `make compare-lane-1.0` | the top's timing views against release 1.0's, corner by corner, and the lane's hand-off files against the 1.0 manifest |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
 | `make release-1.1` | both levels of release 1.1 from commit bec87ac, which its manifest names, in the worktree `build/release-1.1` with its own build folder; that commit's Makefile builds the top from its own patched copy |
 | `make compare-release-1.0`, `make compare-release-1.1` | the rebuilt hand-off files against the release's manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` or `RELEASE_1_1_REFERENCE` names a copy of that release's hand-off folder to diff against |
