@@ -200,8 +200,8 @@ test-equiv: $(LANE_DIR)/7_place.v $(LANE_DIR)/1_synth.v
 	grep -m1 'differs from its RTL' $(EQUIV_CHECK_DIR)/equiv.log
 
 # EQUIVALENCE OF THE HANDSHAKE CHANGE
-# The top's synthesis from the patched copy, and each unit that the change touched synthesized alone, against the
-# patched copy of the commit before the change. The top is checked in functional mode; a unit's inputs are all free.
+# The top's synthesis, and each unit that the change touched synthesized alone, against the sources of the commit
+# before the change with that commit's patch applied. The top is checked in functional mode; a unit's inputs are all free.
 HANDSHAKE_BASE := 95ca0f6
 HANDSHAKE_DIR := build/equiv-handshake
 HANDSHAKE_BASE_RTL = $(addprefix $(HANDSHAKE_DIR)/base/,$(call design_files,vls_top))
