@@ -27,6 +27,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# CLOCK MUX
+# Case analysis holds scan_mode and its inverse constant in functional mode, so no repair times the inverter's
+# output, and setup repair took it down to INVx1, whose 351 ps slew failed the sign-off (run 024). It keeps the
+# size that the RTL gives it.
+set_dont_touch [get_cells u_clock_mux.u_invert]
+
 # MEMORY CLOCK PINS
 # The tree builder would clock the permute memories ahead of the flops around them, so their pins are
 # taken off the clock now and hung on the register tree once it stands.
