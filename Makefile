@@ -86,7 +86,7 @@ $(1)/2_floorplan.odb: $(call hashed,$(1)/1_synth.v flow/floorplan.tcl $(FLOW_COM
 	$$(call run_layout,flow/floorplan.tcl,$(2),$(1),$(1)/2_floorplan.log,$(3))
 $(1)/3_macros.odb: $(call hashed,$(1)/2_floorplan.odb flow/macros.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
 	$$(call run_layout,flow/macros.tcl,$(2),$(1),$(1)/3_macros.log,$(3))
-$(1)/4_pins.odb: $(call hashed,$(1)/3_macros.odb flow/pins.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
+$(1)/4_pins.odb: $(call hashed,$(1)/3_macros.odb flow/pins.tcl $(FLOW_COMMON) flow/settings/$(2).tcl $(wildcard flow/settings/$(2)_pins.tcl))
 	$$(call run_layout,flow/pins.tcl,$(2),$(1),$(1)/4_pins.log,$(3))
 $(1)/5_pdn.odb: $(call hashed,$(1)/4_pins.odb flow/pdn.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
 	$$(call run_layout,flow/pdn.tcl,$(2),$(1),$(1)/5_pdn.log,$(3))

@@ -31,8 +31,23 @@ proc write_order {file edges} {
 }
 
 if {$design eq "vls_lane"} {
-    set_io_pin_constraint -pin_names $ports -region $pin_side:*
-    place_pins -hor_layers M4 -ver_layers $pin_layers
+    # Release 2.0's lane keeps every pin of release 1.1's, so that either grade's top places the same abstract
+    proc pin_shape {name layer x0 y0 x1 y1} {
+        set bterm [$::block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$::pin_script names no port $name"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $::dbu)} }]
+        odb::dbBox_create $bpin [[$::block getTech] findLayer $layer] {*}$box
+        $bpin setPlacementStatus PLACED
+    }
+    source $pin_script
+    foreach name $ports {
+        if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+            error "$pin_script places no pin $name"
+        }
+    }
     write_order $flow_dir/pin_order.txt [dict create $pin_side $ports]
 } else {
     set south {}

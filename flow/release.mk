@@ -125,3 +125,28 @@ test-compare-release-1.1:
 		> $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.0.txt 2>&1; then \
 		echo "test-compare-release-1.1: release 1.0 passed with a hash cut short" >&2; exit 1; fi
 	grep 'cannot read the manifest of release 1.0' $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.0.txt
+
+# LANE PINS OF RELEASE 1.1
+# flow/settings/vls_lane_pins.tcl is generated from release 1.1's routed lane and committed, so that the lane of
+# every later release keeps those pins without a release build
+RELEASE_1_1_LANE_DEF := $(RELEASE_1_1_DIR)/build/backend-lane/final.def
+pin_script = python3 scripts/pin_script.py $(1) --source "release 1.1's routed lane ($(RELEASE_1_1_COMMIT), $(RELEASE_1_1_LANE_DEF))"
+
+.PHONY: lane-pin-script test-lane-pin-script
+
+lane-pin-script: release-1.1
+	$(call pin_script,$(RELEASE_1_1_LANE_DEF)) > flow/settings/vls_lane_pins.tcl.part
+	mv flow/settings/vls_lane_pins.tcl.part flow/settings/vls_lane_pins.tcl
+
+# The generator must refuse a DEF whose pin section is cut off, and one whose pin has a second shape
+test-lane-pin-script: release-1.1
+	mkdir -p $(RELEASE_CHECKS_DIR)
+	sed '/^END PINS/d' $(RELEASE_1_1_LANE_DEF) > $(RELEASE_CHECKS_DIR)/cut_pins.def
+	if $(call pin_script,$(RELEASE_CHECKS_DIR)/cut_pins.def) > $(RELEASE_CHECKS_DIR)/cut_pins.log 2>&1; then \
+		echo "test-lane-pin-script: a DEF without the end of its pins passed" >&2; exit 1; fi
+	grep 'no UNITS or PINS section' $(RELEASE_CHECKS_DIR)/cut_pins.log
+	awk '/^ *- clk \+ NET/ { clk = 1 } clk && /\+ LAYER M5/ { print; clk = 0 } { print }' $(RELEASE_1_1_LANE_DEF) \
+		> $(RELEASE_CHECKS_DIR)/two_shapes.def
+	if $(call pin_script,$(RELEASE_CHECKS_DIR)/two_shapes.def) > $(RELEASE_CHECKS_DIR)/two_shapes.log 2>&1; then \
+		echo "test-lane-pin-script: a pin with two shapes passed" >&2; exit 1; fi
+	grep 'has more than one shape' $(RELEASE_CHECKS_DIR)/two_shapes.log

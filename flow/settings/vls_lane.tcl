@@ -18,7 +18,7 @@ set row_min_width 10.0
 
 # PINS
 set pin_side bottom
-set pin_layers {M5 M3}
+set pin_script flow/settings/vls_lane_pins.tcl
 
 # POWER
 set pdn_pin_layer M6
