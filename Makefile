@@ -135,7 +135,7 @@ check-floorplan-top: $(TOP_DIR)/7_place.def
 	$(call check_floorplan,vls_top,$(TOP_DIR),$(ABSTRACT_DIR))
 
 # The check must fail on a lane whose first mirrored memory is turned back to R0, on a lane whose
-# synthesized area has grown by 5%, and on a top with a wider die, lane 3 moved 3 um east and a
+# synthesized area has grown by 10%, and on a top with a wider die, lane 3 moved 3 um east and a
 # permute memory in the strip
 CHECKS_DIR := build/flow-checks
 BAD_LANE_DIR := $(CHECKS_DIR)/floorplan-lane
@@ -151,7 +151,7 @@ test-check-floorplan: $(LANE_DIR)/7_place.def $(TOP_DIR)/7_place.def
 	mkdir -p $(BAD_LANE_DIR) $(BAD_TOP_DIR)
 	awk '!done && /fakeram7_256x32 \+ FIXED .* FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' $< \
 		> $(BAD_LANE_DIR)/bad_orientation.def
-	awk '{ printf "cell_area %.3f\n", 1.05 * $$2 }' $(LANE_DIR)/2_floorplan.area > $(BAD_LANE_DIR)/2_floorplan.area
+	awk '{ printf "cell_area %.3f\n", 1.10 * $$2 }' $(LANE_DIR)/2_floorplan.area > $(BAD_LANE_DIR)/2_floorplan.area
 	awk '/^DIEAREA/ { $$7 += 40000 } \
 		/^ *- u_lane3 / { $$7 += 3000 } \
 		/^ *- u_permute[^ ]*u_low fakeram7_256x32 / && !moved { $$8 = 10000; moved = 1 } { print }' \

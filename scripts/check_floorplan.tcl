@@ -16,7 +16,7 @@ proc near {value target tolerance} {
 
 # TARGETS
 set targets {
-    vls_lane {utilization 0.54 top_layer M6 supply_layers {M1 M2 M5 M6} supply_pins M6}
+    vls_lane {utilization {0.53 0.60} top_layer M6 supply_layers {M1 M2 M5 M6} supply_pins M6}
     vls_top {aspect 1.6 max_channel 12 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} supply_pins M9}
 }
 set target [dict get $targets $design]
@@ -116,10 +116,13 @@ regexp {cell_area ([0-9.]+)} [read $record] -> synthesized_area
 close $record
 set basis [expr {($synthesized_area + $tap_area) / $free}]
 set placed [expr {$placed_area / $free}]
+# The outline was sized at freeze for 54% at synthesis and is kept since for the chip. The 1 GHz synthesis fills
+# it further, up to the 60% that the plan allows.
 if {[dict exists $target utilization]} {
-    set aim [dict get $target utilization]
-    verdict [near $basis $aim 0.01] utilization \
-        [format "%.1f%% at synthesis (aim %.0f%%), %.1f%% placed, of %.0f um2" [expr {100 * $basis}] [expr {100 * $aim}] [expr {100 * $placed}] $free]
+    lassign [dict get $target utilization] least most
+    verdict [expr {$basis >= $least && $basis <= $most}] utilization \
+        [format "%.1f%% at synthesis (plan %.0f to %.0f%%), %.1f%% placed, of %.0f um2" [expr {100 * $basis}] \
+            [expr {100 * $least}] [expr {100 * $most}] [expr {100 * $placed}] $free]
 }
 verdict [expr {$placed > 0 && $placed < 0.75}] placed_density [format "%.1f%% placed, under 75%%" [expr {100 * $placed}]]
 
