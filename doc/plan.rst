@@ -972,8 +972,9 @@ Changes after freeze:
   ``credit_return`` missed a 32-bit event counter by 80 ps.
 
 At freeze the lane's utilization is 54.1% at synthesis (standard-cell area with taps over the core less the memories
-and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). The outlines are: Release 2.0 keeps the outline for the chip and synthesizes for 1 GHz, which fills
-the lane to 57.5% at synthesis (run 024). The floorplan check allows 53 to 60% at synthesis, and under 75% placed.
+and their halos, from the floorplan check of the placed lane) and 69.9% after routing (run 008). Release 2.0 keeps
+the outline for the chip and synthesizes for 1 GHz, which fills the lane to 57.5% at synthesis (run 024), so the
+floorplan check allows 53 to 60% at synthesis and under 75% placed. The outlines are:
 
 .. list-table::
    :header-rows: 1
