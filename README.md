@@ -92,14 +92,14 @@ sign-off command's bench, mutant and coverage checks, and a four-state run throu
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both placed levels |
 | `make finish-lane`, `make finish-top` | each level to GDS, with its views |
-| `make signoff` | release 1.0 rebuilt for the frozen check, every level from this checkout to GDS, the sign-off command at each level and the project's own checks |
+| `make signoff` | release 1.1 rebuilt for the frozen check, every level from this checkout to GDS once, the sign-off command at each level for both speed grades (`vls_lane`, `vls_lane_1ghz`, `vls_top`, `vls_top_1ghz`), flat timing of both grades and the project's own checks |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC of both speed grades and scan chains of both levels, with a manifest |
 | `make compare-views-1.0`, `make compare-views-1.1`, `make compare-lane-1.0`, `make compare-lane-1.1` | the top's timing views against those of release 1.0 or 1.1, corner by corner, and the lane's hand-off files against that release's manifest |
 | `make synth-paths-top` | the top's worst paths after synthesis from the four handshake inputs and through the lanes' credit returns |
 | `make equiv-handshake`, `make test-equiv-handshake` | the top's synthesis and each unit of the handshake change proved against the RTL before it, and the check failing on a swapped select |
-| `make compare-views-1.0`, `make compare-lane-1.0` | the top's timing views against release 1.0's, corner by corner, and the lane's hand-off files against the 1.0 manifest |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
+| `make lane-pin-script`, `make test-lane-pin-script` | `flow/settings/vls_lane_pins.tcl` written again from release 1.1's routed lane, whose pins every later lane keeps, and the generator failing on a cut or doubled pin |
 | `make release-1.1` | both levels of release 1.1 from commit bec87ac, which its manifest names, in the worktree `build/release-1.1` with its own build folder; that commit's Makefile builds the top from its own patched copy |
 | `make compare-release-1.0`, `make compare-release-1.1` | the rebuilt hand-off files against the release's manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` or `RELEASE_1_1_REFERENCE` names a copy of that release's hand-off folder to diff against |
 | `make top-abstract`, `make check-abstract-top` | the top's LEF and Liberty views, and their check against the routed top |
@@ -123,7 +123,7 @@ Notes for chip integration:
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | kernel sources and the generated cases |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | one Tcl script per stage, settings by level |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
