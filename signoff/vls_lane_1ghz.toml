@@ -34,3 +34,8 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+
+# WORKLOAD
+# The bench runs the workload at the grade's own clock, so that its activity gives the power at 1 GHz
+[power]
+workload = "test=workload +period_ns=1.0"
