@@ -244,6 +244,16 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - not placed
      - not routed
      - 28,857 cells at synthesis
+   * - 026
+     - both
+     - release 2.0 (7dd3317 to b0a87e2): 1 GHz constraints, handshake selects, lane pins of release 1.1
+     - ``make signoff``, SIGNOFF PASS for all four configurations, recorded (``vls_lane_1ghz`` on its second run)
+     - lane +47.7 / +28.3, top +125.9 / +23.1 (sign-off, 850 MHz / 1 GHz); flat +154.6 / +14.6
+     - 0
+     - lane +9.7, top +11.1 ps (sign-off, FF); flat +9.9
+     - 0 (global route)
+     - 0 (router and deck)
+     - 28,577 and 39,116 cells
 
 Records:
 
@@ -281,3 +291,6 @@ Records:
   run 021, and release 1.1 rebuilt from its commit and compared with its manifest.
 * ``025-handshake-selects.rst``: the handshake inputs only select between counts worked out ahead, the event
   counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.
+* ``024-first-1ghz-layout.rst``: both levels laid out to the 1 GHz constraints, the views within 2 ps, and the clock
+  mux's slew.
+* ``026-release-2.0.rst``: release 2.0, both grades signed off on one layout by ``make signoff``, against run 021.
