@@ -289,8 +289,8 @@ Records:
   change for the grade.
 * ``023-release-1.1-sources.rst``: release 1.1's change in the sources, both levels synthesized from them as in
   run 021, and release 1.1 rebuilt from its commit and compared with its manifest.
-* ``025-handshake-selects.rst``: the handshake inputs only select between counts worked out ahead, the event
-  counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.
 * ``024-first-1ghz-layout.rst``: both levels laid out to the 1 GHz constraints, the views within 2 ps, and the clock
   mux's slew.
+* ``025-handshake-selects.rst``: the handshake inputs only select between counts worked out ahead, the event
+  counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.
 * ``026-release-2.0.rst``: release 2.0, both grades signed off on one layout by ``make signoff``, against run 021.
