@@ -377,6 +377,11 @@ The keep sequence for legal overlaps (cc84414) changed the draw once more. Run 0
 survivors as before at both levels, 29 of 30 and 18 of 20 caught at the top, 29 of 30 and 19 of 20 at the lane, and
 the top's lines and branches reached 99.77% and 99.40%.
 
+Release 2.0's handshake selects changed the top's RTL, and the draw with it. Run 026's whole sign-off at both grades
+left the same five survivors, the top's now drawn as numbers 31, 98 and 107: 29 of 30 and 18 of 20 caught at the
+top, 29 of 30 and 19 of 20 at the lane. Lines and branches reach 99.91% and 99.50% at the top, 100.0% and 99.72% at
+the lane.
+
 Three survivors of the top's draw remain. The first holds the ``alloc`` term of the chaining scoreboard's allocation
 strobe high for one entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``), so that the entry
 reloads its wait flags whenever the tail points at it. The tail points at a valid entry only when the queue is full,

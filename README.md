@@ -3,16 +3,18 @@
 Alderney-VLS is the vector sequencer and register file of a four-lane RISC-V vector unit (RISC-V "V" Vector
 Extension, version 1.0, VLEN 4096, ELEN 32). It takes decoded vector instructions from its core, expands them into
 micro-ops for four identical lanes, each holding a quarter of every vector register in four `fakeram7_256x32`
-macros, and moves 256-bit beats to and from the load-store unit. The block is built for ASAP7 at 850 MHz at the SS
-corner, with 20 macros, as a top (`vls_top`) with four instances of one hardened lane (`vls_lane`).
+macros, and moves 256-bit beats to and from the load-store unit. The block is built for ASAP7 at the SS corner,
+with 20 macros, as a top (`vls_top`) with four instances of one hardened lane (`vls_lane`), and from release 2.0 one
+layout ships in two speed grades: 850 MHz and 1 GHz.
 
 ![Routed top: four lanes drawn as frames along the north edge with the M7 straps over them, the permute buffer east of lane 3, the strip below](doc/images/vls_top_routed.png)
 
-Both levels are signed off. Run 021 (`make signoff` on a clean clone of commit ae1e35e) gives SIGNOFF PASS for
-`vls_lane` and SIGNOFF PASS for `vls_top`, and every project check in `make signoff` passes. Release 1.1, recorded in
-`doc/releases.rst` with the hand-off views that `make handoff` builds, takes a masked reduction into v0 as an ECO on
-release 1.0's outline and pins. The top's sign-off holds its ports, pins and outline to release 1.0's routed top,
-which `make release-1.0` rebuilds from its commit.
+Both levels are signed off at both grades. Run 026 (`make signoff` on a clone of commit 7dd3317, brought to b0a87e2
+before the top's sign-off) gives SIGNOFF PASS for `vls_lane`, `vls_lane_1ghz`, `vls_top` and `vls_top_1ghz` on one
+build of each level, `vls_lane_1ghz` on its second run after the workload was set to the grade's clock; every other
+project check in `make signoff` passes. Release 2.0, recorded in `doc/releases.rst` with the hand-off that
+`make handoff` builds, is a drop-in for release 1.1 at either grade: the sign-off of both levels holds their ports,
+pins, pin order and outline to release 1.1's routed layout, which `make release-1.1` rebuilds from its commit.
 
 ## Targets and results
 
@@ -20,54 +22,58 @@ The RTL in `rtl/` is release 1.1's. It was frozen at commit d677f32 and has had 
 from failing cases: the drain of failed loads and stores (66ab1eb, review case R15) and the keep sequence for legal
 overlaps of two EEWs (cc84414 and 502602e, review case R14). The third is release 1.1's masked reduction into v0 in
 decode (review cases R25 and R26), whose top was built from a patched copy of the sources. The sources now hold the
-change, and both levels synthesize from them byte for byte as in run 021 (run 023). Since release 1.1 the top's handshake inputs only select
-between counts worked out ahead, and its event counters are carry select, for the 1 GHz grade (a18f2df, a2a18a7 and
-f96b8a9, review case R27, run 025); registers and cycle counts are unchanged and the lane is not touched. Figures
-come from run 021 unless the last column names another run; the runs are described in `runs/`.
+change, and both levels synthesize from them byte for byte as in run 021 (run 023). For the 1 GHz grade the top's
+handshake inputs only select between counts worked out ahead, and its event counters are carry select (a18f2df,
+a2a18a7 and f96b8a9, review case R27, run 025); registers and cycle counts are unchanged and the lane is not touched.
+Figures come from run 026, whose build is commit 7dd3317 with the sign-off configurations of b0a87e2, unless the last
+column names another run; the runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, with extracted parasitics and 5% OCV | 1176 ps | lane +54.2 ps, top +53.5 ps setup slack | runs/021 |
-| Flat timing across both levels | setup at SS, hold at FF, both modes | func +48.7 ps setup, +10.9 ps hold; shift +10.9 ps hold | runs/021, `make flat-timing-top` |
-| Hold at FF | 8 ps uncertainty | lane +9.1 ps, top +11.9 ps | runs/021 |
-| Clock tree | both levels | insertion 350.0 to 423.0 ps at SS over all 36,116 clock pins (73.0 ps spread) | runs/021, `make clock-insertion` |
+| Core clock, SS, with extracted parasitics and 5% OCV, 850 MHz grade | 1176 ps | lane +47.7 ps, top +125.9 ps setup slack | runs/026 |
+| Core clock, SS, 1 GHz grade, same layout | 1000 ps | lane +28.3 ps, top +23.1 ps setup slack | runs/026 |
+| Flat timing across both levels | setup at SS, hold at FF, both modes, both grades | func +154.6 ps (850 MHz) and +14.6 ps (1 GHz) setup, +9.9 ps hold; shift +9.9 ps hold | runs/026, `make flat-timing-top` |
+| Hold at FF | 8 ps uncertainty | lane +9.7 ps, top +11.1 ps | runs/026 |
+| Clock tree | both levels | insertion 346.4 to 417.7 ps at SS over all 36,116 clock pins (71.3 ps spread) | runs/026, flat timing |
 | Sustained workload | 90% of peak | 92.5% | sign-off bench run `workload` |
-| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | 150,172 (4 x 27,296 + 40,988); synthesis 4 x 23,739 + 28,964 | runs/021, `make check-size` |
+| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | 153,424 (4 x 28,577 + 39,116, +2.8%); synthesis 4 x 25,768 + 28,853 | runs/026, `make check-size` |
 | `LANE_QUEUE_DEPTH` | 8 to 24, nearest the size | 24 | doc/plan.rst "Size" |
-| SLVT share | at most 35% a level | lane 5.0%, top 4.8% | runs/021, `scripts/check_size.py` |
-| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); ports, pins and outline equal to release 1.0's | runs/021, sign-off `frozen` |
-| Lane utilization at freeze | 54% | 54.1% at synthesis, 68.9% routed | floorplan check, runs/021 |
+| SLVT share | at most 35% a level | lane 3.5%, top 7.0% | runs/026, `scripts/check_size.py` |
+| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); ports, pins, pin order and outline equal to release 1.1's at both levels | runs/026, sign-off `frozen` |
+| Lane utilization | 54% at freeze; the outline kept since | 57.5% at synthesis at 1 GHz, 71.3% routed | floorplan check, runs/026 |
 | Channels between lanes | at most 12 um | 9.94 um | floorplan check |
 | Top aspect | about 1.6:1 | 1.604:1 | floorplan check |
-| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing`, runs/021 |
-| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/021 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.23%; top 1.30%, with each lane drawing its own 21.25 mW | runs/021 |
-| Power on the workload | reported | lane 21.25 mW, block 105.84 mW | runs/021 |
-| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/021 |
-| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/021, doc/verification.rst |
-| Scan | full scan, 20 chains within 10% | every flop a scan flop, chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/021 |
+| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing`, runs/026 |
+| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/026 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (850 MHz), 0.27% (1 GHz); top 1.30%, 1.53%, with each lane drawing its own power | runs/026 |
+| Power on the workload | reported | lane 21.56 mW, block 107.09 mW at 850 MHz; 25.29 and 125.64 mW at 1 GHz | runs/026 |
+| Timing views | within 2 ps or 2% of the routed top | RESULT_VIEWS | runs/026, `make check-abstract-top` |
+| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/026 |
+| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/026, doc/verification.rst |
+| Scan | full scan, 20 chains within 10% | every flop a scan flop, chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/026 |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R26), the reference model, the RTL at both levels with the change of release 1.1, the self-checking bench (12 runs,
-passing in both simulators and from random start states), constraints for both modes at both levels, both levels
-from synthesis to GDS by `make signoff`, their whole sign-off, flat timing and scan shift checks, the hand-off views
-(`make handoff`), and releases 1.0 and 1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`),
-each equal to its manifest but for GDS write dates (runs/018 and runs/023).
+R41), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking bench
+(12 runs, passing in both simulators and from random start states), constraints for both modes at both levels and
+both grades, both levels from synthesis to GDS by `make signoff`, their whole sign-off at both grades, flat timing
+and scan shift checks, the hand-off (`make handoff`) with views that agree with the routed top, and releases 1.0 and
+1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`), each equal to its manifest but for GDS write
+dates (runs/018 and runs/023).
 
 Open, each with its reason in the document named:
 
-- `make check-abstract-top` fails on release 1.1: the top's views ask less setup than a timing run of the routed top
-  on `result_ready` (8.7 ps at SS, 4.9 ps at TT, 3.0 ps at FF) and `instr_valid` (2.8 ps at FF), through a full
-  adder's carry-to-sum arc that the layout tool's writer does not follow. Three attempts are on record (runs/016,
-  019 and 021); `doc/integration.rst` gives the chip the margin to add.
-- Release 1.1's change went in by synthesis and layout of the whole top rather than as a patch of the routed top,
-  because the change's size after synthesis was beyond a few hundred cells (runs/021).
+- `make signoff` of run 026 ended with one failed step, the first `vls_lane_1ghz` run, whose workload ran at the
+  850 MHz clock; the configuration was mended and the run repeated on the same build (runs/026). Run 027 repeats
+  `make signoff` on a clean clone.
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - Two cases of the permute buffer's spill register in which the RTL departs from the plan were never reached in the
   cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`). Every run of
-  the project's benches now fails if it reaches one.
+  the project's benches fails if it reaches one (`sim/vls_permute_checks.sv`), and both checks were seen to fail on
+  forced cases; a scratch model of the arbiter showed that all four lanes sending in every cycle would reach the first.
+- Release 1.1's change went in by synthesis and layout of the whole top rather than as a patch of the routed top
+  (runs/021), and release 2.0 rebuilt both levels from synthesis on release 1.1's floorplan and pin scripts.
 
 ## Using it
 
