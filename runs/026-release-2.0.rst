@@ -112,4 +112,9 @@ the same survivors as release 1.1 (the lane's SEW code 3 element read and write-
 bit, gather assembly and lane 2 allocation strobe, now drawn as numbers 31, 98 and 107). Coverage is 100.0% of lines
 and 99.72% of branches at the lane, 99.91% and 99.50% at the top.
 
+``make check-abstract-top`` passes at SS, TT and FF on this build: no arc of the top's views is off by more than 2 ps
+or 2% from a timing run of the routed top, the largest being 0.48 ps on setup and hold and 1.09 ps on clock to
+output. Release 1.1's views were up to 8.7 ps optimistic on ``result_ready`` through the full adder's carry-to-sum
+arc, which synthesis no longer uses (run 024).
+
 Excerpts: ``runs/excerpts/026_release_2.0.txt``.

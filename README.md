@@ -47,7 +47,7 @@ column names another run; the runs are described in `runs/`.
 | DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/026 |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (850 MHz), 0.27% (1 GHz); top 1.30%, 1.53%, with each lane drawing its own power | runs/026 |
 | Power on the workload | reported | lane 21.56 mW, block 107.09 mW at 850 MHz; 25.29 and 125.64 mW at 1 GHz | runs/026 |
-| Timing views | within 2 ps or 2% of the routed top | RESULT_VIEWS | runs/026, `make check-abstract-top` |
+| Timing views | within 2 ps or 2% of the routed top | every setup, hold and clock-to-output arc at SS, TT and FF within 2 ps (largest 0.48 ps on setup and hold, 1.09 ps on clock to output) | runs/026, `make check-abstract-top` |
 | Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/026 |
 | Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/026, doc/verification.rst |
 | Scan | full scan, 20 chains within 10% | every flop a scan flop, chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/026 |
