@@ -8,9 +8,43 @@ logic and no memory. Every signal pin is on the south or the east edge, and the 
 block. It runs from one functional clock, and from release 2.0 one layout ships in two speed grades, 850 MHz and
 1 GHz at the SS corner, which differ only in the clock period and the port budgets.
 
-Measured figures come from run 021 (``runs/021-release-1.1.rst``), the build of release 1.1, and are those of the
-850 MHz grade, unless their row names another source. Figures marked "baseline" were measured on the build of commit
-698d211 (the layout of run 014) with the command given beside them.
+Measured figures come from run 026 (``runs/026-release-2.0.rst``), the build of release 2.0, unless their row or
+sentence names another run, such as run 021, the build of release 1.1. Figures marked "baseline" were measured on
+the build of commit 698d211 (the layout of run 014) with the command given beside them.
+
+Changes from release 1.1
+------------------------
+
+Release 2.0 ships the block in two speed grades from one layout of each level. Either grade is a drop-in for release
+1.1: the outline, the pins and their order are those of release 1.1, and no instruction changes in function or in
+cycles. Figures here come from run 026 (``runs/026-release-2.0.rst``).
+
+- Grades and budgets. The 850 MHz grade keeps release 1.1's clock, budgets and SDC. The 1 GHz grade runs ``clk`` at
+  1000 ps with the budgets below in Port budgets, from ``constraints/vls_top_1ghz.func.sdc`` and
+  ``constraints/vls_top_1ghz.integration.sdc``. One set of Liberty views serves both grades.
+- Frozen layout. The sign-off's frozen check compares each finished level with release 1.1's routed DEF, rebuilt from
+  its commit by ``make release-1.1``, and finds 0 changes in the port list, the pin shapes, the pin order and the
+  outline at the top and at the lane. The top's LEF and the lane's LEF are byte for byte release 1.1's.
+- Both levels were laid out again from synthesis, so every arc of the top's views moved. ``make compare-views-1.1``
+  reads each arc of both releases at zero slew and load; the largest moves, in ps, are below. The largest falls are on
+  ``scan_en``, which case analysis holds at both grades, and on ``load_valid``, whose logic now only selects.
+
+  ====== =============================== =============================== ===================================
+  Corner Setup, largest rise, fall        Hold, largest rise, fall         Clock to output, late and early
+  ====== =============================== =============================== ===================================
+  SS     +38.5, -229.5                   +100.3, -91.8                    +26.2 / -93.9, +79.6 / -75.3
+  TT     +27.2, -139.6                   +54.2, -69.1                     +13.6 / -67.1, +47.0 / -49.2
+  FF     +21.9, -106.7                   +29.1, -58.9                     +6.6 / -55.0, +27.9 / -34.6
+  ====== =============================== =============================== ===================================
+
+- The views now agree with a timing run of the routed top within 2 ps at every corner (``make check-abstract-top``,
+  largest difference 1.09 ps). Release 1.1's views asked up to 8.7 ps too little setup on ``result_ready``, and the
+  margin that this document told the chip to add is no longer needed.
+- Power on the workload: 107.09 mW at 850 MHz (105.84 mW in release 1.1) and 125.64 mW at 1 GHz, each lane 21.56 and
+  25.29 mW. The static drop reads 1.30% and 1.53% at the top and 0.23% and 0.27% in a lane.
+- Clock insertion moved with the new trees: the mean late insertion of ``clk`` at SS over every clock pin is
+  372.4 ps (370.8 ps in release 1.1), from 346.4 to 417.7 ps. The chip's tree must be balanced against the table in
+  Clocks below.
 
 Changes from release 1.0
 ------------------------
@@ -217,7 +251,7 @@ Test
 Every flop is a scan flop. ``scan_mode`` switches every register to ``scan_clk`` through the clock mux, and
 ``scan_en`` is the shift enable of every flop and the test enable of every clock gate. Shift runs with both high, at
 up to 100 MHz. Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and starts and ends at a register beside its
-pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of runs 017 and 021, which give
+pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of runs 017, 021 and 026, which give
 the same, as one plus the highest position of each chain. The file also gives each chain's order and the polarity of every stage.
 
 ===================== ========================================== ================================================
@@ -228,7 +262,7 @@ Chains                Through                                    Flops
                       nearest that lane's output
 ===================== ========================================== ================================================
 
-Runs 017 and 021 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
+Runs 017, 021 and 026 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
 operation are signed off. Capture at ``scan_clk`` (``scan_mode`` = 1, ``scan_en`` = 0) is timed by
 ``make flat-timing-top`` alone, whose shift mode releases ``scan_en``.
 
@@ -246,18 +280,18 @@ The drop analysis assumes bumps in seven columns and eight rows, centred at x = 
 under its pad at three points 6 um apart, listed under ``[power]`` in ``signoff/vls_top.toml``. A chip that feeds
 the block in another way must repeat the drop analysis.
 
-=============================================== ======= ================================ =======
-Figure                                          Budget  Measured                         Run
-=============================================== ======= ================================ =======
-power of the whole block on the workload, TT            105.84 mW                        021
-power of each lane, memories included                   21.25 mW (14.55 mW memories)     021
-static drop in a lane, from ideal pins          1.0%    0.23%                            021
-static drop at the top, bumps to lanes          2.0%    1.30% (9.1 mV)                   021
-=============================================== ======= ================================ =======
+=============================================== ======= ============================================ =======
+Figure                                          Budget  Measured, 850 MHz and 1 GHz                  Run
+=============================================== ======= ============================================ =======
+power of the whole block on the workload, TT            107.09 mW, 125.64 mW                         026
+power of each lane, memories included                   21.56 mW, 25.29 mW                           026
+static drop in a lane, from ideal pins          1.0%    0.23%, 0.27%                                 026
+static drop at the top, bumps to lanes          2.0%    1.30%, 1.53%                                 026
+=============================================== ======= ============================================ =======
 
-The two shares make up the 3% budget, and the two measured drops add up to 1.53%. Each level's analysis adds 1.2 mW
-for each of its own memories at full read rate, and the top's draws each lane's own 21.16 mW at the lane's supply
-pins.
+The two shares make up the 3% budget, and the two measured drops add up to 1.53% at 850 MHz and 1.80% at 1 GHz. Each
+level's analysis adds each of its own memories at full read rate, 1.2 mW at 850 MHz and 1.42 mW at 1 GHz, and the
+top's draws each lane's own power of the same grade at the lane's supply pins.
 
 Routing layers
 --------------

@@ -1,6 +1,28 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the block of run 026 (``runs/026-release-2.0.rst``) in two speed grades from one layout of each level:
+850 MHz, signed off as before, and 1 GHz. Both levels were built again from synthesis to the 1 GHz constraints on
+release 1.1's floorplan and pin scripts, with the lane's pins put back from release 1.1's routed lane, so either grade
+is a drop-in for release 1.1. The sources hold release 1.1's change since run 023, and the top's handshake inputs only
+select between counts worked out ahead (run 025); every cycle count is unchanged. ``make signoff`` ran on a clone of
+commit 7dd3317, brought to b0a87e2 for the 1 GHz configurations' workload, and recorded all four configurations.
+RELEASE_RUNS
+
+The frozen check of every release run finds 0 changes in the ports, pin shapes, pin order and outline against
+release 1.1's routed DEF at both levels, as ``make release-1.1`` rebuilds it. MANIFEST_TEXT
+
+Open at this release, each with its reason:
+
+- The first ``vls_lane_1ghz`` run of ``make signoff`` failed power and drop, because the bench's workload ran the
+  clock at 1.176 ns; with the workload at the grade's clock it passed on the same build (run 026). RUN_027
+- Two mutants at the lane and three at the top survive, the same as in release 1.1 (``doc/verification.rst``).
+- The permute buffer's two spill register cases that depart from the plan stay not proved unreachable; every bench
+  run now fails if it reaches one (``sim/vls_permute_checks.sv``).
+
 Release 1.1
 -----------
 
