@@ -200,23 +200,23 @@ The chip's clock tree must be balanced against the insertion delay below, from t
 36,116 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
 early arrivals the hold view, both with the 5% derates of ``constraints/derates.sdc`` and the SDC's
 ``BUFx4_ASAP7_75t_L`` on the clock pin. ``make clock-insertion`` gives them, one mode and corner a session
-(``scripts/clock_insertion.tcl``), in run 021 at the 850 MHz grade.
+(``scripts/clock_insertion.tcl``), in run 026; insertion does not depend on the grade.
 
 ================= ============================ ============================
 Clock, corner     Late (ps)                    Early (ps)
 ================= ============================ ============================
-``clk``, SS       350.0 to 423.0, mean 370.8   296.6 to 362.7, mean 314.3
-``clk``, TT       265.6 to 328.4, mean 284.2   226.5 to 282.6, mean 241.9
-``clk``, FF       217.8 to 276.0, mean 236.4   186.4 to 238.2, mean 202.0
-``scan_clk``, SS  590.5 to 663.5, mean 611.4   512.8 to 578.9, mean 530.5
-``scan_clk``, TT  412.4 to 475.1, mean 430.9   359.0 to 415.1, mean 374.5
-``scan_clk``, FF  311.7 to 369.9, mean 330.3   271.8 to 323.5, mean 287.3
+``clk``, SS       346.4 to 417.7, mean 372.4   294.5 to 358.9, mean 316.6
+``clk``, TT       261.1 to 315.6, mean 282.6   224.2 to 274.7, mean 241.5
+``clk``, FF       214.1 to 261.5, mean 233.2   184.9 to 228.0, mean 199.9
+``scan_clk``, SS  458.7 to 530.0, mean 484.7   396.9 to 461.3, mean 419.0
+``scan_clk``, TT  325.9 to 380.4, mean 347.4   283.8 to 334.3, mean 301.1
+``scan_clk``, FF  252.7 to 300.2, mean 271.8   220.7 to 263.9, mean 235.7
 ================= ============================ ============================
 
-The 20 memories' clock pins see 340.9 to 443.8 ps late at SS. The top's own flops are clocked about 35 ps later than
-the lanes' on average (mean 398.5 ps late at SS against 358.7 to 366.5 ps in the lanes). The 850 MHz sign-off's
-port and clock checks of run 021 pass with this spread, and flat timing holds +10.9 ps at FF. Against release 1.0
-the mean late insertion of ``clk`` fell by 13.4 ps at SS and that of ``scan_clk`` rose by 39.7 ps.
+The 20 memories' clock pins see 338.9 to 438.7 ps late at SS. The top's own flops are clocked 25 to 34 ps later than
+the lanes' on average (mean 394.3 ps late at SS against 360.4 to 369.7 ps in the lanes). Both grades' port and clock
+checks pass with this spread, and flat timing holds +9.9 ps at FF. Against release 1.1 the mean late insertion of
+``clk`` rose by 1.6 ps at SS and that of ``scan_clk`` fell by 126.7 ps.
 
 Reset
 -----
