@@ -13,7 +13,60 @@ commit 7dd3317, brought to b0a87e2 for the 1 GHz configurations' workload, and r
 RELEASE_RUNS
 
 The frozen check of every release run finds 0 changes in the ports, pin shapes, pin order and outline against
-release 1.1's routed DEF at both levels, as ``make release-1.1`` rebuilds it. MANIFEST_TEXT
+release 1.1's routed DEF at both levels, as ``make release-1.1`` rebuilds it.
+
+``make handoff`` then ran on the same build at b215a3b and wrote the manifest (SHA-256
+f5e14e0b32003eff78672728eec0e41518f65f9ae1c23777d169a1a73cd25143), which names that commit, all four sign-off
+reports of run 026 with their verdicts, and the passing abstract check.
+
+Against the 1.1 manifest, 9 of its 33 files are equal: the 850 MHz SDCs of both levels, the shift SDCs, the derates,
+the top's integration SDC, the lane's LEF and the top's LEF, and the top's list of scan chains
+(``runs/excerpts/026_handoff.txt``). The other 24 differ because both levels were laid out again from synthesis:
+both GDS of the top and the lane's, the netlists and supply netlists, the Liberty views and SPEF files of both
+levels, the scan orders, the lane's list of chains, and the views' SDC of each level, which is now drawn from the
+1 GHz one. The manifest adds three files: the 1 GHz SDC of each level and the top's 1 GHz
+integration SDC. The manifest's listing:
+
+.. code-block:: text
+
+   Files (bytes, SHA-256, file, source)
+           420 34357a5e5dfc1061a6c906d52bf1c49e276d127bc0aee9c027777933ae1b6318 constraints/derates.sdc constraints/derates.sdc
+          1249 d6f60a3db100447a3d1a18000e9968fe78fced7db97c28ecc798d8a0cfae1745 constraints/vls_lane.func.sdc constraints/vls_lane.func.sdc
+           822 2692ad46d5a518a4c4e398385029942e2102035ecb997a0e7d8a567679416274 constraints/vls_lane.shift.sdc constraints/vls_lane.shift.sdc
+          1207 364921d08584527de256f25b321daf2c76c9482c83d2b347fba9eac9b09ea6f1 constraints/vls_lane.views.sdc build/backend-lane/views.sdc
+          1272 3e3c5b409697fdd9fedc2c2c9ee0bfe4511895e7ad6ef303ee9e9ed370a06986 constraints/vls_lane_1ghz.func.sdc constraints/vls_lane_1ghz.func.sdc
+          1733 c2fbddc0daa9d8d99b3b643abe7d554ebb9f28733bcb84bb0ef6d7f46323ffde constraints/vls_top.func.sdc constraints/vls_top.func.sdc
+          2937 8af13d353d9c1eae188b8c0754ecb68d19ffb31d78d5154611db5a3f1d650ed1 constraints/vls_top.integration.sdc constraints/vls_top.integration.sdc
+           802 2e0c09c7e4688fadb6fbebc562e1dff08500a238900d516fd9d77f33fe7b89fd constraints/vls_top.shift.sdc constraints/vls_top.shift.sdc
+          1668 c2c6a3392f5705768134840e0d43c3a48840148cea08c70488194d17f1fbe6bf constraints/vls_top.views.sdc build/backend-top/views.sdc
+          1733 e8bff78b75f85546b395a4c25a4c698f1281f50624e0c5c84845eba110267de6 constraints/vls_top_1ghz.func.sdc constraints/vls_top_1ghz.func.sdc
+          2954 f19e8c9a8c6f0341ba7d49a56402117ef3c37c5513e17f95402114920fe40889 constraints/vls_top_1ghz.integration.sdc constraints/vls_top_1ghz.integration.sdc
+      48738722 2cd6899a878df45e17f7fbbd5b9ea28b892393d37ac55e374307232cb5196d07 vls_lane/vls_lane.gds build/backend-lane/final.gds
+         68050 6cb08f7ca6879d7ebb0f8c7653b7e90218bdbfc6f53d15bdeffd9f22df38cd93 vls_lane/vls_lane.lef build/backend-lane/abstract/vls_lane.lef
+           222 3ec54ca4ddd053673349659c9e3fc71f2a1026cd3e9b9eb7d7c27fd29bf21330 vls_lane/vls_lane.scan_chains.csv build/backend-lane/scan_chains_final.txt
+        379856 ff12fb31f045d08b6511d76be2bd6ace23f825d0ae6bb56babdbfa7c503ec9ea vls_lane/vls_lane.scan_order.csv build/backend-lane/scan_chains_final.txt
+       7090449 7082d77d7741b5a3a2b8135d53046b43f25b70cb1f5995a64eaee9769db53b91 vls_lane/vls_lane.v build/backend-lane/final.v
+       1244770 a17d4464eb653e6f9e40ab29dd7122de285bf93022f25e48bb430069981ac66a vls_lane/vls_lane_FF.lib build/backend-lane/abstract/vls_lane_FF.lib
+      38141229 5f359c0e874bb11b9e7647c24986dc2d591ed92688e355c959e2ea957d7903e8 vls_lane/vls_lane_FF.spef build/backend-lane/final_FF.spef
+       1166117 34a01195cbc884eed74420e771b4fcf2008f9d1ba189a86f10da63a7f85e902d vls_lane/vls_lane_SS.lib build/backend-lane/abstract/vls_lane_SS.lib
+      38141228 ee34ecac8cdcd55570a325369d1f64df2ec3ff3a2f056e72424727bb32fa7c3c vls_lane/vls_lane_SS.spef build/backend-lane/final_SS.spef
+       1194431 97bdc472d6523c730caa3f05061c0640a71437f71a89dc778a4a79b8bef68e2d vls_lane/vls_lane_TT.lib build/backend-lane/abstract/vls_lane_TT.lib
+      38141229 6063c0aaf9e553352ad33cdd99a59cac50ee7100988ce74cfe8820a170e7d8a2 vls_lane/vls_lane_TT.spef build/backend-lane/final_TT.spef
+       9947481 30bcd371c292b46905b1e21c339e9cf8e9081f4db892c542cbd417a1293eeb0f vls_lane/vls_lane_pg.v build/backend-lane/final_pg.v
+     133932922 8ad3018d0d1aea54527e81d8d2f01ff88dc98e67b115fb6a384c42313a21c5aa vls_top/vls_top.gds build/backend-top/final.gds
+        131176 88ea0f01777ba4ad502a552dd5f9d6b44b6d7a37a584103eb81027b0f312fa07 vls_top/vls_top.lef build/backend-top/abstract/vls_top.lef
+          1312 18f2a9d8fa5d8d56ee0b71c97117f80ac30b36e7c61daacaa48b1feca18caa82 vls_top/vls_top.scan_chains.csv build/backend-top/scan_chains_final.txt
+       2286307 6a6b6e198dc01ba4432f65b8692dd5b3c68f8f314923c1c4f9456f7689f57269 vls_top/vls_top.scan_order.csv build/backend-top/scan_chains_final.txt
+      15988335 3d0251834c62edc603e0449de169cdb2f52fdaa1aaf0b8f5c1407ea3e3624fdb vls_top/vls_top.v build/backend-top/final.v
+       2196581 9c3381b72c8b083185bd13d40c39c755e66760ce62557b592301ca2d3cf0304e vls_top/vls_top_FF.lib build/backend-top/abstract/vls_top_FF.lib
+      80522305 444bf77ce960e2f4270d829577c480a5a5991a2989b649c136557787411161ef vls_top/vls_top_FF.spef build/backend-top/final_FF.spef
+       2208353 034752bb925f8d1d7724deda7d0473ede07ddce73cb3d3e7ed0bda5641b953f6 vls_top/vls_top_SS.lib build/backend-top/abstract/vls_top_SS.lib
+      80522305 17c2bf7784ec4134e4279fc6fb0a1d3f4676b6d3afb23f13e33015a4cb33f3ff vls_top/vls_top_SS.spef build/backend-top/final_SS.spef
+       2223523 7407c433a3fc4500828c401799301f37de6718f48cae32a3aa32cf5b19c6e462 vls_top/vls_top_TT.lib build/backend-top/abstract/vls_top_TT.lib
+      80522302 1e42dc5c677baa3301386a6a8b643d9042b8e6f0fbafe3175dc477b96c08dd8c vls_top/vls_top_TT.spef build/backend-top/final_TT.spef
+      86916620 4b393a48543e356869a2109eaaf81ced151b340d3078aa858655f601ab6a763e vls_top/vls_top_lane_ref.gds build/backend-top/final_lane_ref.gds
+      23793801 d8a3b29357c9eced635a2e3f61e27b5e367c9be6d2965cac5aa58d1fffee14c9 vls_top/vls_top_pg.v build/backend-top/final_pg.v
+
 
 Open at this release, each with its reason:
 
