@@ -10,7 +10,22 @@ release 1.1's floorplan and pin scripts, with the lane's pins put back from rele
 is a drop-in for release 1.1. The sources hold release 1.1's change since run 023, and the top's handshake inputs only
 select between counts worked out ahead (run 025); every cycle count is unchanged. ``make signoff`` ran on a clone of
 commit 7dd3317, brought to b0a87e2 for the 1 GHz configurations' workload, and recorded all four configurations.
-RELEASE_RUNS
+The commits after b0a87e2 change documents, run records and report targets, none of them an input of the layout
+flow. On the same clone and build, brought to b215a3b, the release runs of the sign-off command gave
+(``runs/excerpts/026_release.txt``):
+
+.. code-block:: text
+
+   $ signoff run signoff/vls_lane.toml --release
+   SIGNOFF PASS vls_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   $ signoff run signoff/vls_lane_1ghz.toml --release
+   SIGNOFF PASS vls_lane_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   $ signoff run build/backend-top/vls_top.toml --release
+   SIGNOFF PASS vls_top: 31 passed; not applicable: antenna, rebuilt, faults
+   $ signoff run build/backend-top/vls_top_1ghz.toml --release
+   SIGNOFF PASS vls_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's runs take the copies of the configurations that ``make signoff-top`` writes into the top's build folder.
 
 The frozen check of every release run finds 0 changes in the ports, pin shapes, pin order and outline against
 release 1.1's routed DEF at both levels, as ``make release-1.1`` rebuilds it.
@@ -71,7 +86,7 @@ integration SDC. The manifest's listing:
 Open at this release, each with its reason:
 
 - The first ``vls_lane_1ghz`` run of ``make signoff`` failed power and drop, because the bench's workload ran the
-  clock at 1.176 ns; with the workload at the grade's clock it passed on the same build (run 026). RUN_027
+  clock at 1.176 ns; with the workload at the grade's clock it passed on the same build (run 026).
 - Two mutants at the lane and three at the top survive, the same as in release 1.1 (``doc/verification.rst``).
 - The permute buffer's two spill register cases that depart from the plan stay not proved unreachable; every bench
   run now fails if it reaches one (``sim/vls_permute_checks.sv``).

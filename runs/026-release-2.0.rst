@@ -117,4 +117,12 @@ or 2% from a timing run of the routed top, the largest being 0.48 ps on setup an
 output. Release 1.1's views were up to 8.7 ps optimistic on ``result_ready`` through the full adder's carry-to-sum
 arc, which synthesis no longer uses (run 024).
 
-Excerpts: ``runs/excerpts/026_release_2.0.txt``.
+Release runs
+------------
+
+On the same build, with the clone at b215a3b, ``signoff run --release`` gave SIGNOFF PASS for ``vls_lane`` (30
+passed), ``vls_lane_1ghz`` (30) and ``vls_top`` (31), and ``vls_top_1ghz`` (31). The first release runs of both top
+configurations, started together beside another build, were killed by the kernel for want of memory after eleven
+checks; each was then run alone. Every release run's frozen check finds 0 changes at its level.
+
+Excerpts: ``runs/excerpts/026_release_2.0.txt`` and ``runs/excerpts/026_release.txt``.
