@@ -297,7 +297,7 @@ its spill register was last loaded, which is the cycle in which the word lost it
 the same cycle may be written in lane order, as the plan allows.
 
 The checker is in the file lists of ``make bench``, ``make four-state``, ``make bench-verilator`` and ``make
-coverage``, in the tree and in the patched copy, and in no synthesis list, so the netlists are unchanged. Its lines
+coverage``, and in no synthesis list, so the netlists are unchanged. Its lines
 count in the line coverage of ``make coverage``. The sign-off's bench runs without it. With the file in the bench
 section of ``designs/vls_top.json``, the sign-off's design check failed (``bench/inside``: the bind reaches inside
 the design), and without it that check and the bench pass.
@@ -355,8 +355,8 @@ waiting word is written, the other also on two waiting words of equal age. They 
 counts of words that waited behind their own lane's waiting word and of waiting words held a second cycle by a lower
 lane's.
 
-Both cases stay listed as not proved unreachable. The checks show only that none of the twelve runs reaches either,
-in the tree or in the patched copy, and they fail any later run that does.
+Both cases stay listed as not proved unreachable. The checks show only that none of the twelve runs reached either at
+5378baa, on release 1.1's sources, and they fail any later run that does.
 
 Mutants
 -------

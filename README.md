@@ -84,7 +84,8 @@ withdrawn `fakeram_256x64` under `build/platform`, and every step reads that cop
 
 The test command is `make ci`: the model check and the test of the generator's overlap refusals, the flow of the
 lane through placement with its equivalence check, the early sign-off of both levels, the floorplan checks, the
-sign-off command's bench, mutant and coverage checks, and a four-state run through reset. Other targets:
+sign-off command's bench, mutant and coverage checks, a four-state run through reset, and the forced cases of the
+spill register checks. Other targets:
 
 | Target | Does |
 |---|---|
