@@ -86,7 +86,9 @@ integration SDC. The manifest's listing:
 Open at this release, each with its reason:
 
 - The first ``vls_lane_1ghz`` run of ``make signoff`` failed power and drop, because the bench's workload ran the
-  clock at 1.176 ns; with the workload at the grade's clock it passed on the same build (run 026).
+  clock at 1.176 ns; with the workload at the grade's clock it passed on the same build (run 026). ``make signoff``
+  on a clean clone of b215a3b with an empty build folder then passed every step in one call, with the same
+  netlists and figures (run 027).
 - Two mutants at the lane and three at the top survive, the same as in release 1.1 (``doc/verification.rst``).
 - The permute buffer's two spill register cases that depart from the plan stay not proved unreachable; every bench
   run now fails if it reaches one (``sim/vls_permute_checks.sv``).

@@ -254,6 +254,16 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (global route)
      - 0 (router and deck)
      - 28,577 and 39,116 cells
+   * - 027
+     - both
+     - b215a3b on a clean clone with an empty build folder, 6 threads
+     - ``make signoff`` in one call, all four configurations
+     - as run 026
+     - 0
+     - as run 026
+     - 0 (global route)
+     - 0 (router and deck)
+     - 28,577 and 39,116 cells, netlists equal to run 026's
 
 Records:
 
@@ -294,3 +304,4 @@ Records:
 * ``025-handshake-selects.rst``: the handshake inputs only select between counts worked out ahead, the event
   counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.
 * ``026-release-2.0.rst``: release 2.0, both grades signed off on one layout by ``make signoff``, against run 021.
+* ``027-clean-signoff.rst``: ``make signoff`` of release 2.0 in one call on a clean clone.

@@ -65,8 +65,8 @@ dates (runs/018 and runs/023).
 Open, each with its reason in the document named:
 
 - `make signoff` of run 026 ended with one failed step, the first `vls_lane_1ghz` run, whose workload ran at the
-  850 MHz clock; the configuration was mended and the run repeated on the same build (runs/026). Run 027 repeats
-  `make signoff` on a clean clone.
+  850 MHz clock; the configuration was mended and the run repeated on the same build (runs/026). Run 027, `make
+  signoff` on a clean clone of b215a3b, passed every step in one call with the same netlists.
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - Two cases of the permute buffer's spill register in which the RTL departs from the plan were never reached in the
   cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`). Every run of
