@@ -5,7 +5,8 @@ TOP_VIEWS := $(BACKEND_TOP_DIR)/abstract
 TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 
 .PHONY: handoff top-abstract check-abstract-top test-check-abstract-top check-integration-sdc test-check-integration-sdc \
-	compare-views-1.0 compare-views-1.1 test-compare-views-1.0 test-compare-views-1.1 compare-lane-1.0 compare-lane-1.1
+	compare-views-1.0 compare-views-1.1 test-compare-views-1.0 test-compare-views-1.1 compare-lane-1.0 compare-lane-1.1 \
+	compare-views-2.0 test-compare-views-2.0 compare-lane-2.0
 
 # TOP ABSTRACT
 # Timing views come from an SDC without driving cells, one corner a session, on the parasitics that the
@@ -186,7 +187,7 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 
 # VIEWS AGAINST EARLIER RELEASES
 # Each corner's view of the top against that of a release's own build, read at zero slew and load
-COMPARED_RELEASES := 1.0 1.1
+COMPARED_RELEASES := 1.0 1.1 2.0
 release_views = $(RELEASE_$(subst .,_,$(1))_DIR)/build/backend-top/abstract
 compare_views = python3 scripts/compare_views.py $(foreach corner,$(CORNERS),--corner $(corner)=$(1)/vls_top_$(corner).lib,$(2)/vls_top_$(corner).lib)
 
@@ -209,7 +210,7 @@ $(addprefix test-compare-views-,$(COMPARED_RELEASES)): test-compare-views-%: rel
 
 # LANE AGAINST EARLIER RELEASES
 # The lane's hand-off files of this build against a release's manifest. A GDS is told equal apart from its write
-# dates only against a copy of that release's hand-off folder (RELEASE_1_0_REFERENCE or RELEASE_1_1_REFERENCE).
+# dates only against a copy of that release's hand-off folder (RELEASE_1_0_REFERENCE, RELEASE_1_1_REFERENCE or RELEASE_2_0_REFERENCE).
 LANE_HANDOFF_FILES := $(addprefix vls_lane/vls_lane,.gds .lef .scan_chains.csv .scan_order.csv .v _pg.v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
 	$(addprefix constraints/,derates.sdc vls_lane.func.sdc vls_lane.shift.sdc vls_lane.views.sdc)

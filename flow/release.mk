@@ -126,6 +126,22 @@ test-compare-release-1.1:
 		echo "test-compare-release-1.1: release 1.0 passed with a hash cut short" >&2; exit 1; fi
 	grep 'cannot read the manifest of release 1.0' $(RELEASE_1_1_CHECKS_DIR)/short_hash_1.0.txt
 
+# RELEASE 2.0
+# The 2.0 manifest names b215a3b, where its hand-off was written and its release runs passed. Its routed DEFs are the
+# frozen start of the next release at both levels, so make signoff builds it first.
+RELEASE_2_0_COMMIT := b215a3b
+RELEASE_2_0_DIR := build/release-2.0
+RELEASE_2_0_REFERENCE ?=
+
+.PHONY: release-2.0 compare-release-2.0
+
+release-2.0:
+	$(call release_build,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_DIR))
+
+compare-release-2.0: release-2.0
+	$(call compare_release,2.0,doc/releases.rst,$(RELEASE_2_0_DIR),$(if $(RELEASE_2_0_REFERENCE),--reference $(RELEASE_2_0_REFERENCE))) \
+		| tee $(RELEASE_2_0_DIR)/compare.txt
+
 # LANE PINS OF RELEASE 1.1
 # flow/settings/vls_lane_pins.tcl is generated from release 1.1's routed lane and committed, so that the lane of
 # every later release keeps those pins without a release build
