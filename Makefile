@@ -92,7 +92,9 @@ $(1)/5_pdn.odb: $(call hashed,$(1)/4_pins.odb flow/pdn.tcl $(FLOW_COMMON) flow/s
 	$$(call run_layout,flow/pdn.tcl,$(2),$(1),$(1)/5_pdn.log,$(3))
 $(1)/6_scan.odb: $(call hashed,$(1)/5_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
 	$$(call run_layout,flow/scan_swap.tcl,$(2),$(1),$(1)/6_scan.log,$(3))
-$(1)/7_place.odb $(1)/7_place.def $(1)/7_place.v &: $(call hashed,$(1)/6_scan.odb flow/place.tcl $(FLOW_COMMON) flow/settings/$(2).tcl) $(4)
+$(1)/6_spares.odb $(1)/spares.txt &: $(call hashed,$(1)/6_scan.odb flow/spares.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
+	$$(call run_layout,flow/spares.tcl,$(2),$(1),$(1)/6_spares.log,$(3))
+$(1)/7_place.odb $(1)/7_place.def $(1)/7_place.v &: $(call hashed,$(1)/6_spares.odb flow/place.tcl $(FLOW_COMMON) flow/settings/$(2).tcl) $(4)
 	$$(call run_layout,flow/place.tcl,$(2),$(1),$(1)/7_place.log,$(3))
 endef
 $(eval $(call layout_stages,$(LANE_DIR),vls_lane,,))
@@ -442,7 +444,7 @@ signoff-function:
 # WHOLE SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := release-1.1 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
+SIGNOFF_STEPS := release-2.0 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
 	check-size four-state check-floorplan
 

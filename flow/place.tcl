@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage 6_scan
+load_stage 6_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CONSTRAINTS

@@ -71,10 +71,20 @@ foreach chain $chain_ids {
     lappend tails $driver
 }
 
+# Every flop whose output has a load goes on a chain; an unused spare flop drives nothing and stays off
+proc has_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} { return 1 }
+    }
+    return 0
+}
+
 # FLOPS
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || ![has_load $inst]} continue
     lappend flops [list {*}[center $inst] $inst]
 }
 set count [llength $flops]

@@ -119,11 +119,21 @@ for {set chain $top_chains} {$chain < $scan_chains} {incr chain} {
     dict set lane_pin $chain [iterm_center [[find_inst $lane] findITerm "scan_out\[$lane_chain\]"]]
 }
 
+# Every flop whose output has a load goes on a chain; an unused spare flop drives nothing and stays off
+proc has_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} { return 1 }
+    }
+    return 0
+}
+
 # FLOPS
 set head_tail [concat $heads $tails]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst in $head_tail} continue
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst in $head_tail || ![has_load $inst]} continue
     lappend flops [list {*}[center $inst] $inst]
 }
 set count [llength $flops]

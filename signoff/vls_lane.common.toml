@@ -47,9 +47,9 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 # RELEASE 1.1
 # The lane of release 2.0 is built again from synthesis on release 1.1's floorplan and pin scripts
 [frozen]
-start = "build/release-1.1/build/backend-lane/final.def"
+start = "build/release-2.0/build/backend-lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top of either grade places release 1.1's lane abstract outline and pins, so the lane keeps them"
+reason = "release 2.1 is a drop-in for release 2.0 at both grades: the lane keeps its ports, pin shapes, pin order and outline"
 
 [files]
 synth = "build/flow-lane/1_synth.v"

@@ -51,9 +51,9 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 # RELEASE 1.1
 # Release 2.0 is built again from synthesis on release 1.1's floorplan and pin scripts, which the chip integrates
 [frozen]
-start = "build/release-1.1/build/backend-top/final.def"
+start = "build/release-2.0/build/backend-top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "either grade of release 2.0 is a drop-in for release 1.1, so both keep its ports, pin shapes, pin order and outline"
+reason = "release 2.1 is a drop-in for release 2.0 at both grades, so both keep its ports, pin shapes, pin order and outline"
 
 # The finished top is built in its own folder on the routed lane
 [files]

@@ -29,5 +29,11 @@ set straps {
 }
 set top_straps {}
 
+# SPARE CELLS
+# Islands on a 25 um grid over the standard-cell area, none within 2.7 um of a pin
+set spare_pitch 25.0
+set spare_dense {}
+set spare_pin_keepout 2.7
+
 # PLACEMENT
 set place_density 0.62

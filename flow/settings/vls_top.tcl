@@ -34,6 +34,14 @@ set straps {
 }
 set cut_pitch {M6-M7 0.078 M8-M9 0.114}
 
+# SPARE CELLS
+# Islands on a 20 um grid over the strip and the permute column, none in the channels between lanes, in
+# halos or within 2.7 um of a lane's pins. The dispatcher (queue, head decode, configuration and event
+# counters, records) lay in x 225 to 308 um and y 0 to 66 um in release 2.0's placement: a 12 um grid there.
+set spare_pitch 20.0
+set spare_dense {{225.0 0.0 308.5 66.0 12.0}}
+set spare_pin_keepout 2.7
+
 # PLACEMENT
 set place_density 0.55
 
