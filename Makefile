@@ -25,6 +25,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
+.PHONY: check-scan-rule test-scan-rule
 .PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
@@ -137,7 +138,8 @@ check-floorplan-top: $(TOP_DIR)/7_place.def
 	$(call check_floorplan,vls_top,$(TOP_DIR),$(ABSTRACT_DIR))
 
 # The check must fail on a lane whose first mirrored memory is turned back to R0, on a lane whose
-# synthesized area has grown by 10%, and on a top with a wider die, lane 3 moved 3 um east and a
+# synthesized area has grown by 10%, on a lane whose first spare island is moved into the row under its first pin
+# and on one with a spare gate's input untied, and on a top with a wider die, lane 3 moved 3 um east and a
 # permute memory in the strip
 CHECKS_DIR := build/flow-checks
 BAD_LANE_DIR := $(CHECKS_DIR)/floorplan-lane
@@ -162,6 +164,15 @@ test-check-floorplan: $(LANE_DIR)/7_place.def $(TOP_DIR)/7_place.def
 	grep '^FAIL orientation' $(BAD_LANE_DIR)/bad_orientation.log
 	$(call floorplan_must_fail,vls_lane,$(BAD_LANE_DIR),$<,,$(BAD_LANE_DIR)/bad_area.log)
 	grep '^FAIL utilization' $(BAD_LANE_DIR)/bad_area.log
+	awk 'NR == FNR { if (/^PINS/) pins = 1; if (pins && !x && match($$0, /PLACED \( [0-9]+ /)) x = substr($$0, RSTART + 9, RLENGTH - 10); next } \
+		/^ *- spare_000_/ && $$5 == "FIXED" { if (!first) first = $$7; $$7 = x + $$7 - first; $$8 = 1080 } { print }' \
+		$< $< > $(BAD_LANE_DIR)/spare_in_pin_row.def
+	$(call floorplan_must_fail,vls_lane,$(LANE_DIR),$(BAD_LANE_DIR)/spare_in_pin_row.def,,$(BAD_LANE_DIR)/spare_in_pin_row.log)
+	grep '^FAIL spare_keepouts .*spare_000 in the pins of the lane' $(BAD_LANE_DIR)/spare_in_pin_row.log
+	sed 's/ ( spare_000_nand2 A )//' $< > $(BAD_LANE_DIR)/spare_untied.def
+	! cmp -s $< $(BAD_LANE_DIR)/spare_untied.def
+	$(call floorplan_must_fail,vls_lane,$(LANE_DIR),$(BAD_LANE_DIR)/spare_untied.def,,$(BAD_LANE_DIR)/spare_untied.log)
+	grep '^FAIL spare_ties .*spare_000 nand2/A' $(BAD_LANE_DIR)/spare_untied.log
 	cp $(TOP_DIR)/2_floorplan.area $(BAD_TOP_DIR)/
 	$(call floorplan_must_fail,vls_top,$(BAD_TOP_DIR),$(BAD_TOP_DIR)/bad_top.def,$(ABSTRACT_DIR),$(BAD_TOP_DIR)/bad_top.log)
 	grep -E '^FAIL (outline|lane_channels|strip_free|aspect)' $(BAD_TOP_DIR)/bad_top.log
@@ -446,7 +457,7 @@ signoff-function:
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
 SIGNOFF_STEPS := release-2.0 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
-	check-size four-state check-floorplan
+	check-scan-rule test-scan-rule check-size four-state check-floorplan
 
 # Both grades are judged on the one build of each level; the second runs even if the first fails
 signoff-lane-whole: finish-lane
@@ -477,6 +488,27 @@ test-check-size: build/backend-lane/final.v build/backend-top/final.v
 		> build/backend-lane/more_cells.log; then echo "test-check-size: a lane 12.5% over its plan passed" >&2; exit 1; fi
 	grep '^FAIL placed_vls_lane' build/backend-lane/more_cells.log
 	grep '^PASS placed_cells' build/backend-lane/more_cells.log
+
+# SCAN RULE
+# Every flop whose output has a load is on a chain of its level; an unused spare flop is on none, its D, SI and
+# SE tied low
+scan_rule = python3 scripts/scan_rule.py $(1) --top $(2) --chains $(3)
+
+check-scan-rule: build/backend-lane/final.v build/backend-lane/scan_chains_final.txt build/backend-top/final.v \
+		build/backend-top/scan_chains_final.txt
+	$(call scan_rule,build/backend-lane/final.v,vls_lane,build/backend-lane/scan_chains_final.txt)
+	$(call scan_rule,build/backend-top/final.v,vls_top,build/backend-top/scan_chains_final.txt)
+
+# The check must fail on a copy of the lane in which a fix drives an inverter from the first spare flop, which stays
+# off the chains
+test-scan-rule: build/backend-lane/final.v build/backend-lane/scan_chains_final.txt
+	sed -e 's/^\( SDFHx1_ASAP7_75t_R spare_000_flop (\)/\1.QN(spare_fix),/' \
+		-e 's/^\( INVx1_ASAP7_75t_L spare_000_inv1 (\.A(\)spare_000_low_gates/\1spare_fix/' \
+		build/backend-lane/final.v > build/backend-lane/spare_flop_used.v
+	test $$(grep -c 'spare_fix' build/backend-lane/spare_flop_used.v) -eq 2
+	if $(call scan_rule,build/backend-lane/spare_flop_used.v,vls_lane,build/backend-lane/scan_chains_final.txt) \
+		> build/backend-lane/spare_flop_used.log; then echo "test-scan-rule: a used spare flop off the chains passed" >&2; exit 1; fi
+	grep '^FAIL spare_000_flop: its output has a load, and it is on no chain' build/backend-lane/spare_flop_used.log
 
 # SIZE REPORT
 # Each unit under a level is synthesized alone, and the level itself with every module under it as a black

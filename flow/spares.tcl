@@ -12,24 +12,8 @@ proc dbu {value} { expr {round($value * $::dbu)} }
 # cells first, then the gates, then the scan flop. Names start with spare_ so that every later step and
 # check can tell them from the logic.
 
-# Contents, in row order: kind and master
-set island {
-    tie_gates   TIELOx1_ASAP7_75t_L
-    tie_flop    TIELOx1_ASAP7_75t_L
-    inv1        INVx1_ASAP7_75t_L
-    inv3        INVx3_ASAP7_75t_L
-    nand2       NAND2x1_ASAP7_75t_L
-    nand2x2     NAND2x2_ASAP7_75t_L
-    nor2        NOR2x1_ASAP7_75t_L
-    aoi21       AOI21x1_ASAP7_75t_L
-    oai21       OAI21x1_ASAP7_75t_L
-    aoi22       AOI22x1_ASAP7_75t_L
-    xor2        XOR2x2_ASAP7_75t_L
-    buf6        BUFx6f_ASAP7_75t_L
-    flop        SDFHx1_ASAP7_75t_R
-}
 set width 0
-foreach {kind name} $island {
+foreach {kind name} $spare_island {
     set master [$db findMaster $name]
     if {$master eq "NULL"} { error "spares: no master $name" }
     dict set masters $kind $master
@@ -207,9 +191,9 @@ foreach point $points {
     take $index $x [expr {$x + $width}]
     set name [format "spare_%03d" $made]
     puts $report [format "%s %.3f %.3f %g %.3f %.3f" $name [um $x] [um $y0] $pitch $px $py]
-    set tie_gates [odb::dbNet_create $block ${name}_tie_gates]
-    set tie_flop [odb::dbNet_create $block ${name}_tie_flop]
-    foreach {kind master_name} $island {
+    set tie_gates [odb::dbNet_create $block ${name}_low_gates]
+    set tie_flop [odb::dbNet_create $block ${name}_low_flop]
+    foreach {kind master_name} $spare_island {
         set inst [odb::dbInst_create $block [dict get $masters $kind] ${name}_$kind]
         $inst setOrient $orient
         $inst setLocation $x $y0
@@ -244,8 +228,8 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-set cells [expr {$made * [llength $island] / 2}]
+set cells [expr {$made * [llength $spare_island] / 2}]
 puts [format "spares: %d islands of %d cells (%d cells, %.1f um wide), %d grid points without a legal spot" \
-    $made [expr {[llength $island] / 2}] $cells [um $width] $skipped]
+    $made [expr {[llength $spare_island] / 2}] $cells [um $width] $skipped]
 if {$made == 0} { error "spares: no island placed" }
 save_stage 6_spares

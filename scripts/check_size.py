@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Placed cells and threshold mix of the finished levels against the plan's size and SLVT share."""
+"""Placed cells and threshold mix of the finished levels against the plan's size and SLVT share.
+
+Spare cells (instances named spare_*) are counted apart: the plan's size and the SLVT share are the logic's."""
 import argparse
 import re
 import sys
 from collections import Counter
 
-CELL = re.compile(r"^\s+(\w+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.MULTILINE)
+CELL = re.compile(r"^\s+(\w+_ASAP7_75t_(R|L|SL))\s+(\S+)\s*\(", re.MULTILINE)
 NOT_LOGIC = ("FILLER", "DECAP", "TAPCELL")
 
 
@@ -13,12 +15,17 @@ def count(netlist):
     with open(netlist) as handle:
         text = handle.read()
     flavours = Counter()
-    for master, flavour in CELL.findall(text):
-        if not master.startswith(NOT_LOGIC):
+    spares = 0
+    for master, flavour, name in CELL.findall(text):
+        if master.startswith(NOT_LOGIC):
+            continue
+        if name.startswith("spare_"):
+            spares += 1
+        else:
             flavours[flavour] += 1
     if not flavours:
         sys.exit(f"check_size: no standard cell found in {netlist}")
-    return flavours
+    return flavours, spares
 
 
 def main():
@@ -34,9 +41,15 @@ def main():
 
     failed = False
     totals = {}
+    spare_totals = {}
     for level, netlist in (("vls_lane", args.lane), ("vls_top", args.top)):
-        flavours = count(netlist)
+        flavours, spares = count(netlist)
         cells = sum(flavours.values())
+        spare_totals[level] = spares
+        verdict = "PASS" if spares > 0 else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} spares_{level:<7} {spares} spare cells apart from the logic, {100.0 * spares / cells:.2f}% of its "
+              f"{cells}")
         share = 100.0 * flavours["SL"] / cells
         totals[level] = cells
         verdict = "PASS" if share <= args.slvt_limit else "FAIL"
@@ -56,8 +69,11 @@ def main():
         off = cells / planned - 1.0
         verdict = "PASS" if abs(off) <= args.tolerance else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict} {name:<16} {cells}{parts}, {100 * off:+.1f}% against the planned {planned} "
+        print(f"{verdict} {name:<16} {cells}{parts} logic cells, {100 * off:+.1f}% against the planned {planned} "
               f"(within {100 * args.tolerance:.0f}%)")
+    spares = args.lanes * spare_totals["vls_lane"] + spare_totals["vls_top"]
+    print(f"INFO spare_cells      {spares} = {args.lanes} x {spare_totals['vls_lane']} + {spare_totals['vls_top']}, "
+          f"{100.0 * spares / block:.2f}% of the block's logic cells")
     print("CHECK SIZE", "FAIL" if failed else "PASS")
     return 1 if failed else 0
 

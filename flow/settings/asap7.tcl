@@ -44,3 +44,22 @@ set scan_twins {
     DFFLQNx2 SDFLx2
     DFFLQNx3 SDFLx3
 }
+
+# SPARE ISLAND
+# In row order, kind and cell: a tie for the gates' inputs and one for the flop's D, SI and SE, LVT gates
+# with a stronger drive of the inverter, NAND2 and buffer, and a scan flop like the logic's
+set spare_island {
+    tie_gates   TIELOx1_ASAP7_75t_L
+    tie_flop    TIELOx1_ASAP7_75t_L
+    inv1        INVx1_ASAP7_75t_L
+    inv3        INVx3_ASAP7_75t_L
+    nand2       NAND2x1_ASAP7_75t_L
+    nand2x2     NAND2x2_ASAP7_75t_L
+    nor2        NOR2x1_ASAP7_75t_L
+    aoi21       AOI21x1_ASAP7_75t_L
+    oai21       OAI21x1_ASAP7_75t_L
+    aoi22       AOI22x1_ASAP7_75t_L
+    xor2        XOR2x2_ASAP7_75t_L
+    buf6        BUFx6f_ASAP7_75t_L
+    flop        SDFHx1_ASAP7_75t_R
+}
