@@ -276,7 +276,7 @@ place_must_fail = if $(3) $(call layout_command,flow/place.tcl,vls_lane,$(CHECKS
 
 FLOW_FAULTS := sdc_misspelled sdc_unconstrained macro_outside supply_open
 
-test-flow-checks: $(LANE_DIR)/6_scan.odb
+test-flow-checks: $(LANE_DIR)/6_spares.odb
 	rm -rf $(addprefix $(CHECKS_DIR)/,$(FLOW_FAULTS))
 	mkdir -p $(addprefix $(CHECKS_DIR)/,$(FLOW_FAULTS))
 	cp $< $(CHECKS_DIR)/sdc_misspelled/

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began (R1 to R13), and read again later against
 the design as built (R14 to R17), on the keep sequence for legal overlaps (R18 to R24) and on the masked reduction
 into v0 of release 1.1 (R25 and R26), and on the 1 GHz speed grade of release 2.0 (R27 to R29 from the plan's own
-review, and a fresh reading from R30), by working concrete cases through it:
+review, and a fresh reading from R30), and on the spare cells of release 2.1 (R42 to R46, the plan's own review), by working
+concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
 in the plan and the test or run that covers it.
@@ -322,3 +323,46 @@ in the plan and the test or run that covers it.
      - minor (plan)
      - The plan names leakage; the figure comes from the 1 GHz sign-off's power on the workload.
      - power and drop of ``vls_top_1ghz`` and ``vls_lane_1ghz`` in run 024
+   * - R42
+     - A spare flop that a metal-only fix wires into the dispatcher passes as a scan flop under the rule "every
+       functional flop is a scan flop": the shift simulation and the chain lengths still pass, yet the flop is on no
+       chain and full scan is lost; a tie-high on its scan enable would even select SI in functional mode.
+     - serious
+     - The rule is "every flop whose output has a load is on a scan chain". Spare flops have D, SI and SE tied low.
+       A metal-only change that uses one stitches it into the nearest chain of its level and runs the chain-length
+       check, the shift simulation and hold at FF in shift mode again.
+     - ``make check-scan-rule`` on both final netlists (unused spares on no chain, their D, SI and SE on a tie-low
+       cell); ``make test-scan-rule`` fails on a lane whose first spare flop drives an inverter off the chains
+   * - R43
+     - A one-gate fix on a dispatcher counter path, which the 1 GHz work moved to LVT and SLVT, uses a spare up to
+       15 um away (about 30 um more wire, 5 to 6 fF) that cannot be resized, and the fix fails setup at SS at 1 GHz.
+     - serious
+     - Islands 12 um apart over the dispatcher and its queue-head decode, 20 um over the rest of the top and 25 um in
+       the lanes; LVT gates with a stronger inverter, NAND2 and buffer among them. The plan gives per unit the setup
+       slack at 1 GHz on 2.1's layout and the delay of each spare with 30 um of wire; a fix that does not fit is a
+       base-layer change.
+     - the timing-room table in the plan (``make timing-room`` on release 2.1's layout)
+   * - R44
+     - The fix misses setup and the change upsizes the used spare or swaps it to SLVT. With the used spares listed
+       as exceptions to ``base_layers``, the frozen check would pass a change that needs new base masks.
+     - serious
+     - Spares are in the base layers already, so using one changes no base layer: ``base_layers`` takes no exception,
+       the change only connects, disconnects and reroutes, and its script and run record name the spares used.
+     - the frozen check of the first metal-only change (a later release)
+   * - R45
+     - One more condition on a lane's credit is one RTL gate and four netlist gates, but rebuilding the cones of the
+       20 credit-counter bits from spares takes a few hundred gates, more than the top holds.
+     - moderate (plan)
+     - A metal-only change builds from spares only the logic in which release 2.1's netlist and the patched RTL
+       differ, and the equivalence tool proves the patched netlist equal to the patched RTL.
+     - the equivalence proof of the first metal-only change (a later release)
+   * - R46
+     - Islands placed after global placement are unseen by CI: a change that puts islands in a lane's pin rows or
+       leaves a tie cell unsupplied passes CI's floorplan check, early sign-off and equivalence, and CI's utilization
+       differs from the routed figure under the same name.
+     - moderate (flow)
+     - Islands are fixed instances placed after the taps and before global placement (``flow/spares.tcl``), so
+       placement spreads around them and every CI check sees them; the floorplan check holds their contents, ties,
+       open outputs, keep-outs and pitch, and each utilization figure says whether spares are in it.
+     - the floorplan check in CI; ``make test-check-floorplan`` fails on a lane with an island in the row under a pin
+       and on one with a spare gate's input untied

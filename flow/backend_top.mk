@@ -10,7 +10,7 @@ SIGNOFF_TOP_OUT ?= $(BACKEND_TOP_DIR)/signoff
 SIGNOFF_TOP_ARGS ?=
 
 .PHONY: routed-pictures check-scan-final-top synth-top-backend place-top-backend scan-top cts-top route-top finish-top test-scan-shift-top \
-	flat-timing-top test-flat-timing-top worst-paths test-worst-paths signoff-top clock-insertion
+	timing-room flat-timing-top test-flat-timing-top worst-paths test-worst-paths signoff-top clock-insertion
 
 # SYNTHESIS AND PLACEMENT
 $(BACKEND_TOP_DIR)/synth.vars: FORCE
@@ -220,3 +220,21 @@ doc/images/vls_top_routed.png: $(BACKEND_TOP_DIR)/final.gds scripts/gds_picture.
 	$(PYTHON_EXE) scripts/gds_picture.py $< --out $@ --width 900 --top-layer M7 --depth 1
 
 routed-pictures: doc/images/vls_lane_routed.png doc/images/vls_top_routed.png
+
+# TIMING ROOM
+# Worst setup slack at SS by unit, flat, at both grades, and the delay of each spare gate with 30 um of wire
+timing_room = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_DIR=$(ROUTED_LANE_DIR) WORK=$(BACKEND_TOP_DIR) \
+	PART=$(1) GRADE=$(2) sta -no_init -no_splash -exit -threads $(THREADS) scripts/timing_room.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
+$(BACKEND_TOP_DIR)/timing_room.txt: $(call hashed,$(FLAT_TIMING_INPUTS) scripts/timing_room.tcl)
+	$(call timing_room,units,850,$@.850)
+	$(call timing_room,units,1000,$@.1000)
+	$(call timing_room,spares,,$@.spares)
+	{ echo "# grade level unit registers worst_slack_ps endpoint"; \
+	  sed -n 's/^UNIT /850 /p' $@.850; sed -n 's/^UNIT /1000 /p' $@.1000; \
+	  echo "# spare delay_ps_lvt_30um delay_ps_rvt_2um"; sed -n 's/^SPARE //p' $@.spares; } > $@.part
+	test $$(grep -c '^[0-9]' $@.part) -eq 34 && test $$(grep -c '^[A-Z]' $@.part) -eq 10
+	mv $@.part $@
+	cat $@
+
+timing-room: $(BACKEND_TOP_DIR)/timing_room.txt

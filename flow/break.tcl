@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_libraries
-read_db $::env(FROM_DIR)/6_scan.odb
+read_db $::env(FROM_DIR)/6_spares.odb
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 
@@ -31,4 +31,4 @@ switch $fault {
         error "unknown fault $fault"
     }
 }
-write_db $flow_dir/6_scan.odb
+write_db $flow_dir/6_spares.odb
