@@ -25,7 +25,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
-.PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
+.PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions \
+	test-delivery-checks signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
@@ -342,7 +343,8 @@ KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7
 build/bench/files.f: designs/vls_top.json FORCE
 	@mkdir -p $(@D)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/vls_top.json"))["files"]))'; \
-		echo sim/fakeram7_256x32.sv; echo sim/vls_permute_checks.sv; for model in $(KIT_MODELS); do echo "-v $$model"; done; \
+		echo sim/fakeram7_256x32.sv; echo sim/vls_permute_checks.sv; echo sim/vls_permute_delivery_checks.sv; \
+		for model in $(KIT_MODELS); do echo "-v $$model"; done; \
 		echo tb/vls_tb.sv; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -364,7 +366,8 @@ four-state: build/bench/files.f
 VERILATOR_FLAGS := --binary --timing --top-module vls_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY
 VERILATOR_DIR := build/verilator
 COVERAGE_DIR ?= build/coverage
-BENCH_SOURCES = build/bench/files.f $(call design_files,vls_top) sim/fakeram7_256x32.sv sim/vls_permute_checks.sv tb/vls_tb.sv
+BENCH_SOURCES = build/bench/files.f $(call design_files,vls_top) sim/fakeram7_256x32.sv sim/vls_permute_checks.sv \
+	sim/vls_permute_delivery_checks.sv tb/vls_tb.sv
 
 # $(call verilate,DIR,FLAGS)
 verilate = mkdir -p $(1) && verilator $(VERILATOR_FLAGS) $(2) -j $(THREADS) -f build/bench/files.f --Mdir $(1) \
@@ -394,17 +397,22 @@ coverage: $(VERILATOR_DIR)/coverage/vls_tb
 	verilator_coverage --write $(COVERAGE_DIR)/all.dat $(foreach run,$(BENCH_RUNS),$(COVERAGE_DIR)/$(run).dat)
 	verilator_coverage --annotate-points --annotate $(COVERAGE_DIR)/annotate $(COVERAGE_DIR)/all.dat
 
-# SPILL REGISTER CHECKS
+# SPILL REGISTER AND DELIVERY CHECKS
 # vls_permute alone, driven by a directed bench into each case that the checks forbid and into a legal spill. Each
-# forced case must stop with its own message and without the other one, in both simulators, and the legal spill
-# must run to its end with waiting words seen.
+# forced case must stop with its own message first, in both simulators. The two spill cases keep the lanes' delivery
+# rule, and the overwrite also reorders, so only the order case must be free of the other spill message. The legal
+# spill must run to its end with waiting words seen and no message.
 SPILL_TEST_DIR := build/spill-checks
 SPILL_TEST_RTL := rtl/vls_pkg.sv rtl/vls_clock_gate.sv rtl/vls_sram_256x64.sv rtl/vls_shuffle.sv rtl/vls_unshuffle.sv \
-	rtl/vls_permute.sv sim/fakeram7_256x32.sv sim/vls_permute_checks.sv
+	rtl/vls_permute.sv sim/fakeram7_256x32.sv sim/vls_permute_checks.sv sim/vls_permute_delivery_checks.sv
 SPILL_TEST_BENCH := tests/cases/permute_spill_tb.sv
 SPILL_VERILATOR := $(SPILL_TEST_DIR)/verilator/permute_spill_tb
-SPILL_OVERWRITE := spill overwrite: lane 3 put word 1 over its waiting word 0
-SPILL_ORDER := spill order: bank 1 took lane 2
+SPILL_OVERWRITE := spill overwrite: lane 3 put word 3 over its waiting word 2
+SPILL_ORDER := spill order: bank 1 took lane 0's word 3
+DELIVERY_PHASE := delivery phase: lane 2 sent word 1 with the phase bit at 0
+DELIVERY_IDLE := delivery idle: a first phase started with lane 2's word 1 not written
+CHECK_MESSAGE := (spill (overwrite|order)|delivery [a-z ]+):
+BROKEN_RULE := delivery (phase|start|idle|second phase):
 
 $(SPILL_TEST_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -416,24 +424,32 @@ $(SPILL_VERILATOR): $(SPILL_TEST_DIR)/files.f $(SPILL_TEST_RTL) $(SPILL_TEST_BEN
 	mkdir -p $(@D) && verilator --binary --timing --top-module permute_spill_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		-Wno-ZERODLY -j $(THREADS) -f $< --Mdir $(@D) -o $(@F) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
-# $(call spill_forced,RUN,LOG,MESSAGE,OTHER)
-spill_forced = if $(1) > $(2) 2>&1; then echo "test-spill-assertions: $(2): the forced case passed" >&2; exit 1; fi; \
-	grep -F -m1 "$(3)" $(2) || { tail -5 $(2); echo "test-spill-assertions: $(2): the forced case was not reported" >&2; exit 1; }; \
-	if grep -F "$(4)" $(2); then echo "test-spill-assertions: $(2): the other check fired too" >&2; exit 1; fi
+# $(call spill_forced,RUN,LOG,MESSAGE,FORBIDDEN): FORBIDDEN is an extended pattern that must not appear in the log
+spill_forced = if $(1) > $(2) 2>&1; then echo "$@: $(2): the forced case passed" >&2; exit 1; fi; \
+	grep -E -m1 '$(CHECK_MESSAGE)' $(2) | grep -F "$(3)" \
+		|| { tail -5 $(2); echo "$@: $(2): the forced case was not reported first" >&2; exit 1; }; \
+	if grep -E '$(4)' $(2); then echo "$@: $(2): another check fired" >&2; exit 1; fi
 
 # $(call spill_legal,RUN,LOG)
 spill_legal = $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }; \
-	if grep -E 'spill (overwrite|order):' $(2); then echo "test-spill-assertions: $(2): a check fired" >&2; exit 1; fi; \
+	if grep -E '$(CHECK_MESSAGE)' $(2); then echo "$@: $(2): a check fired" >&2; exit 1; fi; \
 	grep -E '^SPILL CASE legal done, [1-9][0-9]* cycles' $(2)
 
 test-spill-assertions: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
-	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=overwrite,$(SPILL_TEST_DIR)/overwrite.log,$(SPILL_OVERWRITE),spill order:)
-	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=order,$(SPILL_TEST_DIR)/order.log,$(SPILL_ORDER),spill overwrite:)
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=overwrite,$(SPILL_TEST_DIR)/overwrite.log,$(SPILL_OVERWRITE),$(BROKEN_RULE))
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=order,$(SPILL_TEST_DIR)/order.log,$(SPILL_ORDER),spill overwrite:|delivery)
 	@$(call spill_legal,$(call run_sim,$<,permute_spill_tb) +case=legal,$(SPILL_TEST_DIR)/legal.log)
-	@$(call spill_forced,$(SPILL_VERILATOR) +case=overwrite,$(SPILL_TEST_DIR)/verilator-overwrite.log,$(SPILL_OVERWRITE),spill order:)
-	@$(call spill_forced,$(SPILL_VERILATOR) +case=order,$(SPILL_TEST_DIR)/verilator-order.log,$(SPILL_ORDER),spill overwrite:)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=overwrite,$(SPILL_TEST_DIR)/verilator-overwrite.log,$(SPILL_OVERWRITE),$(BROKEN_RULE))
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=order,$(SPILL_TEST_DIR)/verilator-order.log,$(SPILL_ORDER),spill overwrite:|delivery)
 	@$(call spill_legal,$(SPILL_VERILATOR) +case=legal,$(SPILL_TEST_DIR)/verilator-legal.log)
 	@echo "test-spill-assertions: both checks stop their forced case in both simulators and pass the legal spill"
+
+test-delivery-checks: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=phase,$(SPILL_TEST_DIR)/phase.log,$(DELIVERY_PHASE),spill (overwrite|order):)
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=restart,$(SPILL_TEST_DIR)/restart.log,$(DELIVERY_IDLE),spill (overwrite|order):)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=phase,$(SPILL_TEST_DIR)/verilator-phase.log,$(DELIVERY_PHASE),spill (overwrite|order):)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=restart,$(SPILL_TEST_DIR)/verilator-restart.log,$(DELIVERY_IDLE),spill (overwrite|order):)
+	@echo "test-delivery-checks: the delivery checks stop a word out of its phase and a start with a word waiting in both simulators"
 
 # SIGN-OFF OF THE FUNCTION
 signoff-function:
@@ -525,7 +541,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
-ci: model-check test-model-overlaps ci-flow signoff-function four-state test-spill-assertions
+ci: model-check test-model-overlaps ci-flow signoff-function four-state test-spill-assertions test-delivery-checks
 
 FORCE:
 -include flow/backend.mk

@@ -43,11 +43,16 @@ module permute_spill_tb;
   );
 
   // LANE PATTERNS
-  // One bit a lane, a cycle each. The forced patterns are the shortest that reach each case. In the legal one lane 2
-  // loses bank 0 to lane 0 once, and then each of its words waits a cycle, taking the spill register as the word
-  // before it is written.
+  // One bit a lane and the start in bit 4, a cycle each from the cycle in which the first words are due. Every
+  // pattern but phase and restart keeps the lanes' delivery rule. The overwrite and order cases are traces of the
+  // property check under that rule, and each loses or reorders a word. The legal one is the lanes at credit limits
+  // 4, 5, 4 and 5, with waiting words in most cycles and none held behind a newer one. Phase sends one word of lane 2
+  // in the phase of lanes 0 and 1, and restart starts a new first phase while a word waits.
+  localparam int FIRST_WORD = 10;
+
   string name;
-  logic [3:0] pattern [$];
+  logic start_phase;
+  logic [4:0] pattern [$];
   int sent [4];
   int waited = 0;
 
@@ -55,10 +60,17 @@ module permute_spill_tb;
     if (!$value$plusargs("case=%s", name)) begin
       $fatal(1, "SPILL CASE no +case given");
     end
+    start_phase = 1'b0;
     case (name)
-      "overwrite": pattern = '{4'b0001, 4'b1011, 4'b1000};
-      "order": pattern = '{4'b0001, 4'b1111, 4'b0100};
-      "legal": pattern = '{4'b0101, 4'b0101, 4'b0101, 4'b0101, 4'b0101, 4'b0101, 4'b0101, 4'b0101};
+      "overwrite": begin
+        start_phase = 1'b1;
+        pattern = '{5'h0c, 5'h03, 5'h04, 5'h01, 5'h0c, 5'h03, 5'h00, 5'h02, 5'h0c, 5'h03, 5'h0c};
+      end
+      "order": pattern = '{5'h03, 5'h0c, 5'h03, 5'h04, 5'h02, 5'h0c, 5'h03, 5'h00, 5'h02, 5'h0c, 5'h03};
+      "legal": pattern = '{5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h02, 5'h08, 5'h03,
+                           5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h02, 5'h08, 5'h03, 5'h0c};
+      "phase": pattern = '{5'h03, 5'h0c, 5'h07, 5'h0c};
+      "restart": pattern = '{5'h03, 5'h0c, 5'h03, 5'h0c, 5'h10};
       default: $fatal(1, "SPILL CASE unknown case %s", name);
     endcase
   end
@@ -74,18 +86,24 @@ module permute_spill_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
+    while (phase != start_phase) begin
+      @(negedge clk);
+    end
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
+    repeat (FIRST_WORD - 1) @(negedge clk);
 
     foreach (pattern[i]) begin
-      lane_out_valid = pattern[i];
+      start = pattern[i][4];
+      lane_out_valid = pattern[i][3:0];
       for (int l = 0; l < 4; l++) begin
         lane_out_data[l] = {32'(l), 32'(sent[l])};
         sent[l] += int'(pattern[i][l]);
       end
       @(negedge clk);
     end
+    start = 1'b0;
     lane_out_valid = '0;
 
     repeat (8) @(negedge clk);
