@@ -62,3 +62,25 @@ run_sim = $(POPPY) sim -f $(1) --top $(2)
 # Scan shift check: the four-state simulator on a netlist with the kit's cell models, without timing checks
 SCAN_SIMULATOR = $(POPPY) sim -nospecify
 export SCAN_SIMULATOR
+
+# PROPERTY CHECKER
+SBY ?= sby
+
+# $(call run_spill_check,TASK,DIR): one task of tools/prove_spill.sby in DIR; the caller judges DIR.log
+run_spill_check = rm -rf $(2) && mkdir -p $(dir $(2)) && { $(SBY) -f -d $(2) tools/prove_spill.sby $(1) > $(2).log 2>&1 || true; }; \
+	grep -E 'summary: +(engine_|failed|counterexample)|DONE' $(2).log | sed 's/^SBY *[0-9:]* *\[[^]]*\] *//'
+
+# $(call prove_spill,TASK,DIR): passes only on a proof of every property, the induction step included
+prove_spill = $(call run_spill_check,$(1),$(2)); \
+	grep -q 'DONE (PASS, rc=0)' $(2).log && grep -q 'returned pass for induction' $(2).log \
+	|| { echo "$@: not proved ($(2).log)" >&2; exit 1; }
+
+# $(call refute_spill,TASK,DIR): passes only on a trace that fails a spill property
+refute_spill = $(call run_spill_check,$(1),$(2)); \
+	grep -q 'DONE (FAIL, rc=2)' $(2).log && grep -E -q 'failed assertion .*a_spill_(overwrite|order)' $(2).log \
+	|| { echo "$@: no trace failed a spill property ($(2).log)" >&2; exit 1; }
+
+# $(call bound_spill,TASK,DIR): passes only when the bounded search of the task finds no trace; not a proof
+bound_spill = $(call run_spill_check,$(1),$(2)); \
+	grep -q 'DONE (PASS, rc=0)' $(2).log || { echo "$@: the bounded search failed or found a trace ($(2).log)" >&2; exit 1; }; \
+	echo "$@: no trace within $$(sed -n 's/^$(1): depth //p' tools/prove_spill.sby) steps, a bounded result"
