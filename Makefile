@@ -26,7 +26,8 @@ LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
 .PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions \
-	test-delivery-checks signoff-function ci signoff signoff-lane-whole signoff-top-whole check-size \
+	test-delivery-checks prove-spill test-prove-spill bound-spill-credits signoff-function ci signoff signoff-lane-whole \
+	signoff-top-whole check-size \
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
@@ -451,6 +452,21 @@ test-delivery-checks: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
 	@$(call spill_forced,$(SPILL_VERILATOR) +case=restart,$(SPILL_TEST_DIR)/verilator-restart.log,$(DELIVERY_IDLE),spill (overwrite|order):)
 	@echo "test-delivery-checks: the delivery checks stop a word out of its phase and a start with a word waiting in both simulators"
 
+# SPILL REGISTER PROOF
+# The two spill checks as properties of vls_permute under the lanes' delivery rule of the plan, proved unbounded or
+# failed. test-prove-spill drops the phase rule and passes only if a trace then fails a check. bound-spill-credits
+# adds the credit-limited gaps of the plan and searches a bounded depth only.
+PROVE_DIR := build/prove-spill
+
+prove-spill:
+	@$(call prove_spill,rule,$(PROVE_DIR)/rule)
+
+test-prove-spill:
+	@$(call refute_spill,nophase,$(PROVE_DIR)/nophase)
+
+bound-spill-credits:
+	@$(call bound_spill,credits,$(PROVE_DIR)/credits)
+
 # SIGN-OFF OF THE FUNCTION
 signoff-function:
 	signoff run signoff/vls_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
@@ -458,7 +474,7 @@ signoff-function:
 # WHOLE SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := release-1.1 finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
+SIGNOFF_STEPS := release-1.1 prove-spill finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
 	check-size four-state check-floorplan
 
@@ -541,7 +557,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
 
 # CI ENTRY POINT
-ci: model-check test-model-overlaps ci-flow signoff-function four-state test-spill-assertions test-delivery-checks
+ci: model-check test-model-overlaps ci-flow signoff-function four-state test-spill-assertions test-delivery-checks \
+	test-prove-spill prove-spill
 
 FORCE:
 -include flow/backend.mk
