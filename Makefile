@@ -401,8 +401,9 @@ coverage: $(VERILATOR_DIR)/coverage/vls_tb
 # SPILL REGISTER AND DELIVERY CHECKS
 # vls_permute alone, driven by a directed bench into each case that the checks forbid and into a legal spill. Each
 # forced case must stop with its own message first, in both simulators. The two spill cases keep the lanes' delivery
-# rule, and the overwrite also reorders, so only the order case must be free of the other spill message. The legal
-# spill must run to its end with waiting words seen and no message.
+# rule but for the shape of its gaps, so they run with the gap check off, and the overwrite also reorders, so only
+# the order case must be free of the other spill message. The legal spill must run to its end with waiting words
+# seen and no message. The order case with the gap check on is the gap check's own forced case.
 SPILL_TEST_DIR := build/spill-checks
 SPILL_TEST_RTL := rtl/vls_pkg.sv rtl/vls_clock_gate.sv rtl/vls_sram_256x64.sv rtl/vls_shuffle.sv rtl/vls_unshuffle.sv \
 	rtl/vls_permute.sv sim/fakeram7_256x32.sv sim/vls_permute_checks.sv sim/vls_permute_delivery_checks.sv
@@ -412,8 +413,9 @@ SPILL_OVERWRITE := spill overwrite: lane 3 put word 3 over its waiting word 2
 SPILL_ORDER := spill order: bank 1 took lane 0's word 3
 DELIVERY_PHASE := delivery phase: lane 2 sent word 1 with the phase bit at 0
 DELIVERY_IDLE := delivery idle: a first phase started with lane 2's word 1 not written
+DELIVERY_GAP := delivery gap: lane 3 sent word 1 in cycle 2 of its phase, its first five held 1
 CHECK_MESSAGE := (spill (overwrite|order)|delivery [a-z ]+):
-BROKEN_RULE := delivery (phase|start|idle|second phase):
+BROKEN_RULE := delivery (phase|start|idle|gap|second phase):
 
 $(SPILL_TEST_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -437,11 +439,11 @@ spill_legal = $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }; \
 	grep -E '^SPILL CASE legal done, [1-9][0-9]* cycles' $(2)
 
 test-spill-assertions: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
-	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=overwrite,$(SPILL_TEST_DIR)/overwrite.log,$(SPILL_OVERWRITE),$(BROKEN_RULE))
-	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=order,$(SPILL_TEST_DIR)/order.log,$(SPILL_ORDER),spill overwrite:|delivery)
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=overwrite +free_gaps,$(SPILL_TEST_DIR)/overwrite.log,$(SPILL_OVERWRITE),$(BROKEN_RULE))
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=order +free_gaps,$(SPILL_TEST_DIR)/order.log,$(SPILL_ORDER),spill overwrite:|delivery)
 	@$(call spill_legal,$(call run_sim,$<,permute_spill_tb) +case=legal,$(SPILL_TEST_DIR)/legal.log)
-	@$(call spill_forced,$(SPILL_VERILATOR) +case=overwrite,$(SPILL_TEST_DIR)/verilator-overwrite.log,$(SPILL_OVERWRITE),$(BROKEN_RULE))
-	@$(call spill_forced,$(SPILL_VERILATOR) +case=order,$(SPILL_TEST_DIR)/verilator-order.log,$(SPILL_ORDER),spill overwrite:|delivery)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=overwrite +free_gaps,$(SPILL_TEST_DIR)/verilator-overwrite.log,$(SPILL_OVERWRITE),$(BROKEN_RULE))
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=order +free_gaps,$(SPILL_TEST_DIR)/verilator-order.log,$(SPILL_ORDER),spill overwrite:|delivery)
 	@$(call spill_legal,$(SPILL_VERILATOR) +case=legal,$(SPILL_TEST_DIR)/verilator-legal.log)
 	@echo "test-spill-assertions: both checks stop their forced case in both simulators and pass the legal spill"
 
@@ -450,7 +452,9 @@ test-delivery-checks: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
 	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=restart,$(SPILL_TEST_DIR)/restart.log,$(DELIVERY_IDLE),spill (overwrite|order):)
 	@$(call spill_forced,$(SPILL_VERILATOR) +case=phase,$(SPILL_TEST_DIR)/verilator-phase.log,$(DELIVERY_PHASE),spill (overwrite|order):)
 	@$(call spill_forced,$(SPILL_VERILATOR) +case=restart,$(SPILL_TEST_DIR)/verilator-restart.log,$(DELIVERY_IDLE),spill (overwrite|order):)
-	@echo "test-delivery-checks: the delivery checks stop a word out of its phase and a start with a word waiting in both simulators"
+	@$(call spill_forced,$(call run_sim,$<,permute_spill_tb) +case=order,$(SPILL_TEST_DIR)/gap.log,$(DELIVERY_GAP),delivery (phase|start|idle|second phase):)
+	@$(call spill_forced,$(SPILL_VERILATOR) +case=order,$(SPILL_TEST_DIR)/verilator-gap.log,$(DELIVERY_GAP),delivery (phase|start|idle|second phase):)
+	@echo "test-delivery-checks: the delivery checks stop a word out of its phase, a start with a word waiting and a gap no credit limit gives, in both simulators"
 
 # SPILL REGISTER PROOF
 # The two spill checks as properties of vls_permute under the lanes' delivery rule of the plan, proved unbounded or

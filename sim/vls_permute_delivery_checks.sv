@@ -32,16 +32,30 @@ module vls_permute_delivery_checks (
   end
 
   // HISTORY
-  // A lane's word 0 is due in the first cycle of its phase from 10 cycles after the start.
+  // A lane's word 0 is due in the first cycle of its phase from 10 cycles after the start. From there a lane at
+  // credit limit c sends in the first c of every five cycles of its phase, or in all of them for a limit of five or
+  // more, so the first five set the pattern. The spill bench turns the gap check off with +free_gaps, because its
+  // spill cases need other gaps.
   localparam int FIRST_WORD_CYCLE = 10;
+  localparam int PERIOD = 5;
 
   int unsigned since_start = 0;
   int unsigned written [4];
   logic [63:0] sent [4][256];
+  logic gaps_checked;
+  logic [3:0] started;
+  int unsigned since_first [4];
+  int unsigned first_count [4];
+  logic [3:0] first_gap;
+
+  initial begin
+    gaps_checked = !$test$plusargs("free_gaps");
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       since_start <= 0;
+      started <= 4'd0;
       for (int l = 0; l < 4; l++) begin
         written[l] <= 0;
       end
@@ -55,6 +69,26 @@ module vls_permute_delivery_checks (
       for (int l = 0; l < 4; l++) begin
         if (first_word[l]) begin
           sent[l][arrived[l]] <= lane_out_data[l];
+        end
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        if (start) begin
+          started[l] <= 1'b0;
+        end else if (first_word[l] && (arrived[l] == 8'd0)) begin
+          started[l] <= 1'b1;
+          since_first[l] <= 1;
+          first_count[l] <= 1;
+          first_gap[l] <= 1'b0;
+        end else if (started[l]) begin
+          since_first[l] <= since_first[l] + 1;
+          if ((since_first[l] % 2 == 0) && (since_first[l] / 2 < PERIOD) && (arrived[l] != words_q)) begin
+            if (first_word[l]) begin
+              first_count[l] <= first_count[l] + 1;
+            end else begin
+              first_gap[l] <= 1'b1;
+            end
+          end
         end
       end
 
@@ -85,6 +119,16 @@ module vls_permute_delivery_checks (
 
         d_idle: assert (!(start && (waiting[l] || first_word[l] || (written[l] != int'(arrived[l])))))
           else $error("delivery idle: a first phase started with lane %0d's word %0d not written", l, written[l]);
+
+        if (gaps_checked && !rst && !start && started[l] && (since_first[l] % 2 == 0) && (arrived[l] != words_q)) begin
+          automatic int unsigned slot = since_first[l] / 2;
+          automatic string verb = first_word[l] ? "sent" : "held back";
+
+          d_gap: assert ((slot < PERIOD) ? !(first_word[l] && first_gap[l])
+                                         : (first_word[l] == ((slot % PERIOD) < first_count[l])))
+            else $error("delivery gap: lane %0d %s word %0d in cycle %0d of its phase, its first five held %0d",
+                        l, verb, arrived[l], slot, first_count[l]);
+        end
 
         d_second: assert (!(issue && (written[l] != int'(words_q))))
           else $error("delivery second phase: a read started with %0d of lane %0d's %0d words written",

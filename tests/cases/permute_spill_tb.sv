@@ -43,11 +43,11 @@ module permute_spill_tb;
   );
 
   // LANE PATTERNS
-  // One bit a lane and the start in bit 4, a cycle each from the cycle in which the first words are due. Every
-  // pattern but phase and restart keeps the lanes' delivery rule. The overwrite and order cases are traces of the
-  // property check under that rule, and each loses or reorders a word. The legal one is the lanes at credit limits
-  // 4, 5, 4 and 5, with waiting words in most cycles and none held behind a newer one. Phase sends one word of lane 2
-  // in the phase of lanes 0 and 1, and restart starts a new first phase while a word waits.
+  // One bit a lane and the start in bit 4, a cycle each from the cycle in which the first words are due. The
+  // overwrite and order cases are traces of the property check under the lanes' delivery rule with gaps of any
+  // length, which no credit limit gives, and each loses or reorders a word. The legal one is the lanes at credit
+  // limits 4, 5, 4 and 5 to their 16th word. Phase sends one word of lane 2 in the phase of lanes 0 and 1, and
+  // restart starts a new first phase while a word waits.
   localparam int FIRST_WORD = 10;
 
   string name;
@@ -67,8 +67,9 @@ module permute_spill_tb;
         pattern = '{5'h0c, 5'h03, 5'h04, 5'h01, 5'h0c, 5'h03, 5'h00, 5'h02, 5'h0c, 5'h03, 5'h0c};
       end
       "order": pattern = '{5'h03, 5'h0c, 5'h03, 5'h04, 5'h02, 5'h0c, 5'h03, 5'h00, 5'h02, 5'h0c, 5'h03};
-      "legal": pattern = '{5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h02, 5'h08, 5'h03,
-                           5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h02, 5'h08, 5'h03, 5'h0c};
+      "legal": pattern = '{5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h02, 5'h08, 5'h03, 5'h0c, 5'h03,
+                           5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h02, 5'h08, 5'h03, 5'h0c, 5'h03, 5'h0c, 5'h03, 5'h0c,
+                           5'h03, 5'h0c, 5'h02, 5'h08, 5'h03, 5'h0c, 5'h01, 5'h04, 5'h01, 5'h04, 5'h01, 5'h04};
       "phase": pattern = '{5'h03, 5'h0c, 5'h07, 5'h0c};
       "restart": pattern = '{5'h03, 5'h0c, 5'h03, 5'h0c, 5'h10};
       default: $fatal(1, "SPILL CASE unknown case %s", name);
