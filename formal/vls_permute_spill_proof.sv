@@ -9,6 +9,7 @@ module vls_permute_spill_proof (
   input logic [3:0][7:0] arrived,
   input logic [7:0]      words_q,
   input logic [3:0]      in_valid,
+  input logic [3:0][6:0] in_k,
   input logic [3:0]      spill_valid,
   input logic [3:0][6:0] spill_k,
   input logic [1:0][3:0] grant_spill,
@@ -74,31 +75,58 @@ module vls_permute_spill_proof (
 
 `ifdef CREDIT_LIMITED
   // CREDIT-LIMITED GAPS
-  // A lane sends in every cycle of its phase in which fewer than its limit of words went out in the eight
-  // cycles before, and its limit holds from one start to the next.
-  logic [3:0][7:0] history;
-  logic [3:0][2:0] recent;
-  logic [3:0][4:0] limit;
-  logic [3:0][4:0] limit_choice;
+  // Every lane starts idle and its limit holds through the phase, so the limit alone sets its pattern: counting its
+  // phase cycles from word 0, a lane with limit c below 5 sends in the first c of every 5 and a higher limit sends
+  // in all. A lane may also stop for good at any point, which covers its last word.
+  logic beat_valid;
+  logic [4:0] beat;                   // cycles from the first words, modulo 20
+  logic leading;                      // the phase bit in the cycle of the first words
+  logic [3:0][2:0] limit;             // the lane's credit limit, 5 standing for 5 or more
+  logic [3:0][2:0] limit_choice;
+  logic [3:0] stopped;
+  logic [3:0] stop_choice;
+  logic [3:0] slot;
+  logic [3:0] due;
+  logic [3:0][3:0] slots_before;
+  logic [3:0] parity;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      beat_valid <= 1'b0;
+      stopped <= 4'd0;
+    end else begin
+      if (since_start == FIRST_WORD_CYCLE - 4'd1) begin
+        beat_valid <= 1'b1;
+        beat <= 5'd0;
+        leading <= !phase;
+      end else if (beat_valid) begin
+        beat <= (beat == 5'd19) ? 5'd0 : beat + 5'd1;
+      end
+      stopped <= stopped | stop_choice;
+    end
+    if (start) begin
+      limit <= limit_choice;
+    end
+  end
 
   for (genvar l = 0; l < 4; l++) begin : g_credit
-    always_ff @(posedge clk) begin
-      if (rst || start) begin
-        history[l] <= '0;
-      end else begin
-        history[l] <= {history[l][6:0], first_word[l]};
-      end
-      if (start) begin
-        limit[l] <= limit_choice[l];
-      end
-    end
+    logic [4:0] offset;
+    logic [4:0] from_first;
+    logic [3:0] in_period;
 
-    assign recent[l] = 3'(history[l][1]) + 3'(history[l][3]) + 3'(history[l][5]) + 3'(history[l][7]);
+    assign offset = (1'(l / 2) == leading) ? 5'd0 : 5'd1;
+    assign from_first = (beat >= offset) ? beat - offset : 5'd19;
+    assign slot[l] = beat_valid && !from_first[0];
+    assign slots_before[l] = (beat < offset) ? 4'd0 : 4'((from_first + 5'd1) >> 1) % 4'd10;
+    assign in_period = (slots_before[l] >= 4'd5) ? slots_before[l] - 4'd5 : slots_before[l];
+    assign due[l] = slot[l] && (((from_first >> 1) % 5'd5) < 5'(limit[l]));
+    assign parity[l] = (((slots_before[l] >= 4'd5) ? 4'(limit[l]) : 4'd0)
+                        + ((in_period < 4'(limit[l])) ? in_period : 4'(limit[l]))) % 4'd2 == 4'd1;
 
     always_comb begin
-      assume (limit[l] != 5'd0);
-      if (!rst && !start && (arrived[l] != 8'd0) && (arrived[l] != words_q) && (phase == 1'(l / 2))) begin
-        assume (lane_out_valid[l] == (recent[l] < limit[l]));
+      assume (limit[l] >= 3'd1 && limit[l] <= 3'd5);
+      if (!rst && !start && beat_valid && (arrived[l] != words_q)) begin
+        assume (lane_out_valid[l] == (due[l] && !stopped[l]));
       end
     end
   end
@@ -157,6 +185,34 @@ module vls_permute_spill_proof (
     end
   end
 
+`ifdef CREDIT_LIMITED
+  // INVARIANTS
+  always_comb begin
+    if (!rst) begin
+      i_since: assert ((since_start >= 4'd1) && (since_start <= SINCE_START_MAX));
+      i_beat: assert (beat_valid ? ((since_start >= FIRST_WORD_CYCLE) && (beat <= 5'd19)
+                                    && ((since_start != FIRST_WORD_CYCLE) || (beat == 5'd0)))
+                                 : ((arrived == '0) && (waiting == 4'd0)
+                                    && ((since_start < FIRST_WORD_CYCLE) || (words_q == 8'd0))));
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_invariant
+    always_comb begin
+      if (!rst) begin
+        i_parity: assert (!(beat_valid && !stopped[l] && (arrived[l] != words_q) && (arrived[l][0] != parity[l])));
+        i_fresh: assert (!(in_valid[l] && (in_k[l][0] == arrived[l][0])));
+        i_spill: assert (!(spill_valid[l] && ((spill_k[l][0] == arrived[l][0]) != in_valid[l])));
+      end
+    end
+    for (genvar m = 0; m < 4; m++) begin : g_other
+      always_comb begin
+        i_earlier: assert (!(earlier[m][l] && earlier[l][m]));
+      end
+    end
+  end
+`endif
+
 endmodule
 
 bind vls_permute vls_permute_spill_proof u_spill_proof (
@@ -169,6 +225,7 @@ bind vls_permute vls_permute_spill_proof u_spill_proof (
   .arrived(arrived),
   .words_q(words_q),
   .in_valid(in_valid),
+  .in_k(in_k),
   .spill_valid(spill_valid),
   .spill_k(spill_k),
   .grant_spill(grant_spill),
