@@ -79,8 +79,3 @@ prove_spill = $(call run_spill_check,$(1),$(2)); \
 refute_spill = $(call run_spill_check,$(1),$(2)); \
 	grep -q 'DONE (FAIL, rc=2)' $(2).log && grep -E -q 'failed assertion .*a_spill_(overwrite|order)' $(2).log \
 	|| { echo "$@: no trace failed a spill property ($(2).log)" >&2; exit 1; }
-
-# $(call bound_spill,TASK,DIR): passes only when the bounded search of the task finds no trace; not a proof
-bound_spill = $(call run_spill_check,$(1),$(2)); \
-	grep -q 'DONE (PASS, rc=0)' $(2).log || { echo "$@: the bounded search failed or found a trace ($(2).log)" >&2; exit 1; }; \
-	echo "$@: no trace within $$(sed -n 's/^$(1): depth //p' tools/prove_spill.sby) steps, a bounded result"
