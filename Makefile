@@ -26,7 +26,7 @@ LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
 .PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions \
-	test-delivery-checks prove-spill test-prove-spill bound-spill-credits signoff-function ci signoff signoff-lane-whole \
+	test-delivery-checks prove-spill test-prove-spill prove-spill-credits signoff-function ci signoff signoff-lane-whole \
 	signoff-top-whole check-size \
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
@@ -457,9 +457,9 @@ test-delivery-checks: $(SPILL_TEST_DIR)/files.f $(SPILL_VERILATOR)
 	@echo "test-delivery-checks: the delivery checks stop a word out of its phase, a start with a word waiting and a gap no credit limit gives, in both simulators"
 
 # SPILL REGISTER PROOF
-# The two spill checks as properties of vls_permute under the lanes' delivery rule of the plan, proved unbounded or
-# failed. test-prove-spill drops the phase rule and passes only if a trace then fails a check. bound-spill-credits
-# adds the credit-limited gaps of the plan and searches a bounded depth only.
+# The two spill checks as properties of vls_permute under the lanes' delivery rule of the plan, each target passing
+# only on an unbounded proof: prove-spill with gaps of any length, prove-spill-credits with the gaps of fixed credit
+# limits. test-prove-spill drops the phase rule and passes only if a trace then fails a check.
 PROVE_DIR := build/prove-spill
 
 prove-spill:
@@ -468,8 +468,8 @@ prove-spill:
 test-prove-spill:
 	@$(call refute_spill,nophase,$(PROVE_DIR)/nophase)
 
-bound-spill-credits:
-	@$(call bound_spill,credits,$(PROVE_DIR)/credits)
+prove-spill-credits:
+	@$(call prove_spill,credits,$(PROVE_DIR)/credits)
 
 # SIGN-OFF OF THE FUNCTION
 signoff-function:
@@ -562,7 +562,7 @@ signoff:
 
 # CI ENTRY POINT
 ci: model-check test-model-overlaps ci-flow signoff-function four-state test-spill-assertions test-delivery-checks \
-	test-prove-spill prove-spill
+	test-prove-spill prove-spill-credits prove-spill
 
 FORCE:
 -include flow/backend.mk
