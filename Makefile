@@ -478,7 +478,7 @@ signoff-function:
 # WHOLE SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
 # own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := release-1.1 prove-spill finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
+SIGNOFF_STEPS := release-1.1 prove-spill prove-spill-credits finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
 	signoff-top-whole \
 	check-size four-state check-floorplan
 
