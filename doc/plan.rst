@@ -251,9 +251,9 @@ Cross-lane sequence
      takes one word a cycle, a waiting word before one that has just arrived, and the lower lane's first among words
      of the same kind. A word that arrives while its lane's spill register is full does not ask for a bank, and takes
      the register in the cycle in which the waiting word is written. The register holds one word and orders waiting
-     words by lane, not by age. That suffices because every lane starts the first phase idle, so no lane ever has a
-     second word to hold and two waiting words that want one bank always lost it in the same cycle
-     (``doc/verification.rst``). The second phase starts in cycle *z*, the first at whose start every word of the first
+     words by lane, not by age. That suffices only for the gaps that fixed credit limits give (D6 of the delivery rule
+     below), under which no lane ever has a second word to hold and two waiting words that want one bank always lost
+     it in the same cycle. The second phase starts in cycle *z*, the first at whose start every word of the first
      phase is written, and produces destination words in the order lane 0 to 3 for word 0, then for word 1 and so on:
 
      - a reshuffle reads word *k* of lanes 0 and 1 in cycle z + 2k and of lanes 2 and 3 in z + 2k + 1, and sends word
@@ -268,6 +268,60 @@ Cross-lane sequence
      retiring ``PERM_WRITE``, and the permute unit counts for each lane the words it has sent whose ``PERM_WRITE`` has
      not yet retired. A step whose lane (every lane, for a reshuffle) already has 8 such words waits, and later steps
      wait behind it. A slide or gather is popped in the cycle in which the last ``perm_in`` word is sent.
+
+Delivery rule of the first phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first-phase arbiter of ``vls_permute`` keeps the order of the plan only for the word patterns that the lanes can
+deliver. We state them here as properties at the unit's inputs, for a first phase whose ``start`` is high in cycle
+*p*. A first-phase word is one that arrives while its lane has delivered fewer than the phase's 16 words per source
+register. Later words of ``vrgather.vv`` go to the index registers and are not covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - ID
+     - Property
+   * - D1
+     - Phase. Lane *l* delivers a first-phase word only in a cycle in which the phase bit equals l div 2.
+   * - D2
+     - Order. A lane delivers its words 0, 1, 2 and so on, each once. The unit numbers them by arrival, so word *k*
+       is written to bank (k + l) mod 2 at address 64 l + k div 2, in order and with the data that arrived.
+   * - D3
+     - Idle start. In cycle *p* no word waits in the unit and none arrives. Word 0 of every lane arrives in the
+       first cycle of its phase from p + 10 on, so lanes 0 and 1 deliver it together and lanes 2 and 3 one cycle
+       before or after them.
+   * - D4
+     - Gaps. After word 0 a lane may leave out any number of the cycles of its phase.
+   * - D5
+     - Second phase. The second phase starts only once every first-phase word is written. The unit holds it back
+       itself (``written_all``), and no first-phase word can arrive after it.
+   * - D6
+     - Gap shape. Counting the cycles of its phase from word 0, a lane at credit limit *c* below 5 delivers in the
+       first *c* of every five, and a lane at 5 or more in all of them, until its last word.
+
+The lanes keep the rule for the following reasons:
+
+- The sequencer dispatches a first-phase ``PERM_OUT`` only when the phase bit equals lane div 2. A lane starts the
+  first phase idle: the barrier retired every older micro-op, and the micro-ops behind the ``PERM_OUT`` records (the
+  second phase, or the keep's instruction and keep writes) dispatch only after the last of them. The sequencer takes
+  the record at the end of p + 1 and dispatches word 0 in the first cycle *d* of its phase from p + 2 on.
+- From a dispatch in cycle *d* to its word on ``perm_out_`` is 8 cycles in an idle lane: the micro-op is on the
+  ``uop_`` port in d + 1, in the queue from d + 3, reads its row and issues in d + 3, writes back in d + 7 and is on
+  the port in d + 8. Nothing older takes the slice or the issue slot, and nothing stalls after issue. The latency is
+  even, so a word arrives in the phase of its dispatch (D1), word 0 in p + 10 or p + 11 (D3), and words leave in
+  dispatch order (D2).
+- A lane leaves out a cycle of its phase only for want of a credit. A credit taken by a dispatch in cycle *t* can be
+  used again in t + 10, five cycles of the phase later, and decode takes a configuration write only between
+  cross-lane instructions, so the limit holds through the phase (D4, D6).
+
+The rule would change with an odd change to the latency from dispatch to ``perm_out_`` (a stage added to or removed
+from the lane pipeline or the dispatch path), with a first phase that starts while a lane still holds older work,
+with any new reason to hold a ``PERM_OUT`` (a stall before issue, a credit limit that changes within the phase), or
+with a credit loop of another length. The delivery checks of the bench fail a run that departs from D1, D2, D3, D5 or
+D6 (``doc/verification.rst``). The property check of run 028 finds both departures of the spill register from the
+plan's order under D1 to D5, where the gaps are free, and proves both unreachable once D6 is added.
 
 Keep sequence
 ~~~~~~~~~~~~~
