@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began (R1 to R13), and read again later against
 the design as built (R14 to R17), on the keep sequence for legal overlaps (R18 to R24) and on the masked reduction
 into v0 of release 1.1 (R25 and R26), and on the 1 GHz speed grade of release 2.0 (R27 to R29 from the plan's own
-review, and a fresh reading from R30), by working concrete cases through it:
+review, and a fresh reading from R30), and on the proof of the permute buffer's spill register (R47), by working
+concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
 in the plan and the test or run that covers it.
@@ -322,3 +323,13 @@ in the plan and the test or run that covers it.
      - minor (plan)
      - The plan names leakage; the figure comes from the 1 GHz sign-off's power on the workload.
      - power and drop of ``vls_top_1ghz`` and ``vls_lane_1ghz`` in run 024
+   * - R47
+     - The plan ordered waiting words by lane because every lane starts the first phase idle. With the phase rule and
+       the idle start alone, a lane may leave out any cycle of its phase, and then both departures of the RTL are
+       reached: with lanes 0 and 2 sending in every other cycle of their phase, lane 1 in each and lane 3 leaving out
+       one, lane 3's word 3 is overwritten 21 cycles after the start.
+     - moderate (plan)
+     - No RTL change. The plan states the delivery rule as D1 to D6 and rests the order by lane on D6, the gaps that
+       fixed credit limits give, with the reasons the lanes keep it. The delivery checks hold every bench run to it.
+     - ``make prove-spill-credits`` (proved, run 028); ``make prove-spill`` fails under D1 to D5 (run 028);
+       ``sim/vls_permute_delivery_checks.sv`` in every bench run and ``make test-delivery-checks``

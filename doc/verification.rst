@@ -12,7 +12,7 @@ Verilator (``--binary --timing``), which the sign-off uses, and in the four-stat
 the checks for unknown values. The commands are in ``tools/README.rst`` and the Makefile: ``make bench`` runs every
 run in the four-state simulator, ``make bench-verilator`` in Verilator, and ``make coverage`` annotates the sources
 with Verilator's line coverage of every run (``build/coverage/annotate``). These targets also bind the spill register
-checks into the design (see below), which the sign-off's run of the bench does without.
+and delivery checks into the design (see below), which the sign-off's run of the bench does without.
 
 Running the bench
 -----------------
@@ -258,15 +258,12 @@ What the bench does not check
   cases.
 - The bench runs without delays. Timing is left to static timing analysis.
 - The 90% bar on the figure is a sign-off goal and is not checked by the bench.
-- Two cases of the permute buffer's spill register are never reached. A lane with a second word to hold while its
-  spill register is full would overwrite the waiting word in the RTL, and of two waiting words of different ages
-  for one bank the RTL would write the lower lane's first, even if it is the newer. The plan rules both out and the
-  model stops on either. Since every lane starts the first phase idle, its timing depends only on the four credit
-  limits, and limits of 5 and more all run at full rate. A one-off sweep of the model over every set of limits
-  from 1, 2, 3, 4, 5 and 24, with the first phase starting in even and in odd cycles, a 128-word slide and a 64-word
-  keep in each (7,776 runs, 475,287 words through spill registers, each run checked against the interpreter),
-  reached neither. A word waited at most two cycles after it lost its bank. Neither case is proved unreachable, and
-  the project's benches fail a run that reaches one (see the next section).
+- Two cases of the permute buffer's spill register depart from the plan's order. A lane with a second word to hold
+  while its spill register is full would overwrite the waiting word in the RTL, and of two waiting words of different
+  ages for one bank the RTL would write the lower lane's first, even if it is the newer. Both are reachable at the
+  unit's inputs under the delivery rule with gaps of any length (D1 to D5 of the plan), and both are proved
+  unreachable when the gaps are those of fixed credit limits (D6), which the lanes keep in every bench run. See the
+  two sections below and run 028.
 
 Spill register checks
 ---------------------
@@ -285,52 +282,139 @@ before any newer word. Both are off while ``rst`` is high.
    * - ``a_spill_overwrite``
      - a lane's arrived word gets no bank (``in_valid`` without ``grant_fresh``) while the lane's waiting word is not
        written either (``spill_valid`` without ``grant_spill``), so that the spill register is loaded over it
-     - ``spill overwrite: lane 3 put word 1 over its waiting word 0``
+     - ``spill overwrite: lane 3 put word 3 over its waiting word 2``
    * - ``a_spill_order``
      - a bank takes lane l's waiting word while lane m's waiting word wants the same bank and lost its bank in an
        earlier cycle
-     - ``spill order: bank 1 took lane 2's word 1, waiting since cycle 9, before lane 3's word 0, waiting since
-       cycle 8``
+     - ``spill order: bank 1 took lane 0's word 3, waiting since cycle 27, before lane 3's word 2, waiting since
+       cycle 26``
 
 The RTL keeps no age for a waiting word, so the checker counts cycles and records for each lane the cycle in which
 its spill register was last loaded, which is the cycle in which the word lost its bank. Words that lost their bank in
 the same cycle may be written in lane order, as the plan allows.
 
-The checker is in the file lists of ``make bench``, ``make four-state``, ``make bench-verilator`` and ``make
-coverage``, and in no synthesis list, so the netlists are unchanged. Its lines
-count in the line coverage of ``make coverage``. The sign-off's bench runs without it. With the file in the bench
-section of ``designs/vls_top.json``, the sign-off's design check failed (``bench/inside``: the bind reaches inside
-the design), and without it that check and the bench pass.
-
-``make test-spill-assertions`` shows that each assertion fires. It runs ``tests/cases/permute_spill_tb.sv``, a
-directed bench of ``vls_permute`` alone, in both simulators. The bench sends the lanes' words in the shortest
-patterns that reach each case, found with a scratch script that follows the arbiter cycle by cycle, and in a legal
-one:
+``sim/vls_permute_delivery_checks.sv`` binds a second checker into every ``vls_permute``, which holds the lanes to
+the delivery rule of the plan. It is off while ``rst`` is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 16 12 72
+
+   * - Assertion
+     - Rule
+     - Fails in a cycle in which
+   * - ``d_phase``
+     - D1
+     - a lane's first-phase word arrives while the phase bit is not lane div 2
+   * - ``d_first_early``, ``d_first_late``
+     - D3
+     - word 0 of a lane arrives before cycle p + 10, or a lane in its phase at p + 10 or p + 11 sends no word 0
+   * - ``d_idle``
+     - D3
+     - ``start`` is high while a word waits or arrives, or an arrived word of the last first phase is not written
+   * - ``d_order``
+     - D2
+     - a bank writes a lane's word out of order, at another bank or address, or with other data than arrived
+   * - ``d_gap``
+     - D6
+     - a lane sends or holds back a word against the credit limit that its first five phase cycles after word 0
+       showed (``+free_gaps`` turns this one off)
+   * - ``d_second``
+     - D5
+     - the second phase reads the buffer before every first-phase word is written
+
+The messages start with ``delivery phase:``, ``delivery start:``, ``delivery idle:``, ``delivery order:``, ``delivery
+gap:`` and ``delivery second phase:``. Both checkers are in the file lists of ``make bench``, ``make four-state``,
+``make bench-verilator`` and ``make coverage``, and in no synthesis list, so the netlists are unchanged. Their lines
+count in the line coverage of ``make coverage``. The sign-off's bench runs without them. With the first file in the
+bench section of ``designs/vls_top.json``, the sign-off's design check failed (``bench/inside``: the bind reaches
+inside the design), and without it that check and the bench pass.
+
+``make test-spill-assertions`` and ``make test-delivery-checks`` show that each checker fires. They run
+``tests/cases/permute_spill_tb.sv``, a directed bench of ``vls_permute`` alone, in both simulators. The bench starts
+a first phase of one source register and then sends the lanes' words, cycle by cycle from p + 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 46
 
    * - Case
      - Lanes sending, cycle by cycle
      - What happens
    * - ``overwrite``
-     - 0; 0, 1 and 3; 3
-     - lanes 1 and 3 lose bank 1 to lane 0, lane 3's word 0 then waits behind lane 1's, and lane 3's word 1 arrives
+     - 2 and 3; 0 and 1; 2; 0; 2 and 3; 0 and 1; none; 1; 2 and 3; 0 and 1; 2 and 3
+     - lane 3's word 2 loses bank 1 to lane 1's waiting word, then to lane 2's of the same age, then to lane 0's
+       newer one, and lane 3's word 3 arrives (both spill messages, the overwrite first)
    * - ``order``
-     - 0; all four; 2
-     - lanes 1 and 3 lose bank 1 to lane 0, lane 2's word 1 loses bank 1 to lane 1's waiting word a cycle later,
-       and bank 1 then takes lane 2's word before lane 3's older one
+     - 0 and 1; 2 and 3; 0 and 1; 2; 1; 2 and 3; 0 and 1; none; 1; 2 and 3; 0 and 1
+     - lane 3's word 2 loses bank 1 to lane 1's waiting word, then to lane 2's of the same age, and bank 1 then takes
+       lane 0's newer waiting word first
    * - ``legal``
-     - 0 and 2, eight times
-     - lane 2 loses bank 0 once, and each later word of lane 2 takes the spill register as the one before it is
-       written
+     - lanes at credit limits 4, 5, 4 and 5, 16 words each
+     - 29 cycles of waiting words, no message
+   * - ``phase``
+     - 0 and 1; 2 and 3; 0, 1 and 2; 2 and 3
+     - ``delivery phase: lane 2 sent word 1 with the phase bit at 0``
+   * - ``restart``
+     - 0 and 1; 2 and 3; 0 and 1; 2 and 3; start
+     - ``delivery idle: a first phase started with lane 2's word 1 not written``
 
-The target passes only if each forced case fails with its own message and without the other one, and the legal case
-ends with no message after eight cycles of waiting words. With both assertions muted in a scratch copy, the target
-failed at the first forced case in each simulator, and with the simulator missing it failed for want of the message.
+The ``overwrite`` and ``order`` cases keep D1 to D5 but have gaps that no credit limit gives. They are traces of the
+property check below, and ``test-spill-assertions`` runs them with ``+free_gaps``. The ``order`` case without it is
+the forced case of ``d_gap`` (``delivery gap: lane 3 sent word 1 in cycle 2 of its phase, its first five held 1``).
+Each target passes only if each forced case reports its own message first, the legal case ends with no message and
+waiting words seen, the ``order`` case gives no other spill message and the spill cases break no other delivery
+check. With the delivery checker unbound in a scratch copy, ``test-delivery-checks`` failed at its first case
+(``the forced case passed``). In the bench of the top, a scratch copy that expects word 0 one cycle later failed
+``permute`` 148 times, and one with a period of six phase cycles failed ``credits`` 1,772 times.
 
-We ran at 5378baa, on four cores:
+Spill register proof
+--------------------
+
+The property checker proves the two spill assertions on ``vls_permute`` from the delivery rule (the commands are in
+``tools/README.rst``). ``formal/vls_permute_spill_proof.sv`` binds into ``vls_permute`` and holds:
+
+- the assumptions: ``rst`` high in the first cycle, ``scan_en`` low, and D1 and D3 as the delivery checker states
+  them. D2 and D5 hold by construction of the unit and D4 leaves the gaps free;
+- ``a_spill_overwrite`` as in the simulation checker, and ``a_spill_order`` with a relation that tells whether one
+  lane's spill register was last loaded in an earlier cycle than another's in place of the checker's cycle stamps,
+  which are compared only;
+- with ``CREDIT_LIMITED``, D6 as a schedule: counting its phase cycles from word 0, a lane at limit *c* from 1 to 5
+  (5 standing for every higher limit) sends in the first *c* of every five, and it may stop for good at any point,
+  which covers its last word. Six invariants are asserted and proved with the properties.
+
+The memories and the data path are cut away: both banks' read data are free values, and the second phase, the
+word assembly, the reshuffle network and the output registers feed no property and are dropped. The clock gates
+become enables on the clock. What is left is the first-phase arbiter with its word counters, the configuration
+register of the word count and the phase bit, 126 register bits with the proof's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Target
+     - Gaps
+     - Result (run 028)
+   * - ``make prove-spill``
+     - any length (D1 to D5)
+     - fails: a trace reaches both departures 21 cycles after the start, in about 5 s
+   * - ``make prove-spill-credits``
+     - fixed credit limits (D6)
+     - passes: proved by induction of length 8 (6 suffices), in about 4 s
+   * - ``make test-prove-spill``
+     - any length, without D1
+     - passes: a trace reaches the overwrite 13 cycles after the start
+
+The trace of ``prove-spill`` is of the ``overwrite`` pattern's kind. Lanes 0 and 2 send in every other cycle of their
+phase, lane 1 in every one, and lane 3 leaves out one. From p + 17 four words for bank 0 arrive in three cycles.
+Lane 3's word 3 loses bank 0 to lane 1's waiting word, then to lane 2's of the same age, then to lane 0's newer one,
+and its word 4 arrives in that cycle. No credit limit gives those gaps, so no kernel can drive them from the top's
+ports. The proof with D6 holds for every set of limits, start
+phase and word count, so the twelve bench runs and the model sweep of run 020 are now the expected outcome, not
+the evidence. The case stays open for D1 to D5 alone: the order by lane is safe only while D6 holds, and the delivery
+checks fail any run that breaks it.
+
+We ran at the commit of run 028, on three cores:
 
 .. list-table::
    :header-rows: 1
@@ -338,25 +422,16 @@ We ran at 5378baa, on four cores:
 
    * - Command
      - Result
-   * - ``make test-spill-assertions``
-     - both forced cases fail with their own message in both simulators, the legal case passes
-   * - ``make bench``
-     - all 12 runs ``BENCH PASS``, no assertion failed, 23 s
+   * - ``make test-spill-assertions``, ``make test-delivery-checks``
+     - every forced case fails with its own message first in both simulators, the legal case passes
+   * - ``make bench``, ``make four-state``
+     - all 12 runs ``BENCH PASS`` and the reset run passes, no assertion failed
    * - ``make bench-verilator``
      - all 12 runs ``BENCH PASS``, no assertion failed
-   * - ``make eco-bench eco-bench-verilator eco-four-state``
-     - all 24 runs ``BENCH PASS`` and the four-state run passes, in the patched copy
-   * - ``signoff run signoff/vls_top.toml --only design,bench``
-     - ``design`` and ``bench`` pass, without the checker
-
-To see that the bound checker follows the top's spill registers, two scratch copies with a stricter rule ran
-``credits`` in the four-state simulator. One also failed on a word that takes the spill register as its lane's
-waiting word is written, the other also on two waiting words of equal age. They failed 34 and 36 times, the model's
-counts of words that waited behind their own lane's waiting word and of waiting words held a second cycle by a lower
-lane's.
-
-Both cases stay listed as not proved unreachable. The checks show only that none of the twelve runs reached either at
-5378baa, on release 1.1's sources, and they fail any later run that does.
+   * - ``make prove-spill-credits``, ``make test-prove-spill``
+     - pass
+   * - ``make prove-spill``
+     - fails with the trace above
 
 Mutants
 -------

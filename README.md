@@ -55,7 +55,7 @@ column names another run; the runs are described in `runs/`.
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R41), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking bench
+R41 and R47), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking bench
 (12 runs, passing in both simulators and from random start states), constraints for both modes at both levels and
 both grades, both levels from synthesis to GDS by `make signoff`, their whole sign-off at both grades, flat timing
 and scan shift checks, the hand-off (`make handoff`) with views that agree with the routed top, and releases 1.0 and
@@ -68,24 +68,28 @@ Open, each with its reason in the document named:
   850 MHz clock; the configuration was mended and the run repeated on the same build (runs/026). Run 027, `make
   signoff` on a clean clone of b215a3b, passed every step in one call with the same netlists.
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
-- Two cases of the permute buffer's spill register in which the RTL departs from the plan were never reached in the
-  cycle model over every set of credit limits, which proves nothing (runs/020, `doc/verification.rst`). Every run of
-  the project's benches fails if it reaches one (`sim/vls_permute_checks.sv`), and both checks were seen to fail on
-  forced cases; a scratch model of the arbiter showed that all four lanes sending in every cycle would reach the first.
+- Two cases of the permute buffer's spill register in which the RTL departs from the plan are reachable at
+  `vls_permute`'s inputs under the delivery rule D1 to D5 of `doc/plan.rst`, in which a lane's gaps are free. `make
+  prove-spill` fails with a trace in which lanes 0 and 2 send in every other cycle of their phase, lane 1 in each
+  and lane 3 leaves out one, and lane 3's word 3 is overwritten 21 cycles after the start (runs/028). No credit limit
+  gives those gaps, so no kernel drives them from the top's ports. With the gaps of fixed credit limits (D6), which
+  every bench run keeps (`sim/vls_permute_delivery_checks.sv`), both cases are proved unreachable (`make
+  prove-spill-credits`, runs/028, design review R47). The case closes if the plan's rule takes D6; until then `make
+  prove-spill` fails in `make ci` and `make signoff`.
 - Release 1.1's change went in by synthesis and layout of the whole top rather than as a patch of the routed top
   (runs/021), and release 2.0 rebuilt both levels from synthesis on release 1.1's floorplan and pin scripts.
 
 ## Using it
 
 Required tools: the sign-off command `signoff` (installed, the project's sign-off), the synthesis, layout,
-equivalence and simulation tools listed in `tools/README.rst`, OpenROAD and KLayout, Verilator, and Python 3. The
+equivalence, simulation and property-checking tools listed in `tools/README.rst`, OpenROAD and KLayout, Verilator, and Python 3. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; `make setup` builds the restricted copy without the
 withdrawn `fakeram_256x64` under `build/platform`, and every step reads that copy.
 
 The test command is `make ci`: the model check and the test of the generator's overlap refusals, the flow of the
 lane through placement with its equivalence check, the early sign-off of both levels, the floorplan checks, the
-sign-off command's bench, mutant and coverage checks, a four-state run through reset, and the forced cases of the
-spill register checks. Other targets:
+sign-off command's bench, mutant and coverage checks, a four-state run through reset, the forced cases of the
+spill register and delivery checks, and the proofs of the spill register. Other targets:
 
 | Target | Does |
 |---|---|
@@ -95,6 +99,9 @@ spill register checks. Other targets:
 | `make bench` | all bench runs in the four-state simulator |
 | `make bench-verilator`, `make coverage` | all bench runs in Verilator, and the sources annotated with their line coverage |
 | `make test-spill-assertions` | forces each spill register case that the bench's assertions forbid, and passes only when each is reported |
+| `make test-delivery-checks` | forces a word out of its phase, a start with a word waiting and a gap no credit limit gives, and passes only when each is reported |
+| `make prove-spill`, `make prove-spill-credits` | prove both spill register checks on `vls_permute` from the delivery rule, with free gaps and with those of fixed credit limits; each passes only on an unbounded proof |
+| `make test-prove-spill` | the same check without the phase rule, which passes only when it finds a trace that fails a spill check |
 | `make place-lane`, `make place-top` | synthesis to global placement of a level |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both placed levels |
