@@ -305,3 +305,5 @@ Records:
   counters as carry select, their equivalence with the RTL before them and the top's synthesis at 1 GHz.
 * ``026-release-2.0.rst``: release 2.0, both grades signed off on one layout by ``make signoff``, against run 021.
 * ``027-clean-signoff.rst``: ``make signoff`` of release 2.0 in one call on a clean clone.
+* ``028-spill-proof.rst``: the spill register's two departures under the lanes' delivery rule, a trace with free
+  gaps and a proof with the gaps of fixed credit limits, and the delivery checks in every bench run.
