@@ -54,13 +54,13 @@ column names another run; the runs are described in `runs/`.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
-R41 and R47), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking bench
-(12 runs, passing in both simulators and from random start states), constraints for both modes at both levels and
-both grades, both levels from synthesis to GDS by `make signoff`, their whole sign-off at both grades, flat timing
-and scan shift checks, the hand-off (`make handoff`) with views that agree with the routed top, and releases 1.0 and
-1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`), each equal to its manifest but for GDS write
-dates (runs/018 and runs/023).
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to R41
+and R47), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking
+bench (12 runs, passing in both simulators and from random start states), constraints for both modes at both levels
+and both grades, both levels from synthesis to GDS by `make signoff`, their whole sign-off at both grades, flat
+timing and scan shift checks, the hand-off (`make handoff`) with views that agree with the routed top, and releases
+1.0 and 1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`), each equal to its manifest but for
+GDS write dates (runs/018 and runs/023).
 
 Open, each with its reason in the document named:
 
