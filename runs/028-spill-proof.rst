@@ -12,7 +12,7 @@ Model
 ``formal/vls_permute_spill_proof.sv`` binds into ``vls_permute`` (``doc/verification.rst``, Spill register proof).
 The banks' read data are free values, and the second phase, the word assembly, the reshuffle network and the output
 registers are cut away, since no property reads them. The clock gates become enables. 126 register bits are left,
-the proof's own counters included. ``a_spill_order`` compares the last loads of two spill registers with a relation
+the proof's own counters included, and 149 with the credit schedule. ``a_spill_order`` compares the last loads of two spill registers with a relation
 of earlier and later, in place of the simulation checker's cycle stamps.
 
 .. list-table::
