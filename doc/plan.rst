@@ -304,9 +304,10 @@ register. Later words of ``vrgather.vv`` go to the index registers and are not c
 The lanes keep the rule for the following reasons:
 
 - The sequencer dispatches a first-phase ``PERM_OUT`` only when the phase bit equals lane div 2. A lane starts the
-  first phase idle: the barrier retired every older micro-op, and the micro-ops behind the ``PERM_OUT`` records (the
-  second phase, or the keep's instruction and keep writes) dispatch only after the last of them. The sequencer takes
-  the record at the end of p + 1 and dispatches word 0 in the first cycle *d* of its phase from p + 2 on.
+  first phase idle, since every older micro-op has retired and returned its credit (behind a barrier, or for a
+  reduction's keep behind the reduction's result), and the micro-ops behind the ``PERM_OUT`` records (the second
+  phase, or the keep's instruction and keep writes) dispatch only after the last of them. The sequencer takes the
+  record at the end of p + 1 and dispatches word 0 in the first cycle *d* of its phase from p + 2 on.
 - From a dispatch in cycle *d* to its word on ``perm_out_`` is 8 cycles in an idle lane: the micro-op is on the
   ``uop_`` port in d + 1, in the queue from d + 3, reads its row and issues in d + 3, writes back in d + 7 and is on
   the port in d + 8. Nothing older takes the slice or the issue slot, and nothing stalls after issue. The latency is
