@@ -371,8 +371,8 @@ check. With the delivery checker unbound in a scratch copy, ``test-delivery-chec
 Spill register proof
 --------------------
 
-The property checker proves the two spill assertions on ``vls_permute`` from the delivery rule (the commands are in
-``tools/README.rst``). ``formal/vls_permute_spill_proof.sv`` binds into ``vls_permute`` and holds:
+The property checker takes the two spill assertions as properties of ``vls_permute`` under the delivery rule (the
+commands are in ``tools/README.rst``). ``formal/vls_permute_spill_proof.sv`` binds into ``vls_permute`` and holds:
 
 - the assumptions: ``rst`` high in the first cycle, ``scan_en`` low, and D1 and D3 as the delivery checker states
   them. D2 and D5 hold by construction of the unit and D4 leaves the gaps free;
@@ -405,14 +405,13 @@ register of the word count and the phase bit, 126 register bits with the proof's
      - any length, without D1
      - passes: a trace reaches the overwrite 13 cycles after the start
 
-The trace of ``prove-spill`` is of the ``overwrite`` pattern's kind. Lanes 0 and 2 send in every other cycle of their
-phase, lane 1 in every one, and lane 3 leaves out one. From p + 17 four words for bank 0 arrive in three cycles.
-Lane 3's word 3 loses bank 0 to lane 1's waiting word, then to lane 2's of the same age, then to lane 0's newer one,
-and its word 4 arrives in that cycle. No credit limit gives those gaps, so no kernel can drive them from the top's
-ports. The proof with D6 holds for every set of limits, start
-phase and word count, so the twelve bench runs and the model sweep of run 020 are now the expected outcome, not
-the evidence. The case stays open for D1 to D5 alone: the order by lane is safe only while D6 holds, and the delivery
-checks fail any run that breaks it.
+The trace of ``prove-spill`` is of the ``overwrite`` pattern's kind. Lanes 0 and 2 send in every other cycle of
+their phase, lane 1 in every one, and lane 3 leaves out one. From p + 17 four words for bank 0 arrive in three
+cycles. Lane 3's word 3 loses bank 0 to lane 1's waiting word, then to lane 2's of the same age, then to lane 0's
+newer one, and its word 4 arrives in that cycle. No credit limit gives those gaps, so no kernel can drive them from
+the top's ports. The proof with D6 holds for every set of limits, start phase and word count, so the twelve bench
+runs and the model sweep of run 020 are now the expected outcome, not the evidence. The case stays open for D1 to D5
+alone: the order by lane is safe only while D6 holds, and the delivery checks fail any run that breaks it.
 
 We ran at the commit of run 028, on three cores:
 
