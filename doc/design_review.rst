@@ -375,5 +375,6 @@ in the plan and the test or run that covers it.
      - moderate (plan)
      - No RTL change. The plan states the delivery rule as D1 to D6 and rests the order by lane on D6, the gaps that
        fixed credit limits give, with the reasons the lanes keep it. The delivery checks hold every bench run to it.
-     - ``make prove-spill-credits`` (proved, run 028); ``make prove-spill`` fails under D1 to D5 (run 028);
+     - ``make prove-spill`` (proved under D1 to D6, run 028); ``make prove-spill-free-gaps`` fails under D1 to D5
+       (run 028, a listed miss);
        ``sim/vls_permute_delivery_checks.sv`` in every bench run and ``make test-delivery-checks``

@@ -396,22 +396,24 @@ register of the word count and the phase bit, 126 register bits with the proof's
      - Gaps
      - Result (run 028)
    * - ``make prove-spill``
-     - any length (D1 to D5)
-     - fails: a trace reaches both departures 21 cycles after the start, in about 5 s
-   * - ``make prove-spill-credits``
-     - fixed credit limits (D6)
+     - fixed credit limits (D1 to D6, the plan's rule)
      - passes: proved by induction of length 8 (6 suffices), in about 4 s
+   * - ``make prove-spill-free-gaps``
+     - any length (D1 to D5)
+     - fails: a trace reaches both departures 21 cycles after the start, in about 5 s; a listed miss
    * - ``make test-prove-spill``
      - any length, without D1
      - passes: a trace reaches the overwrite 13 cycles after the start
 
-The trace of ``prove-spill`` is of the ``overwrite`` pattern's kind. Lanes 0 and 2 send in every other cycle of
+The trace of ``prove-spill-free-gaps`` is of the ``overwrite`` pattern's kind. Lanes 0 and 2 send in every other cycle of
 their phase, lane 1 in every one, and lane 3 leaves out one. From p + 17 four words for bank 0 arrive in three
 cycles. Lane 3's word 3 loses bank 0 to lane 1's waiting word, then to lane 2's of the same age, then to lane 0's
 newer one, and its word 4 arrives in that cycle. No credit limit gives those gaps, so no kernel can drive them from
 the top's ports. The proof with D6 holds for every set of limits, start phase and word count, so the twelve bench
-runs and the model sweep of run 020 are now the expected outcome, not the evidence. The case stays open for D1 to D5
-alone: the order by lane is safe only while D6 holds, and the delivery checks fail any run that breaks it.
+runs and the model sweep of run 020 are now the expected outcome, not the evidence. Under the plan's rule, D1 to D6,
+both departures are proved unreachable. ``make prove-spill-free-gaps`` stays in as a listed miss, outside ``make ci``
+and ``make signoff``: the order by lane is safe only while D6 holds, the lanes' side of D6 rests on the reasons in
+the plan and on the delivery checks of every bench run, not on a proof from the lane's RTL.
 
 We ran at the commit of run 028, on three cores:
 
@@ -427,9 +429,10 @@ We ran at the commit of run 028, on three cores:
      - all 12 runs ``BENCH PASS`` and the reset run passes, no assertion failed
    * - ``make bench-verilator``
      - all 12 runs ``BENCH PASS``, no assertion failed
-   * - ``make prove-spill-credits``, ``make test-prove-spill``
+   * - ``make prove-spill``, ``make test-prove-spill`` (named ``prove-spill-credits`` and ``test-prove-spill`` in
+       run 028)
      - pass
-   * - ``make prove-spill``
+   * - ``make prove-spill-free-gaps`` (named ``prove-spill`` in run 028)
      - fails with the trace above
 
 Mutants

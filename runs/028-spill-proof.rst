@@ -158,3 +158,7 @@ What was not checked
 - An earlier form of the credits task, with the last eight cycles of each lane's words as its state, found no trace in
   64 steps, but its induction did not close and a second engine gave no answer in 10 minutes. The schedule form above
   replaced it.
+
+After this run the targets were renamed, since the plan's rule is D1 to D6: ``make prove-spill`` now runs the task
+``credits`` (``prove-spill-credits`` above) and joins ``make ci`` and ``make signoff``, and ``make
+prove-spill-free-gaps`` runs the task ``rule`` (``prove-spill`` above), a listed miss outside both.

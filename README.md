@@ -68,14 +68,13 @@ Open, each with its reason in the document named:
   850 MHz clock; the configuration was mended and the run repeated on the same build (runs/026). Run 027, `make
   signoff` on a clean clone of b215a3b, passed every step in one call with the same netlists.
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
-- Two cases of the permute buffer's spill register in which the RTL departs from the plan are reachable at
-  `vls_permute`'s inputs under the delivery rule D1 to D5 of `doc/plan.rst`, in which a lane's gaps are free. `make
-  prove-spill` fails with a trace in which lanes 0 and 2 send in every other cycle of their phase, lane 1 in each
-  and lane 3 leaves out one, and lane 3's word 3 is overwritten 21 cycles after the start (runs/028). No credit limit
-  gives those gaps, so no kernel drives them from the top's ports. With the gaps of fixed credit limits (D6), which
-  every bench run keeps (`sim/vls_permute_delivery_checks.sv`), both cases are proved unreachable (`make
-  prove-spill-credits`, runs/028, design review R47). The case closes if the plan's rule takes D6; until then `make
-  prove-spill` fails in `make ci` and `make signoff`.
+- The permute buffer's spill register: under the plan's delivery rule D1 to D6 (`doc/plan.rst`) both cases in which
+  the RTL departs from the plan's order are proved unreachable by induction (`make prove-spill`, runs/028, design
+  review R47). The proof rests on D6, the gap shape of fixed credit limits, which the lanes keep for the reasons in
+  the plan and every bench run checks (`sim/vls_permute_delivery_checks.sv`); it is not proved from the lane's RTL.
+  With a lane's gaps free (D1 to D5), `make prove-spill-free-gaps` fails, a listed miss: lanes 0 and 2 sending in
+  every other cycle of their phase, lane 1 in each and lane 3 leaving out one overwrite lane 3's word 3 21 cycles
+  after the start (runs/028). No credit limit gives those gaps, so no kernel drives them from the top's ports.
 - Release 1.1's change went in by synthesis and layout of the whole top rather than as a patch of the routed top
   (runs/021), and release 2.0 rebuilt both levels from synthesis on release 1.1's floorplan and pin scripts.
 
@@ -100,7 +99,7 @@ spill register and delivery checks, and the proofs of the spill register. Other 
 | `make bench-verilator`, `make coverage` | all bench runs in Verilator, and the sources annotated with their line coverage |
 | `make test-spill-assertions` | forces each spill register case that the bench's assertions forbid, and passes only when each is reported |
 | `make test-delivery-checks` | forces a word out of its phase, a start with a word waiting and a gap no credit limit gives, and passes only when each is reported |
-| `make prove-spill`, `make prove-spill-credits` | prove both spill register checks on `vls_permute` from the delivery rule, with free gaps and with those of fixed credit limits; each passes only on an unbounded proof |
+| `make prove-spill`, `make prove-spill-free-gaps` | prove both spill register checks on `vls_permute` from the delivery rule, with the gaps of fixed credit limits (the plan's rule) and with free gaps (a listed miss that fails); each passes only on an unbounded proof |
 | `make test-prove-spill` | the same check without the phase rule, which passes only when it finds a trace that fails a spill check |
 | `make place-lane`, `make place-top` | synthesis to global placement of a level |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
