@@ -493,7 +493,8 @@ complement as selects and ``scan_clk`` as the other input. The selected clock dr
 ``scan_en``. Queue entries, operand rows, the multiply-accumulate pipeline, the permute buffer control and the
 counters are gated. All registers use synchronous reset, because ASAP7's scan flops have no asynchronous reset.
 
-Every flop becomes a scan flop. Each lane has four chains and the top four, 20 at the top's ports, each within 10% of
+Every flop becomes a scan flop, and every flop whose output has a load is on a scan chain; the unused spare flops of
+release 2.1 (section "Spare cells") are on none. Each lane has four chains and the top four, 20 at the top's ports, each within 10% of
 the mean length, and every chain starts and ends at a top register beside the east-edge scan pins.
 
 The chains are stitched by location after the first global placement, before the clock tree exists, and taken
@@ -970,6 +971,171 @@ cells moved to LVT or SLVT and added hold cells leak more; the sign-off's power 
 the figure.
 From run 021's 105.84 mW the top's static drop of 1.30% would reach about 1.5%, inside its 2.0%, and the lane's 0.23%
 about 0.27%, inside its 1.0%.
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a fix of a few gates after tape-out can be made in the metal
+layers alone, on the routed database of the release, with the base masks unchanged. Release 2.1 is a drop-in for
+release 2.0 at both grades: outline, pins, pin order, function and every cycle count stay.
+
+Island
+~~~~~~
+
+Spares come in islands of 13 cells in one row, 5.83 um long (1.57 um2), in this order. The gates are the ones that
+the control logic of release 2.0's netlists is built from or can be built with (inverters, NAND2, NOR2, AOI21 and
+OAI21, XOR2), in LVT, so that a fix is not much slower than the RVT logic around most of it, with a stronger drive
+of the inverter, the NAND2 and a buffer that can drive a net across a lane boundary. The flop is the logic's own scan
+flop.
+
+========== ======================= ===== ====== ================================================================
+Kind       Cell                    Vt    Width  Inputs
+========== ======================= ===== ====== ================================================================
+tie_gates  ``TIELOx1``             LVT   0.162  drives the 21 gate inputs of the island
+tie_flop   ``TIELOx1``             LVT   0.162  drives the flop's D, SI and SE
+inv1       ``INVx1``               LVT   0.162  1
+inv3       ``INVx3``               LVT   0.270  1
+nand2      ``NAND2x1``             LVT   0.324  2
+nand2x2    ``NAND2x2``             LVT   0.540  2
+nor2       ``NOR2x1``              LVT   0.324  2
+aoi21      ``AOI21x1``             LVT   0.432  3
+oai21      ``OAI21x1``             LVT   0.432  3
+aoi22      ``AOI22x1``             LVT   0.540  4
+xor2       ``XOR2x2``              LVT   0.594  2
+buf6       ``BUFx6f``              LVT   0.540  1
+flop       ``SDFHx1``              RVT   1.350  clock from the ungated tree; D, SI, SE on tie_flop
+========== ======================= ===== ====== ================================================================
+
+Every input is tied low through the island's own tie cells, so that a change that takes a gate disconnects it from
+a net of its own island and nothing else; the gate tie drives 21 inputs within 6 um, the flop tie three. Outputs are
+left open. Gates, ties and the two tie nets are ``dont_touch``, so no repair resizes, buffers or removes them. The
+flop is not ``dont_touch``: the tree builder takes it as a leaf of the ungated tree (the lane's ``clk`` port, the
+top's clock mux), so that a fix that uses it starts from a balanced clock. Its D, SI and SE are tied low, so that in
+either mode it loads a constant, and its output is open.
+
+Grid and share
+~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` places the islands as fixed instances after the taps and before global placement at both levels
+(stage ``6_spares``), so that placement spreads the logic around them and every later step and check, CI's
+included, sees them. It finds rows, taps, macros, halos, the lanes and their pins by query. Each point of a square
+grid over the core gets the legal spot nearest to it within a quarter of the pitch; a point with none, under a lane or
+a memory or in a keep-out, gets no island. Keep-outs:
+
+- the macros' halos (2 um) and the channels between lanes;
+- a band of 2.7 um (ten rows) around each lane pin: in the lane around its own ports, at the top around the lanes'
+  pins along their south edges, where the port buffers and the wires across the boundary sit.
+
+Pitches follow from the fixes that the spares serve. The dispatcher and its queue-head decode carry the 1 GHz grade's
+tightest paths (section "Release 1.1 at 1 GHz"), so they get a 12 um grid: a spare there is at most 12 um away in x
+plus y, about 24 um of extra wire at most. In release 2.0's placement the dispatcher's queue, head decode,
+configuration, event counters and records lay in x 225 to 308.5 um and y 0 to 66 um, and the dense grid covers that
+rectangle. The rest of the top, the strip and the permute column beside the permute buffer, gets 20 um, and the
+lanes 25 um, since the lane's paths have more room at both grades and the four copies multiply its spares.
+
+==================== ========== ======================================= ======== ============ ===================
+Level                Pitch      Standard-cell area                      Islands  Spare cells  Share of the logic
+==================== ========== ======================================= ======== ============ ===================
+lane                 25 um      7,298 um2 (core less memories, halos)   12       156          0.54% of 28,881
+top, strip, permute  20 um      rest of the top                         31       403
+top, dispatcher      12 um      x 225 to 308.5, y 0 to 66 um            29       377
+top                                                                     60       780          2.0% of 38,674
+block                                                                   108      1,404        0.91% of 154,198
+==================== ========== ======================================= ======== ============ ===================
+
+Logic cells are those of run 030's final netlists (``make check-size``). The lane's 12 islands are its 7,298 um2
+over 25 um squared (11.7), the top's 31 regular islands its strip and permute column over 20 um squared less the
+points that fall under the lanes, and the 29 dense ones the dispatcher rectangle over 12 um squared less the points
+in lane 3's halo and pin band. The islands take 0.3% of the lane's free area (19 of 7,298 um2) and about 0.6% of the
+top's (95 um2).
+
+The floorplan check (``scripts/check_floorplan.tcl``, in CI on both placed levels) holds the islands: their
+contents and order, fixed placement, every input on its island's tie, no output loaded, no island in a keep-out, and
+no point of any tenth row farther than one pitch in x or y from an island centre (in run 030 at most 0.78
+pitches in the lane and 0.80 at the top). ``make test-check-floorplan`` sees
+it fail on a lane with an island in the row under a pin and on one with a gate input untied. The size check counts
+spares apart from the logic, and each utilization figure says whether they are in it.
+
+Scan
+~~~~
+
+The scan rule is "every flop whose output has a load is on a scan chain". An unused spare flop drives nothing, so it
+tests nothing and is on no chain; a spare flop that a fix uses has a load and must be stitched into a chain. The
+stitching scripts take only flops with a load, and ``make check-scan-rule`` reads both final netlists against their
+chain orders: every flop with a load is on a chain, no flop without one is, and every flop without one has D, SI and
+SE on a tie-low cell. ``make test-scan-rule`` sees it fail on a lane whose first spare flop drives an inverter and
+stays off the chains, the case of design review R42.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change after release 2.1 is a scripted ECO on the release's routed database. It may:
+
+- connect a spare's inputs and output, and disconnect them from their tie;
+- disconnect and reconnect pins of the logic, and reroute the nets that it touches;
+- stitch a spare flop that it uses into the nearest chain of its level, and then run the chain-length check, the
+  shift simulation and hold at FF in shift mode again.
+
+It may not resize or swap a cell (a spare included), add a buffer, place or move a cell, or change a base layer. It
+builds from spares only the logic in which 2.1's netlist and the patched RTL differ, never whole fan-in cones, and
+the equivalence tool proves the patched netlist equal to the patched RTL. Its sign-off keeps ``base_layers`` in
+``[frozen]`` with no exception, since the spares are already in the base, and its script and run record name the
+spares used. A fix that does not fit the timing room below is a base-layer change.
+
+Timing room
+~~~~~~~~~~~
+
+``make timing-room`` reads both final netlists with their parasitics, flat, at SS, and gives for each unit the worst
+setup slack of the paths that end at its registers, at both grades, and the delay of each spare gate at SS. The
+figures below are run 030's, on release 2.1's layout (lane units over all four lanes).
+
+========================================= ========== =================== ===================
+Unit (registers)                          Registers  Worst slack, 1 GHz  Worst slack, 850 MHz
+========================================= ========== =================== ===================
+dispatcher: queue and head decode         698        +60.2 ps            +141.2 ps
+dispatcher: configuration, event counters 250        +40.3 ps            +216.3 ps
+dispatcher: lane sequencers               1,332      +35.1 ps            +194.5 ps
+dispatcher: records                       186        +18.4 ps            +194.4 ps
+dispatcher: other                         451        +33.4 ps            +118.9 ps
+store shuffle                             2,792      +55.1 ps            +199.3 ps
+load shuffle                              705        +43.9 ps            +219.9 ps
+permute                                   1,549      +56.8 ps            +232.8 ps
+reduction tree                            304        +36.7 ps            +212.7 ps
+scan ports                                40         +135.5 ps           +216.5 ps
+lane queue                                10,344     +71.7 ps            +247.7 ps
+lane collector                            6,976      +46.8 ps            +222.8 ps
+lane execute                              3,528      +16.4 ps            +192.4 ps
+lane load buffer                          2,344      +44.8 ps            +220.8 ps
+lane permute buffer                       2,088      +34.5 ps            +210.5 ps
+lane outputs                              700        +389.3 ps           +565.3 ps
+lane writeback                            512        +293.1 ps           +469.1 ps
+========================================= ========== =================== ===================
+
+Each spare against the same cell in RVT beside its load, at SS, driven with a 30 ps slew, into one RVT inverter
+input; the spare with 30 um of wire (5.2 fF and its Elmore delay on the platform's signal RC), the RVT cell with 2 um:
+
+=========== ================== ===================== ============
+Cell        Spare, LVT, 30 um  In place, RVT, 2 um   Difference
+=========== ================== ===================== ============
+INVx1       44.6 ps            19.4 ps               +25.2 ps
+INVx3       24.3 ps            13.1 ps               +11.2 ps
+NAND2x1     49.0 ps            25.2 ps               +23.8 ps
+NAND2x2     34.3 ps            21.7 ps               +12.6 ps
+NOR2x1      43.9 ps            21.9 ps               +22.0 ps
+AOI21x1     43.9 ps            21.4 ps               +22.5 ps
+OAI21x1     46.3 ps            23.7 ps               +22.6 ps
+AOI22x1     38.5 ps            20.9 ps               +17.6 ps
+XOR2x2      50.6 ps            45.3 ps               +5.3 ps
+BUFx6f      30.8 ps            30.0 ps               +0.8 ps
+=========== ================== ===================== ============
+
+So a gate added from spares costs 25 to 50 ps on the path that it joins, and one that takes over the function of a
+gate in place 5 to 25 ps more than that gate, less with the stronger drives. At 850 MHz every unit's worst path has
+at least 118.9 ps, room for two or three spare gates. At 1 GHz a one-gate fix fits on the worst paths of the
+dispatcher's queue and head decode, the shuffles, the permute unit and the lane queue (44 to 72 ps); the dispatcher's
+records and the lane's execute stage (16 to 18 ps) take a spare only in place of a gate and with a stronger drive, or
+on a path with more room than the unit's worst. A fix that does not fit at 1 GHz is a base-layer change, or ships at
+850 MHz only. These are worst paths; the room of the path that a fix touches is read from the fix's own timing.
 
 Power grid and IR drop
 ----------------------

@@ -102,24 +102,27 @@ spill register and delivery checks, and the proofs of the spill register. Other 
 | `make prove-spill`, `make prove-spill-free-gaps` | prove both spill register checks on `vls_permute` from the delivery rule, with the gaps of fixed credit limits (the plan's rule) and with free gaps (a listed miss that fails); each passes only on an unbounded proof |
 | `make test-prove-spill` | the same check without the phase rule, which passes only when it finds a trace that fails a spill check |
 | `make place-lane`, `make place-top` | synthesis to global placement of a level |
-| `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed layouts to the floorplan and scan targets, and the spare islands to their contents, ties, keep-outs and pitch |
 | `make early` | `signoff run --early` on both placed levels |
 | `make finish-lane`, `make finish-top` | each level to GDS, with its views |
-| `make signoff` | release 1.1 rebuilt for the frozen check, every level from this checkout to GDS once, the sign-off command at each level for both speed grades (`vls_lane`, `vls_lane_1ghz`, `vls_top`, `vls_top_1ghz`), flat timing of both grades and the project's own checks |
+| `make signoff` | release 2.0 rebuilt for the frozen check, the spill register proof, every level from this checkout to GDS once, the sign-off command at each level for both speed grades (`vls_lane`, `vls_lane_1ghz`, `vls_top`, `vls_top_1ghz`), flat timing of both grades and the project's own checks (scan rule, size, four-state run, floorplan) |
 | `make routed-pictures` | the pictures of the finished lane and top in `doc/images` from their GDS |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC of both speed grades and scan chains of both levels, with a manifest |
-| `make compare-views-1.0`, `make compare-views-1.1`, `make compare-lane-1.0`, `make compare-lane-1.1` | the top's timing views against those of release 1.0 or 1.1, corner by corner, and the lane's hand-off files against that release's manifest |
+| `make compare-views-1.0`, `-1.1`, `-2.0`, `make compare-lane-1.0`, `-1.1`, `-2.0` | the top's timing views against those of release 1.0, 1.1 or 2.0, corner by corner, and the lane's hand-off files against that release's manifest |
 | `make synth-paths-top` | the top's worst paths after synthesis from the four handshake inputs and through the lanes' credit returns |
 | `make equiv-handshake`, `make test-equiv-handshake` | the top's synthesis and each unit of the handshake change proved against the RTL before it, and the check failing on a swapped select |
 | `make release-1.0` | both levels of release 1.0 from commit 7054631, in the worktree `build/release-1.0` with its own build folder; the next release starts from its routed top |
 | `make lane-pin-script`, `make test-lane-pin-script` | `flow/settings/vls_lane_pins.tcl` written again from release 1.1's routed lane, whose pins every later lane keeps, and the generator failing on a cut or doubled pin |
 | `make release-1.1` | both levels of release 1.1 from commit bec87ac, which its manifest names, in the worktree `build/release-1.1` with its own build folder; that commit's Makefile builds the top from its own patched copy |
-| `make compare-release-1.0`, `make compare-release-1.1` | the rebuilt hand-off files against the release's manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE` or `RELEASE_1_1_REFERENCE` names a copy of that release's hand-off folder to diff against |
+| `make release-2.0` | both levels of release 2.0 from commit b215a3b, which its manifest names, in the worktree `build/release-2.0` with its own build folder; its routed DEFs are the frozen start of release 2.1 |
+| `make compare-release-1.0`, `make compare-release-1.1`, `make compare-release-2.0` | the rebuilt hand-off files against the release's manifest in `doc/releases.rst`, per file; `RELEASE_1_0_REFERENCE`, `RELEASE_1_1_REFERENCE` or `RELEASE_2_0_REFERENCE` names a copy of that release's hand-off folder to diff against |
 | `make top-abstract`, `make check-abstract-top` | the top's LEF and Liberty views, and their check against the routed top |
 | `make check-integration-sdc` | holds the top's integration SDC of each speed grade to that grade's own SDC in each mode |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of flat timing |
 | `make clock-insertion` | insertion delay at every clock pin of both levels, a mode and corner a session |
-| `make size-report`, `make check-size` | cells by unit and by buffer class, and the placed counts against the plan |
+| `make size-report`, `make check-size` | cells by unit and by buffer class, and the placed counts against the plan, spare cells counted apart |
+| `make check-scan-rule`, `make test-scan-rule` | every flop with a load on a chain and unused spare flops on none, in both final netlists, and the check failing on a used spare flop left off the chains |
+| `make timing-room` | worst setup slack by unit at SS at both grades, flat, and the delay of each spare gate with 30 um of wire |
 
 Notes for chip integration:
 
