@@ -265,6 +265,17 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (router and deck)
      - 28,577 and 39,116 cells, netlists equal to run 026's
 
+   * - 029
+     - both
+     - release 2.0 from b215a3b in ``build/release-2.0``
+     - ``make release-2.0``, ``make compare-release-2.0``: 33 of 36 files equal, 3 GDS equal apart from dates
+     - as run 026
+     - 0
+     - as run 026
+     - 0 (global route)
+     - 0 (router and deck)
+     - as run 026
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -307,3 +318,5 @@ Records:
 * ``027-clean-signoff.rst``: ``make signoff`` of release 2.0 in one call on a clean clone.
 * ``028-spill-proof.rst``: the spill register's two departures under the lanes' delivery rule, a trace with free
   gaps and a proof with the gaps of fixed credit limits, and the delivery checks in every bench run.
+* ``029-release-2.0-rebuild.rst``: release 2.0 rebuilt from its commit, its hand-off equal to the 2.0 manifest, the
+  three GDS once set to their write dates.
