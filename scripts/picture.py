@@ -87,11 +87,13 @@ def main():
     pin_layer = layout.layer(3, 0)
     die_layer = layout.layer(4, 0)
     name_layer = layout.layer(5, 0)
+    spare_layer = layout.layer(6, 0)
 
     # CELLS AND MACROS
     # Standard cells are merged into one region, so that the picture shows where cells stand rather
-    # than their outlines.
+    # than their outlines. Spare cells (spare_*) are drawn in green.
     cells = db.Region()
+    spares = db.Region()
     for name, master, x, y, orientation in components:
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
@@ -108,9 +110,14 @@ def main():
             text.halign = db.Text.HAlignCenter
             text.valign = db.Text.VAlignCenter
             top.shapes(name_layer).insert(text)
+        elif name.startswith("spare_"):
+            spares.insert(box)
         else:
             cells.insert(box)
     top.shapes(cells_layer).insert(cells.merged())
+    # Spare islands, grown to a few pixels so that each shows
+    grow = round(1.5 * span / args.pixels)
+    top.shapes(spare_layer).insert(spares.merged().sized(grow))
     top.shapes(die_layer).insert(db.Box(*die))
 
     # PINS
@@ -133,6 +140,7 @@ def main():
         (macro_layer, 0xa8c8f0, 0x204080, 2),
         (die_layer, None, 0x000000, 2),
         (pin_layer, 0xd01010, 0xd01010, 1),
+        (spare_layer, 0x10a020, 0x087010, 1),
         (name_layer, None, 0x102040, 1),
     ):
         properties = lay.LayerPropertiesNode()
