@@ -8,9 +8,49 @@ logic and no memory. Every signal pin is on the south or the east edge, and the 
 block. It runs from one functional clock, and from release 2.0 one layout ships in two speed grades, 850 MHz and
 1 GHz at the SS corner, which differ only in the clock period and the port budgets.
 
-Measured figures come from run 026 (``runs/026-release-2.0.rst``), the build of release 2.0, unless their row or
-sentence names another run, such as run 021, the build of release 1.1. Figures marked "baseline" were measured on
+Measured figures come from run 030 (``runs/030-release-2.1.rst``), the build of release 2.1, unless their row or
+sentence names another run, such as run 026, the build of release 2.0, or run 021, that of release 1.1. Figures marked "baseline" were measured on
 the build of commit 698d211 (the layout of run 014) with the command given beside them.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 adds spare cells to both levels, so that a later fix of a few gates can be made in the metal layers
+alone, and is a drop-in for release 2.0 at both grades: the outline, the pins and their order are release 2.0's, and
+no instruction changes in function or in cycles. Figures here come from run 030 (``runs/030-release-2.1.rst``).
+
+- What the chip sees at the boundary: nothing new. The sign-off's frozen check compares each finished level with
+  release 2.0's routed DEF, rebuilt from its commit by ``make release-2.0``, and finds 0 changes in the port list, the
+  pin shapes, the pin order and the outline at the top and at the lane.
+- Spare cells. Each lane holds 12 islands and the top 60, each of 13 cells in one row: two tie-low cells, LVT
+  inverters (x1, x3), NAND2 (x1, x2), NOR2, AOI21, OAI21, AOI22, XOR2, a ``BUFx6f`` and one RVT scan flop, 1,404
+  spare cells in the block (0.91% of its logic cells). Every input is tied low, every output is open, and the flops
+  are clock-tree leaves on no scan chain. The hand-off lists them, per level, in ``vls_lane/vls_lane.spares.csv`` and
+  ``vls_top/vls_top.spares.csv`` (instance, cell, island, kind, lower-left corner in um, orientation). A metal-only
+  change may connect and reroute them but neither resize nor move them (``doc/plan.rst``, "Spare cells").
+- Scan: the 20 chains keep their lengths. The rule is now that every flop whose output has a load is on a chain; the
+  108 unused spare flops of the block (12 in each lane, 60 at the top) are on none.
+- Both levels were laid out again from synthesis with the islands fixed before placement, so nearly every arc of the
+  top's views moved. ``make compare-views-2.0`` reads each arc of both releases at zero slew and load; the largest
+  moves, in ps, are below (``runs/excerpts/030_compare_views_2.0.txt``). Every port budget of both grades is still
+  met at sign-off, and the views agree with a timing run of the routed top within 0.89 ps at every corner (``make
+  check-abstract-top``). A chip that timed its side against release 2.0's views times it again.
+
+  ====== =============================== =============================== ===================================
+  Corner Setup, largest rise, fall        Hold, largest rise, fall         Clock to output, late and early
+  ====== =============================== =============================== ===================================
+  SS     +108.6, -42.2                   +57.1, -73.1                     +60.5 / -62.7, +64.6 / -70.6
+  TT     +73.6, -18.1                    +35.5, -48.3                     +32.3 / -43.9, +45.5 / -46.1
+  FF     +53.8, -8.2                     +26.7, -39.6                     +16.3 / -33.7, +29.3 / -33.7
+  ====== =============================== =============================== ===================================
+
+  The largest setup rise is on ``instr_data[4]`` and the largest clock-to-output moves on ``store_data`` bits.
+- Power on the workload: 107.28 mW at 850 MHz (107.09 mW in release 2.0) and 125.86 mW at 1 GHz (125.64 mW),
+  each lane 21.61 and 25.36 mW (21.56 and 25.29 mW). Leakage at TT is 0.536 mW a lane (0.543 mW) and 0.569 mW in
+  the top's own cells (0.565 mW). In the lane the spares leak less than the logic saved with fewer SLVT cells (2.0%
+  of its cells against 3.5%); the top, at 7.5% SLVT against 7.0%, leaks 0.004 mW more.
+  The static drop reads 1.30% and 1.53% at the top and 0.23% and 0.27% in a lane.
+- Clock insertion moved with the new trees, and the flop count rose by the 108 spare flops: see Clocks below.
 
 Changes from release 1.1
 ------------------------
@@ -197,26 +237,26 @@ further reason to switch ``scan_mode`` only with both clocks stopped. The memori
 are clocked with the flops that feed them.
 
 The chip's clock tree must be balanced against the insertion delay below, from the clock pin to the clock pins of all
-36,116 flops of both levels, because the port budgets count from their mean. Late arrivals are the setup view and
+36,224 flops of both levels (the 108 spare flops included), because the port budgets count from their mean. Late arrivals are the setup view and
 early arrivals the hold view, both with the 5% derates of ``constraints/derates.sdc`` and the SDC's
 ``BUFx4_ASAP7_75t_L`` on the clock pin. ``make clock-insertion`` gives them, one mode and corner a session
-(``scripts/clock_insertion.tcl``), in run 026; insertion does not depend on the grade.
+(``scripts/clock_insertion.tcl``), in run 030; insertion does not depend on the grade.
 
 ================= ============================ ============================
 Clock, corner     Late (ps)                    Early (ps)
 ================= ============================ ============================
-``clk``, SS       346.4 to 417.7, mean 372.4   294.5 to 358.9, mean 316.6
-``clk``, TT       261.1 to 315.6, mean 282.6   224.2 to 274.7, mean 241.5
-``clk``, FF       214.1 to 261.5, mean 233.2   184.9 to 228.0, mean 199.9
-``scan_clk``, SS  458.7 to 530.0, mean 484.7   396.9 to 461.3, mean 419.0
-``scan_clk``, TT  325.9 to 380.4, mean 347.4   283.8 to 334.3, mean 301.1
-``scan_clk``, FF  252.7 to 300.2, mean 271.8   220.7 to 263.9, mean 235.7
+``clk``, SS       341.3 to 401.8, mean 363.4   287.4 to 345.5, mean 308.0
+``clk``, TT       259.9 to 302.2, mean 275.5   220.3 to 261.2, mean 234.8
+``clk``, FF       214.6 to 246.9, mean 227.1   182.8 to 214.1, mean 194.1
+``scan_clk``, SS  459.5 to 520.0, mean 481.5   394.5 to 452.6, mean 415.1
+``scan_clk``, TT  333.9 to 376.2, mean 349.6   287.6 to 328.4, mean 302.0
+``scan_clk``, FF  264.1 to 296.4, mean 276.6   227.9 to 259.2, mean 239.2
 ================= ============================ ============================
 
-The 20 memories' clock pins see 338.9 to 438.7 ps late at SS. The top's own flops are clocked 25 to 34 ps later than
-the lanes' on average (mean 394.3 ps late at SS against 360.4 to 369.7 ps in the lanes). Both grades' port and clock
-checks pass with this spread, and flat timing holds +9.9 ps at FF. Against release 1.1 the mean late insertion of
-``clk`` rose by 1.6 ps at SS and that of ``scan_clk`` fell by 126.7 ps.
+The 20 memories' clock pins see 336.7 to 406.9 ps late at SS. The top's own flops are clocked 17 to 28 ps later than
+the lanes' on average (mean 379.1 ps late at SS against 350.8 to 362.0 ps in the lanes). Both grades' port and clock
+checks pass with this spread, and flat timing holds +12.7 ps at FF. Against release 2.0 the mean late insertion of
+``clk`` fell by 9.0 ps at SS and that of ``scan_clk`` by 3.2 ps.
 
 Reset
 -----
@@ -248,11 +288,12 @@ The vector registers keep their contents, with every layout marked unknown.
 Test
 ----
 
-Every flop is a scan flop. ``scan_mode`` switches every register to ``scan_clk`` through the clock mux, and
+Every flop is a scan flop, and every flop whose output has a load is on a chain; the 108 spare flops of release 2.1
+drive nothing and are on none. ``scan_mode`` switches every register to ``scan_clk`` through the clock mux, and
 ``scan_en`` is the shift enable of every flop and the test enable of every clock gate. Shift runs with both high, at
 up to 100 MHz. Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and starts and ends at a register beside its
-pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of runs 017, 021 and 026, which give
-the same, as one plus the highest position of each chain. The file also gives each chain's order and the polarity of every stage.
+pins. The lengths below were counted in ``build/backend-top/scan_chains_final.txt`` of runs 017, 021, 026 and 030, which
+give the same, as one plus the highest position of each chain. The file also gives each chain's order and the polarity of every stage.
 
 ===================== ========================================== ================================================
 Chains                Through                                    Flops
@@ -262,7 +303,7 @@ Chains                Through                                    Flops
                       nearest that lane's output
 ===================== ========================================== ================================================
 
-Runs 017, 021 and 026 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
+Runs 017, 021, 026 and 030 shifted every chain of the final netlists (``make check-scan-final-top``). Only shift and functional
 operation are signed off. Capture at ``scan_clk`` (``scan_mode`` = 1, ``scan_en`` = 0) is timed by
 ``make flat-timing-top`` alone, whose shift mode releases ``scan_en``.
 
@@ -283,10 +324,10 @@ the block in another way must repeat the drop analysis.
 =============================================== ======= ============================================ =======
 Figure                                          Budget  Measured, 850 MHz and 1 GHz                  Run
 =============================================== ======= ============================================ =======
-power of the whole block on the workload, TT            107.09 mW, 125.64 mW                         026
-power of each lane, memories included                   21.56 mW, 25.29 mW                           026
-static drop in a lane, from ideal pins          1.0%    0.23%, 0.27%                                 026
-static drop at the top, bumps to lanes          2.0%    1.30%, 1.53%                                 026
+power of the whole block on the workload, TT            107.28 mW, 125.86 mW                         030
+power of each lane, memories included                   21.61 mW, 25.36 mW                           030
+static drop in a lane, from ideal pins          1.0%    0.23%, 0.27%                                 030
+static drop at the top, bumps to lanes          2.0%    1.30%, 1.53%                                 030
 =============================================== ======= ============================================ =======
 
 The two shares make up the 3% budget, and the two measured drops add up to 1.53% at 850 MHz and 1.80% at 1 GHz. Each

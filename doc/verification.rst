@@ -435,6 +435,38 @@ We ran at the commit of run 028, on three cores:
    * - ``make prove-spill-free-gaps`` (named ``prove-spill`` in run 028)
      - fails with the trace above
 
+Spare cells
+-----------
+
+The spare cells of release 2.1 (``doc/plan.rst``, "Spare cells") drive nothing, so the RTL, the bench and the mutant
+draws are release 2.0's. In run 030 the sign-off's equivalence of each final netlist with its synthesized one and
+with the RTL passed with the spares in (the unloaded spare flops are no compare points: both levels report the same
+6,951 and 8,312 registers as release 2.0), the bench passed on the synthesized and the final netlists, and the mutant
+draws left the same survivors. What the spares themselves must be is held by the project's checks, each seen to fail
+once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Holds, and the bad input that it fails on
+   * - ``make check-floorplan`` (in CI, on both placed levels)
+     - contents and order of each island, fixed placement, every input on its island's tie cell, no output loaded,
+       no island in a channel or within 2.7 um of a lane pin, no gap wider than the pitch; ``make
+       test-check-floorplan`` fails on an island moved into the row under the lane's first pin and on a gate input
+       cut from its tie
+   * - ``make check-scan-rule`` (in ``make signoff``)
+     - every flop with a load is on a chain, no flop without one is, and every flop without one has D, SI and SE on a
+       tie-low cell; ``make test-scan-rule`` fails on a lane whose first spare flop drives an inverter off the chains
+   * - ``make check-size``
+     - the placed logic against the plan with spares counted apart, and at least one spare cell at each level
+   * - the shift simulation of the final netlists
+     - the 4 lane and 20 top chains keep their lengths and shift, with the spare flops on none
+
+No metal-only change has been made yet, so the ECO flow that the plan describes (connect spares, prove the patched
+netlist against the patched RTL, stitch a used flop) has not been run.
+
 Mutants
 -------
 
@@ -457,7 +489,8 @@ the top's lines and branches reached 99.77% and 99.40%.
 Release 2.0's handshake selects changed the top's RTL, and the draw with it. Run 026's whole sign-off at both grades
 left the same five survivors, the top's now drawn as numbers 31, 98 and 107: 29 of 30 and 18 of 20 caught at the
 top, 29 of 30 and 19 of 20 at the lane. Lines and branches reach 99.91% and 99.50% at the top, 100.0% and 99.72% at
-the lane.
+the lane. Release 2.1 (run 030) adds only spare cells, which drive nothing: the draws and their five survivors are the
+same.
 
 Three survivors of the top's draw remain. The first holds the ``alloc`` term of the chaining scoreboard's allocation
 strobe high for one entry of lane 2 (``vls_lane_collector.sv``, ``alloc && alloc_entry == INDEX``), so that the entry
