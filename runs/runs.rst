@@ -276,6 +276,19 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (router and deck)
      - as run 026
 
+   * - 030
+     - both
+     - release 2.1 (5acce5e to 4bf8694): spare-cell islands at both levels, on release 2.0's synthesis settings,
+       floorplan and pins
+     - GDS, sign-off of all four configurations: lane PASS at both grades, top 30 passed and ``record`` failed
+       (wire length 2.4% over release 2.0's record)
+     - lane +46.3 / +22.2, top +103.4 / +22.4 (sign-off, 850 MHz / 1 GHz); flat +118.9 / +16.4
+     - 0
+     - lane +12.5, top +12.5 ps (sign-off, FF); flat +12.7
+     - 0 (global route)
+     - 0 (router and deck)
+     - 28,881 and 38,674 logic cells, 156 and 780 spare cells
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -320,3 +333,5 @@ Records:
   gaps and a proof with the gaps of fixed credit limits, and the delivery checks in every bench run.
 * ``029-release-2.0-rebuild.rst``: release 2.0 rebuilt from its commit, its hand-off equal to the 2.0 manifest, the
   three GDS once set to their write dates.
+* ``030-release-2.1.rst``: release 2.1's layout with spare cells at both levels, its attempts, its sign-off against
+  run 026, the timing room and the views against release 2.0.
