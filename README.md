@@ -5,16 +5,17 @@ Extension, version 1.0, VLEN 4096, ELEN 32). It takes decoded vector instruction
 micro-ops for four identical lanes, each holding a quarter of every vector register in four `fakeram7_256x32`
 macros, and moves 256-bit beats to and from the load-store unit. The block is built for ASAP7 at the SS corner,
 with 20 macros, as a top (`vls_top`) with four instances of one hardened lane (`vls_lane`), and from release 2.0 one
-layout ships in two speed grades: 850 MHz and 1 GHz.
+layout ships in two speed grades: 850 MHz and 1 GHz. From release 2.1 both levels carry spare cells for metal-only
+changes.
 
 ![Routed top: four lanes drawn as frames along the north edge with the M7 straps over them, the permute buffer east of lane 3, the strip below](doc/images/vls_top_routed.png)
 
-Both levels are signed off at both grades. Run 026 (`make signoff` on a clone of commit 7dd3317, brought to b0a87e2
-before the top's sign-off) gives SIGNOFF PASS for `vls_lane`, `vls_lane_1ghz`, `vls_top` and `vls_top_1ghz` on one
-build of each level, `vls_lane_1ghz` on its second run after the workload was set to the grade's clock; every other
-project check in `make signoff` passes. Release 2.0, recorded in `doc/releases.rst` with the hand-off that
-`make handoff` builds, is a drop-in for release 1.1 at either grade: the sign-off of both levels holds their ports,
-pins, pin order and outline to release 1.1's routed layout, which `make release-1.1` rebuilds from its commit.
+Both levels are signed off at both grades. Run 031 (`make signoff` on a clean clone of commit 8f64910, recorded)
+gives SIGNOFF PASS for `vls_lane`, `vls_lane_1ghz`, `vls_top` and `vls_top_1ghz` on one build of each level, and
+every other project check in `make signoff` passes. Release 2.1, recorded in `doc/releases.rst` with the hand-off
+that `make handoff` builds, adds 1,404 spare cells (0.91% of the logic) in islands on a grid over both levels and is
+a drop-in for release 2.0 at either grade: the sign-off of both levels holds their ports, pins, pin order and outline
+to release 2.0's routed layout, which `make release-2.0` rebuilds from its commit.
 
 ## Targets and results
 
@@ -25,48 +26,54 @@ decode (review cases R25 and R26), whose top was built from a patched copy of th
 change, and both levels synthesize from them byte for byte as in run 021 (run 023). For the 1 GHz grade the top's
 handshake inputs only select between counts worked out ahead, and its event counters are carry select (a18f2df,
 a2a18a7 and f96b8a9, review case R27, run 025); registers and cycle counts are unchanged and the lane is not touched.
-Figures come from run 026, whose build is commit 7dd3317 with the sign-off configurations of b0a87e2, unless the last
-column names another run; the runs are described in `runs/`.
+Release 2.1 changes no RTL. Figures come from run 031, `make signoff` on a clean clone of commit 8f64910, unless
+the last column names another run; run 030 built the same layout first and gives the same figures. The runs are
+described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, with extracted parasitics and 5% OCV, 850 MHz grade | 1176 ps | lane +47.7 ps, top +125.9 ps setup slack | runs/026 |
-| Core clock, SS, 1 GHz grade, same layout | 1000 ps | lane +28.3 ps, top +23.1 ps setup slack | runs/026 |
-| Flat timing across both levels | setup at SS, hold at FF, both modes, both grades | func +154.6 ps (850 MHz) and +14.6 ps (1 GHz) setup, +9.9 ps hold; shift +9.9 ps hold | runs/026, `make flat-timing-top` |
-| Hold at FF | 8 ps uncertainty | lane +9.7 ps, top +11.1 ps | runs/026 |
-| Clock tree | both levels | insertion 346.4 to 417.7 ps at SS over all 36,116 clock pins (71.3 ps spread) | runs/026, flat timing |
+| Core clock, SS, with extracted parasitics and 5% OCV, 850 MHz grade | 1176 ps | lane +46.3 ps, top +103.4 ps setup slack | runs/031 |
+| Core clock, SS, 1 GHz grade, same layout | 1000 ps | lane +22.2 ps, top +22.4 ps setup slack | runs/031 |
+| Flat timing across both levels | setup at SS, hold at FF, both modes, both grades | func +118.9 ps (850 MHz) and +16.4 ps (1 GHz) setup, +12.7 ps hold; shift +12.7 ps hold | runs/031, `make flat-timing-top` |
+| Hold at FF | 8 ps uncertainty | lane +12.5 ps, top +12.5 ps | runs/031 |
+| Clock tree | both levels | insertion 341.3 to 401.8 ps at SS over all 36,224 clock pins (60.5 ps spread) | runs/030, `make clock-insertion` |
 | Sustained workload | 90% of peak | 92.5% | sign-off bench run `workload` |
-| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | 153,424 (4 x 28,577 + 39,116, +2.8%); synthesis 4 x 25,768 + 28,853 | runs/026, `make check-size` |
+| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | logic 154,198 (4 x 28,881 + 38,674, +3.3%); synthesis 4 x 25,768 + 28,854 | runs/031, `make check-size` |
+| Spare cells | islands on a grid, about 0.5% of a lane and 1 to 2% of the top | 1,404 (4 x 156 + 780): 0.54% of the lane's logic, 2.02% of the top's, 0.91% of the block; 12 islands a lane on a 25 um grid, 60 at the top on 20 um and 12 um over the dispatcher | runs/031, `make check-size`, doc/plan.rst "Spare cells" |
 | `LANE_QUEUE_DEPTH` | 8 to 24, nearest the size | 24 | doc/plan.rst "Size" |
-| SLVT share | at most 35% a level | lane 3.5%, top 7.0% | runs/026, `scripts/check_size.py` |
-| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); ports, pins, pin order and outline equal to release 1.1's at both levels | runs/026, sign-off `frozen` |
-| Lane utilization | 54% at freeze; the outline kept since | 57.5% at synthesis at 1 GHz, 71.3% routed | floorplan check, runs/026 |
+| SLVT share | at most 35% a level | lane 2.0%, top 7.5% of the logic | runs/031, `scripts/check_size.py` |
+| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); ports, pins, pin order and outline equal to release 2.0's at both levels | runs/031 |
+| Lane utilization | 54% at freeze; the outline kept since | 57.5% at synthesis at 1 GHz without spares, 71.9% routed with them | floorplan check, runs/031 |
 | Channels between lanes | at most 12 um | 9.94 um | floorplan check |
 | Top aspect | about 1.6:1 | 1.604:1 | floorplan check |
-| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing`, runs/026 |
-| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/026 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (850 MHz), 0.27% (1 GHz); top 1.30%, 1.53%, with each lane drawing its own power | runs/026 |
-| Power on the workload | reported | lane 21.56 mW, block 107.09 mW at 850 MHz; 25.29 and 125.64 mW at 1 GHz | runs/026 |
-| Timing views | within 2 ps or 2% of the routed top | every setup, hold and clock-to-output arc at SS, TT and FF within 2 ps (largest 0.48 ps on setup and hold, 1.09 ps on clock to output) | runs/026, `make check-abstract-top` |
-| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/026 |
-| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/026, doc/verification.rst |
-| Scan | full scan, 20 chains within 10% | every flop a scan flop, chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/026 |
+| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels | sign-off `routing`, runs/031 |
+| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/031 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (850 MHz), 0.27% (1 GHz); top 1.30%, 1.53%, with each lane drawing its own power | runs/031 |
+| Power on the workload | reported | lane 21.61 mW, block 107.28 mW at 850 MHz; 25.36 and 125.86 mW at 1 GHz | runs/031 |
+| Timing views | within 2 ps or 2% of the routed top | every setup, hold and clock-to-output arc at SS, TT and FF within 2 ps (largest 0.62 ps on setup and hold, 0.89 ps on clock to output) | runs/030, `make check-abstract-top` |
+| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/031 |
+| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/031, doc/verification.rst |
+| Scan | full scan, 20 chains within 10% | every flop a scan flop and every flop with a load on a chain (unused spare flops on none, `make check-scan-rule`), chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists | runs/031 |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to R41
-and R47), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking
-bench (12 runs, passing in both simulators and from random start states), constraints for both modes at both levels
-and both grades, both levels from synthesis to GDS by `make signoff`, their whole sign-off at both grades, flat
-timing and scan shift checks, the hand-off (`make handoff`) with views that agree with the routed top, and releases
-1.0 and 1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`), each equal to its manifest but for
-GDS write dates (runs/018 and runs/023).
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and its reviews (`doc/design_review.rst`, R1 to
+R47), the reference model, the RTL at both levels with the changes of releases 1.1 and 2.0, the self-checking bench
+(12 runs, passing in both simulators and from random start states), constraints for both modes at both levels and
+both grades, both levels from synthesis to GDS by `make signoff` with the spare cells of release 2.1, their whole
+sign-off at both grades, flat timing, scan shift and scan rule checks, the spill register proof under the plan's
+delivery rule, the hand-off (`make handoff`) with views that agree with the routed top and the spare-cell lists, and
+releases 1.0, 1.1 and 2.0 rebuilt from their commits (`make release-1.0`, `make release-1.1`, `make release-2.0`),
+each equal to its manifest but for GDS write dates (runs/018, 023 and 029).
 
 Open, each with its reason in the document named:
 
-- `make signoff` of run 026 ended with one failed step, the first `vls_lane_1ghz` run, whose workload ran at the
-  850 MHz clock; the configuration was mended and the run repeated on the same build (runs/026). Run 027, `make
-  signoff` on a clean clone of b215a3b, passed every step in one call with the same netlists.
+- No metal-only change has been made on release 2.1 yet: the ECO flow that the plan describes for one (spares
+  connected by script, the patched netlist proved against the patched RTL, a used spare flop stitched into a chain,
+  `base_layers` frozen) is specified in `doc/plan.rst` and has not been run.
+- At 1 GHz the dispatcher's records (+18.4 ps) and the lanes' execute stage (+16.4 ps) have too little setup slack on
+  their worst paths for a spare gate added with 30 um of wire (25 to 50 ps); a fix there fits only in place of a
+  gate with a stronger drive, or is a base-layer change (doc/plan.rst, "Timing room", runs/030).
 - Surviving mutants, each explained in `doc/verification.rst`: two at the lane, three at the top.
 - The permute buffer's spill register: under the plan's delivery rule D1 to D6 (`doc/plan.rst`) both cases in which
   the RTL departs from the plan's order are proved unreachable by induction (`make prove-spill`, runs/028, design
