@@ -93,9 +93,10 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; `make setup` builds th
 withdrawn `fakeram_256x64` under `build/platform`, and every step reads that copy.
 
 The test command is `make ci`: the model check and the test of the generator's overlap refusals, the flow of the
-lane through placement with its equivalence check, the early sign-off of both levels, the floorplan checks, the
-sign-off command's bench, mutant and coverage checks, a four-state run through reset, the forced cases of the
-spill register and delivery checks, and the proofs of the spill register. Other targets:
+lane through placement with its equivalence check, the early sign-off of both levels, the floorplan checks (spare
+islands included) and their failing cases, the sign-off command's bench, mutant and coverage checks, a four-state run
+through reset, the forced cases of the spill register and delivery checks, the spill register proof under the
+plan's delivery rule and the check failing without the phase rule. Other targets:
 
 | Target | Does |
 |---|---|
