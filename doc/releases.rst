@@ -1,6 +1,96 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells at both levels, for fixes of a few gates in the metal layers alone (run
+030, ``runs/030-release-2.1.rst``, and run 031, ``runs/031-release-2.1-signoff.rst``). Each lane holds 12 islands
+and the top 60, each of 13 cells (two tie-low cells, ten LVT gates among them stronger inverter, NAND2 and buffer
+drives, and one scan flop), 1,404 spare cells in all, 0.91% of the block's logic cells (``doc/plan.rst``, "Spare
+cells"). Both levels were built again from synthesis with release 2.0's synthesis settings, floorplan and pin
+scripts and the islands fixed before placement. No RTL changed, and every cycle count is release 2.0's. Either grade
+is a drop-in for release 2.0. ``make signoff`` ran on a clean clone of commit 8f64910 with an empty build
+folder and recorded all four configurations (committed as 270586f); on the same build, with those figures, the
+release runs of the sign-off command gave (``runs/excerpts/031_release.txt``):
+
+.. code-block:: text
+
+   $ signoff run signoff/vls_lane.toml --release --out build/signoff-release/vls_lane
+   SIGNOFF PASS vls_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   $ signoff run signoff/vls_lane_1ghz.toml --release --out build/signoff-release/vls_lane_1ghz
+   SIGNOFF PASS vls_lane_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   $ signoff run build/backend-top/vls_top.toml --release --out build/signoff-release/vls_top
+   SIGNOFF PASS vls_top: 31 passed; not applicable: antenna, rebuilt, faults
+   $ signoff run build/backend-top/vls_top_1ghz.toml --release --out build/signoff-release/vls_top_1ghz
+   SIGNOFF PASS vls_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's runs take the copies of the configurations that ``make signoff-top`` writes into the top's build folder.
+The frozen check of every release run finds 0 changes in the ports, pin shapes, pin order and outline against
+release 2.0's routed DEF at both levels, as ``make release-2.0`` rebuilds it (run 029).
+
+``make handoff`` then ran on the same build at 270586f and wrote the manifest (SHA-256
+3d67e94c676a115c11da2419775473ad248b5beb17719170d596487d9c9ccaea), which
+names that commit, all four sign-off reports of run 031 with their verdicts, and the passing abstract check.
+
+Against the 2.0 manifest, 14 of its 36 files are equal: every SDC of both grades and both levels (the views' SDC
+included), the lane's LEF and the top's LEF, and the top's list of scan chains (``runs/excerpts/031_handoff.txt``).
+The other 22 differ because both levels were laid out again from synthesis with the islands: the GDS of both levels
+and the top's GDS with the lane by reference, the netlists and supply netlists, the Liberty views and SPEF files of
+both levels, both scan orders, and the lane's list of chains, whose four chains keep their lengths of 1,737 and
+1,738 flops in another order. The manifest adds two files, the spare-cell list of each level. The manifest's listing:
+
+.. code-block:: text
+
+   Files (bytes, SHA-256, file, source)
+           420 34357a5e5dfc1061a6c906d52bf1c49e276d127bc0aee9c027777933ae1b6318 constraints/derates.sdc constraints/derates.sdc
+          1249 d6f60a3db100447a3d1a18000e9968fe78fced7db97c28ecc798d8a0cfae1745 constraints/vls_lane.func.sdc constraints/vls_lane.func.sdc
+           822 2692ad46d5a518a4c4e398385029942e2102035ecb997a0e7d8a567679416274 constraints/vls_lane.shift.sdc constraints/vls_lane.shift.sdc
+          1207 364921d08584527de256f25b321daf2c76c9482c83d2b347fba9eac9b09ea6f1 constraints/vls_lane.views.sdc build/backend-lane/views.sdc
+          1272 3e3c5b409697fdd9fedc2c2c9ee0bfe4511895e7ad6ef303ee9e9ed370a06986 constraints/vls_lane_1ghz.func.sdc constraints/vls_lane_1ghz.func.sdc
+          1733 c2fbddc0daa9d8d99b3b643abe7d554ebb9f28733bcb84bb0ef6d7f46323ffde constraints/vls_top.func.sdc constraints/vls_top.func.sdc
+          2937 8af13d353d9c1eae188b8c0754ecb68d19ffb31d78d5154611db5a3f1d650ed1 constraints/vls_top.integration.sdc constraints/vls_top.integration.sdc
+           802 2e0c09c7e4688fadb6fbebc562e1dff08500a238900d516fd9d77f33fe7b89fd constraints/vls_top.shift.sdc constraints/vls_top.shift.sdc
+          1668 c2c6a3392f5705768134840e0d43c3a48840148cea08c70488194d17f1fbe6bf constraints/vls_top.views.sdc build/backend-top/views.sdc
+          1733 e8bff78b75f85546b395a4c25a4c698f1281f50624e0c5c84845eba110267de6 constraints/vls_top_1ghz.func.sdc constraints/vls_top_1ghz.func.sdc
+          2954 f19e8c9a8c6f0341ba7d49a56402117ef3c37c5513e17f95402114920fe40889 constraints/vls_top_1ghz.integration.sdc constraints/vls_top_1ghz.integration.sdc
+      49386536 02bf3921dc08345e3c836528ed603bab7553c52599086a90c0936f7171970a61 vls_lane/vls_lane.gds build/backend-lane/final.gds
+         68050 6cb08f7ca6879d7ebb0f8c7653b7e90218bdbfc6f53d15bdeffd9f22df38cd93 vls_lane/vls_lane.lef build/backend-lane/abstract/vls_lane.lef
+           222 68efe202af9331b69f01be87d2b71d2f7757d1315c4aaf7dfee20a24d4092a36 vls_lane/vls_lane.scan_chains.csv build/backend-lane/scan_chains_final.txt
+        379856 35d12a4714339d22cc8acf40616890fccca2c75ca635628ff73619a5c750d279 vls_lane/vls_lane.scan_order.csv build/backend-lane/scan_chains_final.txt
+         11859 64cd2f913e26303d9d4451681509fd46ef0d75b814a6b5472fadd7abd0ce4279 vls_lane/vls_lane.spares.csv build/backend-lane/final.def
+       7032300 2174f7f25f3342a72baa7f882aba64e5a9ccda76c3eeca2a0605ce61e463e1d5 vls_lane/vls_lane.v build/backend-lane/final.v
+       1229481 7bfe727377aa079ba7ef2c4486c24d65430c33679fbe5045de769cb7e06dcec0 vls_lane/vls_lane_FF.lib build/backend-lane/abstract/vls_lane_FF.lib
+      38357365 08f1931f4d30fe34f54f0cc93294c854ff9df85250b27d6da4fa09d5e55cffe8 vls_lane/vls_lane_FF.spef build/backend-lane/final_FF.spef
+       1162479 a173a9cd51a44529d12bfdbccf933b04b3332d3416bed9cb88becf6835dc4415 vls_lane/vls_lane_SS.lib build/backend-lane/abstract/vls_lane_SS.lib
+      38357316 fdce1f0b9e27c00fec0a01da486e1402e3d2bb28cc4fedf8a60627b037e4c938 vls_lane/vls_lane_SS.spef build/backend-lane/final_SS.spef
+       1236624 05e8679ec161bfbcbd12e8db16c32b65be69ad6648ab47b4140068c8df811c91 vls_lane/vls_lane_TT.lib build/backend-lane/abstract/vls_lane_TT.lib
+      38357365 d298c21c7403fe6a562047d0f20753ace45991dd346bbc641a459ae09ee647d0 vls_lane/vls_lane_TT.spef build/backend-lane/final_TT.spef
+       9856308 e37e0ce5dca9abaf5623f0516ae10ea4a77c41ca3ddce11b1dc55f11798f9022 vls_lane/vls_lane_pg.v build/backend-lane/final_pg.v
+     136860300 a4bc734a669d2821b369b34c9167d7df6ed53045b51627eeac4209191e65fb63 vls_top/vls_top.gds build/backend-top/final.gds
+        131176 88ea0f01777ba4ad502a552dd5f9d6b44b6d7a37a584103eb81027b0f312fa07 vls_top/vls_top.lef build/backend-top/abstract/vls_top.lef
+          1312 18f2a9d8fa5d8d56ee0b71c97117f80ac30b36e7c61daacaa48b1feca18caa82 vls_top/vls_top.scan_chains.csv build/backend-top/scan_chains_final.txt
+       2286307 1979c7f243883ed7250429f4f5ca5b9db7106937b9aeae3f0d52114006f283bc vls_top/vls_top.scan_order.csv build/backend-top/scan_chains_final.txt
+         59591 dce5e6ba2c95edae20652950b5d283fe420d70e41f009013b59ba08b6e226095 vls_top/vls_top.spares.csv build/backend-top/final.def
+      15983446 63a7e7fd62e12f23764e73ee1036e32901ee2cff6c24ef4cdbaddaa4ffadcc88 vls_top/vls_top.v build/backend-top/final.v
+       2187094 b3293b54d9e55511c0efd32d4ebbc6f1308d05e73543fbce1899b4805e05d6cd vls_top/vls_top_FF.lib build/backend-top/abstract/vls_top_FF.lib
+      83329486 830c6379c22039728b087269c636d2ae04ee0496d7a58f1141e382285fb0237d vls_top/vls_top_FF.spef build/backend-top/final_FF.spef
+       2211256 3fd0b8296d49bce73ae1bfc8dc0907bac8e64d6c29aefcf60de760dc3ebbcde6 vls_top/vls_top_SS.lib build/backend-top/abstract/vls_top_SS.lib
+      83329434 563026a3dd9a21c9f728e2148728192d59ba12f0cc4e59c9862d10319e97a3ca vls_top/vls_top_SS.spef build/backend-top/final_SS.spef
+       2179477 c63466cc4e1e1008f55e6612b83288f98fbdaca07c219ef45c9d38fb3f3e9e05 vls_top/vls_top_TT.lib build/backend-top/abstract/vls_top_TT.lib
+      83329491 16ee96854ff4f781a7c11cacc2cb0fd6a5108abd3937e39b226b1dafe84d50f7 vls_top/vls_top_TT.spef build/backend-top/final_TT.spef
+      89250412 b09c50bc88ac56fdea6c2da0967f7a74b579a383a37490d87e6b6bfcb86136c9 vls_top/vls_top_lane_ref.gds build/backend-top/final_lane_ref.gds
+      23774812 59016320cdb5e0a15f6cba24244a020b237352578fc1b93e91ccc6c1cd00bc98 vls_top/vls_top_pg.v build/backend-top/final_pg.v
+
+Open at this release, each with its reason:
+
+- No metal-only change has been made yet; the ECO flow of the plan has not been run.
+- At 1 GHz the dispatcher's records and the lanes' execute stage have 16 to 18 ps on their worst paths, too little
+  for an added spare gate with 30 um of wire (``doc/plan.rst``, "Timing room").
+- Two mutants at the lane and three at the top survive, the same as in release 2.0 (``doc/verification.rst``).
+- The spill register's order by lane is proved safe under the plan's delivery rule D1 to D6 (run 028); with free
+  gaps (D1 to D5) a trace reaches both departures, a listed miss that no credit limit drives.
+
 Release 2.0
 -----------
 

@@ -289,6 +289,18 @@ timed before the clock tree. Area is the placed standard-cell and macro area wit
      - 0 (router and deck)
      - 28,881 and 38,674 logic cells, 156 and 780 spare cells
 
+   * - 031
+     - both
+     - 8f64910 on a clean clone with an empty build folder, 8 threads; release runs with the records of 270586f
+     - ``make signoff`` in one call, all four configurations recorded; ``--release`` SIGNOFF PASS for all four;
+       ``make handoff`` (38 files)
+     - as run 030
+     - 0
+     - as run 030
+     - 0 (global route)
+     - 0 (router and deck)
+     - as run 030, netlists and DEFs equal to run 030's
+
 Records:
 
 * ``001-first-placement.rst``: the first placement of both levels at depth 16.
@@ -335,3 +347,5 @@ Records:
   three GDS once set to their write dates.
 * ``030-release-2.1.rst``: release 2.1's layout with spare cells at both levels, its attempts, its sign-off against
   run 026, the timing room and the views against release 2.0.
+* ``031-release-2.1-signoff.rst``: ``make signoff`` of release 2.1 in one call on a clean clone, recorded, its
+  release runs and hand-off, and releases 1.0 and 1.1 rebuilt again.
