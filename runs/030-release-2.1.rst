@@ -29,8 +29,8 @@ Placement and global route at 1 GHz (the flow's own timing, SS, worst setup and 
 Stage                   Lane, 2.1 (2.0)      Top, 2.1 (2.0)       Note
 ======================= ==================== ==================== ===========================================
 placement (setup)       -21.9 (+55.1) ps     +24.0 (-142.7) ps    placement estimates, before the tree
-global route            +16.0 / +10.4 ps     +23.5 / +12.2 ps     2.0: lane +19.3 / +10.0, top +16.4 / +10.6
-                                                                 ps; overflow 0 at the end of global route
+global route            +16.0 / +10.4 ps     +23.5 / +12.2 ps     2.0: lane +19.3 / +10.0, top +16.4 / +10.6 ps;
+                                                                  overflow 0 at the end of global route
 detailed route          0 violations         0 violations         antenna 0
 ======================= ==================== ==================== ===========================================
 
