@@ -174,8 +174,8 @@ fence, and the testbench ends each kernel with one.
      - ``STATUS``
      - rw1c
      - 0
-     - bit 0 ``ILLEGAL``, bit 1 ``TIMEOUT``, bits 7:4 ``MISSING`` (lanes that had not acknowledged at a time-out,
-       accumulated); writing 1 clears a bit
+     - bit 0 ``ILLEGAL``, bit 1 ``TIMEOUT``, bit 2 ``STALLED``, bits 7:4 ``MISSING``; writing 1 clears a bit
+       (see Status bits)
    * - 0x06
      - ``CREDITS``
      - ro
@@ -185,7 +185,8 @@ fence, and the testbench ends each kernel with one.
      - ``ID``
      - ro
      - 
-     - bits 7:0 ``LANE_QUEUE_DEPTH``, bits 15:8 number of lanes (4)
+     - bits 7:0 ``LANE_QUEUE_DEPTH``, bits 15:8 number of lanes (4), bits 23:16 ``REVISION`` (0 up to release
+       2.1, 1 from release 2.2), so release 2.2 reads 0x00010418
    * - 0x08
      - ``CYCLES``
      - rw
@@ -221,6 +222,46 @@ Counters are 32 bits wide and read zero-extended. A write to ``CREDITS``, ``ID``
 dropped and sets ``STATUS.ILLEGAL``. Lowering a credit limit while more micro-ops are outstanding only delays the next
 dispatch to that lane until the count has fallen below the new limit. A time-out sets ``TIMEOUT``, adds the missing
 lanes to ``MISSING`` and counts once per barrier, and the barrier keeps waiting.
+
+Status bits
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bit
+     - Name
+     - Set at the end of every cycle in which
+   * - 0
+     - ``ILLEGAL``
+     - a packet of kind 3, an instruction that fails without a result or a dropped write leaves the instruction
+       queue
+   * - 1
+     - ``TIMEOUT``
+     - a barrier times out
+   * - 2
+     - ``STALLED``
+     - some lane has a micro-op to dispatch and no credit for it, the condition that ``STALLS`` counts
+   * - 7:4
+     - ``MISSING``
+     - a barrier times out, with a 1 for each lane that had not acknowledged it
+   * - 3, 31:8
+     - reserved
+     - never set, read 0
+
+Every bit is 0 after reset and holds its value until a write of ``STATUS`` with a 1 in its position. The write takes
+effect at the end of the cycle in which it leaves the instruction queue and leaves the bits written as 0 alone, so a
+write of 0x04 clears ``STALLED`` alone and a write of 0xF3 keeps it. When a bit is set and cleared in one cycle, the
+set wins and the bit reads 1 afterwards. This holds for ``STALLED`` when a write of ``STATUS`` with bit 2 set leaves
+the queue in a cycle in which some lane waits for a credit. A write of ``STALLS`` in such a cycle loads the counter
+with the written value, and ``STALLED`` is still set.
+
+``STALLED`` was added in release 2.2 (with ``ID.REVISION``), since one read of ``STATUS`` then tells whether any lane
+has waited for a credit since the last clear, which ``STALLS`` cannot tell once it has wrapped.
+
+The status bits are on the scan chains like every other register. After scan shift each bit holds whatever was
+shifted in, so after a test the unit must be reset, or ``STATUS`` written with 0xF7, before the bits are read.
 
 Supported instructions
 ----------------------
@@ -419,6 +460,7 @@ Ordering where requests meet
 - A read after a write of one register: the read sees the write (chaining waits for the written words).
 - A barrier time-out and the result stream: never meet, since a time-out adds no result.
 - A configuration write of ``BARRIER_TIMEOUT`` during a barrier applies to the running barrier from the next cycle.
+- A write of ``STATUS`` and an event that sets a bit it clears, in one cycle: the bit is set (Status bits, above).
 
 Reset
 -----
