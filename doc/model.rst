@@ -85,6 +85,9 @@ Decode and counters:
 - A configuration read returns the value at the start of its decode cycle. ``CYCLES`` is 0 in the first cycle after
   the internal reset ends (cycle m+6).
 - ``UOPS`` counts ``credit_return`` and ``credit_barrier`` pulses of all lanes.
+- ``STATUS.STALLED`` is set in every cycle that ``STALLS`` counts, after the configuration write of that cycle,
+  so a write of ``STATUS`` with bit 2 set in a stall cycle leaves it set. A write of ``STALLS`` in a stall cycle
+  loads the written value, and the cycle is not counted.
 - An entry leaves the load information FIFO at the end of the cycle in which the last beat of its load is shuffled
   (x+1), and the store information FIFO at the end of the cycle in which the last beat of its store enters the pin
   register.

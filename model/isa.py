@@ -20,6 +20,7 @@ CFG_NAMES = {
     'UOPS': 0x09, 'INSTRUCTIONS': 0x0A, 'TIMEOUTS': 0x0B, 'BARRIERS': 0x0C, 'STALLS': 0x0D,
 }
 CFG_STATUS, CFG_CREDITS, CFG_ID = 0x05, 0x06, 0x07
+REVISION = 1                # ID bits 23:16, 0 up to release 2.1
 TIMED_COUNTERS = (0x08, 0x09, 0x0B, 0x0C, 0x0D)
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
@@ -409,7 +410,7 @@ class Machine:
             value = sum(limit << (8 * lane) for lane, limit in enumerate(self.limits))
             return ('result', value, 0, MASK64)
         if address == CFG_ID:
-            return ('result', self.depth | (LANES << 8), 0, MASK64)
+            return ('result', self.depth | (LANES << 8) | (REVISION << 16), 0, MASK64)
         if address == 0x0A:
             return ('result', self.instructions & MASK32, 0, MASK64)
         if address in TIMED_COUNTERS:

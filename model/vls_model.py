@@ -313,7 +313,7 @@ class Model:
             value, error, index = self.result_queue.popleft()
             self.results.append((value, error, t, index))
 
-        self.sequencers(t, s)
+        stalled = self.sequencers(t, s)
         self.decode(t, s, events)
 
         # instruction port
@@ -328,6 +328,10 @@ class Model:
         if self.pending_write is not None:
             self.apply_write(*self.pending_write)
             self.pending_write = None
+
+        # A stall sets STALLED after the write, so it wins over a clear in the same cycle
+        if stalled:
+            self.status |= 4
         self.phase ^= 1
 
     def take_packet(self, t):
@@ -369,6 +373,7 @@ class Model:
                 self.position[l] = 0
         if stalled:
             self.counters[0x0D] = (self.counters[0x0D] + 1) & MASK32
+        return stalled
 
     def dispatch(self, t, l, uop):
         self.outstanding[l] += 1
@@ -485,7 +490,7 @@ class Model:
                 value |= ((s.limits[l] - s.outstanding[l]) & 0xFF) << (8 * l)
             return value, 0
         if address == 0x07:
-            return self.depth | LANES << 8, 0
+            return self.depth | LANES << 8 | isa.REVISION << 16, 0
         if address in self.counters:
             return self.counters[address], 0
         return 0, 1
@@ -496,7 +501,7 @@ class Model:
         elif address == 0x04:
             self.timeout = value & MASK32
         elif address == 0x05:
-            self.status &= ~(value & 0xF3)
+            self.status &= ~(value & 0xF7)
         elif address in self.counters:
             self.counters[address] = value & MASK32
         else:
