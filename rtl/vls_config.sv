@@ -31,6 +31,7 @@ module vls_config
 );
 
   localparam logic [4:0] DEPTH = 5'(LANE_QUEUE_DEPTH);
+  localparam logic [7:0] REVISION = 8'd1;  // metal revision, 0 up to release 2.1
 
   // WRITE DECODE
   logic write_limit;
@@ -77,16 +78,19 @@ module vls_config
   // STATUS
   logic       illegal_bit;
   logic       timeout_bit;
+  logic       stalled_bit;
   logic [3:0] missing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       illegal_bit <= 1'b0;
       timeout_bit <= 1'b0;
+      stalled_bit <= 1'b0;
       missing <= 4'd0;
     end else begin
       illegal_bit <= (illegal_bit && !(write_status && write_data[0])) || set_illegal || write_bad;
       timeout_bit <= (timeout_bit && !(write_status && write_data[1])) || timeout;
+      stalled_bit <= (stalled_bit && !(write_status && write_data[2])) || stall;
       missing <= (missing & ~(write_status ? write_data[7:4] : 4'd0)) | (timeout ? timeout_missing : 4'd0);
     end
   end
@@ -133,13 +137,13 @@ module vls_config
         read_data = {27'd0, credit_limit[address[1:0]]};
       end
       CFG_BARRIER_TIMEOUT: read_data = barrier_timeout;
-      CFG_STATUS: read_data = {24'd0, missing, 2'd0, timeout_bit, illegal_bit};
+      CFG_STATUS: read_data = {24'd0, missing, 1'd0, stalled_bit, timeout_bit, illegal_bit};
       CFG_CREDITS: begin
         for (int l = 0; l < LANES; l++) begin
           read_data[8*l +: 8] = {3'd0, credit_limit[l] - outstanding[l]};
         end
       end
-      CFG_ID: read_data = {16'd0, 8'(LANES), 8'(LANE_QUEUE_DEPTH)};
+      CFG_ID: read_data = {8'd0, REVISION, 8'(LANES), 8'(LANE_QUEUE_DEPTH)};
       CFG_CYCLES: read_data = counter[0];
       CFG_UOPS: read_data = counter[1];
       CFG_INSTRUCTIONS: read_data = counter[2];
