@@ -464,8 +464,90 @@ once on a bad input:
    * - the shift simulation of the final netlists
      - the 4 lane and 20 top chains keep their lengths and shift, with the spare flops on none
 
-No metal-only change has been made yet, so the ECO flow that the plan describes (connect spares, prove the patched
-netlist against the patched RTL, stitch a used flop) has not been run.
+The ECO flow that the plan describes (connect spares, prove the patched netlist against the patched RTL, stitch a
+used flop) has not been run yet. Release 2.2 (below) is the first change for it.
+
+Release 2.2
+-----------
+
+Release 2.2 adds ``STATUS.STALLED`` and ``ID.REVISION`` to ``vls_config`` (``doc/interface.rst``, "Status bits"). The
+model sets ``STALLED`` after the configuration write of the same cycle, and five kernels at the end of the ``config``
+run drive the new function from the ports. Cycles are those of the run's time base, from a probe of the model that
+logs stall cycles and the cycle in which each write leaves the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kernel
+     - Drives and reads
+   * - ``stalled_status``
+     - lane 2 at a credit limit of 1 stalls behind a ``vadd.vv`` at vl 7, after a packet of kind 3 has set
+       ``ILLEGAL``. ``STATUS`` reads 0x5, then 0x1 after a write of 4, then 0 after a write of 1.
+   * - ``unstalled_status``
+     - a ``vadd.vv`` of 256 micro-ops a lane at 16 credits, which never stalls. ``STALLS`` and ``STATUS`` read 0.
+   * - ``revision``
+     - ``ID`` reads 0x00010418.
+   * - ``stalled_set_wins``
+     - lane 2 at a credit limit of 1 stalls in cycles 8237 to 8247, and twelve instructions at vl 0 hold the write
+       of ``STATUS`` 4 back until cycle 8247. ``STATUS`` reads 4.
+   * - ``stalled_stalls_write``
+     - lane 2 at a credit limit of 10 stalls in cycle 8275 alone between the clear (8261) and the reads, the cycle
+       in which the write of ``STALLS`` 0x100 leaves the queue. ``STATUS`` reads 4 and ``STALLS`` 0x100.
+
+Every kernel that release 2.1 had keeps its cycle count. In the cases of b64a625, 122 reads of ``STATUS`` over the
+twelve runs now show ``STALLED`` and the four reads of ``ID`` show the revision. Nothing else changed but the new
+kernels' packets, results and meta words.
+
+We ran these on the RTL of 8dd5e10, in the simulator unless Verilator is named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make model-check``, ``make test-model-overlaps`` (b64a625)
+     - pass
+   * - ``make bench``
+     - 12 of 12 runs ``BENCH PASS``
+   * - ``make bench-verilator THREADS=4``
+     - 12 of 12 runs ``BENCH PASS``
+   * - ``make four-state``
+     - passes
+   * - ``make coverage THREADS=4``
+     - 93.00% of lines (2376 of 2540); the update of ``stalled_bit`` is hit 173,117 times, its reset 211 times
+   * - ``signoff run signoff/vls_top.toml --only bench``
+     - 16 of 16 items pass, 6.0 s of simulation
+   * - Verilator with ``--x-initial unique --x-assign unique`` and ``+verilator+rand+reset+2``, seeds 1 to 5,
+       every run, built by hand without the spill checks
+     - 60 of 60 ``BENCH PASS``
+   * - release 2.1's ``vls_config.sv`` on the new cases
+     - ``config`` fails at result 0 (``ID`` 0x418 for 0x10418), ``arith`` at result 0 (``STATUS`` 0 for 4), and
+       ``config`` with release 2.1's values put back for its old kernels at result 51 (``STATUS`` 0x1 for 0x5)
+
+With the spill checks bound in, the same random start values pass every run at seeds 1 and 2. At seed 3 every run
+stops at 1 ns, before the first reset, in ``a_spill_overwrite``, and it does so with release 2.1's RTL as well, so the
+check judges state that no reset has yet defined.
+
+A scratch build with Verilator's expression and toggle coverage over the twelve runs splits the update of
+``stalled_bit``: a stall sets it in 41,619 cycles, it holds 1 in 163,936 and 0 in 9,151, and a write clears it
+without a stall 5 times. It rises 20 times and falls 8 times. A set in the cycle of a clear is no point of that
+coverage, and ``stalled_set_wins`` reaches it.
+
+Two scratch copies of the RTL probe the precedence, each with the twelve runs in the simulator:
+
+- The clear winning (``(stalled_bit || stall) && !(write_status && write_data[2])``) passes eleven runs and fails
+  ``config`` at ``BENCH FAIL result 57 at t=8259: expected data 0000000000000004 error 0, got data
+  0000000000000000 error 0``, the read of ``stalled_set_wins``.
+- No set in a cycle with a write of ``STALLS`` passes eleven runs and fails ``config`` at ``BENCH FAIL result 59 at
+  t=8289`` with the same values, the read of ``STATUS`` in ``stalled_stalls_write``.
+
+The same two changes in scratch copies of the model differ from it at those two results alone.
+
+Not run for release 2.2: synthesis, the layout and the ECO flow, the equivalence tool, the sign-off's coverage,
+mutant and gate-level checks, ``make signoff``, ``make ci``, the spill register checks and proof. Scan shift of the
+new bit is not exercised, as for every register (see above).
 
 Mutants
 -------
