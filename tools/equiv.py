@@ -38,7 +38,7 @@ def main():
     inputs.mkdir(parents=True, exist_ok=True)
     netlist = remove_ports(pathlib.Path(args.netlist).read_text(), args.remove_port)
     for port in args.remove_port:
-        if re.search(r"\b" + re.escape(port) + r"\b", netlist):
+        if re.search(r"(?<!\.)\b" + re.escape(port) + r"\b", netlist):
             raise SystemExit(f"{args.netlist}: port {port} is still named after its removal")
     (inputs / "net.v").write_text(netlist)
     reference = pathlib.Path(args.reference)

@@ -50,6 +50,9 @@ done
 if [[ -n ${EQUIV_HINTS:-} ]]; then
     options+=(--hints "$EQUIV_HINTS")
 fi
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    options+=(--remove-port "$port")
+done
 if [[ ${EQUIV_TOP_CLOCKS:-0} == 1 ]]; then
     options+=(--crossings best_effort --control-rule off)
 fi
