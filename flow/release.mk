@@ -166,3 +166,21 @@ test-lane-pin-script: release-1.1
 	if $(call pin_script,$(RELEASE_CHECKS_DIR)/two_shapes.def) > $(RELEASE_CHECKS_DIR)/two_shapes.log 2>&1; then \
 		echo "test-lane-pin-script: a pin with two shapes passed" >&2; exit 1; fi
 	grep 'has more than one shape' $(RELEASE_CHECKS_DIR)/two_shapes.log
+
+# RELEASE 2.1
+# The 2.1 manifest names 270586f, where its hand-off was written; its build is that of 8f64910, the commit that run
+# 031 signed off on a clean clone, since the commits between them change documents, pictures and run records only.
+# Its routed DEFs are the frozen start of release 2.2 at both levels, and its routed top is the start of 2.2's
+# metal-only change, so make signoff builds it first.
+RELEASE_2_1_COMMIT := 8f64910
+RELEASE_2_1_DIR := build/release-2.1
+RELEASE_2_1_REFERENCE ?=
+
+.PHONY: release-2.1 compare-release-2.1
+
+release-2.1:
+	$(call release_build,$(RELEASE_2_1_COMMIT),$(RELEASE_2_1_DIR))
+
+compare-release-2.1: release-2.1
+	$(call compare_release,2.1,doc/releases.rst,$(RELEASE_2_1_DIR),$(if $(RELEASE_2_1_REFERENCE),--reference $(RELEASE_2_1_REFERENCE))) \
+		| tee $(RELEASE_2_1_DIR)/compare.txt
