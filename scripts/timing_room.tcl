@@ -10,7 +10,7 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 
-if {$part eq "units"} {
+if {$part eq "units" || $part eq "nets"} {
     set top_dir $::env(TOP_DIR)
     set lane_dir $::env(LANE_DIR)
     set grade $::env(GRADE)
@@ -25,6 +25,41 @@ if {$part eq "units"} {
     set ::clock_tree_built 1
     read_sdc [expr {$grade eq "850" ? "constraints/vls_top.func.sdc" : "constraints/vls_top_1ghz.func.sdc"}]
     set_propagated_clock [all_clocks]
+
+    # NETS
+    # Each net that a metal-only change reads or cuts, by name in NETS_FILE (a word, the net, a note): the worst
+    # setup slack through its driver, the driver's latest arrival and the loads' worst slack. Pin slacks are read
+    # rather than paths searched through the net, which takes the flat timer far longer.
+    if {$part eq "nets"} {
+        set file [open $::env(NETS_FILE)]
+        set lines [split [read $file] "\n"]
+        close $file
+        foreach line $lines {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            lassign $line label net_name
+            set net [get_nets -quiet $net_name]
+            if {$net eq ""} {
+                error "timing room: no net $net_name in the top"
+            }
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $driver] != 1 || [llength $loads] == 0} {
+                error "timing room: $net_name has [llength $driver] drivers and [llength $loads] loads"
+            }
+            set slack [get_property $driver slack_max]
+            set arrival [expr {max([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
+            if {![string is double -strict $slack] || ![string is double -strict $arrival]} {
+                error "timing room: $net_name is not timed ($slack, $arrival)"
+            }
+            set load_slack {}
+            foreach load $loads {
+                lappend load_slack [get_property $load slack_max]
+            }
+            puts [format "NET %s %s %.1f %.1f %s %d %.1f" $label $net_name $slack $arrival \
+                [get_full_name $driver] [llength $loads] [tcl::mathfunc::min {*}$load_slack]]
+        }
+        exit
+    }
 
     # Units by the names that their registers keep: the top's own, and the lanes' across all four lanes
     set units {
@@ -129,5 +164,5 @@ if {$part eq "units"} {
         incr index
     }
 } else {
-    error "timing room: PART is units or spares"
+    error "timing room: PART is units, nets or spares"
 }
