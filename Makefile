@@ -16,6 +16,11 @@ CORNERS := SS TT FF
 
 include tools/tools.mk
 
+# Release 2.2 is a metal-only change of release 2.1's routed top (flow/change.mk): the top's finish stage takes
+# the routed change, and its chain file is 2.1's with the spare flop stitched in
+TOP_ROUTED_STAGE = 13_change_route
+TOP_CHAINS_FINAL = $(BACKEND_TOP_DIR)/scan_chains_change.txt
+
 # The layout of both grades is built to the constraints of the faster one
 LANE_SDC := constraints/vls_lane_1ghz.func.sdc
 TOP_SDC := constraints/vls_top_1ghz.func.sdc
@@ -604,3 +609,4 @@ FORCE:
 -include flow/backend_top.mk
 -include flow/handoff.mk
 -include flow/release.mk
+-include flow/change.mk

@@ -48,8 +48,8 @@ $(BACKEND_TOP_DIR)/scan_shift.log: $(call hashed,$(BACKEND_TOP_DIR)/8_stitch.v $
 	tail -1 $@
 
 $(BACKEND_TOP_DIR)/scan_shift_final.log: $(call hashed,$(BACKEND_TOP_DIR)/final.v $(ROUTED_LANE_DIR)/final.v \
-		$(BACKEND_TOP_DIR)/scan_chains_final.txt scripts/scan_shift.py)
-	$(call top_scan_shift,$(BACKEND_TOP_DIR)/final.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift_final,$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
+		$(TOP_CHAINS_FINAL) scripts/scan_shift.py)
+	$(call top_scan_shift,$(BACKEND_TOP_DIR)/final.v,$(ROUTED_LANE_DIR)/final.v,$(BACKEND_TOP_DIR)/scan_shift_final,$(TOP_CHAINS_FINAL)) \
 		> $@.part 2>&1 || { cat $@.part; exit 1; }
 	mv $@.part $@
 	tail -1 $@
@@ -83,14 +83,15 @@ cts-top: $(BACKEND_TOP_DIR)/9_cts.odb
 route-top: $(BACKEND_TOP_DIR)/11_route.odb
 
 # FINISHED TOP
-TOP_FINISH_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb flow/top_finish.tcl $(TOP_BACKEND_COMMON))
+TOP_FINISH_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/$(TOP_ROUTED_STAGE).odb flow/top_finish.tcl $(TOP_BACKEND_COMMON))
+top_finish = ROUTED_STAGE=$(TOP_ROUTED_STAGE) $(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_$(1).log,$(ROUTED_LANE_VIEWS),$(1))
 $(BACKEND_TOP_DIR)/final.def $(BACKEND_TOP_DIR)/final.v $(BACKEND_TOP_DIR)/final_SS.spef \
 		$(BACKEND_TOP_DIR)/power_sources.toml &: $(TOP_FINISH_INPUTS)
-	$(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_SS.log,$(ROUTED_LANE_VIEWS),SS)
+	$(call top_finish,SS)
 $(BACKEND_TOP_DIR)/final_TT.spef: $(TOP_FINISH_INPUTS) $(BACKEND_TOP_DIR)/final.def
-	$(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_TT.log,$(ROUTED_LANE_VIEWS),TT)
+	$(call top_finish,TT)
 $(BACKEND_TOP_DIR)/final_FF.spef: $(TOP_FINISH_INPUTS) $(BACKEND_TOP_DIR)/final.def
-	$(call run_layout,flow/top_finish.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/finish_FF.log,$(ROUTED_LANE_VIEWS),FF)
+	$(call top_finish,FF)
 
 # Each lane instance refers to the lane's own cell, drawn from the lane's GDS; the memories stay black boxes
 $(BACKEND_TOP_DIR)/final.gds: $(call hashed,$(BACKEND_TOP_DIR)/final.def $(ROUTED_LANE_DIR)/final.gds \

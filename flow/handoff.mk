@@ -15,14 +15,14 @@ TOP_VIEW_COMMON := $(FLOW_COMMON) flow/settings/vls_top.tcl
 $(BACKEND_TOP_DIR)/views.sdc: $(call hashed,$(TOP_SDC))
 	grep -v '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $@
 
-TOP_ABSTRACT_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb $(BACKEND_TOP_DIR)/views.sdc flow/top_abstract.tcl \
+TOP_ABSTRACT_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/$(TOP_ROUTED_STAGE).odb $(BACKEND_TOP_DIR)/views.sdc flow/top_abstract.tcl \
 	$(VIEW_SETTINGS) $(TOP_VIEW_COMMON)) $(TOP_VIEW_HASHES)
 $(TOP_VIEWS)/vls_top.lef $(TOP_VIEWS)/vls_top_SS.lib &: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_DIR)/final_SS.spef)
-	VIEW_SETTINGS=$(VIEW_SETTINGS) $(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_SS.log,$(ROUTED_LANE_VIEWS),SS)
+	ROUTED_STAGE=$(TOP_ROUTED_STAGE) VIEW_SETTINGS=$(VIEW_SETTINGS) $(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_SS.log,$(ROUTED_LANE_VIEWS),SS)
 $(TOP_VIEWS)/vls_top_TT.lib: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_DIR)/final_TT.spef)
-	VIEW_SETTINGS=$(VIEW_SETTINGS) $(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_TT.log,$(ROUTED_LANE_VIEWS),TT)
+	ROUTED_STAGE=$(TOP_ROUTED_STAGE) VIEW_SETTINGS=$(VIEW_SETTINGS) $(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_TT.log,$(ROUTED_LANE_VIEWS),TT)
 $(TOP_VIEWS)/vls_top_FF.lib: $(TOP_ABSTRACT_INPUTS) $(call hashed,$(BACKEND_TOP_DIR)/final_FF.spef)
-	VIEW_SETTINGS=$(VIEW_SETTINGS) $(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_FF.log,$(ROUTED_LANE_VIEWS),FF)
+	ROUTED_STAGE=$(TOP_ROUTED_STAGE) VIEW_SETTINGS=$(VIEW_SETTINGS) $(call run_layout,flow/top_abstract.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/abstract_FF.log,$(ROUTED_LANE_VIEWS),FF)
 
 top-abstract: $(TOP_VIEWS)/vls_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/vls_top_$(corner).lib)
 
@@ -130,8 +130,8 @@ $(ROUTED_LANE_DIR)/final_pg.v: $(call hashed,$(ROUTED_LANE_DIR)/10_route.odb flo
 		flow/settings/vls_lane.tcl)
 	ROUTED_STAGE=10_route $(call run_layout,flow/supply_netlist.tcl,vls_lane,$(ROUTED_LANE_DIR),$(ROUTED_LANE_DIR)/final_pg.log,)
 
-$(BACKEND_TOP_DIR)/final_pg.v: $(call hashed,$(BACKEND_TOP_DIR)/11_route.odb flow/supply_netlist.tcl $(TOP_VIEW_COMMON))
-	ROUTED_STAGE=11_route $(call run_layout,flow/supply_netlist.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/final_pg.log,$(ROUTED_LANE_VIEWS))
+$(BACKEND_TOP_DIR)/final_pg.v: $(call hashed,$(BACKEND_TOP_DIR)/$(TOP_ROUTED_STAGE).odb flow/supply_netlist.tcl $(TOP_VIEW_COMMON))
+	ROUTED_STAGE=$(TOP_ROUTED_STAGE) $(call run_layout,flow/supply_netlist.tcl,vls_top,$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/final_pg.log,$(ROUTED_LANE_VIEWS))
 
 # TOP WITH THE LANE BY REFERENCE
 # Each lane instance refers to an empty vls_lane cell, which the lane's own GDS fills in a merge
@@ -174,14 +174,14 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 	mkdir -p $(HANDOFF_DIR)/vls_lane $(HANDOFF_DIR)/vls_top
 	python3 scripts/scan_chains.py $(ROUTED_LANE_DIR)/scan_chains_final.txt --clock clk --hold scan_en=1 \
 		--chains $(HANDOFF_DIR)/vls_lane/vls_lane.scan_chains.csv --order $(HANDOFF_DIR)/vls_lane/vls_lane.scan_order.csv
-	python3 scripts/scan_chains.py $(BACKEND_TOP_DIR)/scan_chains_final.txt --clock scan_clk --hold scan_mode=1 \
+	python3 scripts/scan_chains.py $(TOP_CHAINS_FINAL) --clock scan_clk --hold scan_mode=1 \
 		--hold scan_en=1 --chains $(HANDOFF_DIR)/vls_top/vls_top.scan_chains.csv \
 		--order $(HANDOFF_DIR)/vls_top/vls_top.scan_order.csv
 	$(foreach pair,$(SPARE_HANDOFF),python3 scripts/spare_list.py $(lastword $(subst =, ,$(pair))) \
 		--out $(HANDOFF_DIR)/$(firstword $(subst =, ,$(pair)));)
 	python3 scripts/handoff.py --dir $(HANDOFF_DIR) $(addprefix --copy ,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF)) \
 		$(foreach file,$(filter vls_lane/%,$(SCAN_HANDOFF)),--made $(file)=$(ROUTED_LANE_DIR)/scan_chains_final.txt) \
-		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
+		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(TOP_CHAINS_FINAL)) \
 		$(addprefix --made ,$(SPARE_HANDOFF)) \
 		$(addprefix --view ,$(HANDOFF_VIEWS)) \
 		--signoff vls_lane=build/signoff/vls_lane/report.json \

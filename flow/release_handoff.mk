@@ -7,8 +7,8 @@
 # are made one at a time, in the order of the hand-off list
 .NOTPARALLEL:
 
-release-handoff: $(HANDOFF_DIR)/MANIFEST $(ROUTED_LANE_DIR)/10_route.odb $(BACKEND_TOP_DIR)/11_route.odb
+release-handoff: $(HANDOFF_DIR)/MANIFEST $(ROUTED_LANE_DIR)/10_route.odb $(BACKEND_TOP_DIR)/$(or $(TOP_ROUTED_STAGE),11_route).odb
 
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_chains_final.txt $(BACKEND_TOP_DIR)/scan_chains_final.txt \
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_chains_final.txt $(or $(TOP_CHAINS_FINAL),$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
 		$(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TOP_DIR)/scan_shift_final.log $(INTEGRATION_CHECK_DIR)/equal
 	$(MAKE) --no-print-directory handoff

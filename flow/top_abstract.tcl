@@ -4,7 +4,7 @@ file mkdir $out
 
 # One corner in this session, so that its timing view keeps its own clock-to-output
 read_libraries
-read_db $flow_dir/11_route.odb
+read_db $flow_dir/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

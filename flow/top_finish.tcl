@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_libraries
-read_db $flow_dir/11_route.odb
+read_db $flow_dir/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
