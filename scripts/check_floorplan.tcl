@@ -1,6 +1,5 @@
 set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
-set flow_dir $::env(FLOW_DIR)
 source flow/settings/asap7.tcl
 source flow/settings/$design.tcl
 
@@ -52,6 +51,212 @@ foreach inst [$block getInsts] {
 }
 set srams [lmap inst $macros { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
 set lanes [lmap inst $macros { expr {[[$inst getMaster] getName] eq "vls_lane" ? $inst : [continue]} }]
+
+# SPARE ISLANDS
+# Islands of spare cells, named spare_NNN_KIND: their contents in one row, fixed, every input tied by the
+# island's own tie cells (the flop's clock aside), no output loaded, none in a channel or near a lane's
+# pins, and a grid with no gap wider than the pitch over the standard-cell area. After a metal-only change
+# (CHANGES, its change list), a spare that the list names is used: its inputs are off the tie on driven
+# nets, and its output is loaded. PART=spares checks the islands alone, on a routed DEF as well.
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "all"}]
+set used {}
+set joined {}
+if {[info exists ::env(CHANGES)]} {
+    set unread {}
+    set pins 0
+    if {[catch {open $::env(CHANGES)} handle]} {
+        lappend unread $handle
+    } else {
+        set number 0
+        while {[gets $handle line] >= 0} {
+            incr number
+            if {[regexp {^\s*(#|$)} $line]} continue
+            if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S} $line -> inst pin from to]} {
+                lappend unread "line $number unread"
+                continue
+            }
+            incr pins
+            if {[string match spare_* $inst]} { dict set used $inst 1 }
+            dict set joined $inst/$pin $to
+        }
+        close $handle
+    }
+    verdict [expr {[llength $unread] == 0 && $pins > 0}] change_list \
+        "$pins pins changed, [dict size $used] spares used, in $::env(CHANGES) [lrange $unread 0 3]"
+}
+
+set islands [dict create]
+foreach inst $cells {
+    if {[regexp {^(spare_[0-9]+)_(\w+)$} [$inst getName] -> island kind]} {
+        dict set islands $island $kind $inst
+    }
+}
+set spare_cells [expr {[llength $spare_island] / 2 * [dict size $islands]}]
+verdict [expr {[dict size $islands] > 0}] spare_islands "[dict size $islands] islands"
+
+set wrong {}
+set loose {}
+set loaded {}
+set centres {}
+dict for {island members} $islands {
+    # Contents, in row order and abutting, fixed in place
+    set x {}
+    set y {}
+    set kinds [lsort [dict keys $members]]
+    set want [lsort [dict keys $spare_island]]
+    if {$kinds ne $want} {
+        lappend wrong "$island holds [llength $kinds] kinds"
+        continue
+    }
+    foreach {kind master} $spare_island {
+        set inst [dict get $members $kind]
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ne $master} { lappend wrong "$island $kind is [[$inst getMaster] getName]" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend wrong "$island $kind is [$inst getPlacementStatus]" }
+        if {$x ne {} && ([$box xMin] != $x || [$box yMin] != $y)} { lappend wrong "$island $kind out of row order" }
+        set x [$box xMax]
+        set y [$box yMin]
+    }
+    set first [[dict get $members [lindex $spare_island 0]] getBBox]
+    lappend centres [list [um [expr {([$first xMin] + $x) / 2.0}]] [um [expr {$y + [$first getDY] / 2.0}]] $island]
+
+    # Ties: the gates' inputs on the gate tie, the flop's D, SI and SE on the flop tie, the clock on a driven net
+    foreach {kind master} $spare_island {
+        set inst [dict get $members $kind]
+        set in_use [dict exists $used [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                set others [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {$in_use} {
+                    if {$others == 0} { lappend loaded "$island $kind/$pin used, with no load" }
+                    continue
+                }
+                if {$net eq "NULL"} continue
+                if {[string match tie_* $kind]} {
+                    # A change may tie a pin of the logic low on an island's tie
+                    foreach load [$net getITerms] {
+                        set load_name [[$load getInst] getName]
+                        set key $load_name/[[$load getMTerm] getName]
+                        if {[string match ${island}_* $load_name]} continue
+                        if {[dict exists $joined $key] && [dict get $joined $key] eq [$net getName]} continue
+                        lappend loaded "$island $kind drives $load_name"
+                    }
+                } elseif {$others > 0} {
+                    lappend loaded "$island $kind/$pin drives $others pins"
+                }
+                continue
+            }
+            if {$kind eq "flop" && $pin eq "CLK"} {
+                if {$net eq "NULL"} { lappend loose "$island flop/CLK open" }
+                continue
+            }
+            set tie [expr {$kind eq "flop" ? "tie_flop" : "tie_gates"}]
+            set driver NULL
+            set driven 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+                foreach port [$net getBTerms] {
+                    if {[$port getIoType] in {INPUT INOUT}} { set driven 1 }
+                }
+            }
+            set on_tie [expr {$driver ne "NULL" && [$driver getName] eq "${island}_$tie"}]
+            if {$in_use && ($on_tie || ($driver eq "NULL" && !$driven))} {
+                lappend loose "$island $kind/$pin used, [expr {$on_tie ? "on its tie" : "undriven"}]"
+            } elseif {!$in_use && !$on_tie} {
+                lappend loose "$island $kind/$pin"
+            }
+        }
+    }
+}
+set strays [lmap name [dict keys $used] { expr {[regexp {^(spare_[0-9]+)_(\w+)$} $name -> island kind]
+    && [dict exists $islands $island $kind] ? [continue] : "$name in the change list is no spare"} }]
+verdict [expr {[dict size $islands] > 0 && [llength $wrong] + [llength $strays] == 0}] spare_contents \
+    "$spare_cells cells in islands of [expr {[llength $spare_island] / 2}], [llength $wrong] faults [lrange [concat $strays $wrong] 0 3]"
+verdict [expr {[dict size $islands] > 0 && [llength $loose] == 0}] spare_ties \
+    "[llength $loose] inputs not on their island's tie, or used and still on it [lrange $loose 0 3]"
+verdict [expr {[dict size $islands] > 0 && [llength $loaded] == 0}] spare_outputs \
+    "[llength $loaded] outputs loaded, or used and unloaded [lrange $loaded 0 3]"
+
+# Keep-outs: the channels between lanes and a band of spare_pin_keepout around each lane pin
+set keepouts {}
+if {$design eq "vls_lane"} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [$bterm getBBox]
+        lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] "pins of the lane"]
+    }
+} else {
+    set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
+    foreach left [lrange $by_x 0 end-1] right [lrange $by_x 1 end] {
+        lappend keepouts [list [um [[$left getBBox] xMax]] [um [[$left getBBox] yMin]] [um [[$right getBBox] xMin]] \
+            [um [$die yMax]] "channel east of [$left getName]" 0]
+    }
+    foreach lane $lanes {
+        foreach iterm [$lane getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok} { lappend keepouts [list [um $x] [um $y] [um $x] [um $y] "pins of [$lane getName]"] }
+        }
+    }
+}
+set intruding {}
+dict for {island members} $islands {
+    set found ""
+    foreach inst [dict values $members] {
+        set box [$inst getBBox]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1 what margin
+            if {$margin eq ""} { set margin $spare_pin_keepout }
+            if {[um [$box xMax]] > $x0 - $margin && [um [$box xMin]] < $x1 + $margin
+                    && [um [$box yMax]] > $y0 - $margin && [um [$box yMin]] < $y1 + $margin} {
+                set found "$island in the $what"
+                break
+            }
+        }
+        if {$found ne ""} break
+    }
+    if {$found ne ""} { lappend intruding $found }
+}
+verdict [expr {[llength $intruding] == 0}] spare_keepouts "[llength $intruding] islands in a keep-out [lrange $intruding 0 3]"
+
+# Pitch: every 2 um along every tenth row, the nearest island centre lies within the pitch in x and in y
+# (within the finer pitch over a dense region)
+set worst 0.0
+set worst_at {}
+set row_count 0
+foreach row [$block getRows] {
+    if {[incr row_count] % 10} continue
+    set box [$row getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    for {set x [expr {[um [$box xMin]] + 1.0}]} {$x < [um [$box xMax]]} {set x [expr {$x + 2.0}]} {
+        set pitch $spare_pitch
+        foreach region $spare_dense {
+            lassign $region rx0 ry0 rx1 ry1 dense
+            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} { set pitch $dense }
+        }
+        set nearest 1e9
+        foreach centre $centres {
+            set distance [expr {max(abs([lindex $centre 0] - $x), abs([lindex $centre 1] - $y))}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest / $pitch > $worst} {
+            set worst [expr {$nearest / $pitch}]
+            set worst_at [format "%.1f um from (%.1f, %.1f) at a %g um pitch" $nearest $x $y $pitch]
+        }
+    }
+}
+verdict [expr {[llength $centres] > 0 && $worst <= 1.0}] spare_pitch \
+    [format "nearest island at most %.2f pitches away, the farthest %s" $worst $worst_at]
+
+if {$part eq "spares"} {
+    puts [expr {$failures ? "CHECK SPARES FAIL: $failures failed" : "CHECK SPARES PASS"}]
+    exit [expr {$failures ? 1 : 0}]
+}
 
 # OUTLINE
 # The die must be the one that flow/settings/outline.tcl derives, so that a stale layout shows
@@ -111,7 +316,7 @@ proc union_area {boxes} {
 }
 set blocked [union_area $halos]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
-set record [open $flow_dir/2_floorplan.area]
+set record [open $::env(FLOW_DIR)/2_floorplan.area]
 regexp {cell_area ([0-9.]+)} [read $record] -> synthesized_area
 close $record
 set basis [expr {($synthesized_area + $tap_area) / $free}]
@@ -322,157 +527,6 @@ foreach inst $cells {
     if {[string match SDF* $name]} { incr scan }
 }
 verdict [expr {[llength $plain] == 0 && $scan > 0}] scan_flops "$scan scan flops, [llength $plain] plain [lrange $plain 0 3]"
-
-# SPARE ISLANDS
-# Islands of spare cells, named spare_NNN_KIND: their contents in one row, fixed, every input tied by the
-# island's own tie cells (the flop's clock aside), no output loaded, none in a channel or near a lane's
-# pins, and a grid with no gap wider than the pitch over the standard-cell area.
-set islands [dict create]
-foreach inst $cells {
-    if {[regexp {^(spare_[0-9]+)_(\w+)$} [$inst getName] -> island kind]} {
-        dict set islands $island $kind $inst
-    }
-}
-set spare_cells [expr {[llength $spare_island] / 2 * [dict size $islands]}]
-verdict [expr {[dict size $islands] > 0}] spare_islands "[dict size $islands] islands"
-
-set wrong {}
-set loose {}
-set loaded {}
-set centres {}
-dict for {island members} $islands {
-    # Contents, in row order and abutting, fixed in place
-    set x {}
-    set y {}
-    set kinds [lsort [dict keys $members]]
-    set want [lsort [dict keys $spare_island]]
-    if {$kinds ne $want} {
-        lappend wrong "$island holds [llength $kinds] kinds"
-        continue
-    }
-    foreach {kind master} $spare_island {
-        set inst [dict get $members $kind]
-        set box [$inst getBBox]
-        if {[[$inst getMaster] getName] ne $master} { lappend wrong "$island $kind is [[$inst getMaster] getName]" }
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend wrong "$island $kind is [$inst getPlacementStatus]" }
-        if {$x ne {} && ([$box xMin] != $x || [$box yMin] != $y)} { lappend wrong "$island $kind out of row order" }
-        set x [$box xMax]
-        set y [$box yMin]
-    }
-    set first [[dict get $members [lindex $spare_island 0]] getBBox]
-    lappend centres [list [um [expr {([$first xMin] + $x) / 2.0}]] [um [expr {$y + [$first getDY] / 2.0}]] $island]
-
-    # Ties: the gates' inputs on the gate tie, the flop's D, SI and SE on the flop tie, the clock on a driven net
-    foreach {kind master} $spare_island {
-        set inst [dict get $members $kind]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            set pin [[$iterm getMTerm] getName]
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal]} {
-                if {$net eq "NULL"} continue
-                set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-                if {[string match tie_* $kind]} {
-                    foreach load [$net getITerms] {
-                        if {![string match ${island}_* [[$load getInst] getName]]} { lappend loaded "$island $kind drives [[$load getInst] getName]" }
-                    }
-                } elseif {$others > 0} {
-                    lappend loaded "$island $kind/$pin drives $others pins"
-                }
-                continue
-            }
-            if {$kind eq "flop" && $pin eq "CLK"} {
-                if {$net eq "NULL"} { lappend loose "$island flop/CLK open" }
-                continue
-            }
-            set tie [expr {$kind eq "flop" ? "tie_flop" : "tie_gates"}]
-            set driver NULL
-            if {$net ne "NULL"} {
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} { set driver [$other getInst] }
-                }
-            }
-            if {$driver eq "NULL" || [$driver getName] ne "${island}_$tie"} {
-                lappend loose "$island $kind/$pin"
-            }
-        }
-    }
-}
-verdict [expr {[dict size $islands] > 0 && [llength $wrong] == 0}] spare_contents \
-    "$spare_cells cells in islands of [expr {[llength $spare_island] / 2}], [llength $wrong] faults [lrange $wrong 0 3]"
-verdict [expr {[dict size $islands] > 0 && [llength $loose] == 0}] spare_ties "[llength $loose] inputs not on their island's tie [lrange $loose 0 3]"
-verdict [expr {[dict size $islands] > 0 && [llength $loaded] == 0}] spare_outputs "[llength $loaded] loaded outputs [lrange $loaded 0 3]"
-
-# Keep-outs: the channels between lanes and a band of spare_pin_keepout around each lane pin
-set keepouts {}
-if {$design eq "vls_lane"} {
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        set box [$bterm getBBox]
-        lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] "pins of the lane"]
-    }
-} else {
-    set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
-    foreach left [lrange $by_x 0 end-1] right [lrange $by_x 1 end] {
-        lappend keepouts [list [um [[$left getBBox] xMax]] [um [[$left getBBox] yMin]] [um [[$right getBBox] xMin]] \
-            [um [$die yMax]] "channel east of [$left getName]" 0]
-    }
-    foreach lane $lanes {
-        foreach iterm [$lane getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            lassign [$iterm getAvgXY] ok x y
-            if {$ok} { lappend keepouts [list [um $x] [um $y] [um $x] [um $y] "pins of [$lane getName]"] }
-        }
-    }
-}
-set intruding {}
-dict for {island members} $islands {
-    set found ""
-    foreach inst [dict values $members] {
-        set box [$inst getBBox]
-        foreach keepout $keepouts {
-            lassign $keepout x0 y0 x1 y1 what margin
-            if {$margin eq ""} { set margin $spare_pin_keepout }
-            if {[um [$box xMax]] > $x0 - $margin && [um [$box xMin]] < $x1 + $margin
-                    && [um [$box yMax]] > $y0 - $margin && [um [$box yMin]] < $y1 + $margin} {
-                set found "$island in the $what"
-                break
-            }
-        }
-        if {$found ne ""} break
-    }
-    if {$found ne ""} { lappend intruding $found }
-}
-verdict [expr {[llength $intruding] == 0}] spare_keepouts "[llength $intruding] islands in a keep-out [lrange $intruding 0 3]"
-
-# Pitch: every 2 um along every tenth row, the nearest island centre lies within the pitch in x and in y
-# (within the finer pitch over a dense region)
-set worst 0.0
-set worst_at {}
-set row_count 0
-foreach row [$block getRows] {
-    if {[incr row_count] % 10} continue
-    set box [$row getBBox]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    for {set x [expr {[um [$box xMin]] + 1.0}]} {$x < [um [$box xMax]]} {set x [expr {$x + 2.0}]} {
-        set pitch $spare_pitch
-        foreach region $spare_dense {
-            lassign $region rx0 ry0 rx1 ry1 dense
-            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} { set pitch $dense }
-        }
-        set nearest 1e9
-        foreach centre $centres {
-            set distance [expr {max(abs([lindex $centre 0] - $x), abs([lindex $centre 1] - $y))}]
-            if {$distance < $nearest} { set nearest $distance }
-        }
-        if {$nearest / $pitch > $worst} {
-            set worst [expr {$nearest / $pitch}]
-            set worst_at [format "%.1f um from (%.1f, %.1f) at a %g um pitch" $nearest $x $y $pitch]
-        }
-    }
-}
-verdict [expr {[llength $centres] > 0 && $worst <= 1.0}] spare_pitch \
-    [format "nearest island at most %.2f pitches away, the farthest %s" $worst $worst_at]
 
 puts [expr {$failures ? "CHECK FLOORPLAN FAIL: $failures failed" : "CHECK FLOORPLAN PASS"}]
 exit [expr {$failures ? 1 : 0}]
