@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 """Placed cells and threshold mix of the finished levels against the plan's size and SLVT share.
 
-Spare cells (instances named spare_*) are counted apart: the plan's size and the SLVT share are the logic's."""
+Spare cells (instances named spare_*) are counted apart: the plan's size and the SLVT share are the logic's. After a
+metal-only change, the spares that the top's change list uses are logic."""
 import argparse
 import re
 import sys
 from collections import Counter
 
+from scan_rule import read_netlist
+from spare_changes import Changes, spare_faults
+
 CELL = re.compile(r"^\s+(\w+_ASAP7_75t_(R|L|SL))\s+(\S+)\s*\(", re.MULTILINE)
 NOT_LOGIC = ("FILLER", "DECAP", "TAPCELL")
 
 
-def count(netlist):
+def count(netlist, used=()):
     with open(netlist) as handle:
         text = handle.read()
     flavours = Counter()
@@ -19,7 +23,7 @@ def count(netlist):
     for master, flavour, name in CELL.findall(text):
         if master.startswith(NOT_LOGIC):
             continue
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             spares += 1
         else:
             flavours[flavour] += 1
@@ -32,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True, help="the lane's final netlist")
     parser.add_argument("--top", required=True, help="the top's final netlist")
+    parser.add_argument("--changes", help="the change list of a metal-only change of the top")
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--planned-lane", type=int, default=27296, help="planned placed cells of one lane")
     parser.add_argument("--planned-top", type=int, default=40120, help="planned placed cells of the top")
@@ -42,14 +47,26 @@ def main():
     failed = False
     totals = {}
     spare_totals = {}
+    changes = Changes(args.changes, "check_size") if args.changes else None
     for level, netlist in (("vls_lane", args.lane), ("vls_top", args.top)):
-        flavours, spares = count(netlist)
+        used = changes.used if changes and level == "vls_top" else set()
+        flavours, spares = count(netlist, used)
         cells = sum(flavours.values())
         spare_totals[level] = spares
         verdict = "PASS" if spares > 0 else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} spares_{level:<7} {spares} spare cells apart from the logic, {100.0 * spares / cells:.2f}% of its "
               f"{cells}")
+
+        # Spares of the change, connected as the list has them
+        if changes and level == "vls_top":
+            faults = spare_faults(*read_netlist(netlist, level), changes)
+            verdict = "FAIL" if faults else "PASS"
+            failed |= bool(faults)
+            print(f"{verdict} {'spare_use_' + level:<16} {len(used)} used by {args.changes} and counted as logic, {spares} left, "
+                  f"{len(faults)} not connected as the list has them")
+            for fault in faults[:10]:
+                print(f"  {fault}")
         share = 100.0 * flavours["SL"] / cells
         totals[level] = cells
         verdict = "PASS" if share <= args.slvt_limit else "FAIL"
