@@ -12,7 +12,15 @@ HASH_DIR := build/hash
 LANE_DIR ?= build/flow-lane
 TOP_DIR ?= build/flow-top
 ABSTRACT_DIR := $(LANE_DIR)/abstract
+BACKEND_LANE_DIR ?= build/backend-lane
+BACKEND_TOP_DIR ?= build/backend-top
+TOP_CHAINS_FINAL ?= $(BACKEND_TOP_DIR)/scan_chains_final.txt
 CORNERS := SS TT FF
+
+# The routed top's metal-only change. The checks of the finished top read the list where there is one, and one
+# named on the command line must exist.
+CHANGE_LIST ?= flow/settings/vls_top_changes.txt
+TOP_CHANGES = $(if $(or $(wildcard $(CHANGE_LIST)),$(filter command line,$(origin CHANGE_LIST))),--changes $(CHANGE_LIST))
 
 include tools/tools.mk
 
@@ -25,7 +33,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,vls_lane)
 TOP_RTL ?= $(call design_files,vls_top)
 
-.PHONY: check-scan-rule test-scan-rule
+.PHONY: check-scan-rule test-scan-rule check-spares-top test-spare-checks
 .PHONY: model model-check test-model-overlaps bench four-state bench-verilator coverage test-spill-assertions \
 	test-delivery-checks prove-spill test-prove-spill prove-spill-free-gaps signoff-function ci signoff signoff-lane-whole \
 	signoff-top-whole check-size \
@@ -507,8 +515,8 @@ signoff-top-whole: finish-top
 		$(MAKE) --no-print-directory SIGNOFF_TOP_CONFIG=$$config SIGNOFF_TOP_OUT=build/signoff/$$config signoff-top || status=1; \
 	done; exit $$status
 
-check-size: build/backend-lane/final.v build/backend-top/final.v
-	python3 scripts/check_size.py --lane build/backend-lane/final.v --top build/backend-top/final.v
+check-size: $(BACKEND_LANE_DIR)/final.v $(BACKEND_TOP_DIR)/final.v
+	python3 scripts/check_size.py --lane $(BACKEND_LANE_DIR)/final.v --top $(BACKEND_TOP_DIR)/final.v $(TOP_CHANGES)
 
 # The check must fail on a copy of the lane whose cells are all turned to SLVT, and on a copy in which every
 # eighth cell is doubled: the lane is then 12.5% over its plan while the block stays within 10%.
@@ -528,13 +536,13 @@ test-check-size: build/backend-lane/final.v build/backend-top/final.v
 
 # SCAN RULE
 # Every flop whose output has a load is on a chain of its level; an unused spare flop is on none, its D, SI and
-# SE tied low
+# SE tied low. A spare flop that the top's change list uses is on a chain.
 scan_rule = python3 scripts/scan_rule.py $(1) --top $(2) --chains $(3)
 
-check-scan-rule: build/backend-lane/final.v build/backend-lane/scan_chains_final.txt build/backend-top/final.v \
-		build/backend-top/scan_chains_final.txt
-	$(call scan_rule,build/backend-lane/final.v,vls_lane,build/backend-lane/scan_chains_final.txt)
-	$(call scan_rule,build/backend-top/final.v,vls_top,build/backend-top/scan_chains_final.txt)
+check-scan-rule: $(BACKEND_LANE_DIR)/final.v $(BACKEND_LANE_DIR)/scan_chains_final.txt $(BACKEND_TOP_DIR)/final.v \
+		$(TOP_CHAINS_FINAL)
+	$(call scan_rule,$(BACKEND_LANE_DIR)/final.v,vls_lane,$(BACKEND_LANE_DIR)/scan_chains_final.txt)
+	$(call scan_rule,$(BACKEND_TOP_DIR)/final.v,vls_top,$(TOP_CHAINS_FINAL)) $(TOP_CHANGES)
 
 # The check must fail on a copy of the lane in which a fix drives an inverter from the first spare flop, which stays
 # off the chains
@@ -546,6 +554,77 @@ test-scan-rule: build/backend-lane/final.v build/backend-lane/scan_chains_final.
 	if $(call scan_rule,build/backend-lane/spare_flop_used.v,vls_lane,build/backend-lane/scan_chains_final.txt) \
 		> build/backend-lane/spare_flop_used.log; then echo "test-scan-rule: a used spare flop off the chains passed" >&2; exit 1; fi
 	grep '^FAIL spare_000_flop: its output has a load, and it is on no chain' build/backend-lane/spare_flop_used.log
+
+# SPARE CELLS AFTER A CHANGE
+# The routed top's islands against the change list: a used spare connected as logic, every other one held as placed
+SPARE_CHECK_DIR := $(CHECKS_DIR)/spares
+
+# $(call check_spares,DEF,CHANGE_LIST,BLOCK_VIEWS)
+check_spares = env DESIGN=vls_top PLATFORM_DIR=$(PLATFORM_DIR) PART=spares CHANGES=$(2) BLOCK_VIEWS="$(3)" DEF=$(1) \
+	openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+check-spares-top: $(BACKEND_TOP_DIR)/final.def $(CHANGE_LIST)
+	mkdir -p $(SPARE_CHECK_DIR)
+	$(call check_spares,$<,$(CHANGE_LIST),$(ROUTED_LANE_VIEWS)) | tee $(SPARE_CHECK_DIR)/check_spares_top.log; \
+	exit $${PIPESTATUS[0]}
+
+# The four checks that know the spares must pass on release 2.1's top with the test change applied (spare_044's
+# flop at the end of chain 0, its buffer before the result_valid port). Each must fail on 2.1's top as it is, whose
+# spares the list names and the layout still holds, and on the changed top with the output of the unused
+# spare_045_flop on the change's scan net.
+SPARE_TEST_BUILD ?= build/release-2.1/build
+SPARE_TEST_CHANGE := tests/cases/vls_top_spare_change.txt
+SPARE_TEST_TOP = $(SPARE_TEST_BUILD)/backend-top
+SPARE_TEST_LANE = $(SPARE_TEST_BUILD)/backend-lane
+SPARE_TEST_DIR := $(SPARE_CHECK_DIR)/test
+
+# $(call spare_check_*,...): each check's command on a case
+spare_check_floorplan = $(call check_spares,$(1),$(SPARE_TEST_CHANGE),$(SPARE_TEST_LANE)/abstract)
+spare_check_scan = $(call scan_rule,$(1),vls_top,$(2)) --changes $(SPARE_TEST_CHANGE)
+spare_check_size = python3 scripts/check_size.py --lane $(SPARE_TEST_LANE)/final.v --top $(1) --changes $(SPARE_TEST_CHANGE)
+spare_check_list = python3 scripts/spare_list.py $(1) --changes $(SPARE_TEST_CHANGE) --out $(2)
+
+# $(call spare_must_pass,COMMAND,LOG,MESSAGE) and $(call spare_must_fail,COMMAND,LOG,MESSAGE)
+spare_must_pass = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; grep -F -m1 '$(3)' $(2)
+spare_must_fail = if $(1) > $(2) 2>&1; then echo "test-spare-checks: the check passed, $(2)" >&2; exit 1; fi; \
+	grep -F -m1 '$(3)' $(2)
+
+SPARE_HELD_FLOORPLAN := spare_044 flop/SI used, on its tie
+SPARE_HELD_SCAN := FAIL spare_044_flop: a used spare, and SI is still tied low
+SPARE_HELD_SIZE := spare_044_flop: used, and SI is still on its island
+SPARE_HELD_LIST := spare list: spare_044_flop: used, and SI is still on its island
+SPARE_LOADED_FLOORPLAN := spare_045 flop/QN drives 2 pins
+SPARE_LOADED_SCAN := FAIL spare_045_flop: an unused spare, and its output has a load
+SPARE_LOADED_SIZE := spare_045_flop: unused, and its output QN has a load
+SPARE_LOADED_LIST := spare list: spare_045_flop: unused, and its output QN has a load
+
+test-spare-checks: $(SPARE_TEST_TOP)/final.def $(SPARE_TEST_TOP)/final.v $(SPARE_TEST_TOP)/scan_chains_final.txt \
+		$(SPARE_TEST_LANE)/final.v $(SPARE_TEST_CHANGE) tests/apply_change.awk
+	rm -rf $(SPARE_TEST_DIR) && mkdir -p $(SPARE_TEST_DIR)
+	awk -v format=def -f tests/apply_change.awk $(SPARE_TEST_CHANGE) $(SPARE_TEST_TOP)/final.def > $(SPARE_TEST_DIR)/changed.def
+	awk -v format=verilog -f tests/apply_change.awk $(SPARE_TEST_CHANGE) $(SPARE_TEST_TOP)/final.v > $(SPARE_TEST_DIR)/changed.v
+	awk '$$1 == 0 && $$2 == "end" { print 0, last + 1, "spare_044_flop inverted" } $$1 == 0 && $$2 != "end" { last = $$2 } \
+		{ print }' $(SPARE_TEST_TOP)/scan_chains_final.txt > $(SPARE_TEST_DIR)/changed_chains.txt
+	sed 's/^\(    - eco_spare_scan .*\) + USE SIGNAL ;$$/\1 ( spare_045_flop QN ) + USE SIGNAL ;/' \
+		$(SPARE_TEST_DIR)/changed.def > $(SPARE_TEST_DIR)/loaded.def
+	sed 's/^\( SDFHx1_ASAP7_75t_R spare_045_flop (\)/\1.QN(eco_spare_scan),/' $(SPARE_TEST_DIR)/changed.v > $(SPARE_TEST_DIR)/loaded.v
+	! cmp -s $(SPARE_TEST_DIR)/changed.def $(SPARE_TEST_DIR)/loaded.def
+	! cmp -s $(SPARE_TEST_DIR)/changed.v $(SPARE_TEST_DIR)/loaded.v
+	$(call spare_must_pass,$(call spare_check_floorplan,$(SPARE_TEST_DIR)/changed.def),$(SPARE_TEST_DIR)/changed.floorplan.log,CHECK SPARES PASS)
+	$(call spare_must_pass,$(call spare_check_scan,$(SPARE_TEST_DIR)/changed.v,$(SPARE_TEST_DIR)/changed_chains.txt),$(SPARE_TEST_DIR)/changed.scan.log,SCAN RULE PASS)
+	$(call spare_must_pass,$(call spare_check_size,$(SPARE_TEST_DIR)/changed.v),$(SPARE_TEST_DIR)/changed.size.log,PASS spare_use_vls_top)
+	$(call spare_must_pass,$(call spare_check_list,$(SPARE_TEST_DIR)/changed.def,$(SPARE_TEST_DIR)/changed.csv),$(SPARE_TEST_DIR)/changed.list.log,2 used)
+	grep -c ',yes,' $(SPARE_TEST_DIR)/changed.csv | grep -x 2
+	$(call spare_must_fail,$(call spare_check_floorplan,$(SPARE_TEST_TOP)/final.def),$(SPARE_TEST_DIR)/held.floorplan.log,$(SPARE_HELD_FLOORPLAN))
+	$(call spare_must_fail,$(call spare_check_scan,$(SPARE_TEST_TOP)/final.v,$(SPARE_TEST_TOP)/scan_chains_final.txt),$(SPARE_TEST_DIR)/held.scan.log,$(SPARE_HELD_SCAN))
+	$(call spare_must_fail,$(call spare_check_size,$(SPARE_TEST_TOP)/final.v),$(SPARE_TEST_DIR)/held.size.log,$(SPARE_HELD_SIZE))
+	$(call spare_must_fail,$(call spare_check_list,$(SPARE_TEST_TOP)/final.def,$(SPARE_TEST_DIR)/held.csv),$(SPARE_TEST_DIR)/held.list.log,$(SPARE_HELD_LIST))
+	test ! -e $(SPARE_TEST_DIR)/held.csv
+	$(call spare_must_fail,$(call spare_check_floorplan,$(SPARE_TEST_DIR)/loaded.def),$(SPARE_TEST_DIR)/loaded.floorplan.log,$(SPARE_LOADED_FLOORPLAN))
+	$(call spare_must_fail,$(call spare_check_scan,$(SPARE_TEST_DIR)/loaded.v,$(SPARE_TEST_DIR)/changed_chains.txt),$(SPARE_TEST_DIR)/loaded.scan.log,$(SPARE_LOADED_SCAN))
+	$(call spare_must_fail,$(call spare_check_size,$(SPARE_TEST_DIR)/loaded.v),$(SPARE_TEST_DIR)/loaded.size.log,$(SPARE_LOADED_SIZE))
+	$(call spare_must_fail,$(call spare_check_list,$(SPARE_TEST_DIR)/loaded.def,$(SPARE_TEST_DIR)/loaded.csv),$(SPARE_TEST_DIR)/loaded.list.log,$(SPARE_LOADED_LIST))
+	test ! -e $(SPARE_TEST_DIR)/loaded.csv
 
 # SIZE REPORT
 # Each unit under a level is synthesized alone, and the level itself with every module under it as a black
