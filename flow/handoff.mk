@@ -161,7 +161,7 @@ HANDOFF_VIEWS := $(foreach corner,$(CORNERS), \
 HANDOFF_SOURCES := $(foreach pair,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF),$(lastword $(subst =, ,$(pair))))
 SCAN_HANDOFF := vls_lane/vls_lane.scan_chains.csv vls_lane/vls_lane.scan_order.csv vls_top/vls_top.scan_chains.csv \
 	vls_top/vls_top.scan_order.csv
-# The spare cells of each level, for the chip's metal-only changes
+# The spare cells of each level, for the chip's metal-only changes; the top's are marked used from its change list
 SPARE_HANDOFF := vls_lane/vls_lane.spares.csv=$(ROUTED_LANE_DIR)/final.def vls_top/vls_top.spares.csv=$(BACKEND_TOP_DIR)/final.def
 
 # The chains go out only once their shift check has passed on the final netlists, and the integration SDC of
@@ -178,7 +178,7 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 		--hold scan_en=1 --chains $(HANDOFF_DIR)/vls_top/vls_top.scan_chains.csv \
 		--order $(HANDOFF_DIR)/vls_top/vls_top.scan_order.csv
 	$(foreach pair,$(SPARE_HANDOFF),python3 scripts/spare_list.py $(lastword $(subst =, ,$(pair))) \
-		--out $(HANDOFF_DIR)/$(firstword $(subst =, ,$(pair)));)
+		$(if $(filter vls_top/%,$(pair)),$(TOP_CHANGES)) --out $(HANDOFF_DIR)/$(firstword $(subst =, ,$(pair)));)
 	python3 scripts/handoff.py --dir $(HANDOFF_DIR) $(addprefix --copy ,$(LANE_HANDOFF) $(TOP_HANDOFF) $(CONSTRAINT_HANDOFF)) \
 		$(foreach file,$(filter vls_lane/%,$(SCAN_HANDOFF)),--made $(file)=$(ROUTED_LANE_DIR)/scan_chains_final.txt) \
 		$(foreach file,$(filter vls_top/%,$(SCAN_HANDOFF)),--made $(file)=$(BACKEND_TOP_DIR)/scan_chains_final.txt) \
