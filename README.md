@@ -131,6 +131,7 @@ plan's delivery rule and the check failing without the phase rule. Other targets
 | `make size-report`, `make check-size` | cells by unit and by buffer class, and the placed counts against the plan, spare cells counted apart |
 | `make check-scan-rule`, `make test-scan-rule` | every flop with a load on a chain and unused spare flops on none, in both final netlists, and the check failing on a used spare flop left off the chains |
 | `make timing-room` | worst setup slack by unit at SS at both grades, flat, and the delay of each spare gate with 30 um of wire |
+| `make check-spares-top`, `make test-spare-checks` | the routed top's spare islands against the change list `CHANGE_LIST` (a used spare connected as logic, every other one held as placed), and the four checks that know the spares passing a test change on release 2.1's top (`SPARE_TEST_BUILD`, by default `build/release-2.1/build`) and failing on a used spare still held and on an unused spare with a load |
 
 Notes for chip integration:
 
