@@ -6,6 +6,8 @@ from pathlib import Path
 
 SPARE = re.compile(r"^(spare_\d+)_(\w+)$")
 CHANGE = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S.*?)\s*$")
+# What a line serves, without the notes after it: an RTL line or a scan chain
+SERVES = re.compile(r"^(\S+:\d+|scan chain \d+)\b")
 
 # Signal inputs and output of each kind in an island
 KINDS = {
@@ -44,6 +46,7 @@ class Changes:
             self.joined[(instance, pin)] = to
             if instance.startswith("spare_"):
                 self.serves.setdefault(instance, [])
+                serves = SERVES.match(serves).group(1) if SERVES.match(serves) else serves
                 if serves not in self.serves[instance]:
                     self.serves[instance].append(serves)
         if not self.joined:
