@@ -14,20 +14,17 @@ TOP_DIR ?= build/flow-top
 ABSTRACT_DIR := $(LANE_DIR)/abstract
 BACKEND_LANE_DIR ?= build/backend-lane
 BACKEND_TOP_DIR ?= build/backend-top
-TOP_CHAINS_FINAL ?= $(BACKEND_TOP_DIR)/scan_chains_final.txt
 CORNERS := SS TT FF
 
-# The routed top's metal-only change. The checks of the finished top read the list where there is one, and one
-# named on the command line must exist.
-CHANGE_LIST ?= flow/settings/vls_top_changes.txt
-TOP_CHANGES = $(if $(or $(wildcard $(CHANGE_LIST)),$(filter command line,$(origin CHANGE_LIST))),--changes $(CHANGE_LIST))
-
-include tools/tools.mk
-
 # Release 2.2 is a metal-only change of release 2.1's routed top (flow/change.mk): the top's finish stage takes
-# the routed change, and its chain file is 2.1's with the spare flop stitched in
+# the routed change, its chain file is 2.1's with the spare flop stitched in, and the checks of the finished top
+# read the change list, which must exist
+CHANGE_LIST ?= flow/settings/vls_top_changes.txt
+TOP_CHANGES = --changes $(CHANGE_LIST)
 TOP_ROUTED_STAGE = 13_change_route
 TOP_CHAINS_FINAL = $(BACKEND_TOP_DIR)/scan_chains_change.txt
+
+include tools/tools.mk
 
 # The layout of both grades is built to the constraints of the faster one
 LANE_SDC := constraints/vls_lane_1ghz.func.sdc
