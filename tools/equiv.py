@@ -14,6 +14,19 @@ def remove_ports(text, ports):
     return text
 
 
+def rename_instances(text, pairs):
+    for pair in pairs:
+        old, _, new = pair.partition("=")
+        if not new:
+            raise SystemExit(f"--rename {pair}: expected OLD=NEW")
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        name = new if re.fullmatch(r"[A-Za-z_]\w*", new) else "\\" + new + " "
+        text, count = pattern.subn(lambda match: match.group(1) + name + match.group(2), text)
+        if count != 1:
+            raise SystemExit(f"--rename {pair}: {count} instances named {old}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -21,6 +34,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--folder", required=True, help="real folder the check runs in")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="an instance of the netlist named as its partner in the reference")
+    parser.add_argument("--paired", action="store_true", help="registers one to one, in place of mode replace")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--lib", action="append", default=[])
@@ -37,6 +53,7 @@ def main():
     inputs = folder / "in"
     inputs.mkdir(parents=True, exist_ok=True)
     netlist = remove_ports(pathlib.Path(args.netlist).read_text(), args.remove_port)
+    netlist = rename_instances(netlist, args.rename)
     for port in args.remove_port:
         if re.search(r"(?<!\.)\b" + re.escape(port) + r"\b", netlist):
             raise SystemExit(f"{args.netlist}: port {port} is still named after its removal")
@@ -62,7 +79,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {listed(args.lib)}",
-        "mode: replace",
+        "registers: paired" if args.paired else "mode: replace",
         f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {listed(args.clock)}",

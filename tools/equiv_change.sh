@@ -29,14 +29,20 @@ for lib in ${EQUIV_BLOCK_LIBS:-}; do
 done
 
 # REFERENCE
-# The RTL before the change, with the parameters that the netlist was built with
-parameters=()
-for parameter in ${EQUIV_PARAMETERS:-}; do
-    parameters+=(-G "$parameter")
-done
-${GATESYN:-gatesyn} ref --top "$top" "${parameters[@]}" $(printf -- '--lib %s ' "${libs[@]}") \
-    -o "$work/ref.v" --findings "$work/ref.findings" "${reference[@]}" > "$work/ref.log" 2>&1 \
-    || { tail -20 "$work/ref.log"; exit 1; }
+# The RTL before the change, with the parameters that the netlist was built with, or with
+# EQUIV_GOLDEN_NETLIST a netlist that stands for it, whose registers the checked netlist keeps
+if [[ -n ${EQUIV_GOLDEN_NETLIST:-} ]]; then
+    cp "$EQUIV_GOLDEN_NETLIST" "$work/ref.v"
+    echo "/* no boxes beyond the libraries */" > "$work/ref.v.boxes"
+else
+    parameters=()
+    for parameter in ${EQUIV_PARAMETERS:-}; do
+        parameters+=(-G "$parameter")
+    done
+    ${GATESYN:-gatesyn} ref --top "$top" "${parameters[@]}" $(printf -- '--lib %s ' "${libs[@]}") \
+        -o "$work/ref.v" --findings "$work/ref.findings" "${reference[@]}" > "$work/ref.log" 2>&1 \
+        || { tail -20 "$work/ref.log"; exit 1; }
+fi
 
 # JOB
 # A unit that reads past the end of an array gets EQUIV_GOLDEN_X=dont_care, since the reference
@@ -53,6 +59,12 @@ fi
 for port in ${EQUIV_REMOVE_PORTS:-}; do
     options+=(--remove-port "$port")
 done
+for pair in ${EQUIV_RENAME:-}; do
+    options+=(--rename "$pair")
+done
+if [[ ${EQUIV_PAIRED:-0} == 1 ]]; then
+    options+=(--paired)
+fi
 if [[ ${EQUIV_TOP_CLOCKS:-0} == 1 ]]; then
     options+=(--crossings best_effort --control-rule off)
 fi
