@@ -8,7 +8,7 @@ CHANGE_LIST ?= flow/settings/vls_top_changes.txt
 CHANGE_START := 11_route_2.1
 CHANGE_EQUIV_DIR := $(BACKEND_TOP_DIR)/change_equiv
 
-.PHONY: base-top change-top route-change-top test-change-top timing-room-change
+.PHONY: base-top change-top route-change-top test-change-top timing-room-change check-lane-2.1
 
 # BASE
 # Copied again on every call; a copy whose content has not moved leaves every later stage as it is
@@ -21,14 +21,28 @@ base-top: release-2.1
 
 $(BACKEND_TOP_DIR)/$(CHANGE_START).odb $(BACKEND_TOP_DIR)/scan_chains_2.1.txt: base-top
 
-# CHANGE
-# The stage fails, and leaves no database, unless the changed netlist is proved equal to this checkout's RTL in
-# functional mode.
-# $(call change_equiv,NETLIST,FOLDER)
-change_equiv = EQUIV_BLOCK_LIBS=$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib EQUIV_HOLD="scan_en=0 scan_mode=0" \
-	EQUIV_GOLDEN_X=dont_care EQUIV_TOP_CLOCKS=1 \
-	$(call run_equiv_change,vls_top,$(1),$(2),$(TOP_RTL))
+# PROOF
+# In two steps, since the RTL against the changed netlist finds no relation between the registers in 1,500 s
+# (tools/README.rst). The synthesis of this checkout's RTL is proved against that RTL with its stages as hints,
+# and the changed netlist against that synthesis register by register, in functional mode. The used spare flop
+# is named in the proof's copy for the register that it holds.
+CHANGE_REGISTERS := spare_047_flop=u_dispatch.u_config.stalled_bit$$_DFF_P_
+TOP_EQUIV_ENV := EQUIV_BLOCK_LIBS=$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib EQUIV_HOLD="scan_en=0 scan_mode=0" EQUIV_TOP_CLOCKS=1
 
+$(CHANGE_EQUIV_DIR)/rtl.passed: $(call hashed,$(BACKEND_TOP_DIR)/1_synth.v $(TOP_RTL) tools/equiv_change.sh tools/equiv.py \
+		tools/equiv_stages.tcl)
+	$(call run_synth_stages,vls_top,$(TOP_RTL),$(TOP_SDC),$(CHANGE_EQUIV_DIR)/synth,vls_lane,$(ROUTED_LANE_VIEWS)/vls_lane_SS.lib)
+	cmp $(CHANGE_EQUIV_DIR)/synth/synth.v $(BACKEND_TOP_DIR)/1_synth.v
+	$(TOP_EQUIV_ENV) EQUIV_GOLDEN_X=dont_care EQUIV_HINTS=$(CHANGE_EQUIV_DIR)/synth/stages \
+		$(call run_equiv_change,vls_top,$(BACKEND_TOP_DIR)/1_synth.v,$(CHANGE_EQUIV_DIR)/rtl,$(TOP_RTL))
+	touch $@
+
+# $(call change_equiv,NETLIST,FOLDER)
+change_equiv = $(TOP_EQUIV_ENV) EQUIV_GOLDEN_NETLIST=$(BACKEND_TOP_DIR)/1_synth.v EQUIV_PAIRED=1 \
+	EQUIV_RENAME='$(CHANGE_REGISTERS)' $(call run_equiv_change,vls_top,$(1),$(2))
+
+# CHANGE
+# The stage fails, and leaves no database, unless the changed netlist is proved equal to the RTL
 # $(call apply_change,LIST,FOLDER,LOG)
 apply_change = CHANGE_START=$(CHANGE_START) CHANGE_LIST=$(1) \
 	$(call layout_command,flow/top_change.tcl,vls_top,$(2),$(ROUTED_LANE_VIEWS)) > $(3) 2>&1
@@ -36,17 +50,20 @@ apply_change = CHANGE_START=$(CHANGE_START) CHANGE_LIST=$(1) \
 CHANGE_INPUTS := $(call hashed,$(BACKEND_TOP_DIR)/$(CHANGE_START).odb $(CHANGE_LIST) flow/change.tcl \
 	$(TOP_BACKEND_COMMON)) $(TOP_VIEW_HASHES)
 $(BACKEND_TOP_DIR)/12_change.odb $(BACKEND_TOP_DIR)/12_change.v $(BACKEND_TOP_DIR)/12_change.nets &: $(CHANGE_INPUTS) \
-		$(call hashed,flow/top_change.tcl $(TOP_RTL) tools/equiv_change.sh tools/equiv.py)
+		$(call hashed,flow/top_change.tcl $(BACKEND_TOP_DIR)/1_synth.v) $(CHANGE_EQUIV_DIR)/rtl.passed
 	$(call apply_change,$(CHANGE_LIST),$(BACKEND_TOP_DIR),$(BACKEND_TOP_DIR)/12_change.log) \
 		|| { tail -20 $(BACKEND_TOP_DIR)/12_change.log; exit 1; }
 	grep '^change:' $(BACKEND_TOP_DIR)/12_change.log
-	$(call change_equiv,$(BACKEND_TOP_DIR)/12_change.v,$(CHANGE_EQUIV_DIR)) 2>&1 | tee $(BACKEND_TOP_DIR)/12_change_equiv.log
+	$(call change_equiv,$(BACKEND_TOP_DIR)/12_change.v,$(CHANGE_EQUIV_DIR)/netlist) 2>&1 | tee $(BACKEND_TOP_DIR)/12_change_equiv.log
 
 change-top: $(BACKEND_TOP_DIR)/12_change.odb
 
 # The stage must stop on a change list with one input on the wrong net: the spare gate that sets STALLED
 # reads the write decode of STATUS in place of the stall
 CHANGE_CHECK_DIR := $(CHECKS_DIR)/change
+CHANGE_WRONG_INSTANCE := spare_047_aoi21
+CHANGE_WRONG_PIN := A1
+CHANGE_WRONG_NET := _24018_
 test-change-top: $(BACKEND_TOP_DIR)/$(CHANGE_START).odb $(CHANGE_LIST) $(TOP_VIEW_HASHES)
 	rm -rf $(CHANGE_CHECK_DIR) && mkdir -p $(CHANGE_CHECK_DIR)
 	cp $(BACKEND_TOP_DIR)/$(CHANGE_START).odb $(CHANGE_CHECK_DIR)/
@@ -93,3 +110,9 @@ $(CHANGE_ROOM_DIR)/nets_%.txt: $(CHANGE_NETS) scripts/timing_room.tcl $(PLATFORM
 	cat $@
 
 timing-room-change: $(CHANGE_ROOM_DIR)/nets_850.txt $(CHANGE_ROOM_DIR)/nets_1000.txt
+
+# LANE
+# The lane's hand-off files against release 2.1's manifest; its GDS against the release build's own, apart from
+# the write dates
+check-lane-2.1: release-2.1
+	$(MAKE) --no-print-directory compare-lane-2.1 RELEASE_2_1_REFERENCE=$(RELEASE_2_1_DIR)/build/handoff
