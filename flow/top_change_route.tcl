@@ -24,7 +24,36 @@ foreach net_name $touched {
 }
 puts "change route: wires of $destroyed of [llength $touched] touched nets destroyed"
 global_route -end_incremental -congestion_report_file $flow_dir/13_congestion.rpt
-detailed_route -output_drc $flow_dir/13_change_route_drc.rpt -top_routing_layer $top_layer -verbose 1
+set drc_report $flow_dir/13_change_route_drc.rpt
+detailed_route -output_drc $drc_report -top_routing_layer $top_layer -verbose 1
+
+# REPAIR ROUNDS
+# The router can leave a few shorts between a rerouted net and its neighbours. The wires of every net in a
+# violation, untouched ones included, are taken up and routed again; the stage fails if any are left.
+proc drc_nets {report} {
+    set handle [open $report]
+    set nets {}
+    foreach {-> net_name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {$net_name ni $nets} { lappend nets $net_name }
+    }
+    close $handle
+    return $nets
+}
+for {set round 1} {[llength [set nets [drc_nets $drc_report]]] > 0} {incr round} {
+    if {$round > 3} {
+        error "change route: violations left on [llength $nets] nets after three repair rounds: $nets"
+    }
+    puts "change route: repair round $round on [llength $nets] nets: $nets"
+    global_route -start_incremental
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        if {$net in {NULL ""}} { error "change route: no net $net_name of the violations" }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -top_routing_layer $top_layer -verbose 1
+}
 check_antennas -report_file $flow_dir/13_antenna.rpt
 check_placement -verbose
 save_stage 13_change_route
