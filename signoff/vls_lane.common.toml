@@ -44,12 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
 
-# RELEASE 1.1
-# The lane of release 2.0 is built again from synthesis on release 1.1's floorplan and pin scripts
+# RELEASE 2.1
+# The lane of release 2.2 is release 2.1's lane, whose sources have not changed
 [frozen]
-start = "build/release-2.0/build/backend-lane/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a drop-in for release 2.0 at both grades: the lane keeps its ports, pin shapes, pin order and outline"
+start = "build/release-2.1/build/backend-lane/final.def"
+keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 2.2 is a metal-only change of the top: the lane keeps release 2.1's netlist, cells, places and fill, ports, pin shapes, pin order and outline"
 
 [files]
 synth = "build/flow-lane/1_synth.v"

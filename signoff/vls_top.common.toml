@@ -48,12 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
 
-# RELEASE 1.1
-# Release 2.0 is built again from synthesis on release 1.1's floorplan and pin scripts, which the chip integrates
+# RELEASE 2.1
+# Release 2.2 is a metal-only change of release 2.1's routed top, which make release-2.1 builds from its commit
 [frozen]
-start = "build/release-2.0/build/backend-top/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a drop-in for release 2.0 at both grades, so both keep its ports, pin shapes, pin order and outline"
+start = "build/release-2.1/build/backend-top/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 2.2 changes only the top's metal and vias: the same cells in the same places as release 2.1, fill included, and the same ports, pin shapes, pin order and outline at both grades"
 
 # The finished top is built in its own folder on the routed lane
 [files]
