@@ -500,11 +500,13 @@ signoff-function:
 	signoff run signoff/vls_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
 
 # WHOLE SIGN-OFF
-# Every level from this checkout to GDS, the sign-off command at the lane and then at the top, and the project's
-# own checks. Every step runs even after a failure, and the target fails if any of them did.
-SIGNOFF_STEPS := release-2.0 prove-spill finish-lane check-scan-final signoff-lane-whole finish-top scan-top check-scan-final-top flat-timing-top \
-	signoff-top-whole \
-	check-scan-rule test-scan-rule check-size four-state check-floorplan
+# Release 2.1 from its commit, the lane from this checkout, the top as 2.1's routed top with the change, the
+# sign-off command at the lane and then at the top, and the project's own checks. Every step runs even after a
+# failure, and the target fails if any of them did.
+SIGNOFF_STEPS := release-2.1 prove-spill finish-lane check-scan-final signoff-lane-whole change-top test-change-top \
+	finish-top check-scan-final-top flat-timing-top signoff-top-whole \
+	check-scan-rule test-scan-rule check-size check-spares-top test-spare-checks four-state check-floorplan \
+	check-abstract-top compare-views-2.1 check-lane-2.1
 
 # Both grades are judged on the one build of each level; the second runs even if the first fails
 signoff-lane-whole: finish-lane

@@ -192,12 +192,14 @@ handoff: $(HANDOFF_SOURCES) $(ROUTED_LANE_DIR)/scan_shift_final.log $(BACKEND_TO
 
 # VIEWS AGAINST EARLIER RELEASES
 # Each corner's view of the top against that of a release's own build, read at zero slew and load
-COMPARED_RELEASES := 1.0 1.1 2.0
+COMPARED_RELEASES := 1.0 1.1 2.0 2.1
 release_views = $(RELEASE_$(subst .,_,$(1))_DIR)/build/backend-top/abstract
 compare_views = python3 scripts/compare_views.py $(foreach corner,$(CORNERS),--corner $(corner)=$(1)/vls_top_$(corner).lib,$(2)/vls_top_$(corner).lib)
 
+# Release 2.2 touches no path to a port, so its views must stay within 2 ps or 2% of release 2.1's on every arc
+views_within = $(if $(filter 2.1,$(1)),--within-ps 2 --within-percent 2)
 $(addprefix compare-views-,$(COMPARED_RELEASES)): compare-views-%: release-% top-abstract
-	$(call compare_views,$(call release_views,$*),$(TOP_VIEWS)) | tee $(TOP_VIEWS)/compare_$*.txt
+	$(call compare_views,$(call release_views,$*),$(TOP_VIEWS)) $(call views_within,$*) | tee $(TOP_VIEWS)/compare_$*.txt
 
 # The comparison must fail on a missing view and on a view cut off in its middle
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views-$*

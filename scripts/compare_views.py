@@ -20,6 +20,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", action="append", required=True, metavar="CORNER=OLD,NEW")
     parser.add_argument("--load-ff", type=float, default=0.0, help="output load at which arcs are read")
+    parser.add_argument("--within-ps", type=float, help="largest move of an arc in ps, or --within-percent of it")
+    parser.add_argument("--within-percent", type=float, default=0.0)
     args = parser.parse_args()
 
     failed = False
@@ -50,6 +52,13 @@ def main():
             print(f"VIEWS {corner} {kind}: {len(moves)} arcs, {moved} moved by 0.05 ps or more; "
                   f"largest rise {high[0]:+.2f} ps ({high[1][1]} {high[1][2]}), "
                   f"largest fall {low[0]:+.2f} ps ({low[1][1]} {low[1][2]})")
+            if args.within_ps is not None:
+                beyond = [(difference, key) for difference, key in moves if abs(difference) > max(
+                    args.within_ps, args.within_percent / 100 * abs(old[key]))]
+                for difference, key in beyond[:5]:
+                    print(f"FAIL {corner} {kind}: {key[1]} {key[2]} moved {difference:+.2f} ps from {old[key]:.2f} ps")
+                if beyond:
+                    failed = True
     print(f"COMPARE VIEWS {'FAIL' if failed else 'DONE'}")
     return 1 if failed else 0
 
