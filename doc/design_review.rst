@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began (R1 to R
 the design as built (R14 to R17), on the keep sequence for legal overlaps (R18 to R24) and on the masked reduction
 into v0 of release 1.1 (R25 and R26), and on the 1 GHz speed grade of release 2.0 (R27 to R29 from the plan's own
 review, and a fresh reading from R30), on the spare cells of release 2.1 (R42 to R46, the plan's own review), and
-on the proof of the permute buffer's spill register (R47), by working
+on the proof of the permute buffer's spill register (R47), and on release 2.2's metal-only change (R48 to R51, the
+plan's own review), by working
 concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock
 and power plans, and the design's own hazards. Each finding below gives the failing case, its severity, the fix now
@@ -378,3 +379,43 @@ in the plan and the test or run that covers it.
      - ``make prove-spill`` (proved under D1 to D6, run 028); ``make prove-spill-free-gaps`` fails under D1 to D5
        (run 028, a listed miss);
        ``sim/vls_permute_delivery_checks.sv`` in every bench run and ``make test-delivery-checks``
+   * - R48
+     - ``SDFHx1`` has only ``QN``, and the top's stitching puts an inverter ahead of a chain's tail wherever its
+       stretch of top flops is odd. One more flop in a chain inverts everything after it, so a pattern reaches
+       ``scan_out`` inverted, the shift simulation fails, or with the check relaxed the chip's patterns are wrong.
+     - serious (plan)
+     - The stitch restores the chain's polarity: the inverter ahead of the tail is left out where the stretch was
+       odd, and a spare inverter goes on the new link where it was even. ``scripts/chain_change.py`` writes the chain
+       file again with the polarity of every register after the new flop read from the changed netlist, and fails
+       unless the chain still reaches its output in true polarity.
+     - release 2.2's chain 16 (odd stretch, inverter left out); the shift simulation of the 20 top chains of the
+       changed netlist and hold at FF in shift mode (run 033)
+   * - R49
+     - The model counted a stall before it applied a configuration write, and a write cleared ``STATUS`` last. A
+       write of ``STATUS`` with bit 2 set in the last stall cycle kept the bit in the RTL and dropped it in the
+       model. A write of ``STALLS`` in a stall cycle is a second case, since the counter then takes the written
+       value.
+     - serious (model)
+     - The bit is set by the stall condition itself, a cycle in which ``STALLS`` is written included, and the model
+       applies the set after the write.
+     - the configuration kernels ``stalled_set_wins`` and ``stalled_stalls_write`` in every bench run; the probe
+       that lets the clear win fails ``stalled_set_wins``
+   * - R50
+     - The checks that know the spares read the layout from before the change. With the change list applied to
+       release 2.1's files every used spare is still on its tie and the checks fail; without it the changed top is
+       never checked, and a wrong disconnect that leaves an unused spare's input open passes, since equivalence does
+       not see a spare whose output is open.
+     - serious (flow)
+     - The spare part of the floorplan check, the size check, the scan rule check and the spare lists read the
+       changed top's final DEF, netlist and chain file with the change list: a used spare is logic, every unused one
+       is held as in 2.1. CI's check of the placed top keeps 2.1's rules.
+     - ``make check-spares-top``, ``check-scan-rule`` and ``check-size`` on the changed top, and the hand-off spare
+       list; ``make test-spare-checks`` fails each of them on a used spare left on its tie and on an unused spare
+       with a load
+   * - R51
+     - Spare gates, ties and tie nets are ``dont_touch``, so the change stage's first disconnect from a tie stops,
+       as run 030's stitching did on a spare flop's tied scan input.
+     - moderate (flow)
+     - The stage lifts ``dont_touch`` from the cells and tie nets that it edits, makes the connections and sets it
+       again on the used cells and the tie nets.
+     - the change stage's log (run 033), which lists the instances and nets lifted and set again

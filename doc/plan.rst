@@ -1137,6 +1137,84 @@ records and the lane's execute stage (16 to 18 ps) take a spare only in place of
 on a path with more room than the unit's worst. A fix that does not fit at 1 GHz is a base-layer change, or ships at
 850 MHz only. These are worst paths; the room of the path that a fix touches is read from the fix's own timing.
 
+Release 2.2
+-----------
+
+Release 2.2 adds ``STATUS.STALLED`` and ``ID.REVISION`` (``doc/interface.rst``) as a metal-only change of release
+2.1's routed top. The lane is release 2.1's lane, and the top keeps every cell of 2.1 in its place: the change
+connects spare cells and reroutes the nets that it touches.
+
+Logic that differs
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1's netlist and the patched RTL differ in three places of ``rtl/vls_config.sv``:
+
+- the new register (lines 81, 88 and 93), ``next = !rst & (stall | (stalled & !(write_status & write_data[2])))``;
+- read data bit 2 in a read of ``STATUS`` (line 140);
+- read data bit 16 in a read of ``ID``, the low bit of ``REVISION`` (lines 34 and 146).
+
+Every other register and term is 2.1's, so the change builds these from nets that 2.1's top already has. Read data
+is a product of sums there: the term of the configuration registers for a bit (``_23062_`` for bit 2, ``_23163_``
+for bit 16) is low where a register reads 1. Each term is therefore held low by one spare OAI21 and an inverter,
+gated by the read select. ``SDFHx1`` has only ``QN``, so the spare flop holds ``STALLED`` and its ``QN`` is the
+inverse that the read term and the register's own hold path need.
+
+=================== ========================================================================== =================================
+Spare               Inputs                                                                     Function
+=================== ========================================================================== =================================
+``spare_047_inv1``  flop ``QN``                                                                ``STALLED``
+``spare_047_inv3``  ``_13960_`` (write data bit 2)                                             inverse of the write data bit
+``spare_047_oai21`` ``_24018_`` (no write of ``STATUS``), data bit inverse, ``STALLED``        drop: the bit is clear or cleared
+``spare_047_aoi21`` ``_14693_`` (no stall), the drop, ``_09280_`` (reset)                      next state
+``spare_047_flop``  next state; scan input from ``credit_limit[11]``                           ``STALLED``, inverse at ``QN``
+``spare_049_oai21`` ``_14574_`` (not ``STATUS``), flop ``QN``, ``_23062_``                     inverse of the new term of bit 2
+``spare_049_inv1``  the OAI21                                                                  term of bit 2, into ``_43250_``
+``spare_050_oai21`` ``_14583_`` (no configuration read), ``_23078_`` (not ``ID``), ``_23163_`` inverse of the new term of bit 16
+``spare_050_inv1``  the OAI21                                                                  term of bit 16, into ``_43347_``
+=================== ========================================================================== =================================
+
+The change list (``flow/settings/vls_top_changes.txt``) gives each of the 33 pins that it connects or disconnects,
+with the RTL line or scan link that it serves.
+
+Spares chosen
+~~~~~~~~~~~~~
+
+The nets that the change reads were read for setup slack at SS on 2.1's finished top and lane, flat, before the
+specification was final (``make timing-room-change``, run 032). The slack is the worst through the net's driver:
+
+=========== ================ ============ ============== =====================
+Net         What it is       Slack, 1 GHz Slack, 850 MHz Arrival at the driver
+=========== ================ ============ ============== =====================
+``_14693_`` no stall         +100.3 ps    +276.3 ps      903.8 ps
+``_24018_`` no write status  +352.9 ps    +528.9 ps      853.0 ps
+``_13960_`` write data 2     +95.8 ps     +271.8 ps      739.3 ps
+``_14574_`` status not read  +276.4 ps    +452.4 ps      795.8 ps
+``_23078_`` id not read      +327.6 ps    +503.6 ps      792.8 ps
+``_14583_`` upper not config +124.9 ps    +300.9 ps      899.3 ps
+``_23062_`` read term 2      +270.9 ps    +446.9 ps      893.5 ps
+``_23163_`` read term 16     +116.3 ps    +292.3 ps      1,099.1 ps
+=========== ================ ============ ============== =====================
+
+The stall arrives last, at 904 ps, so the register's spares sit in island 047, 1.6 um from the stall's driver. The
+stall then passes one spare gate (the AOI21, with a short wire) before the flop, and the write decode, which arrives
+51 ps earlier, passes two (the OAI21 after 31 um of wire, then the AOI21). With the register in island 049, beside
+the read select, the stall would have crossed 26 um of wire to the AOI21 instead. The stall net can take the one
+gate at 1 GHz, so ``STALLED`` is set in the stall's own cycle and no second flop is needed. The read terms take the
+islands nearest to their loads: 049 for bit 2 (3 to 7 um from the select, the term and ``_43250_``), 050 for bit 16
+(7 to 12 um). Both terms have 116 ps or more at 1 GHz, room for an OAI21 and an inverter.
+
+Scan
+~~~~
+
+The spare flop's nearest chain register is ``credit_limit[11]`` of chain 16, 1.8 um away. The flop goes in after it
+with that register's scan enable net (``scan_en_leaf_217_net``), and its ``QN`` feeds the next register,
+``outstanding_q[2]`` of lane 2's sequencer. Chain 16's stretch of top flops after the lane was 65, an odd number, so
+the stitching had put an inverter (``scan_out_invert_16``) ahead of the tail register. With 66 flops the stretch is
+even: the tail register's scan input now takes the net ahead of that inverter, whose output is left open, and every
+register after the new flop holds the opposite polarity. ``scripts/chain_change.py`` writes the chain file again,
+reading the polarity of each register after the flop from the changed netlist, and fails unless chain 16 reaches
+``scan_out[16]`` in true polarity.
+
 Power grid and IR drop
 ----------------------
 
