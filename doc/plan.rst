@@ -1166,7 +1166,7 @@ Spare               Inputs                                                      
 ``spare_047_inv3``  ``_13960_`` (write data bit 2)                                             inverse of the write data bit
 ``spare_047_oai21`` ``_24018_`` (no write of ``STATUS``), data bit inverse, ``STALLED``        drop: the bit is clear or cleared
 ``spare_047_aoi21`` ``_14693_`` (no stall), the drop, ``_09280_`` (reset)                      next state
-``spare_047_flop``  next state; scan input from ``credit_limit[11]``                           ``STALLED``, inverse at ``QN``
+``spare_047_flop``  next state; scan input from ``xl_permute``, buffered                       ``STALLED``, inverse at ``QN``
 ``spare_049_oai21`` ``_14574_`` (not ``STATUS``), flop ``QN``, ``_23062_``                     inverse of the new term of bit 2
 ``spare_049_inv1``  the OAI21                                                                  term of bit 2, into ``_43250_``
 ``spare_050_oai21`` ``_14583_`` (no configuration read), ``_23078_`` (not ``ID``), ``_23163_`` inverse of the new term of bit 16
@@ -1206,13 +1206,15 @@ islands nearest to their loads: 049 for bit 2 (3 to 7 um from the select, the te
 Scan
 ~~~~
 
-The spare flop's nearest chain register is ``credit_limit[11]`` of chain 16, 1.8 um away. The flop goes in after it
-with that register's scan enable net (``scan_en_leaf_217_net``), and its ``QN`` feeds the next register,
-``outstanding_q[2]`` of lane 2's sequencer. Chain 16's stretch of top flops after the lane was 65, an odd number, so
-the stitching had put an inverter (``scan_out_invert_16``) ahead of the tail register. With 66 flops the stretch is
-even: the tail register's scan input now takes the net ahead of that inverter, whose output is left open, and every
-register after the new flop holds the opposite polarity. ``scripts/chain_change.py`` writes the chain file again,
-reading the polarity of each register after the flop from the changed netlist, and fails unless chain 16 reaches
+The chain registers nearest to the spare flop are ``credit_limit[11]`` (1.8 um) and ``xl_permute`` (2.6 um), one
+after the other on chain 16. The flop goes in between them, with their scan enable net (``scan_en_leaf_217_net``,
+whose buffer stands 5 um away), so that both new links are short. A first route with the flop after
+``credit_limit[11]``, whose successor lies 22 um away, left two shorts where that link crossed a crowded channel at
+x 263 um, y 34 um (run 033). Chain 16's stretch of top flops after the lane was 65, an odd number, so the stitching
+had put an inverter (``scan_out_invert_16``) ahead of the tail register. With 66 flops the stretch is even: the tail
+register's scan input now takes the net ahead of that inverter, whose output is left open, and every register after
+the new flop holds the opposite polarity. ``scripts/chain_change.py`` writes the chain file again, reading the
+polarity of each register after the flop from the changed netlist, and fails unless chain 16 reaches
 ``scan_out[16]`` in true polarity.
 
 Power grid and IR drop
