@@ -349,3 +349,5 @@ Records:
   run 026, the timing room and the views against release 2.0.
 * ``031-release-2.1-signoff.rst``: ``make signoff`` of release 2.1 in one call on a clean clone, recorded, its
   release runs and hand-off, and releases 1.0 and 1.1 rebuilt again.
+* ``032-release-2.1-rebuild.rst``: release 2.1 rebuilt from its commit, its hand-off equal to the 2.1 manifest with the
+  three GDS set to their write dates, and the timing room of the nets that release 2.2's change reads.
