@@ -1162,13 +1162,13 @@ inverse that the read term and the register's own hold path need.
 =================== ========================================================================== =================================
 Spare               Inputs                                                                     Function
 =================== ========================================================================== =================================
-``spare_047_inv1``  flop ``QN``                                                                ``STALLED``
-``spare_047_inv3``  ``_13960_`` (write data bit 2)                                             inverse of the write data bit
-``spare_047_oai21`` ``_24018_`` (no write of ``STATUS``), data bit inverse, ``STALLED``        drop: the bit is clear or cleared
+``spare_049_inv1``  flop ``QN``                                                                ``STALLED``
+``spare_049_inv3``  ``_13960_`` (write data bit 2)                                             inverse of the write data bit
+``spare_049_oai21`` ``_24018_`` (no write of ``STATUS``), data bit inverse, ``STALLED``        drop: the bit is clear or cleared
 ``spare_047_aoi21`` ``_14693_`` (no stall), the drop, ``_09280_`` (reset)                      next state
-``spare_047_flop``  next state; scan input from ``xl_permute``, buffered                       ``STALLED``, inverse at ``QN``
-``spare_049_oai21`` ``_14574_`` (not ``STATUS``), flop ``QN``, ``_23062_``                     inverse of the new term of bit 2
-``spare_049_inv1``  the OAI21                                                                  term of bit 2, into ``_43250_``
+``spare_047_flop``  next state; scan input from ``credit_limit[12]``                           ``STALLED``, inverse at ``QN``
+``spare_053_oai21`` ``_14574_`` (not ``STATUS``), flop ``QN``, ``_23062_``                     inverse of the new term of bit 2
+``spare_053_inv1``  the OAI21                                                                  term of bit 2, into ``_43250_``
 ``spare_050_oai21`` ``_14583_`` (no configuration read), ``_23078_`` (not ``ID``), ``_23163_`` inverse of the new term of bit 16
 ``spare_050_inv1``  the OAI21                                                                  term of bit 16, into ``_43347_``
 =================== ========================================================================== =================================
@@ -1195,26 +1195,31 @@ Net         What it is       Slack, 1 GHz Slack, 850 MHz Arrival at the driver
 ``_23163_`` read term 16     +116.3 ps    +292.3 ps      1,099.1 ps
 =========== ================ ============ ============== =====================
 
-The stall arrives last, at 904 ps, so the register's spares sit in island 047, 1.6 um from the stall's driver. The
-stall then passes one spare gate (the AOI21, with a short wire) before the flop, and the write decode, which arrives
-51 ps earlier, passes two (the OAI21 after 31 um of wire, then the AOI21). With the register in island 049, beside
-the read select, the stall would have crossed 26 um of wire to the AOI21 instead. The stall net can take the one
-gate at 1 GHz, so ``STALLED`` is set in the stall's own cycle and no second flop is needed. The read terms take the
-islands nearest to their loads: 049 for bit 2 (3 to 7 um from the select, the term and ``_43250_``), 050 for bit 16
-(7 to 12 um). Both terms have 116 ps or more at 1 GHz, room for an OAI21 and an inverter.
+The stall arrives last, at 904 ps, so the flop and the AOI21 that takes the stall sit in island 047, 1.6 um from
+the stall's driver, and the stall passes one spare gate before the flop. The gates that take the write decode and
+the write data sit in island 049, 3 and 11 um from their drivers, and the OAI21's output crosses the 22 um to the
+AOI21: the write decode, which arrives 51 ps before the stall, passes two gates and that wire. The stall net can
+take the one gate at 1 GHz, so ``STALLED`` is set in the stall's own cycle and no second flop is needed.
+
+Each net of 2.1 that the change touches is rerouted whole, so the existing nets get only short new branches and the
+long links are new nets. Two first layouts with all of the register's gates in island 047 took the write data and
+the write decode 31 to 45 um west across the dispatcher, and their detailed routes each left two to seven shorts
+in a crowded channel at x 263 um, y 32 to 35 um, as did the first repair round of each (run 033). The read terms take the islands nearest to
+their loads that have an OAI21 left: 053 for bit 2 (11 to 12 um north of the select, the term and ``_43250_``) and
+050 for bit 16 (7 to 12 um). Both terms have 116 ps or more at 1 GHz, room for an OAI21 and an inverter.
 
 Scan
 ~~~~
 
-The chain registers nearest to the spare flop are ``credit_limit[11]`` (1.8 um) and ``xl_permute`` (2.6 um), one
-after the other on chain 16. The flop goes in between them, with their scan enable net (``scan_en_leaf_217_net``,
-whose buffer stands 5 um away), so that both new links are short. A first route with the flop after
-``credit_limit[11]``, whose successor lies 22 um away, left two shorts where that link crossed a crowded channel at
-x 263 um, y 34 um (run 033). Chain 16's stretch of top flops after the lane was 65, an odd number, so the stitching
-had put an inverter (``scan_out_invert_16``) ahead of the tail register. With 66 flops the stretch is even: the tail
-register's scan input now takes the net ahead of that inverter, whose output is left open, and every register after
-the new flop holds the opposite polarity. ``scripts/chain_change.py`` writes the chain file again, reading the
-polarity of each register after the flop from the changed netlist, and fails unless chain 16 reaches
+The top chain registers nearest to the spare flop are on chain 16: ``credit_limit[11]`` (1.8 um),
+``credit_limit[12]`` (3.2 um) and ``g_record[1].record[14]`` (3.7 um). The flop goes in between the last two, whose
+link (``_04698_``) stays within 6 um, with their scan enable net (``scan_en_leaf_217_net``, whose buffer stands 5 um
+away). Inserting it after ``credit_limit[11]`` instead would have rerouted a link that reaches 22 um east, or a
+buffered one that runs on 14 um north. Chain 16's stretch of top flops after the lane was 65, an odd number, so the
+stitching had put an inverter (``scan_out_invert_16``) ahead of the tail register. With 66 flops the stretch is even:
+the tail register's scan input now takes the net ahead of that inverter, whose output is left open, and every
+register after the new flop holds the opposite polarity. ``scripts/chain_change.py`` writes the chain file again,
+reading the polarity of each register after the flop from the changed netlist, and fails unless chain 16 reaches
 ``scan_out[16]`` in true polarity.
 
 Power grid and IR drop

@@ -8,7 +8,7 @@ CHANGE_LIST ?= flow/settings/vls_top_changes.txt
 CHANGE_START := 11_route_2.1
 CHANGE_EQUIV_DIR := $(BACKEND_TOP_DIR)/change_equiv
 
-.PHONY: base-top change-top route-change-top test-change-top timing-room-change check-lane-2.1
+.PHONY: base-top change-top route-change-top test-change-top timing-room-change timing-room-change-final check-lane-2.1
 
 # BASE
 # Copied again on every call; a copy whose content has not moved leaves every later stage as it is
@@ -116,3 +116,17 @@ timing-room-change: $(CHANGE_ROOM_DIR)/nets_850.txt $(CHANGE_ROOM_DIR)/nets_1000
 # the write dates
 check-lane-2.1: release-2.1
 	$(MAKE) --no-print-directory compare-lane-2.1 RELEASE_2_1_REFERENCE=$(RELEASE_2_1_DIR)/build/handoff
+
+# The nets that the used spares drive, on this build's finished top, at SS at both grades
+CHANGE_PATHS := flow/settings/vls_top_change_paths.txt
+$(CHANGE_ROOM_DIR)/paths_%.txt: $(CHANGE_PATHS) scripts/timing_room.tcl $(FLAT_TIMING_INPUTS)
+	mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(BACKEND_TOP_DIR) LANE_DIR=$(ROUTED_LANE_DIR) \
+		WORK=$(@D) PART=nets GRADE=$* NETS_FILE=$(CHANGE_PATHS) sta -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/timing_room.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+	grep '^NET ' $(@:.txt=.log) > $@.part
+	test $$(wc -l < $@.part) -eq $$(grep -c '^[^#]' $(CHANGE_PATHS))
+	mv $@.part $@
+	cat $@
+
+timing-room-change-final: $(CHANGE_ROOM_DIR)/paths_850.txt $(CHANGE_ROOM_DIR)/paths_1000.txt
