@@ -316,6 +316,16 @@ doc/images/vls_top_placed.png: $(TOP_DIR)/7_place.def $(ABSTRACT_DIR)/vls_lane.l
 
 pictures: doc/images/vls_lane_placed.png doc/images/vls_top_placed.png
 
+# Release 2.2's change on the finished top. The window holds the four spare islands that the change uses, the gates
+# whose inputs it moves and the tail register of scan chain 16.
+CHANGE_PICTURE_WINDOW := 245 15 310 47
+CHANGE_PICTURE = $(PYTHON_EXE) scripts/change_picture.py --def $(BACKEND_TOP_DIR)/final.def $(PICTURE_LEFS) \
+	--lef $(BACKEND_LANE_DIR)/abstract/vls_lane.lef --window $(CHANGE_PICTURE_WINDOW) --pixels 1600
+
+doc/images/vls_top_change.png: $(BACKEND_TOP_DIR)/final.def $(BACKEND_LANE_DIR)/abstract/vls_lane.lef $(CHANGE_LIST) \
+		scripts/change_picture.py
+	$(CHANGE_PICTURE) --changes $(CHANGE_LIST) --png $@
+
 # CI FLOW
 # Every step is timed, so that the run can be held to its share of the CI's time
 CI_FLOW_STEPS := setup check-withdrawn synth-lane place-lane equiv-lane lane-abstract synth-top place-top \
