@@ -42,7 +42,7 @@ TOP_RTL ?= $(call design_files,vls_top)
 	test-check-size size-report test-size-report
 .PHONY: all setup check-withdrawn synth-lane place-lane lane-abstract synth-top place-top early \
 	check-floorplan check-floorplan-lane check-floorplan-top test-check-floorplan early-lane early-top \
-	equiv-lane test-equiv test-flow-checks pictures ci-flow bench model signoff ci FORCE \
+	equiv-lane test-equiv test-flow-checks pictures test-change-picture ci-flow bench model signoff ci FORCE \
 	synth-paths-top equiv-handshake test-equiv-handshake
 all: place-lane lane-abstract place-top
 
@@ -325,6 +325,18 @@ CHANGE_PICTURE = $(PYTHON_EXE) scripts/change_picture.py --def $(BACKEND_TOP_DIR
 doc/images/vls_top_change.png: $(BACKEND_TOP_DIR)/final.def $(BACKEND_LANE_DIR)/abstract/vls_lane.lef $(CHANGE_LIST) \
 		scripts/change_picture.py
 	$(CHANGE_PICTURE) --changes $(CHANGE_LIST) --png $@
+
+# The picture must stop on a change list that names an instance the DEF does not hold
+CHANGE_PICTURE_CHECK_DIR := $(CHECKS_DIR)/change-picture
+test-change-picture: $(BACKEND_TOP_DIR)/final.def $(CHANGE_LIST) scripts/change_picture.py
+	rm -rf $(CHANGE_PICTURE_CHECK_DIR) && mkdir -p $(CHANGE_PICTURE_CHECK_DIR)
+	sed 's/^_43250_ /_43250_moved /' $(CHANGE_LIST) > $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.txt
+	! cmp -s $(CHANGE_LIST) $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.txt
+	if $(CHANGE_PICTURE) --changes $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.txt \
+			--png $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.png > $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.log 2>&1; then \
+		echo "test-change-picture: the picture was drawn for an instance that is not in the DEF" >&2; exit 1; fi
+	grep -F 'not placed in $<: _43250_moved' $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.log
+	test ! -e $(CHANGE_PICTURE_CHECK_DIR)/missing_instance.png
 
 # CI FLOW
 # Every step is timed, so that the run can be held to its share of the CI's time
