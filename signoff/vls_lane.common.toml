@@ -45,11 +45,13 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
 
 # RELEASE 2.1
-# The lane of release 2.2 is release 2.1's lane, whose sources have not changed
+# The lane of release 2.2 is release 2.1's lane, whose sources have not changed. Its layout is 2.1's byte for byte,
+# and the frozen check refuses a start DEF equal to the final one, so the start is 2.1's netlist; make check-lane-2.1
+# holds its GDS, netlists, parasitics and views to 2.1's.
 [frozen]
-start = "build/release-2.1/build/backend-lane/final.def"
-keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a metal-only change of the top: the lane keeps release 2.1's netlist, cells, places and fill, ports, pin shapes, pin order and outline"
+start = "build/release-2.1/build/backend-lane/final.v"
+keep = ["ports", "netlist"]
+reason = "release 2.2 is a metal-only change of the top: the lane keeps release 2.1's ports and netlist, every cell and connection"
 
 [files]
 synth = "build/flow-lane/1_synth.v"
