@@ -112,10 +112,17 @@ $(CHANGE_ROOM_DIR)/nets_%.txt: $(CHANGE_NETS) scripts/timing_room.tcl $(PLATFORM
 timing-room-change: $(CHANGE_ROOM_DIR)/nets_850.txt $(CHANGE_ROOM_DIR)/nets_1000.txt
 
 # LANE
-# The lane's hand-off files against release 2.1's manifest; its GDS against the release build's own, apart from
-# the write dates
+# The lane's hand-off files against release 2.1's manifest. The release build's lane GDS, set to the second at which
+# run 032 found it equal to the manifest's file, serves as the reference for this build's, which differs in its
+# write dates alone.
+RELEASE_2_1_LANE_GDS_SHA := 02bf3921dc08345e3c836528ed603bab7553c52599086a90c0936f7171970a61
+RELEASE_2_1_LANE_GDS_DATE := 2026-12-21T06:20:35
+LANE_2_1_REFERENCE := $(RELEASE_CHECKS_DIR)/reference-2.1
 check-lane-2.1: release-2.1
-	$(MAKE) --no-print-directory compare-lane-2.1 RELEASE_2_1_REFERENCE=$(RELEASE_2_1_DIR)/build/handoff
+	rm -rf $(LANE_2_1_REFERENCE) && mkdir -p $(LANE_2_1_REFERENCE)/vls_lane
+	python3 scripts/gds_dates.py $(RELEASE_2_1_DIR)/build/backend-lane/final.gds --sha256 $(RELEASE_2_1_LANE_GDS_SHA) \
+		--start $(RELEASE_2_1_LANE_GDS_DATE) --end $(RELEASE_2_1_LANE_GDS_DATE) --out $(LANE_2_1_REFERENCE)/vls_lane/vls_lane.gds
+	$(MAKE) --no-print-directory compare-lane-2.1 RELEASE_2_1_REFERENCE=$(LANE_2_1_REFERENCE)
 
 # The nets that the used spares drive, on this build's finished top, at SS at both grades
 CHANGE_PATHS := flow/settings/vls_top_change_paths.txt
