@@ -34,10 +34,10 @@ vls_top,exceptions,4
 vls_top,hold_slack_ns,0.012525
 vls_top,period_ns,1.176
 vls_top,power_mw,107.284
-vls_top,setup_slack_ns,0.103364
-vls_top,synth_cells,28854
-vls_top,timed_endpoints,36390
-vls_top,wire_length_um,517007
+vls_top,setup_slack_ns,0.104841
+vls_top,synth_cells,29916
+vls_top,timed_endpoints,36394
+vls_top,wire_length_um,517234
 vls_top_1ghz,bench_sustained_pct,92.5
 vls_top_1ghz,cell_area_um2,6153.94
 vls_top_1ghz,core_area_um2,58549.3
@@ -47,7 +47,7 @@ vls_top_1ghz,exceptions,4
 vls_top_1ghz,hold_slack_ns,0.012525
 vls_top_1ghz,period_ns,1
 vls_top_1ghz,power_mw,125.864
-vls_top_1ghz,setup_slack_ns,0.022364
-vls_top_1ghz,synth_cells,28854
-vls_top_1ghz,timed_endpoints,36390
-vls_top_1ghz,wire_length_um,517007
+vls_top_1ghz,setup_slack_ns,0.023678
+vls_top_1ghz,synth_cells,29916
+vls_top_1ghz,timed_endpoints,36394
+vls_top_1ghz,wire_length_um,517234
