@@ -12,6 +12,34 @@ Measured figures come from run 030 (``runs/030-release-2.1.rst``), the build of 
 sentence names another run, such as run 026, the build of release 2.0, or run 021, that of release 1.1. Figures marked "baseline" were measured on
 the build of commit 698d211 (the layout of run 014) with the command given beside them.
 
+Changes from release 2.1
+------------------------
+
+Release 2.2 adds two register fields and is otherwise release 2.1: the same cells in the same places at both levels,
+the lane's files byte for byte, and the top changed in its metal and vias alone. Figures here come from run 033
+(``runs/033-release-2.2.rst``).
+
+- ``STATUS`` bit 2 ``STALLED`` is set in every cycle in which some lane has a micro-op to dispatch and no credit for
+  it, the condition that ``STALLS`` counts, and is cleared by a write of ``STATUS`` with bit 2 set; a set in the
+  cycle of the clear wins. ``ID`` bits 23:16 ``REVISION`` read 1, so ``ID`` reads 0x00010418 (``doc/interface.rst``).
+  Software that wrote ``STATUS`` with 0xFF to clear the other bits clears ``STALLED`` as well.
+- What the chip sees at the boundary: nothing new. The frozen check compares the finished top with release 2.1's
+  routed DEF, rebuilt from its commit by ``make release-2.1``, and finds the same cells in the same places, fill
+  included, and 0 changes in the port list, the pin shapes, the pin order and the outline; the lane keeps its
+  netlist and base layers as well.
+- Spare cells: 9 of the top's 780 are used (``vls_top/vls_top.spares.csv`` marks them and the RTL line that each
+  serves), 771 are left at the top and all 156 in each lane.
+- Scan: the used spare flop is on top chain 16, which now holds 1,806 registers; the other 19 chains keep their
+  lengths. The chain files of the hand-off list the new flop and the polarity of each register after it.
+- Timing views: ``make compare-views-2.1`` reads every arc of both releases at zero slew and load, and every arc is
+  within 2 ps or 2% of release 2.1's at SS, TT and FF (``runs/excerpts/033_compare_views_2.1.txt``). Only
+  clock-to-output arcs moved by more than 0.1 ps: ``result_valid`` late by +6.92 ps at SS (+1.2%), +4.45 ps at TT and
+  +3.08 ps at FF, and ``instr_ready`` early by +2.78 ps at FF (+0.9%). The reset net that the change's AOI21 reads
+  (``_09280_``) also drives, through a buffer, the gates that hold these two outputs low while the block is in
+  reset, and its new 16 um branch slows that path. The views agree with a timing run of the routed top within
+  0.90 ps at every corner (``make check-abstract-top``). A chip that timed its side against release 2.1's views needs
+  no change.
+
 Changes from release 2.0
 ------------------------
 

@@ -545,9 +545,13 @@ Two scratch copies of the RTL probe the precedence, each with the twelve runs in
 
 The same two changes in scratch copies of the model differ from it at those two results alone.
 
-Not run for release 2.2: synthesis, the layout and the ECO flow, the equivalence tool, the sign-off's coverage,
-mutant and gate-level checks, ``make signoff``, ``make ci``, the spill register checks and proof. Scan shift of the
-new bit is not exercised, as for every register (see above).
+Run 033 then ran ``make signoff`` on a clean clone with the changed top. In the top's sign-off at 850 MHz the bench
+passed 16 of 16 items, line coverage is 99.91% (2,204 of 2,206 lines, the two left in ``vls_decode.sv`` as in
+release 2.1) and branch coverage 99.50%, the mutants are caught 29 of 30 and 18 of 20 with the same three
+survivors as before (numbers 31, 98 and 107), and the gate-level runs pass on the synthesized and the final netlists
+from three random starts and from all ones. The 1 GHz configuration gives the same bench, coverage, mutant and gate-level results. The change's own proof, its failing case and the shift
+simulation of the 20 chains through the final netlists are in ``runs/033-release-2.2.rst``. Scan shift of the new
+bit is carried by the shift check of chain 16, which now holds the spare flop.
 
 Mutants
 -------
