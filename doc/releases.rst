@@ -1,6 +1,100 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two register fields, ``STATUS.STALLED`` and ``ID.REVISION`` (``doc/interface.rst``),
+made as a metal-only change of 2.1's routed top (run 033, ``runs/033-release-2.2.rst``). Nine spare cells of the top
+are connected by the change list ``flow/settings/vls_top_changes.txt``; no cell was added, removed, resized or moved,
+the lane is 2.1's byte for byte, and every cycle count, port, pin and the outline are 2.1's at both grades. ``make
+signoff`` ran on a clean clone of commit 9e12437 with an empty build folder, brought to c46f384 for the lane's frozen
+start, and recorded all four configurations;
+on the same build, with those figures, the release runs of the sign-off command gave
+(``runs/excerpts/033_release.txt``):
+
+.. code-block:: text
+
+   $ signoff run signoff/vls_lane.toml --release --out build/signoff-release/vls_lane
+   SIGNOFF PASS vls_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   $ signoff run signoff/vls_lane_1ghz.toml --release --out build/signoff-release/vls_lane_1ghz
+   SIGNOFF PASS vls_lane_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   $ signoff run build/backend-top/vls_top.toml --release --out build/signoff-release/vls_top
+   SIGNOFF PASS vls_top: 31 passed; not applicable: antenna, rebuilt, faults
+   $ signoff run build/backend-top/vls_top_1ghz.toml --release --out build/signoff-release/vls_top_1ghz
+   SIGNOFF PASS vls_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen check of the top's release runs compares the finished top with release 2.1's routed DEF, rebuilt from its
+commit by ``make release-2.1`` (run 032): the same cells in the same places, fill included (``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` 0), with 0 changes in the ports, pin shapes, pin order and
+outline; the router rerouted 617 nets, the touched ones and neighbours that it moved. The lane's compares its
+netlist with 2.1's, since the check refuses a start DEF equal to the final one; ``make check-lane-2.1`` finds the
+lane's hand-off files equal to 2.1's manifest, the GDS apart from its write dates.
+
+``make handoff`` then ran on the same build at d6d33de, the commit that records run 033's figures, and wrote the
+manifest (SHA-256 1b37f98e34baf8eaa84049af96e7e06084f9efebc0b7514cb5049407e6e7aa55), which names that commit, all
+four sign-off reports of run 033 with their verdicts, and the passing abstract check.
+
+Against the 2.1 manifest, 24 of its 38 files are equal (``runs/excerpts/033_handoff.txt``): every SDC, both LEFs,
+and every file of the lane but its spare list, the GDS apart from its write dates. The 14 that differ are the top's GDS and its GDS with
+the lane by reference (the change's wires and vias), its netlist and supply netlist (the 33 pins), its SPEF at three
+corners (the rerouted nets), its three Liberty views (clock-to-output arcs of ``result_valid`` and ``instr_ready``,
+within 2% of 2.1's), its list of scan chains and scan order (chain 16 holds the spare flop), and both spare lists,
+which gain a column for use and one for the RTL line served (the top's marks its 9 used spares). The manifest's
+listing:
+
+.. code-block:: text
+
+   Files (bytes, SHA-256, file, source)
+           420 34357a5e5dfc1061a6c906d52bf1c49e276d127bc0aee9c027777933ae1b6318 constraints/derates.sdc constraints/derates.sdc
+          1249 d6f60a3db100447a3d1a18000e9968fe78fced7db97c28ecc798d8a0cfae1745 constraints/vls_lane.func.sdc constraints/vls_lane.func.sdc
+           822 2692ad46d5a518a4c4e398385029942e2102035ecb997a0e7d8a567679416274 constraints/vls_lane.shift.sdc constraints/vls_lane.shift.sdc
+          1207 364921d08584527de256f25b321daf2c76c9482c83d2b347fba9eac9b09ea6f1 constraints/vls_lane.views.sdc build/backend-lane/views.sdc
+          1272 3e3c5b409697fdd9fedc2c2c9ee0bfe4511895e7ad6ef303ee9e9ed370a06986 constraints/vls_lane_1ghz.func.sdc constraints/vls_lane_1ghz.func.sdc
+          1733 c2fbddc0daa9d8d99b3b643abe7d554ebb9f28733bcb84bb0ef6d7f46323ffde constraints/vls_top.func.sdc constraints/vls_top.func.sdc
+          2937 8af13d353d9c1eae188b8c0754ecb68d19ffb31d78d5154611db5a3f1d650ed1 constraints/vls_top.integration.sdc constraints/vls_top.integration.sdc
+           802 2e0c09c7e4688fadb6fbebc562e1dff08500a238900d516fd9d77f33fe7b89fd constraints/vls_top.shift.sdc constraints/vls_top.shift.sdc
+          1668 c2c6a3392f5705768134840e0d43c3a48840148cea08c70488194d17f1fbe6bf constraints/vls_top.views.sdc build/backend-top/views.sdc
+          1733 e8bff78b75f85546b395a4c25a4c698f1281f50624e0c5c84845eba110267de6 constraints/vls_top_1ghz.func.sdc constraints/vls_top_1ghz.func.sdc
+          2954 f19e8c9a8c6f0341ba7d49a56402117ef3c37c5513e17f95402114920fe40889 constraints/vls_top_1ghz.integration.sdc constraints/vls_top_1ghz.integration.sdc
+      49386536 d6f48e65157da930f1e9608900e0b77938d55e0f7680fbd20169915e0243b4d0 vls_lane/vls_lane.gds build/backend-lane/final.gds
+         68050 6cb08f7ca6879d7ebb0f8c7653b7e90218bdbfc6f53d15bdeffd9f22df38cd93 vls_lane/vls_lane.lef build/backend-lane/abstract/vls_lane.lef
+           222 68efe202af9331b69f01be87d2b71d2f7757d1315c4aaf7dfee20a24d4092a36 vls_lane/vls_lane.scan_chains.csv build/backend-lane/scan_chains_final.txt
+        379856 35d12a4714339d22cc8acf40616890fccca2c75ca635628ff73619a5c750d279 vls_lane/vls_lane.scan_order.csv build/backend-lane/scan_chains_final.txt
+         12495 22cb99f787460bf8a586a377690104323e52642c3d62c4bf8e813c9fae2a8daf vls_lane/vls_lane.spares.csv build/backend-lane/final.def
+       7032300 2174f7f25f3342a72baa7f882aba64e5a9ccda76c3eeca2a0605ce61e463e1d5 vls_lane/vls_lane.v build/backend-lane/final.v
+       1229481 7bfe727377aa079ba7ef2c4486c24d65430c33679fbe5045de769cb7e06dcec0 vls_lane/vls_lane_FF.lib build/backend-lane/abstract/vls_lane_FF.lib
+      38357365 08f1931f4d30fe34f54f0cc93294c854ff9df85250b27d6da4fa09d5e55cffe8 vls_lane/vls_lane_FF.spef build/backend-lane/final_FF.spef
+       1162479 a173a9cd51a44529d12bfdbccf933b04b3332d3416bed9cb88becf6835dc4415 vls_lane/vls_lane_SS.lib build/backend-lane/abstract/vls_lane_SS.lib
+      38357316 fdce1f0b9e27c00fec0a01da486e1402e3d2bb28cc4fedf8a60627b037e4c938 vls_lane/vls_lane_SS.spef build/backend-lane/final_SS.spef
+       1236624 05e8679ec161bfbcbd12e8db16c32b65be69ad6648ab47b4140068c8df811c91 vls_lane/vls_lane_TT.lib build/backend-lane/abstract/vls_lane_TT.lib
+      38357365 d298c21c7403fe6a562047d0f20753ace45991dd346bbc641a459ae09ee647d0 vls_lane/vls_lane_TT.spef build/backend-lane/final_TT.spef
+       9856308 e37e0ce5dca9abaf5623f0516ae10ea4a77c41ca3ddce11b1dc55f11798f9022 vls_lane/vls_lane_pg.v build/backend-lane/final_pg.v
+     136935250 9ec1ead9e044e0aee13986a4c61c4c1d00b0c43529fb65e6cbc0a92155793a1a vls_top/vls_top.gds build/backend-top/final.gds
+        131176 88ea0f01777ba4ad502a552dd5f9d6b44b6d7a37a584103eb81027b0f312fa07 vls_top/vls_top.lef build/backend-top/abstract/vls_top.lef
+          1312 9a7b734d7a29cf260c566f5e7f673849fc10f0f54e0a738d8cb46a5407f1fca0 vls_top/vls_top.scan_chains.csv build/backend-top/scan_chains_change.txt
+       2286340 384306e8d49520b70aaf02fd42d3c3c252d0d184bc44f3c63314afac05cdedbf vls_top/vls_top.scan_order.csv build/backend-top/scan_chains_change.txt
+         62975 3e351838bf624443c758f579c36c9afd4d6564e71cff4571a08ef63959f30f93 vls_top/vls_top.spares.csv build/backend-top/final.def
+      15983695 11f04edfad3cfc4b65cad93efe5711f193cd3957f1212f465084401e929c656d vls_top/vls_top.v build/backend-top/final.v
+       2187141 d4360015040166c33e69df95c4abb40ae96e22dcf578501c50b00b2ffd19a22b vls_top/vls_top_FF.lib build/backend-top/abstract/vls_top_FF.lib
+      83376455 80936e824cb6c44740f517bccccb981225df891cf4a96cc3e82845d611567223 vls_top/vls_top_FF.spef build/backend-top/final_FF.spef
+       2211111 e31375fa235128d9230a09e9550ca388cf6160f2f9ec8a129a356146cb22166a vls_top/vls_top_SS.lib build/backend-top/abstract/vls_top_SS.lib
+      83376404 4fa123c3f6e47ec3df9ca126b537ea7c57b9f5924aa3921de972c4a084ed9022 vls_top/vls_top_SS.spef build/backend-top/final_SS.spef
+       2179465 9bad45b1fd211e6a0b579b2f419963461c973bdcf60eca0f5eb5643deeb09dcc vls_top/vls_top_TT.lib build/backend-top/abstract/vls_top_TT.lib
+      83376460 fcfab5fee9e146e896da3b8d281debe67f51851391f09d030026c2ac239718b5 vls_top/vls_top_TT.spef build/backend-top/final_TT.spef
+      89325362 2d5a2f1f957891a2046885b1ea03bfb0c10aae97d463f2f4154b8ba7f481e852 vls_top/vls_top_lane_ref.gds build/backend-top/final_lane_ref.gds
+      23775061 540aa68b6ee057f282b457be3eb0c8bfbbd0bfdcba7862570bd1a4dc67445b58 vls_top/vls_top_pg.v build/backend-top/final_pg.v
+
+Open at this release, each with its reason:
+
+- The lane's frozen check holds its netlist to 2.1's, and its base layers are held by ``make check-lane-2.1`` rather
+  than by the sign-off command, which refuses a start DEF equal to the final one.
+- At 1 GHz the dispatcher's records and the lanes' execute stage have 16 to 18 ps on their worst paths, too little
+  for an added spare gate with 30 um of wire (``doc/plan.rst``, "Timing room").
+- Two mutants at the lane and three at the top survive, as in release 2.1 (``doc/verification.rst``).
+- The spill register's order by lane is proved safe under the plan's delivery rule D1 to D6 (run 028); with free
+  gaps (D1 to D5) a trace reaches both departures, a listed miss that no credit limit drives.
+
 Release 2.1
 -----------
 

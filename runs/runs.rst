@@ -351,3 +351,5 @@ Records:
   release runs and hand-off, and releases 1.0 and 1.1 rebuilt again.
 * ``032-release-2.1-rebuild.rst``: release 2.1 rebuilt from its commit, its hand-off equal to the 2.1 manifest with the
   three GDS set to their write dates, and the timing room of the nets that release 2.2's change reads.
+* ``033-release-2.2.rst``: release 2.2's metal-only change of release 2.1's routed top, its proof, three layouts,
+  ``make signoff`` on a clean clone, recorded, its release runs and hand-off, against run 031.
