@@ -137,7 +137,9 @@ Every instruction that returns a scalar returns exactly one result, in program o
      - 0, with ``result_error`` high
 
 An instruction fails when its vtype is not supported (vsew above 2, a reserved vlmul, or SEW above 32 times LMUL),
-when vl exceeds VLMAX, or, for ``vmv.x.s``, when vm is 0. A configuration read fails on an address that is not in the
+when vl exceeds VLMAX, when an operand would be wider than 32 bits or span more than 8 registers (a widening or
+narrowing instruction at SEW 32 or LMUL 8, a widening reduction at SEW 32, an access whose EEW / SEW x LMUL is above
+8), or, for ``vmv.x.s``, when vm is 0. A configuration read fails on an address that is not in the
 register map. Any other failed or unsupported instruction returns nothing, changes no vector register and sets
 ``STATUS.ILLEGAL``. A barrier time-out never adds a result.
 
@@ -163,8 +165,8 @@ fence, and the testbench ends each kernel with one.
      - ``CREDIT_LIMIT0`` to ``3``
      - rw
      - ``LANE_QUEUE_DEPTH``
-     - most micro-ops outstanding in lane 0 to 3; a written value is clamped to 1 to ``LANE_QUEUE_DEPTH`` and
-       reads back clamped
+     - most micro-ops outstanding in lane 0 to 3; a written value, taken as an unsigned 64-bit number, is clamped to 1
+       to ``LANE_QUEUE_DEPTH`` and reads back clamped
    * - 0x04
      - ``BARRIER_TIMEOUT``
      - rw
@@ -260,8 +262,8 @@ with the written value, and ``STALLED`` is still set.
 ``STALLED`` was added in release 2.2 (with ``ID.REVISION``), since one read of ``STATUS`` then tells whether any lane
 has waited for a credit since the last clear, which ``STALLS`` cannot tell once it has wrapped.
 
-The status bits are on the scan chains like every other register. After scan shift each bit holds whatever was
-shifted in, so after a test the unit must be reset, or ``STATUS`` written with 0xF7, before the bits are read.
+After scan shift every register, the status bits included, holds whatever was shifted in, so the unit must be reset
+before functional use.
 
 Supported instructions
 ----------------------
@@ -429,7 +431,7 @@ drops. It serves every packet of kind 0 on LOAD-FP or STORE-FP with mew 0, nf 0 
 (lumop or sumop 01011), whether or not the unit supports it, and moves the beats above for it, with EEW 64 counted
 as 8 bytes. It serves no other memory encoding (indexed, segment, whole-register, fault-only-first, mew 1, or a
 mask access at another width) and moves no beats for one. When such a served access fails (EEW 64, an unsupported
-vtype, vl above VLMAX, a misaligned group, a masked load into v0, ``vlm.v`` or ``vsm.v`` with vm = 0), the unit
+vtype, vl above VLMAX, an EMUL above 8, a misaligned group, a masked load into v0, ``vlm.v`` or ``vsm.v`` with vm = 0), the unit
 changes no register and sets ``STATUS.ILLEGAL`` as for any failed instruction, and still moves its beats in program
 order with every other access: it accepts and drops each beat of a failed load, and sends each beat of a failed
 store with every strobe low and zero data. A failed access at vl = 0 moves no beat.
@@ -459,7 +461,8 @@ Ordering where requests meet
 - Two writes to one vector register in program order: the later value remains.
 - A read after a write of one register: the read sees the write (chaining waits for the written words).
 - A barrier time-out and the result stream: never meet, since a time-out adds no result.
-- A configuration write of ``BARRIER_TIMEOUT`` during a barrier applies to the running barrier from the next cycle.
+- A configuration write queued behind a cross-lane instruction leaves the queue after that instruction's sequence, so
+  a write of ``BARRIER_TIMEOUT`` applies from the next barrier.
 - A write of ``STATUS`` and an event that sets a bit it clears, in one cycle: the bit is set (Status bits, above).
 
 Reset
@@ -481,6 +484,8 @@ sampled high.
   keeps its other bits as its first operand naming that register reads them, with the operands taken in the order
   vs2, vs1, v0, vd. A masked reduction into v0, for example, keeps v0 as read as a mask.
 - No transfer is accepted while the logic behind the port is in reset.
+- The LSU must drop every access whose packet the unit took before edge *k*: it offers no further beat of such a load
+  and expects none of such a store.
 
 Speed grades
 ------------

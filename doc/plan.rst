@@ -147,8 +147,10 @@ data, and the other registers take bits 31:0. The uop port carries the micro-op 
 
 The credit loop is 10 cycles: dispatch register (cycle t), lane input register (t+1), queue (t+2), issue (t+3), read
 (t+4), execute (t+5), execute 2 (t+6), write-back (t+7), credit register (t+8), dispatcher counter (t+9); the credit
-can be used by a dispatch in t+10. A lane therefore sustains at most depth / 10 micro-ops a cycle, and
-``LANE_QUEUE_DEPTH`` must be 12 or more to leave room for stalls.
+can be used by a dispatch in t+10. These are the 10 cycles of a micro-op that makes at most one row read and makes
+it without waiting. Each further row read, and each cycle in which a read waits for the slice or for an older writer,
+adds a cycle. A lane therefore sustains at most depth / 10 micro-ops a cycle, and ``LANE_QUEUE_DEPTH`` must be 12 or
+more to leave room for stalls.
 
 Micro-op generation
 ~~~~~~~~~~~~~~~~~~~
