@@ -353,3 +353,5 @@ Records:
   three GDS set to their write dates, and the timing room of the nets that release 2.2's change reads.
 * ``033-release-2.2.rst``: release 2.2's metal-only change of release 2.1's routed top, its proof, three layouts,
   ``make signoff`` on a clean clone, recorded, its release runs and hand-off, against run 031.
+* ``034-clean-signoff.rst``: ``make signoff`` of release 2.2 in one call on a clean clone of cc2f324, recorded, its
+  release runs and its hand-off against the 2.2 manifest.
