@@ -35,6 +35,12 @@ lane's hand-off files equal to 2.1's manifest, the GDS apart from its write date
 manifest (SHA-256 1b37f98e34baf8eaa84049af96e7e06084f9efebc0b7514cb5049407e6e7aa55), which names that commit, all
 four sign-off reports of run 033 with their verdicts, and the passing abstract check.
 
+Run 034 (``runs/034-clean-signoff.rst``) ran ``make signoff`` once on a clean clone of cc2f324, whose design, flow,
+constraint and configuration files are those of c4ce4c4, with an empty build folder and ``--record``: it exited 0
+with SIGNOFF PASS for all four configurations and wrote the same figures, and the four release runs on its build
+passed. Its hand-off equals the manifest above in 35 of 38 files; the three GDS differ in their checksums (each
+carries its write date) and were not compared further.
+
 Against the 2.1 manifest, 24 of its 38 files are equal (``runs/excerpts/033_handoff.txt``): every SDC, both LEFs,
 and every file of the lane but its spare list, the GDS apart from its write dates. The 14 that differ are the top's GDS and its GDS with
 the lane by reference (the change's wires and vias), its netlist and supply netlist (the 33 pins), its SPEF at three

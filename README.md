@@ -11,9 +11,9 @@ of release 2.1's routed top.
 
 ![Routed top: four lanes drawn as frames along the north edge with the M7 straps over them, the permute buffer east of lane 3, the strip below](doc/images/vls_top_routed.png)
 
-Both levels are signed off at both grades. Run 033 (`make signoff` on a clean clone of commit 9e12437, brought to c46f384, recorded)
-gives SIGNOFF PASS for `vls_lane`, `vls_lane_1ghz`, `vls_top` and `vls_top_1ghz` on one build of each level, and
-every other project check in `make signoff` passes. Release 2.2, recorded in `doc/releases.rst` with the hand-off
+Both levels are signed off at both grades. Run 034, one `make signoff` call on a clean clone of commit cc2f324 with
+an empty build folder and `--record`, gives SIGNOFF PASS for `vls_lane`, `vls_lane_1ghz`, `vls_top` and
+`vls_top_1ghz` on one build of each level, every other step of `make signoff` passes, and the call exits 0. Release 2.2, recorded in `doc/releases.rst` with the hand-off
 that `make handoff` builds, changes only the top's metal and vias: the sign-off holds the top to release 2.1's routed
 layout with the same cells in the same places, ports, pins, pin order and outline, and the lane to 2.1's netlist,
 while `make check-lane-2.1` finds the lane's files equal to 2.1's. `make release-2.1` rebuilds release 2.1 from its
@@ -31,33 +31,33 @@ handshake inputs only select between counts worked out ahead, and its event coun
 a2a18a7 and f96b8a9, review case R27, run 025); registers and cycle counts are unchanged and the lane is not touched.
 Release 2.1 changes no RTL. The fourth change is release 2.2's `STATUS.STALLED` and `ID.REVISION` in
 `rtl/vls_config.sv` (8dd5e10), whose top is release 2.1's routed top with the change made from spare cells; release
-2.1 is built from its own commit. Figures come from run 033, `make signoff` on a clean clone of commit 9e12437 brought to c46f384,
-unless the last column names another run. The runs are described in `runs/`.
+2.1 is built from its own commit. Figures come from run 034, `make signoff` on a clean clone of commit cc2f324, unless the last column
+names another run. The runs are described in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, with extracted parasitics and 5% OCV, 850 MHz grade | 1176 ps | lane +46.3 ps, top +104.8 ps setup slack | runs/033 |
-| Core clock, SS, 1 GHz grade, same layout | 1000 ps | lane +22.2 ps, top +23.7 ps setup slack | runs/033 |
-| Flat timing across both levels | setup at SS, hold at FF, both modes, both grades | func +118.1 ps (850 MHz) and +16.4 ps (1 GHz) setup, +12.7 ps hold; shift +12.7 ps hold | runs/033, `make flat-timing-top` |
-| Hold at FF | 8 ps uncertainty | lane +12.5 ps, top +12.5 ps | runs/033 |
-| Clock tree | both levels | insertion 341.3 to 401.8 ps at SS over all 36,224 clock pins (60.5 ps spread), as in release 2.1 | runs/033, `make flat-timing-top` |
+| Core clock, SS, with extracted parasitics and 5% OCV, 850 MHz grade | 1176 ps | lane +46.3 ps, top +104.8 ps setup slack | runs/034 |
+| Core clock, SS, 1 GHz grade, same layout | 1000 ps | lane +22.2 ps, top +23.7 ps setup slack | runs/034 |
+| Flat timing across both levels | setup at SS, hold at FF, both modes, both grades | func +118.1 ps (850 MHz) and +16.4 ps (1 GHz) setup, +12.7 ps hold; shift +12.7 ps hold | runs/034, `make flat-timing-top` |
+| Hold at FF | 8 ps uncertainty | lane +12.5 ps, top +12.5 ps | runs/034 |
+| Clock tree | both levels | insertion 341.3 to 401.8 ps at SS over all 36,224 clock pins (60.5 ps spread), as in release 2.1 | runs/034, `make flat-timing-top` |
 | Sustained workload | 90% of peak | 92.5% | sign-off bench run `workload` |
-| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | logic 154,207 (4 x 28,881 + 38,683, +3.3%), release 2.1's with 9 spares now logic; synthesis 4 x 25,768 + 29,916 (the top's from release 2.2's RTL, the sign-off's reference for the changed top) | runs/033, `make check-size` |
-| Spare cells | islands on a grid, about 0.5% of a lane and 1 to 2% of the top | 1,404 (4 x 156 + 780), of which 9 at the top are used by release 2.2 and 1,395 left: 0.54% of the lane's logic, 1.99% of the top's; 12 islands a lane on a 25 um grid, 60 at the top on 20 um and 12 um over the dispatcher | runs/033, `make check-size`, doc/plan.rst "Spare cells" |
+| Placed cells | about 121,000 estimated; planned from what was built (doc/plan.rst "Size"), each level within 10% | logic 154,207 (4 x 28,881 + 38,683, +3.3%), release 2.1's with 9 spares now logic; synthesis 4 x 25,768 + 29,916 (the top's from release 2.2's RTL, the sign-off's reference for the changed top) | runs/034, `make check-size` |
+| Spare cells | islands on a grid, about 0.5% of a lane and 1 to 2% of the top | 1,404 (4 x 156 + 780), of which 9 at the top are used by release 2.2 and 1,395 left: 0.54% of the lane's logic, 1.99% of the top's; 12 islands a lane on a 25 um grid, 60 at the top on 20 um and 12 um over the dispatcher | runs/034, `make check-size`, doc/plan.rst "Spare cells" |
 | `LANE_QUEUE_DEPTH` | 8 to 24, nearest the size | 24 | doc/plan.rst "Size" |
-| SLVT share | at most 35% a level | lane 2.0%, top 7.5% of the logic | runs/033, `scripts/check_size.py` |
-| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); the top's cells, places, ports, pins, pin order and outline equal to release 2.1's, the lane's netlist and hand-off files too | runs/033 |
-| Lane utilization | 54% at freeze; the outline kept since | 57.5% at synthesis at 1 GHz without spares, 71.9% routed with them | floorplan check, runs/033 |
+| SLVT share | at most 35% a level | lane 2.0%, top 7.5% of the logic | runs/034, `scripts/check_size.py` |
+| Outline | lane at most 9,200 um2, top at most 59,300 um2 | lane 9,195.9 um2 (58.32 x 157.68 um), top 59,296 um2 (308.45 x 192.24 um); the top's cells, places, ports, pins, pin order and outline equal to release 2.1's, the lane's netlist and hand-off files too | runs/034 |
+| Lane utilization | 54% at freeze; the outline kept since | 57.5% at synthesis at 1 GHz without spares, 71.9% routed with them | floorplan check, runs/034 |
 | Channels between lanes | at most 12 um | 9.94 um | floorplan check |
 | Top aspect | about 1.6:1 | 1.604:1 | floorplan check |
-| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels; the change rerouted 617 nets of the top | sign-off `routing`, runs/033 |
-| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/033 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (850 MHz), 0.27% (1 GHz); top 1.30%, 1.53%, with each lane drawing its own power | runs/033 |
-| Power on the workload | reported | lane 21.61 mW, block 107.28 mW at 850 MHz; 25.36 and 125.86 mW at 1 GHz | runs/033 |
-| Timing views | within 2 ps or 2% of the routed top; release 2.2 within 2 ps or 2% of release 2.1 | every setup, hold and clock-to-output arc at SS, TT and FF within 0.90 ps of the routed top; every arc within 2 ps or 2% of release 2.1's (largest +6.92 ps, 1.2%, on `result_valid`) | runs/033, `make check-abstract-top`, `make compare-views-2.1` |
-| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/033 |
-| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/033, doc/verification.rst |
-| Scan | full scan, 20 chains within 10% | every flop a scan flop and every flop with a load on a chain (unused spare flops on none, the used one on chain 16, `make check-scan-rule`), chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists (chain 16: 1,806 registers) | runs/033 |
+| Routing layers | lane M1-M6, top M1-M7, M8-M9 power | as required, 0 router violations at both levels; the change rerouted 617 nets of the top | sign-off `routing`, runs/034 |
+| DRC and LVS | clean beyond a stock block | lane and top clean (the deck on the windows that the command samples) | runs/034 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (850 MHz), 0.27% (1 GHz); top 1.30%, 1.53%, with each lane drawing its own power | runs/034 |
+| Power on the workload | reported | lane 21.61 mW, block 107.28 mW at 850 MHz; 25.36 and 125.86 mW at 1 GHz | runs/034 |
+| Timing views | within 2 ps or 2% of the routed top; release 2.2 within 2 ps or 2% of release 2.1 | every setup, hold and clock-to-output arc at SS, TT and FF within 0.90 ps of the routed top; every arc within 2 ps or 2% of release 2.1's (largest +6.92 ps, 1.2%, on `result_valid`) | runs/034, `make check-abstract-top`, `make compare-views-2.1` |
+| Coverage | 90% lines and branches | lane 100.0% and 99.72%, top 99.91% and 99.50% | runs/034 |
+| Mutants | 26 of 30 and 14 of 20 | lane 29 and 19, top 29 and 18 | runs/034, doc/verification.rst |
+| Scan | full scan, 20 chains within 10% | every flop a scan flop and every flop with a load on a chain (unused spare flops on none, the used one on chain 16, `make check-scan-rule`), chains in clock-leaf order, shift check passes on 4 lane and 20 top chains of the final netlists (chain 16: 1,806 registers) | runs/034 |
 
 ## Status
 
